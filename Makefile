@@ -1,0 +1,16 @@
+# lazulite_edm: build, test and hand-off targets
+# stage rules live in mk/ (open tools) and tools/ (the team's tools)
+
+SHELL := /bin/bash
+TOP := lazulite_edm
+BUILD := build
+THREADS ?= 8
+
+.PHONY: all ci help
+all: help
+
+help:
+	@echo "targets: lint bench synth floorplan place route signoff model ci"
+
+-include mk/*.mk
+-include tools/*.mk

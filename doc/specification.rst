@@ -1,0 +1,547 @@
+Lazulite-EDM specification
+==========================
+
+Lazulite-EDM is the token dispatch and combine engine of one 400G scale-up
+port. For each batch of up to 2,048 tokens it counts how many tokens go to
+each of 256 expert slots, turns the counts into destination rows inside each
+receiving rank's region, reads every token row once over AXI4 and sends it to
+its eight experts on the link port. Expert results come back on the same link,
+are written to their original positions over AXI4, and each token is released
+in order to the combine engine once all eight of its results are in memory.
+
+The block is one flat level, ``lazulite_edm``, in ASAP7 on a seven-layer stack
+(M1 to M7), clocked at 1.35 GHz (740.7 ps). The sizing parameter is
+``NUM_LANES`` (planned 8, accepted 2 to 8). Each lane serves
+``8 / NUM_LANES`` expert slots of a token in turn, so at fewer lanes the count
+and assign passes take that many cycles per token. Figures below are for 8
+lanes unless stated.
+
+Port-level behaviour, the register map and the flit formats are given in the
+interface description (doc/interface.rst). This document gives the
+architecture, the unit partition and the derivations.
+
+Parameters
+----------
+
+============== ======= ======= ===============================================
+Parameter      Default Range   Meaning
+============== ======= ======= ===============================================
+NUM_LANES      8       2, 4, 8 index lanes; slots per lane = 8 / NUM_LANES
+LINK_TX_DEPTH  64      1-255   flit buffers of the link controller, loaded
+                               into the transmit credit count at reset
+============== ======= ======= ===============================================
+
+Fixed sizes: 2,048 tokens a batch (11-bit index), 256 expert slots (8-bit
+physical expert ID), 8 expert slots a token, rows of ``row_beats`` beats of
+64 bytes (1 to 256), 512-bit data, 48-bit AXI addresses.
+
+Batch sequence
+--------------
+
+A batch has a parity ``q``. Software loads the parity's base registers and
+then sets its arm bit. The arm bit clears when that batch has been released in
+full, and the parity's base registers can be written only while it is clear.
+Two batches can be in flight, one dispatching while the one before it
+returns, so the offset tables, descriptor queues, batch sizes and scoreboard
+are duplicated by parity. The index buffer and the lane tables serve one batch
+at a time. Batches alternate parity, starting with parity 0 after reset.
+
+The count pass of batch ``b`` (parity ``q``) starts when all of these hold:
+the clear pass after reset has ended, ``q`` is armed, no batch of parity
+``q`` is in flight, and the assign pass of batch ``b - 1`` has finished.
+Until then ``rtr_ready`` stays low.
+
+1. Count pass. One router beat a cycle carries a token index and eight
+   logical expert IDs. Lane ``k`` maps its slots through the expert map to
+   physical experts, writes each physical ID into the token's index-buffer row
+   and increments that expert's count in its own lane table. Tokens carry
+   indices 0 to N-1 in order, and the beat with ``last`` set ends the batch.
+   A beat whose index differs from its position is taken at its position and
+   sets a sticky error. The 2,048th beat ends the batch whether or not
+   ``last`` is set. ``rtr_ready`` falls in the cycle after the beat that ends
+   the batch, so no beat of the next batch is accepted early.
+2. Scan. After the last beat's updates have landed, the scan visits the 256
+   expert slots in order, one a cycle. For slot ``p`` it adds the lane counts,
+   forms each lane's starting cursor (the rank-region offset of ``p`` plus the
+   counts of the lanes before it), writes the cursors back into the lane
+   tables with the counts cleared, and writes ``{offset, count}`` of ``p``
+   into the parity's offset table. The running offset restarts at 0 where
+   ``p`` enters a new rank. The rank of ``p`` is ``p >> expert_shift``.
+3. Assign. The assign pass reads token rows from the index buffer in order,
+   and each lane reads and advances its cursor for the token's physical
+   expert. A token's eight destinations ``{rank, expert, row}`` go into the
+   parity's descriptor queue (four entries). The latency register records the
+   cycles from the beat that ended the batch to the cycle in which the
+   batch's first descriptor is written.
+4. Layout. Once the scan of a batch has ended and the transmitter reaches
+   that batch, ``layout_tx`` reads the batch's offset table in slot order and
+   sends layout flits, 16 entries a flit, ahead of all the batch's data
+   flits. The table is then kept for the register port until the parity's
+   next scan.
+5. Dispatch. Row fetch reads token rows over AXI4 in token order into the
+   four one-row staging banks, starting during the count pass because a row's
+   source address needs only the base and the token index. The transmitter
+   sends batches in the order they were counted. For each staged row it sends
+   ``row_beats`` flits to each of the eight destinations, slot 0 first, one
+   flit a cycle while it holds transmit credits.
+6. Return. Result flits arrive on the link, each row's beats in order and the
+   rows of a link not interleaved. ``link_rx`` checks each flit and writes the
+   accepted ones into the 512-beat return ring. The writeback unit takes
+   complete rows from the ring, checks them against the scoreboard, sets the
+   slot's arrival bit and writes the row to
+   ``result_base[q] + (token * 8 + slot) * row_bytes``.
+7. Release. The release unit walks the oldest batch's tokens in index order.
+   A token leaves on the release stream once its arrival mask is full and
+   every row write that was accepted before the mask was seen full has had its
+   write response. After the batch's last token, the scoreboard words are
+   clear, the parity's arm bit clears and the parity is free.
+
+After reset a clear pass writes zero into every lane-table word (128 cycles)
+and every scoreboard word (256 cycles). No port starts a transfer until it
+ends (256 cycles after the core's reset is released).
+
+Error handling
+--------------
+
+Errors never stall the block.
+
+* A router beat with the wrong index is taken at its position (sticky error).
+* An AXI read response other than OKAY, or with an unexpected ID, sets the
+  poison bit in the headers of every flit of that row (sticky error).
+* Any write response counts as the row's completion. A response other than
+  OKAY, or with an unexpected ID, records the first failing
+  ``{parity, token, slot, response}`` and marks the batch, and every token of
+  that batch released afterwards carries the error bit in ``rel_data``.
+* A result flit is dropped, counted and flagged (sticky error) when its kind
+  is not result, its parity has no dispatched batch in flight, its token is
+  outside the batch, or it is not beat 0 of a new row and not the next beat
+  of the open row. Every dropped flit returns its credit.
+* When a flit arrives that is not the next beat of the open row, the open row
+  is broken. It is closed with the beats received so far. The writeback unit
+  writes it in full, the missing beats as zeros, records the error as for a
+  write error, marks the batch and sets the arrival bit, so release goes on.
+* A complete or broken row whose slot has already arrived, or whose token the
+  release unit has already passed, is a duplicate. The writeback unit drops
+  it, returns its ring credits and counts it (sticky error). This covers a
+  duplicate that arrives while the first copy still awaits its write
+  response, because the arrival bit is set when the first copy is accepted
+  for writing.
+
+A missing result row is not detected: the batch stays unreleased until the row
+arrives or the core is reset.
+
+Units
+-----
+
+============== ================================================ ============ =============
+Unit           Function                                         Memories     Place
+============== ================================================ ============ =============
+router_in      router stream capture, ready, index check,       \            north
+               batch start and end, token announcements
+expert_map     256 x 8-bit map in flops, NUM_LANES read ports,  \            north middle
+               two pipeline stages, register read and write
+index_lane     read-modify-write of its table with forwarding,  lane table   middle
+               used by clear, count, scan and assign
+index_buffer   one batch of physical IDs, 64 bits a token       8 x 256x64   middle
+slot_scan      lane sums, lane prefixes, rank offsets, cursor   offset       middle
+               write-back, offset tables, register reads        tables
+layout_tx      layout flits read from the offset table          \            middle
+assign         token walk, cursor requests, descriptor queues   \            middle
+row_fetch      AR bursts, R data into staging, poison           \            west to east
+row_staging    four one-row banks, AND-OR bank merge per slice  16 x 256x128 east
+link_tx        header, flit mux, layout then data, credits      \            east band
+link_rx        header checks, row tracking, ring writes,        \            east band
+               receive credits
+return_buffer  512-beat ring, beat i in bank i mod 2            8 x 256x128  west
+writeback      duplicate check, AW and W bursts, B tracking,    \            west band
+               error record
+scoreboard     arrival masks, in-order release                  4 x 256x32   north-west
+regs           registers in the core domain, clear pass,        \            south middle
+               latency and event counters
+cfg_port       register port in cfg_clk, four-phase handshake   \            south band
+               to regs, core reset seen in cfg_clk
+============== ================================================ ============ =============
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``sram_256x64``,
+``sram_256x128``, ``sram_256x32``, ``regfile_128x64``, ``clock_gate``,
+``sync_bit``). Each macro type has a behavioural model with the pins of its
+LEF (sim/macros). A model returns X for a read of a word written in the same
+cycle, and a single-port model returns X on a write cycle, so the RTL never
+relies on either.
+
+Memories
+--------
+
+============== ================== ===== ====================================================
+Role           Macro              Count Organisation
+============== ================== ===== ====================================================
+index buffer   fakeram_256x64     8     token t in macro t[10:8], row t[7:0]; slot k at
+                                        bits [8k+7:8k]
+lane tables    fakeregfile_128x64 8     one per lane; slot p at word p[7:1], half p[0]
+                                        (bits [32h+31:32h]), each half {cursor[31:16],
+                                        count[15:0]}
+offset tables  fakeram7_256x32    2     one per parity; slot p at row p,
+                                        {offset[31:16], count[15:0]}
+row staging    fakeram_256x128    16    bank b is macros 4b to 4b+3, slice s holds data
+                                        bits [128s+127:128s]; beat i at row i
+return buffer  fakeram_256x128    8     bank m (0, 1) is macros 4m to 4m+3, slice s as
+                                        above; ring beat i in bank i mod 2, row (i/2) mod 256
+scoreboard     fakeram7_256x32    4     macro 2q + t[10] for parity q; word t[9:2];
+                                        token byte t[1:0] (bits [8j+7:8j]), bit k = slot k
+============== ================== ===== ====================================================
+
+The macros total 43,680 um2. All but the lane tables have one port and no
+write mask. The lane tables have a read port and a write port with a bit mask,
+both on ``clk``. The Liberty views of the macros are typical-only (218 ps clock
+to output, 50 ps setup and hold), so timing derates them by 10%, and every
+figure that rests on them is an estimate.
+
+Lane pipeline
+-------------
+
+Each lane serves one table access a cycle in four stages:
+
+===== ==========================================================================
+Stage Action
+===== ==========================================================================
+R     table read of word p[7:1] is issued
+D     read data is registered
+I     the selected half is modified (count + 1, cursor + 1, or replaced by the
+      scan's value); the youngest matching value among stages I, W and the last
+      three completed writes is used in place of the read data
+W     the half is written with a 32-bit mask
+===== ==========================================================================
+
+A read in R misses any write that lands in the same or a later cycle, so the
+value for slot p in stage I comes from the youngest of: the operation ahead of
+it in W, the writes of the previous three cycles, and the table. The writes of
+the other half of the same word never conflict, because of the mask. The
+same pipeline advances cursors in the assign pass and returns the old cursor
+as the destination row. The lane pipeline is model-checked (``make model``).
+
+Scan pipeline
+-------------
+
+The scan issues slot p to every lane as a read in cycle c. The lane counts
+come back from stage D, ``slot_scan`` adds them, forms the lane prefixes and
+the rank offset over two registered stages, and sends each lane a write of
+``{cursor, 0}`` to slot p. The write enters the lane table's write port a few
+cycles after the read, while the reads of later slots go on, so the scan
+never stalls. No forwarding is needed, because after the count pass every
+slot is read once and written once, and a masked write of one half leaves the
+other half of the word alone. ``slot_scan`` writes ``{offset, count}`` into
+the offset table in the same cycle as the lane write-back.
+
+Latency
+-------
+
+The bound is 280 cycles from the last router beat to the batch's first
+destination row. The internal chain at 8 lanes:
+
+======================================================================= ======
+Step                                                                     Cycles
+======================================================================= ======
+last beat to its table write (input flop, two map stages, R, D, I, W)   7
+scan of 256 slots, one a cycle                                          256
+scan pipeline to the last cursor write                                  5
+assign pass to the first destination row (index read, cursor read, add) 5
+total                                                                   273
+======================================================================= ======
+
+At fewer lanes the last token's slots enter the lanes over ``8 / NUM_LANES``
+cycles, which adds up to 3 cycles (276 at 2 lanes). The margin is seven
+cycles, so every added stage needs a matching saving. The ``LATENCY``
+register holds the figure of the last batch.
+
+Throughput
+----------
+
+The count pass accepts a beat every ``8 / NUM_LANES`` cycles. The transmitter
+reads one staging bank per row while row fetch fills the others, so no bank is
+read and written at once. A row occupies the transmitter for
+``8 * row_beats`` cycles and the fetch for ``row_beats`` cycles plus the AXI
+read latency, so with four banks the link is fed every cycle for rows of 16
+beats or more. Layout flits are sent between batches and count as flits.
+
+The return ring takes a link write every cycle. The writeback unit's ring read
+yields one cycle when it meets a write in the same bank, after which the two
+stay in opposite banks. The writeback unit starts a row once it is complete in
+the ring, and the scoreboard check of the next row runs while the current
+row's beats are written, so both directions move a beat a cycle for rows of
+16 beats or more. Shorter rows run at a lower rate, bounded by the AXI read
+latency and the scoreboard's two accesses per row.
+
+Receive credits
+---------------
+
+The link controller starts with no receive credits after reset. Once the
+core's reset and the clear pass have ended, ``link_rx`` grants credits by
+pulses on ``link_rx_credit``, at most one a cycle. It tracks the credits that
+it has granted and not yet received a flit for (G), the ring beats in use (U)
+and the row records held, the open row included (R). A pulse goes out while
+``U + G < 512`` and ``R + G < 64``. The second bound keeps the row-record
+queue between ``link_rx`` and the writeback unit to 64 entries, because every
+granted credit can open a new row. A dropped flit takes nothing from U or R,
+so its credit comes back at once. With rows of 16 beats or more R stays at 34
+or below, so 30 credits are always on offer, which covers a credit loop of 30
+cycles. No flit can arrive while the core is in reset, because the controller
+holds no credit then.
+
+Transmit credits
+----------------
+
+The transmit credit count loads ``LINK_TX_DEPTH`` when the core's reset is
+released. Each flit sent takes one credit and each ``link_tx_credit`` pulse
+returns one. The link controller is reset by ``rst_n`` too, so both ends start
+with empty buffers.
+
+Clocks, resets and modes
+------------------------
+
+========= ======== ====== ========= =================== ==================
+Clock     Port     Mode   Period    Setup uncertainty   Hold uncertainty
+========= ======== ====== ========= =================== ==================
+clk       clk      func   740.7 ps  22.3 ps             8 ps
+cfg_clk   cfg_clk  func   5.0 ns    150 ps              8 ps
+both      both     shift  10.0 ns   300 ps              8 ps
+========= ======== ====== ========= =================== ==================
+
+The modes are ``func`` and ``shift``. In ``shift`` the tester drives both
+clock ports at 100 MHz with ``scan_en`` high. There are 16 chains. Chains 0 to
+14 hold the ``clk`` registers and are balanced, and chain 15 holds the
+``cfg_clk`` registers, so no chain crosses a domain. Scan flops replace plain
+flops after the floorplan and are stitched by location after global
+placement. ASAP7 scan flops have no asynchronous reset, so every register has
+a synchronous reset from its domain's reset synchronizer. Clock gates (test
+enable from ``scan_en``) gate the expert map, the lane pipelines, the flit
+registers and the descriptor queues.
+
+The only crossing is the register port. ``cfg_port`` holds each request
+stable and passes it to ``regs`` by a four-phase request and acknowledge, with
+three-stage synchronizers into ``clk`` and two-stage ones into ``cfg_clk``.
+
+Resets
+~~~~~~
+
+========== ================================ =========================================
+Reset      Minimum length                   Effect
+========== ================================ =========================================
+rst_n      64 ``clk`` and 4 ``cfg_clk``     the core domain: every unit, the clear
+           cycles                           pass runs after it; the AXI and link
+                                            partners are reset by it too
+cfg_rst_n  8 ``cfg_clk`` cycles             the register port alone
+========== ================================ =========================================
+
+Each reset is synchronized into its own domain (three stages for ``rst_n``
+into ``clk``, two for ``cfg_rst_n`` into ``cfg_clk``) and then acts
+synchronously. The handshake outputs (``rtr_ready``, ``rel_valid``,
+``axi_arvalid``, ``axi_rready``, ``axi_awvalid``, ``axi_wvalid``,
+``axi_bready``, ``link_tx_valid``, ``link_rx_credit``) are forced low by
+``rst_n`` itself through a gate after the pin flop, so no port trades while its
+reset is synchronized.
+
+The core's reset state (``rst_n``) is synchronized into ``cfg_clk`` by two
+stages. A request that is waiting when the register port sees a core reset,
+or that arrives while it sees one, is answered with ``cfg_err`` and has no
+effect, and the internal request is withdrawn at once. An acknowledge seen
+before that completes normally, because the read data register is not cleared
+by the core reset. The four ``cfg_clk`` cycles of the minimum ``rst_n`` cover
+the two synchronizer stages, the cycle that withdraws the request and one of
+margin, so the core never sees a withdrawn request after its reset.
+
+``cfg_rst_n`` resets ``cfg_port`` alone. After it, ``cfg_port`` accepts
+nothing until it has seen the core's acknowledge low. A write whose request
+had reached the core before a ``cfg_rst_n`` may or may not take effect.
+
+Scan
+~~~~
+
+``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are ports of the RTL.
+The RTL ties ``scan_out`` low and leaves ``scan_in`` unread; the chains are
+stitched in the layout. In ``func`` mode ``scan_en`` is held low.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle standing north to south, so that the wide
+AXI and link interfaces get the long edges and the east-west crossings stay
+short. From west to east the core holds an AXI band of port flops, the return
+buffer (two columns of four macros), the middle region, the row staging (four
+columns of four, one column per bank) and a link band of port flops. Each
+macro row is one 128-bit slice, 84 um tall. The north band holds the router
+and release ports, the south band the register port, clocks, resets and scan
+ports. The data bits of AXI and link are placed so that the bits of slice s
+face slice row s of the macros. The staging banks of a slice are merged in the
+channels between columns by a 128-bit AND-OR chain that runs east, so one read
+bus a slice crosses each column. The 512-bit buses that cross the die (the
+staging write data from the AXI read port and the ring write data from the
+link receive port) are pipelined flop to flop. The middle region holds the
+expert map and lanes near the router pins in the north, the lane tables and
+index buffer around them, the offset tables beside the scan, and the
+scoreboard toward the north-west between the writeback and the release pins.
+
+Technology, power grid and IR
+-----------------------------
+
+A script builds the seven-layer platform at build time from the installed
+ASAP7 platform. It removes M8, M9, V7 and V8, and V9 and Pad above them, from
+the technology LEF, the extraction rules, the layer RC settings, the track and
+routing-layer settings and the KLayout technology.
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the
+bumps. Bumps stand at a 50 um pitch for each rail, with VDD and VSS offset by
+half a pitch. No solid landing pad is drawn: each bump lands on the same-rail
+M7 straps that cross its 20 um window, and those points are the supply sources
+in sign-off. All M7 supply metal, straps included, stays within 25% of the M7
+tracks, and M6 supply metal within 20%. Static IR drop is at most 3% of each
+rail at the SS corner, with the fixed macro powers of the specification.
+
+Changes to the plan
+-------------------
+
+================================== ===================================================
+Change                             Reason
+================================== ===================================================
+no skid buffer in router_in;       a beat accepted behind a short batch's last beat
+ready is computed from the pins    waited millions of cycles for its count pass
+and falls after the last beat
+layout flits read from the offset  layout entries had nowhere to wait while the link
+table when the transmitter reaches sent the older batch; the latency bound is taken at
+the batch                          the first destination row, not at the link
+arrival bit set when the           a duplicate arriving before the first copy's write
+writeback accepts a row; release   response passed the check; release stays behind
+also waits for the write responses the memory writes
+counted before it
+broken rows completed with zeros   an out-of-order beat hung the batch and lost
+and dropped flits return credits   credits
+receive credits granted by pulses  a controller that started with 512 credits could
+after reset                        send into a core still in reset
+no solid M7 bump pads              the pads alone took 32% of M7 against the 25% limit
+================================== ===================================================
+
+Unit interfaces
+---------------
+
+Every unit has ``clk`` and ``rst`` (the core reset after its synchronizer,
+active high, synchronous). Units with clock gates also take ``scan_en`` as the
+gates' test enable. Parity-indexed signals are packed arrays with the parity
+as the outer index (``[1:0][W-1:0]``). A pulse is high for one cycle. The
+signals below pass between unit groups; signals inside a group (the lanes,
+the scan, the staging banks) are the group's own.
+
+Configuration and control, from ``regs``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ======== ============================================================
+Signal              Width    Meaning
+=================== ======== ============================================================
+clear_valid         1        clear pass in progress; write zero at ``clear_addr``
+clear_addr          8        0 to 255, one a cycle; lane tables use it while below 128
+init_done           1        the clear pass has ended; level, high until the next reset
+row_beats           9        1 to 256
+expert_shift        4        0 to 8
+armed               [1:0]    arm bit of each parity
+src_base            [1:0][41:0]  source base [47:6] of each parity
+result_base         [1:0][41:0]  result base [47:6] of each parity
+map_wr_valid        1        write ``map_wr_data`` into map word ``map_wr_word``
+map_wr_word         6
+map_wr_data         32       entry 4w+j in [8j+7:8j]
+map_rd_word         6        map word read; ``map_rd_data`` holds it from the next cycle
+ofs_rd_req          1        offset-table read request, held until ``ofs_rd_ack``
+ofs_rd_parity       1
+ofs_rd_addr         8
+=================== ======== ============================================================
+
+Dispatch front (router_in, expert_map, lanes, index_buffer, slot_scan, layout_tx, assign)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ======== ============================================================
+Signal              Width    Meaning
+=================== ======== ============================================================
+map_rd_data         32       to regs
+ofs_rd_ack          1        pulse to regs; ``ofs_rd_data`` valid in the same cycle
+ofs_rd_data         32
+count_start         1        pulse: a count pass starts, parity ``count_parity``
+count_parity        1
+tok_valid           1        pulse: a beat was accepted as token ``tok_index`` of parity
+                             ``tok_parity``; ``tok_last`` when it ends the batch
+tok_index           11
+tok_parity          1
+tok_last            1
+batch_tokens        [1:0][11:0]  tokens of the last batch of each parity (1 to 2,048),
+                             valid from ``tok_last``
+err_index           1        pulse: index mismatch
+latency_valid       1        pulse: ``latency_cycles`` holds a new figure
+latency_cycles      16
+count_active        1        status
+scan_active         1        status
+assign_active       1        status
+next_parity         1        status: parity of the next count pass
+in_flight           [1:0]    status: a batch of that parity is in flight
+desc_valid          [1:0]    head of each parity's descriptor queue is valid
+desc_token          [1:0][10:0]
+desc_last           [1:0]    the head is the batch's last token
+desc_dest           [1:0][7:0][31:0]  destination of slot k: [31:24] rank,
+                             [23:16] expert, [15:0] row
+layout_valid        1        a layout flit is ready, batches in count order
+layout_hdr          64       as sent on the link
+layout_data         512
+=================== ======== ============================================================
+
+Inputs of the front from the transmitter: ``desc_pop`` ([1:0], pulse: the head
+of that queue is taken) and ``layout_pop`` (pulse: the layout flit is taken).
+From the return side: ``release_done`` (pulse) and ``release_parity``.
+
+Transmit side (row_fetch, row_staging, link_tx)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ======== ============================================================
+Signal              Width    Meaning
+=================== ======== ============================================================
+desc_pop            [1:0]    to the front
+layout_pop          1        to the front
+tx_batch_start      1        pulse: the first layout flit of the batch of parity
+                             ``tx_batch_parity`` was sent; results for it may arrive
+tx_batch_parity     1
+flit_sent           1        pulse, to regs
+err_read            1        pulse, to regs: a read response error
+=================== ======== ============================================================
+
+The transmit side takes ``tok_valid``, ``tok_index``, ``tok_parity`` and
+``tok_last`` to fetch rows in order, and the descriptor and layout signals of
+the front.
+
+Return side (link_rx, return_buffer, writeback, scoreboard)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ======== ============================================================
+Signal              Width    Meaning
+=================== ======== ============================================================
+release_done        1        pulse: the last token of the batch of parity
+                             ``release_parity`` was released
+release_parity      1
+token_released      1        pulse, to regs
+beat_written        1        pulse, to regs: a W beat was accepted
+err_write           1        pulse: a write response error
+err_broken          1        pulse: a broken row was closed
+err_duplicate       1        pulse: a duplicate row was dropped
+err_drop            1        pulse: a result flit was dropped
+first_error_valid   1        pulse: ``first_error`` describes a write error or a broken
+                             row; regs keeps it if FIRST_ERROR is not already valid
+first_error         18       {broken, response[1:0], parity, token[10:0], slot[2:0]}, as
+                             FIRST_ERROR[30:13]
+=================== ======== ============================================================
+
+The return side takes ``count_start`` and ``count_parity`` (to clear the
+parity's error mark), ``batch_tokens``, ``tx_batch_start`` and
+``tx_batch_parity``, and the configuration.
+
+Register port
+~~~~~~~~~~~~~
+
+``cfg_port`` holds ``xreq``, ``xwe``, ``xaddr[11:0]`` and ``xwdata[31:0]`` in
+``cfg_clk`` flops. ``regs`` synchronizes ``xreq`` by three stages, performs the
+access and answers with ``xack``, ``xerr`` and ``xrdata[31:0]`` in ``clk``
+flops, held while ``xack`` is high; ``xrdata`` has no reset. ``cfg_port``
+synchronizes ``xack`` by two stages, and ``rst_n`` by two stages into
+``core_in_reset``.
