@@ -1,0 +1,18 @@
+# continuous integration: function checks, the flow at full size as far as it goes,
+# the early sign-off on the placed layout and the floorplan check
+
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-flow ci-early
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory ci-function && echo "function pass" >> $(CI_OUT)/results.txt || echo "function fail" >> $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory ci-flow && echo "flow pass" >> $(CI_OUT)/results.txt || echo "flow fail" >> $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory ci-early && echo "early pass" >> $(CI_OUT)/results.txt || echo "early fail" >> $(CI_OUT)/results.txt
+	@cat $(CI_OUT)/results.txt
+	@passed=$$(grep -c ' pass$$' $(CI_OUT)/results.txt); failed=$$(grep -c ' fail$$' $(CI_OUT)/results.txt); \
+	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
