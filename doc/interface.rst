@@ -4,8 +4,11 @@ Lazulite-EDM interface
 This is what is seen at the ports and registers of ``lazulite_edm``. A
 testbench can be written from it alone. Every output port is driven by a flop
 at its pin, and every input port is captured by a flop at its pin, apart from
-the gate that forces the handshake outputs low during ``rst_n`` and the
-``rtr_ready`` flop, whose input also sees the ``rtr_valid`` and ``last`` pins.
+the gate that forces the handshake outputs low during ``rst_n``. Some
+inputs also act on a flop at once: ``rtr_valid`` and ``rtr_data[127]`` feed the
+``rtr_ready`` flop, and ``axi_arready``, ``axi_awready``, ``axi_wready`` and
+``rel_ready`` are the load enables of their channels' pin flops, because a
+valid must not fall before its handshake.
 
 Ports
 -----
@@ -109,8 +112,10 @@ Bursts are INCR of 64-byte beats, at most 64 beats, and never cross a 4 KB
 boundary: a burst starting at address A has ``min(remaining beats of the row,
 64 - A[11:6])`` beats. A row is split into as many bursts as that rule gives,
 in address order. Reads use ID 0 and writes ID 1, so each channel's responses
-return in order. The W beats of a burst follow its AW in order; the block may
-issue AW ahead of W by up to 16 bursts. ``axi_rready`` and ``axi_bready`` are
+return in order. Bursts are written in the order of their AW. The W beats of a
+burst may be offered as soon as its address is on the pins, before
+``axi_awready``, so a subordinate may see write data ahead of its address. AW
+may run ahead of W by up to 16 bursts. ``axi_rready`` and ``axi_bready`` are
 held high after the clear pass; the block never has more reads or writes
 outstanding than it can take.
 
@@ -141,7 +146,7 @@ cycle. The link controller may send a result flit only while it holds a
 receive credit, and uses one per flit. It starts with none after reset. After
 the clear pass the block grants credits, at most one a cycle, while the
 credits granted and not yet used plus the ring beats in use stay below 512,
-and those credits plus the result rows held stay below 64. So at most 63
+and those credits plus the result rows held stay below 64. So at most 64
 credits are outstanding, and a dropped flit's credit is granted again.
 
 Flit headers

@@ -127,6 +127,13 @@ Errors never stall the block.
   response, because the arrival bit is set when the first copy is accepted
   for writing.
 
+* A row left over from the previous batch of its parity is dropped as a
+  duplicate. A row still open when its batch is released is closed as broken
+  and then dropped.
+* If a write error and a broken row are recorded in the same cycle, the write
+  error is kept. A write response with the wrong ID and OKAY is recorded with
+  response 0.
+
 A missing result row is not detected: the batch stays unreleased until the row
 arrives or the core is reset.
 
@@ -269,7 +276,10 @@ stay in opposite banks. The writeback unit starts a row once it is complete in
 the ring, and the scoreboard check of the next row runs while the current
 row's beats are written, so both directions move a beat a cycle for rows of
 16 beats or more. Shorter rows run at a lower rate, bounded by the AXI read
-latency and the scoreboard's two accesses per row.
+and write-response latencies and the scoreboard's two accesses per row (one-beat
+rows reach about 166 result beats per 1000 cycles at a write-response latency
+of 40 cycles, four-beat rows about 667). Full rate at 16-beat rows holds up to
+about 480 cycles of write-response latency.
 
 Receive credits
 ---------------
@@ -291,8 +301,11 @@ Transmit credits
 ----------------
 
 The transmit credit count loads ``LINK_TX_DEPTH`` when the core's reset is
-released. Each flit sent takes one credit and each ``link_tx_credit`` pulse
-returns one. The link controller is reset by ``rst_n`` too, so both ends start
+released. A flit takes its credit when it enters the transmitter's three
+output stages, so the count never runs behind the link, and each
+``link_tx_credit`` pulse returns one. ``tx_batch_start`` pulses when the
+batch's first layout flit enters those stages, two cycles before it reaches
+the pins, which is early enough because no result can come back sooner. The link controller is reset by ``rst_n`` too, so both ends start
 with empty buffers.
 
 Clocks, resets and modes
