@@ -1,0 +1,260 @@
+module slot_scan #(
+  parameter int NUM_LANES = 8
+) (
+  input  logic                            clk,
+  input  logic                            rst,
+
+  input  logic                            physical_valid,
+  input  logic                            physical_end,
+  input  logic                            count_parity,
+  input  logic [3:0]                      expert_shift,
+
+  output logic                            scan_read_valid,
+  output logic [7:0]                      scan_read_slot,
+  input  logic [NUM_LANES-1:0][15:0]      lane_count,
+
+  output logic                            scan_write_valid,
+  output logic [7:0]                      scan_write_slot,
+  output logic [NUM_LANES-1:0][15:0]      scan_write_cursor,
+
+  output logic                            scan_active,
+  output logic                            scan_done,
+  output logic                            scan_parity,
+
+  input  logic                            layout_read_valid,
+  input  logic                            layout_read_parity,
+  input  logic [7:0]                      layout_read_addr,
+  output logic [31:0]                     layout_read_data,
+
+  input  logic                            ofs_rd_req,
+  input  logic                            ofs_rd_parity,
+  input  logic [7:0]                      ofs_rd_addr,
+  output logic                            ofs_rd_ack,
+  output logic [31:0]                     ofs_rd_data
+);
+
+  localparam int QUADS = (NUM_LANES + 3) / 4;
+
+  // the first read comes four cycles after the last count operation enters
+  // the lanes, the cycle after that operation's table write
+  logic [2:0] start_delay;
+  logic       read_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_delay <= 3'd0;
+      scan_read_valid <= 1'b0;
+      scan_read_slot <= 8'd0;
+      scan_active <= 1'b0;
+      scan_parity <= 1'b0;
+    end else begin
+      start_delay <= {start_delay[1:0], physical_valid & physical_end};
+
+      if (physical_valid && physical_end) begin
+        scan_active <= 1'b1;
+        scan_parity <= count_parity;
+      end else if (scan_write_valid && scan_write_slot == 8'hff) begin
+        scan_active <= 1'b0;
+      end
+
+      if (start_delay[2]) begin
+        scan_read_valid <= 1'b1;
+      end else if (read_last) begin
+        scan_read_valid <= 1'b0;
+      end
+
+      if (scan_read_valid) begin
+        scan_read_slot <= scan_read_slot + 8'd1;
+      end
+    end
+  end
+
+  assign read_last = scan_read_valid & (scan_read_slot == 8'hff);
+
+  // lane counts from stage D
+  logic                            lane_valid;
+  logic [7:0]                      lane_slot;
+  logic                            count_valid;
+  logic [7:0]                      count_slot;
+  logic [NUM_LANES-1:0][15:0]      count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_valid <= 1'b0;
+      count_valid <= 1'b0;
+    end else begin
+      lane_valid <= scan_read_valid;
+      count_valid <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_slot <= scan_read_slot;
+    count_slot <= lane_slot;
+    count <= lane_count;
+  end
+
+  // quad sums and prefixes within each quad of lanes
+  logic                            quad_valid;
+  logic [7:0]                      quad_slot;
+  logic                            quad_rank_start;
+  logic [QUADS-1:0][15:0]          quad_sum;
+  logic [NUM_LANES-1:0][15:0]      quad_prefix;
+  logic [7:0]                      rank_mask;
+
+  assign rank_mask = 8'((9'd1 << expert_shift) - 9'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quad_valid <= 1'b0;
+    end else begin
+      quad_valid <= count_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    quad_slot <= count_slot;
+    quad_rank_start <= (count_slot & rank_mask) == 8'd0;
+  end
+
+  if (NUM_LANES == 2) begin : g_pair
+    always_ff @(posedge clk) begin
+      quad_prefix[0] <= 16'd0;
+      quad_prefix[1] <= count[0];
+      quad_sum[0] <= count[0] + count[1];
+    end
+  end else begin : g_quads
+    for (genvar m = 0; m < QUADS; m++) begin : g_quad
+      always_ff @(posedge clk) begin
+        quad_prefix[4 * m] <= 16'd0;
+        quad_prefix[4 * m + 1] <= count[4 * m];
+        quad_prefix[4 * m + 2] <= count[4 * m] + count[4 * m + 1];
+        quad_prefix[4 * m + 3] <= (count[4 * m] + count[4 * m + 1]) + count[4 * m + 2];
+        quad_sum[m] <= (count[4 * m] + count[4 * m + 1]) + (count[4 * m + 2] + count[4 * m + 3]);
+      end
+    end
+  end
+
+  // rank offset, slot total and lane cursors
+  logic [15:0]                     running;
+  logic [15:0]                     offset;
+  logic [15:0]                     total;
+  logic [NUM_LANES-1:0][15:0]      lane_prefix;
+  logic [31:0]                     table_word;
+
+  assign offset = quad_rank_start ? 16'd0 : running;
+
+  always_comb begin
+    total = quad_sum[0];
+    for (int m = 1; m < QUADS; m++) begin
+      total = total + quad_sum[m];
+    end
+    for (int k = 0; k < NUM_LANES; k++) begin
+      lane_prefix[k] = quad_prefix[k];
+      if (k >= 4) begin
+        lane_prefix[k] = quad_sum[0] + quad_prefix[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_write_valid <= 1'b0;
+      running <= 16'd0;
+    end else begin
+      scan_write_valid <= quad_valid;
+      if (quad_valid) begin
+        running <= offset + total;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_write_slot <= quad_slot;
+    table_word <= {offset, total};
+    for (int k = 0; k < NUM_LANES; k++) begin
+      scan_write_cursor[k] <= offset + lane_prefix[k];
+    end
+  end
+
+  // pulsed two cycles ahead of the last write, so that the first cursor read
+  // of the assign pass follows that write by one cycle
+  assign scan_done = count_valid & (count_slot == 8'hff);
+
+  // offset tables: scan write, then layout read, then register read
+  logic [1:0]       register_grant;
+  logic             register_busy;
+  logic             register_pending;
+  logic             register_parity;
+  logic             layout_parity;
+  logic [1:0][31:0] table_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      register_pending <= 1'b0;
+      ofs_rd_ack <= 1'b0;
+    end else begin
+      register_pending <= 1'b0;
+      for (int q = 0; q < 2; q++) begin
+        if (register_grant[q]) begin
+          register_pending <= 1'b1;
+        end
+      end
+      ofs_rd_ack <= register_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ofs_rd_req) begin
+      register_parity <= ofs_rd_parity;
+    end
+    if (layout_read_valid) begin
+      layout_parity <= layout_read_parity;
+    end
+    if (register_pending) begin
+      ofs_rd_data <= table_data[register_parity];
+    end
+  end
+
+  assign register_busy = register_pending | ofs_rd_ack;
+  assign layout_read_data = table_data[layout_parity];
+
+  for (genvar q = 0; q < 2; q++) begin : g_table
+    logic       scan_write;
+    logic       layout_read;
+    logic       enable;
+    logic [7:0] address;
+
+    assign scan_write = scan_write_valid & (scan_parity == 1'(q));
+    assign layout_read = layout_read_valid & (layout_read_parity == 1'(q));
+    assign register_grant[q] = ofs_rd_req & ~register_busy & (ofs_rd_parity == 1'(q)) & ~scan_write & ~layout_read;
+    assign enable = scan_write | layout_read | register_grant[q];
+
+    always_comb begin
+      if (scan_write) begin
+        address = scan_write_slot;
+      end else if (layout_read) begin
+        address = layout_read_addr;
+      end else begin
+        address = ofs_rd_addr;
+      end
+    end
+
+    sram_256x32 u_sram (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (scan_write),
+      .address    (address),
+      .write_data (table_word),
+      .read_data  (table_data[q])
+    );
+
+    // the layout of a parity is sent before its next scan can start
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(scan_write && layout_read));
+      end
+    end
+  end
+
+endmodule
