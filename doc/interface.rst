@@ -285,7 +285,8 @@ effect.
 * ``ARM``: writing 1 to the bit of an armed parity. Writing 0 has no effect.
 * ``SRC_BASE_*_q`` and ``RESULT_BASE_*_q``: parity q armed.
 * ``ROW_BEATS``, ``EXPERT_SHIFT`` and ``EXPERT_MAP``: either parity armed.
-* ``ROW_BEATS``: a value of 0 or above 256. ``EXPERT_SHIFT``: above 8.
+* ``ROW_BEATS``: a value of 0 or above 256 in bits [8:0]. ``EXPERT_SHIFT``:
+  above 8 in bits [3:0]. Higher bits are ignored.
 
 Batch rules
 ~~~~~~~~~~~

@@ -127,8 +127,9 @@ Errors never stall the block.
   response, because the arrival bit is set when the first copy is accepted
   for writing.
 
-* A row left over from the previous batch of its parity is dropped as a
-  duplicate. A row still open when its batch is released is closed as broken
+* Each row record carries a generation bit of its parity, which toggles at
+  each count start of that parity. A row left over from the previous batch of
+  its parity is of the other generation and is dropped as a duplicate. A row still open when its batch is released is closed as broken
   and then dropped.
 * If a write error and a broken row are recorded in the same cycle, the write
   error is kept. A write response with the wrong ID and OKAY is recorded with
@@ -153,7 +154,7 @@ index_buffer   one batch of physical IDs, 64 bits a token       8 x 256x64   mid
 slot_scan      lane sums, lane prefixes, rank offsets, cursor   offset       middle
                write-back, offset tables, register reads        tables
 layout_tx      layout flits read from the offset table          \            middle
-assign         token walk, cursor requests, descriptor queues   \            middle
+assign_pass    token walk, cursor requests, descriptor queues   \            middle
 row_fetch      AR bursts, R data into staging, poison           \            west to east
 row_staging    four one-row banks, AND-OR bank merge per slice  16 x 256x128 east
 link_tx        header, flit mux, layout then data, credits      \            east band
@@ -212,19 +213,28 @@ Each lane serves one table access a cycle in four stages:
 Stage Action
 ===== ==========================================================================
 R     table read of word p[7:1] is issued
-D     read data is registered
-I     the selected half is modified (count + 1, cursor + 1, or replaced by the
-      scan's value); the youngest matching value among stages I, W and the last
-      three completed writes is used in place of the read data
-W     the half is written with a 32-bit mask
+D     read data is registered; the word is compared with the operations ahead
+I     the word is taken from the youngest match (below), and the operation's half
+      is modified (count + 1 or cursor + 1)
+W     the word is written with a 32-bit mask on the operation's half
 ===== ==========================================================================
 
-A read in R misses any write that lands in the same or a later cycle, so the
-value for slot p in stage I comes from the youngest of: the operation ahead of
-it in W, the writes of the previous three cycles, and the table. The writes of
-the other half of the same word never conflict, because of the mask. The
-same pipeline advances cursors in the assign pass and returns the old cursor
-as the destination row. The lane pipeline is model-checked (``make model``).
+A read in R misses any write that lands in the same or a later cycle, and a
+read of a word written in the same cycle returns X for both halves. Forwarding
+therefore matches on the table word (p[7:1]), not on the slot, and supplies the
+whole 64-bit word as the matching operation left it. The sources, youngest
+first, are the operation in W and the lane writes of the previous three
+cycles; otherwise the registered read data is used. The write stays masked to
+the operation's own half. The history shifts every cycle, so an idle cycle
+leaves an empty entry, and it records count and assign writes only. The scan's
+first read comes in the cycle after the last count write, and the assign pass
+reads its first cursor in the cycle after the last scan write-back, so scan
+write-backs need no forwarding. The same pipeline advances cursors in the
+assign pass and returns the old cursor as the destination row.
+
+The rule is model-checked (``make model``). With slot matching, experts 4, 9,
+9, 5 back to back lose data, and with fewer than two past writes experts 5, 9,
+9, 5 do. The third past write is never needed, and is kept as margin.
 
 Scan pipeline
 -------------
@@ -248,16 +258,19 @@ destination row. The internal chain at 8 lanes:
 ======================================================================= ======
 Step                                                                     Cycles
 ======================================================================= ======
-last beat to its table write (input flop, two map stages, R, D, I, W)   7
+last beat to the first scan read (input flop, two map stages, R, D, I, W) 6
 scan of 256 slots, one a cycle                                          256
-scan pipeline to the last cursor write                                  5
-assign pass to the first destination row (index read, cursor read, add) 5
-total                                                                   273
+scan pipeline to the last cursor write (D, count register, two adders)  4
+assign pass to the first destination row (index read, cursor read, add) 4
+total                                                                   270
 ======================================================================= ======
 
 At fewer lanes the last token's slots enter the lanes over ``8 / NUM_LANES``
-cycles, which adds up to 3 cycles (276 at 2 lanes). The margin is seven
-cycles, so every added stage needs a matching saving. The ``LATENCY``
+cycles, which adds up to 6 cycles (272 at 4 lanes, 276 at 2). These figures
+were measured in simulation. The margin is ten cycles, so every added stage
+needs a matching saving. The scan's done pulse comes two cycles before its last
+offset-table write, so ``layout_tx`` waits one more cycle before it reads the
+table. The ``LATENCY``
 register holds the figure of the last batch.
 
 Throughput
@@ -363,8 +376,13 @@ the two synchronizer stages, the cycle that withdraws the request and one of
 margin, so the core never sees a withdrawn request after its reset.
 
 ``cfg_rst_n`` resets ``cfg_port`` alone. After it, ``cfg_port`` accepts
-nothing until it has seen the core's acknowledge low. A write whose request
-had reached the core before a ``cfg_rst_n`` may or may not take effect.
+nothing until it has seen the core's acknowledge low. A request that falls
+before ``regs`` has answered it counts as withdrawn: the access finishes but no
+acknowledge is raised. This matters because an offset-table read can wait
+about 260 ``clk`` cycles during a scan, longer than a register-port reset, and
+its late acknowledge would otherwise answer the next request. A write whose
+request had reached the core before a ``cfg_rst_n`` may or may not take
+effect.
 
 Scan
 ~~~~
@@ -465,8 +483,8 @@ ofs_rd_parity       1
 ofs_rd_addr         8
 =================== ======== ============================================================
 
-Dispatch front (router_in, expert_map, lanes, index_buffer, slot_scan, layout_tx, assign)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Dispatch front (router_in, expert_map, lanes, index_buffer, slot_scan, layout_tx, assign_pass)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================== ======== ============================================================
 Signal              Width    Meaning
@@ -555,6 +573,7 @@ Register port
 ``cfg_port`` holds ``xreq``, ``xwe``, ``xaddr[11:0]`` and ``xwdata[31:0]`` in
 ``cfg_clk`` flops. ``regs`` synchronizes ``xreq`` by three stages, performs the
 access and answers with ``xack``, ``xerr`` and ``xrdata[31:0]`` in ``clk``
-flops, held while ``xack`` is high; ``xrdata`` has no reset. ``cfg_port``
+flops, held while ``xack`` is high; ``xrdata`` and ``xerr`` have no reset, so
+an acknowledge seen before a core reset completes with its data and error bit. ``cfg_port``
 synchronizes ``xack`` by two stages, and ``rst_n`` by two stages into
 ``core_in_reset``.

@@ -8,11 +8,6 @@ module writeback (
   input  logic [1:0][41:0]      result_base,
   input  logic                  count_start,
   input  logic                  count_parity,
-  // not used since the epochs follow the count start; kept until the top drops the connection
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                  tx_batch_start,
-  input  logic                  tx_batch_parity,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // row records from link_rx
   input  logic                  record_push,
