@@ -1,0 +1,248 @@
+Lazulite-EDM design review
+==========================
+
+The architecture plan was reviewed before design work by working concrete
+cases through it: ordinary operation, limits, errors and mode changes, and the
+budgets. Every fault below was shown with a failing case, and the
+Lazulite-EDM specification carries every fix. The same review found these
+sound: field widths at 2,048 tokens with every expert on one rank, the
+capacity of the index buffer, lane tables and scoreboard, the 273-cycle
+internal chain (276 at two lanes), macro area against the outline, pins per
+edge, port budgets with a flop at each pin, SRAM read paths with the derate,
+one token and one flit a cycle, and one scan chain per clock domain.
+
+Runs named ``+test=...`` are testbench runs. The layout items are covered by
+the global-route congestion of the placement run and by the IR drop and
+grid-share reports at sign-off, none of which has been run yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Batches back to back. Batch 3 can take its first beat one cycle after
+       batch 1, of the same parity, is released, before software has
+       rewritten ``src_base`` and ``result_base``, so it reads and
+       overwrites the rows of batch 1.
+     - high
+     - An arm bit per parity, set by software after it loads the parity's
+       registers and cleared at full release. The count pass waits for it,
+       and writes to an armed parity's registers get ``cfg_err``.
+     - ``+test=back_to_back`` (late arming), ``+test=registers`` (write
+       rules)
+   * - 2
+     - A core reset during a register read. The acknowledge reaches
+       ``cfg_clk`` in about half the cases and the read data is sampled
+       after the reset has cleared it, so a wrong value or a lost write is
+       acknowledged without error.
+     - high
+     - The core's reset state is synchronized into ``cfg_clk`` and a
+       waiting request is answered with ``cfg_err``. The read data register
+       is not cleared by the core reset. ``rst_n`` lasts at least 64 ``clk``
+       and 4 ``cfg_clk`` cycles.
+     - ``+test=core_reset`` (reset in each cycle of a transfer),
+       ``+test=both_resets``
+   * - 3
+     - While ``rst_n`` passes its synchronizer, ``rtr_ready`` and the AXI
+       valids stay high for two or three cycles, so beats are accepted and
+       lost and AXI transfers meet a partner in reset. Credit pulses from a
+       partner that leaves reset earlier are lost.
+     - high
+     - Handshake outputs forced low by ``rst_n`` through a gate after the
+       pin flop. Credit counts start from reset values, and no port trades
+       until the clear pass ends. Receive credits were changed again by case
+       6 of the second review.
+     - ``+test=core_reset`` (reset entry in mid-traffic on every port,
+       credit count after reset)
+   * - 4
+     - Two single-port one-row return banks. A bank is refilled only after
+       it drains and its credit makes the round trip, which loses about
+       three cycles a row (988 beats per 1,000 cycles at 256-beat rows, 977
+       at 64). At one-beat rows the scoreboard's two accesses per arrival
+       limit the rate too.
+     - high
+     - A 512-beat return ring with beat i in bank i mod 2. Link writes win
+       and the writeback's read yields one cycle on a collision. Full rate
+       is stated for rows of 16 beats or more.
+     - ``+test=workload``, figure ``rx_beats_per_kcycle``
+   * - 5
+     - An error response for one slot is taken as success, so the token is
+       released with a missing result and nothing records it. Withholding
+       the arrival bit instead would stop release for good.
+     - high
+     - Any response completes the row. The first error is kept in a sticky
+       register, the batch is marked and its later releases carry the error
+       bit. A read error poisons the row's flit headers.
+     - ``+test=errors`` (injected read and write errors), ``make model``
+       (credit_return)
+   * - 6
+     - A 64-token batch behind a 2,048-token batch of 256-beat rows. The
+       long batch's last four tokens fill the one descriptor queue, which
+       frees an entry every 2,048 cycles, so the short batch's first address
+       comes about 1,980 cycles after its last beat.
+     - high
+     - One descriptor queue per parity, and the transmitter serves the
+       older batch first.
+     - ``+test=back_to_back`` (a short batch behind a long one), figure
+       ``first_address_latency_cycles``
+   * - 7
+     - A lane with experts 5, 9, 5 back to back. Token 2 reads the count
+       before the write of token 0 lands, and token 0 is in no forwarding
+       stage, so one update is lost and two tokens get the same row.
+       Experts 5, 9, 9, 5 read a word in the cycle in which it is written.
+     - medium
+     - Forward the youngest match among the operation in W and the last
+       three writes. The lane model added matching on the table word with
+       both halves (see the last table).
+     - ``make model`` (lane_pipeline and its variants), ``+test=collisions``
+       (patterns 5, 9, 5 and 5, 9, 9, 5)
+   * - 8
+     - The beat after ``last`` is accepted before ``rtr_ready`` can fall,
+       while the lanes are busy with the batch for about 273 cycles, so it
+       is dropped or counted into the old batch.
+     - medium
+     - The plan's skid buffer was replaced by case 4 of the second review.
+       ``rtr_ready`` is computed from the pins and falls in the cycle after
+       the beat that ends the batch.
+     - ``+test=back_to_back`` (``rtr_valid`` held high across batch ends)
+   * - 9
+     - The testbench cannot see inside the block, and the first data flit
+       waits for layout flits read from the single-port offset table after
+       the scan (about cycle 526), so the 280-cycle bound can be neither
+       measured nor met at the port.
+     - high
+     - The bound is taken at the first destination row and kept in the
+       ``LATENCY`` register, which the testbench checks against the first
+       data flit. Row fetch starts in the count pass. How layout flits are
+       formed was changed again by case 1 of the second review.
+     - figure ``first_address_latency_cycles`` in every run that prints it
+   * - 10
+     - One feed point per bump with 0.544 um straps at the full track
+       shares drops about 18 mV against the 18.9 mV limit, before vias,
+       macro pins and rails.
+     - medium
+     - The plan's 20 um landing pad was replaced by case 5 of the second
+       review, so that every same-rail M7 strap that crosses a bump's 20 um
+       window is fed.
+     - IR drop and grid-share reports at sign-off, not run yet
+   * - 11
+     - The flit mux pulls all four staging banks' read buses east over the
+       staging columns, 640 wires a slice on M6, the only east-west layer
+       over the macros (81% of the tracks that the grid leaves).
+     - medium
+     - The banks of each slice are merged in the channels by an AND-OR
+       chain, so one 128-bit bus crosses each column (about 49%).
+     - global-route congestion of the placement run, not run yet
+
+Second review
+-------------
+
+The changed architecture was reviewed in the same way. Each case is settled
+in the specification (Changes to the plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 1
+     - Layout flits assembled from the scan's output had nowhere to wait
+       while the link was sending the older batch.
+     - high
+     - Fixed. ``layout_tx`` reads the offset table once the transmitter
+       reaches the batch, and the latency bound is taken at the first
+       destination row.
+     - ``+test=back_to_back`` (layout flits behind the older batch),
+       ``+test=workload``
+   * - 2
+     - A duplicate result that arrived after its token was released set a
+       bit in a cleared scoreboard word, which the next batch of that
+       parity then took as an arrival.
+     - high
+     - Fixed. Rows of tokens that the release unit has passed are dropped.
+       The arrival bit is set when the writeback accepts a row, so a
+       duplicate that arrives while the first copy awaits its response is
+       dropped too, and release waits for the responses of rows accepted
+       before the mask was seen full.
+     - ``+test=errors`` (duplicates before and after the first copy's
+       response, a duplicate of a released token), ``make model``
+       (credit_no_passed_check)
+   * - 3
+     - One out-of-order beat left its row open, so the batch hung and the
+       credits of the dropped flits were lost.
+     - high
+     - Fixed. The broken row is closed, written with zeros for its missing
+       beats, recorded as an error and its arrival bit set. Dropped flits'
+       credits come back through the grant rule.
+     - ``+test=errors`` (out-of-order beats), ``make model``
+       (credit_broken_dropped)
+   * - 4
+     - The skid buffer took the beat after a short batch's last beat, and
+       that beat then waited millions of cycles for its count pass.
+     - high
+     - Fixed. No skid buffer. ``rtr_ready`` is computed from the pins and
+       falls in the cycle after the beat that ends the batch.
+     - ``+test=back_to_back`` (``rtr_valid`` held high across batch ends)
+   * - 5
+     - Solid M7 bump pads alone took 32% of M7 against the 25% limit.
+     - high
+     - Fixed. No pads. Each bump lands on the same-rail M7 straps within
+       its 20 um window.
+     - grid-share report and IR drop at sign-off, not run yet
+   * - 6
+     - A link controller that started with 512 credits could send result
+       flits into a core still in reset.
+     - high
+     - Fixed. The controller starts with no credits, and the block grants
+       them by pulses after the clear pass.
+     - ``+test=core_reset`` (credit count after reset), ``make model``
+       (credit_start_full)
+
+Protocol models
+---------------
+
+The model checks of the lane pipeline and the return path (Lazulite-EDM
+protocol models) found two more faults in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Lane forwarding matched on the slot. With experts 4, 9, 9, 5 back to
+       back, the read of word 2 for expert 5 meets the write of the half of
+       expert 4. The table returns an unknown word, and no forwarding source
+       holds expert 5.
+     - medium
+     - Forwarding matches the table word and supplies the whole 64-bit word
+       as the matching operation left it.
+     - ``make model`` (lane_slot_match), ``+test=collisions`` (pattern 4,
+       9, 9, 5)
+   * - 2
+     - A duplicate row waits in the return path, behind a stalled write or
+       as an open row whose last beat comes late, while its batch is
+       released and the next batch of its parity starts. It then sets an
+       arrival bit of the new batch.
+     - medium
+     - Every row record carries its parity's generation bit, which changes
+       at each count pass of that parity, and the writeback drops a row of
+       another generation.
+     - ``make model`` (credit_no_generation), ``+test=errors`` (duplicate
+       row whose last beat arrives after its batch is released)
