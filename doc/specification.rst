@@ -281,7 +281,11 @@ reads one staging bank per row while row fetch fills the others, so no bank is
 read and written at once. A row occupies the transmitter for
 ``8 * row_beats`` cycles and the fetch for ``row_beats`` cycles plus the AXI
 read latency, so with four banks the link is fed every cycle for rows of 16
-beats or more. Layout flits are sent between batches and count as flits.
+beats or more. Layout flits are sent between batches and count as flits. The
+offset table gives one entry a cycle, so ``layout_tx`` fills a flit in 16
+cycles and a batch's layout holds the link for about 18 cycles a flit (about
+290 cycles at 16 flits, about 4,600 at ``expert_shift`` 0). This gap comes
+once a batch and lies outside the latency chain.
 
 The return ring takes a link write every cycle. The writeback unit's ring read
 yields one cycle when it meets a write in the same bank, after which the two
