@@ -55,8 +55,10 @@
   "bench": {
     "top": "lazulite_edm_tb",
     "files": [
+      "tb/lazulite_bench_if.sv",
       "model/lazulite_model_pkg.sv",
       "tb/lazulite_bench_pkg.sv",
+      "tb/lazulite_software.sv",
       "tb/router_source.sv",
       "tb/axi_memory.sv",
       "tb/link_controller.sv",
