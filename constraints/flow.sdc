@@ -72,8 +72,13 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_chain_inputs "scan_in\[$chain\]"
     lappend core_chain_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_clock -max 300 [get_ports [concat scan_en $core_chain_inputs]]
+set_input_delay {*}$core_clock -max 300 [get_ports $core_chain_inputs]
 set_input_delay {*}$core_clock -min 0 [get_ports [concat scan_en $core_chain_inputs]]
+
+# scan_en switches only between shift and capture, and the shift mode times it at
+# 10 ns; at the core rate it gets no outside budget, so that the layout builds its
+# buffer tree without charging the tester's delay to every flop
+set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
 set_output_delay {*}$core_clock -max 300 [get_ports $core_chain_outputs]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_chain_outputs]
 

@@ -1,0 +1,48 @@
+export DESIGN_NAME = lazulite_edm
+export PLATFORM = asap7
+
+# seven-layer copy of the platform, made by platform7.py under build/
+export PLATFORM_DIR = $(abspath $(DESIGN_DIR)/../build/platform/asap7_7m)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(abspath $(DESIGN_DIR)/../build/synth/$(DESIGN_NAME).v)
+export SDC_FILE ?= $(abspath $(DESIGN_DIR)/../constraints/flow.sdc)
+
+# libraries: LVT first, so flops, taps, ties and fill are LVT; SLVT for late paths.
+# The RVT buffers are read only for the port driver that the constraints name.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64, \
+                           $(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+                         $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64, \
+                           $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan: the first full synthesis has 11,077 um2 of cells (LEF area) and the macros
+# 43,679 um2, so 63% starting utilization asks for 86,903 um2 of core. At 1.6:1
+# standing north to south that is 233.064 x 372.870 um (4,316 sites by 1,381 rows).
+# The margin of 2.16 um is a whole number of rows and of M4 pitches.
+export DIE_AREA = 0 0 237.384 377.19
+export CORE_AREA = 2.16 2.16 235.224 375.03
+export FOOTPRINT_TCL = $(DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# macro keep-out: rows stop 2 um from every macro
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+
+# power grid
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# routing: M2 to M7 for signals, clocks from M4
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

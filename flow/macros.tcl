@@ -1,0 +1,120 @@
+# macros by master and hierarchy, in natural name order
+proc macro_group { master hierarchy count } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master && [string match "*${hierarchy}*" [$inst getName]] } {
+      dict set found [$inst getName] $inst
+    }
+  }
+  if { [dict size $found] != $count } {
+    utl::error FLW 101 "expected $count $master under $hierarchy, found [dict size $found]"
+  }
+  set group {}
+  foreach name [lsort -dictionary [dict keys $found]] {
+    lappend group [dict get $found $name]
+  }
+  return $group
+}
+
+proc master_size { inst } {
+  set master [$inst getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+proc snap_up { value pitch } {
+  return [expr { round(ceil($value / $pitch - 1e-6) * $pitch * 1000.0) / 1000.0 }]
+}
+
+proc snap_down { value pitch } {
+  return [expr { round(floor($value / $pitch + 1e-6) * $pitch * 1000.0) / 1000.0 }]
+}
+
+proc put_macro { inst x y orientation } {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+set core [[ord::get_db_block] getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+set core_ux [ord::dbu_to_microns [$core xMax]]
+set core_uy [ord::dbu_to_microns [$core yMax]]
+set m4_pitch 0.048
+set site_width 0.054
+
+set staging [macro_group fakeram_256x128 u_row_staging 16]
+set return_buffer [macro_group fakeram_256x128 u_return_buffer 8]
+set index_buffer [macro_group fakeram_256x64 u_index_buffer 8]
+set lane_tables [macro_group fakeregfile_128x64 u_lane 8]
+set offset_tables [macro_group fakeram7_256x32 u_slot_scan 2]
+set scoreboard [macro_group fakeram7_256x32 u_scoreboard 4]
+
+lassign [master_size [lindex $staging 0]] wide_width slice_height
+lassign [master_size [lindex $index_buffer 0]] index_width index_height
+lassign [master_size [lindex $lane_tables 0]] lane_width lane_height
+lassign [master_size [lindex $offset_tables 0]] narrow_width narrow_height
+
+# bands and channels hold port flops, hold buffers and the bank merge
+set axi_band 12.0
+set link_band 12.0
+set staging_channel 14.0
+set return_channel 14.0
+set least_channel 12.0
+
+# macro heights are whole M4 pitches, so stacks from a snapped edge keep every pin on a track
+set south [snap_up $core_ly $m4_pitch]
+set north [snap_down $core_uy $m4_pitch]
+
+# slice s is macro row s from the south
+set slice_y {}
+for { set slice 0 } { $slice < 4 } { incr slice } {
+  lappend slice_y [expr { $south + $slice * $slice_height }]
+}
+
+# return buffer: bank 0 faces the axi band, bank 1 backs onto it and faces the middle
+set return_x [snap_up [expr { $core_lx + $axi_band }] $site_width]
+foreach inst $return_buffer index [lsearch -all $return_buffer *] {
+  set bank [expr { $index / 4 }]
+  set slice [expr { $index % 4 }]
+  set x [expr { $return_x + $bank * $wide_width }]
+  put_macro $inst $x [lindex $slice_y $slice] [lindex {R0 MY} $bank]
+}
+set return_east [expr { $return_x + 2 * $wide_width }]
+
+# row staging: bank b is column b, in back-to-back pairs. Banks 1 and 2 face each
+# other across one channel, bank 0 faces the middle and bank 3 the link band, so the
+# bank merge runs east and crosses every column once.
+set bank3_x [snap_down [expr { $core_ux - $link_band - $wide_width }] $site_width]
+set bank1_x [snap_down [expr { $bank3_x - 2 * $wide_width - $staging_channel }] $site_width]
+set column_x [list [expr { $bank1_x - $wide_width }] $bank1_x [expr { $bank3_x - $wide_width }] $bank3_x]
+foreach inst $staging index [lsearch -all $staging *] {
+  set bank [expr { $index / 4 }]
+  set slice [expr { $index % 4 }]
+  put_macro $inst [lindex $column_x $bank] [lindex $slice_y $slice] [lindex {R0 MY R0 MY} $bank]
+}
+
+# index buffer faces the lanes, with the channel of staging bank 0 behind it
+set index_x [snap_down [expr { [lindex $column_x 0] - $staging_channel - $index_width }] $site_width]
+foreach inst $index_buffer index [lsearch -all $index_buffer *] {
+  put_macro $inst $index_x [expr { $south + $index * $index_height }] R0
+}
+
+# middle spine on the north core edge: scoreboard and offset tables face west to
+# the writeback and release side, lane tables face east to the lanes and the map
+set spine_x [snap_up [expr { $return_east + $return_channel }] $site_width]
+set lane_x [expr { $spine_x + $narrow_width }]
+set lane_region [expr { $index_x - $lane_x - $lane_width }]
+if { $lane_region < $least_channel } {
+  utl::error FLW 102 "the lane region is [format %.1f $lane_region] um wide; the core is too narrow"
+}
+set spine_west [concat $scoreboard $offset_tables]
+foreach inst $spine_west index [lsearch -all $spine_west *] {
+  put_macro $inst $spine_x [expr { $north - ($index + 1) * $narrow_height }] R0
+}
+foreach inst $lane_tables index [lsearch -all $lane_tables *] {
+  put_macro $inst $lane_x [expr { $north - ($index + 1) * $lane_height }] MY
+}
+
+utl::info FLW 103 [format "macros placed; axi band %.1f, return channel %.1f, lane region %.1f, staging channels %.1f, link band %.1f um" \
+  [expr { $return_x - $core_lx }] [expr { $spine_x - $return_east }] $lane_region \
+  [expr { [lindex $column_x 0] - $index_x - $index_width }] [expr { $core_ux - $bank3_x - $wide_width }]]
