@@ -1,0 +1,95 @@
+# layout with laypnr through the stock flow, up to placement
+
+FLOW_OUT := $(BUILD)/flow
+PLATFORM_OUT := $(BUILD)/platform/asap7_7m
+FLOW_NETLIST ?= $(BUILD)/synth/$(TOP).v
+FLOW_SDC ?= constraints/flow.sdc
+FLOW_RESULTS = $(FLOW_OUT)/results/asap7/$(TOP)/base
+FLOW_REPORTS = $(FLOW_OUT)/reports/asap7/$(TOP)/base
+LAYPNR := /usr/local/bin/laypnr
+
+# the platform sets its list with '=', so only the command line adds DFFHQx4 and the
+# RVT cells to it; scan flops stay free so that repair can size them
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_OUT)) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+	SDC_FILE=$(abspath $(FLOW_SDC)) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+
+.PHONY: platform floorplan place place-report place-picture check-floorplan
+
+platform: $(PLATFORM_OUT)/changes.txt
+
+$(PLATFORM_OUT)/changes.txt: flow/platform7.py
+	python3 flow/platform7.py --output $(PLATFORM_OUT)
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+
+# the netlist and constraints go in as the synthesis step's results, so the stock
+# flow starts from them and runs no synthesis of its own
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SCRIPTS) $(PLATFORM_OUT)/changes.txt
+	@mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+place: $(FLOW_RESULTS)/3_place.def
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+# other OpenROAD sessions read the layout as DEF
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit -no_init -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl
+
+# congestion from a global route of the placed design, and the latest paths at SS
+define PLACE_REPORT_TCL
+source $$::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+global_route -congestion_report_file $$::env(REPORTS_DIR)/3_place_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+endef
+
+place-report: $(FLOW_RESULTS)/3_place.def
+	$(file > $(FLOW_OUT)/place_report.tcl,$(PLACE_REPORT_TCL))
+	$(ORFS) RUN_SCRIPT=$(abspath $(FLOW_OUT)/place_report.tcl) RUN_LOG_NAME_STEM=3_place_report run
+
+# picture of the placed layout: cells are drawn only at 0.2 um a pixel, so the image
+# is scaled down afterwards
+define PICTURE_TCL
+read_lef $(PLATFORM_OUT)/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $(PLATFORM_OUT)/lef/asap7sc7p5t_28_*_1x_*.lef $(PLATFORM_OUT)/lef/fake*.lef] {
+  read_lef $$lef
+}
+read_def $(FLOW_RESULTS)/3_place.def
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if { [$$layer getType] in {ROUTING CUT} } {
+    lappend options -display_option [list Layers/[$$layer getName] false]
+  }
+}
+save_image -resolution 0.2 {*}$$options $(FLOW_OUT)/3_place_full.png
+endef
+
+place-picture: $(FLOW_RESULTS)/3_place.def
+	$(file > $(FLOW_OUT)/picture.tcl,$(PICTURE_TCL))
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(FLOW_OUT)/picture.tcl
+	magick $(FLOW_OUT)/3_place_full.png -resize 600x -colors 64 $(FLOW_OUT)/3_place.png
+
+# placed design and flow settings against the floorplan targets
+CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+check-floorplan: $(CHECK_DEF)
+	FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_OUT) PLACED_DEF=$(CHECK_DEF) \
+	  SYNTH_NETLIST=$(FLOW_NETLIST) openroad -exit -no_init -no_splash flow/check_floorplan.tcl
