@@ -16,3 +16,12 @@ ci:
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+
+# the flow at full size as far as it goes, then the floorplan and scan targets
+ci-flow:
+	$(MAKE) --no-print-directory synth place place-report check-floorplan
+
+PLACED_DEF := $(BUILD)/flow/results/asap7/$(TOP)/base/3_place.def
+
+ci-early:
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
