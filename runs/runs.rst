@@ -1,0 +1,15 @@
+Runs
+====
+
+Every layout run that decided something, newest last. Timing is at the SS
+corner with the flow's constraints (scan flops, clock gates, 5% OCV, the
+specification's uncertainty). "Placement" is the placer's own wire estimate,
+"global route" the estimate after a global route of the placed design. Hold
+is not judged before the clock tree.
+
+========== ============ ============ ============ ===== ======== ===== ========= =================
+Run        Stage        WNS (ps)     TNS (ns)     Hold  Overflow DRC   Area um2  Record
+========== ============ ============ ============ ===== ======== ===== ========= =================
+place-01   placement    -362.8       -656.3       \     119      \     58,111    place-01.rst
+\          global route -287.0       -178.6       \
+========== ============ ============ ============ ===== ======== ===== ========= =================
