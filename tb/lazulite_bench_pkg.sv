@@ -94,7 +94,10 @@ package lazulite_bench_pkg;
   typedef enum int {
     BREAK_SKIP,
     BREAK_REPEAT,
-    BREAK_NEW_ROW
+    BREAK_NEW_ROW,
+    BREAK_OTHER_TOKEN,
+    BREAK_OTHER_SLOT,
+    BREAK_OTHER_PARITY
   } break_mode_t;
 
   typedef struct {

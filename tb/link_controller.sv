@@ -171,6 +171,17 @@ module link_controller (
           job.push_back(make_flit(row, cut.at - 1, OUTCOME_BREAK_DROP));
           for (int beat = cut.at; beat < batch.row_beats; beat++) job.push_back(make_flit(row, beat, OUTCOME_DROP_FLIT));
         end
+        // the next beat number, but of another row
+        BREAK_OTHER_TOKEN, BREAK_OTHER_SLOT, BREAK_OTHER_PARITY: begin
+          result_flit_t flit;
+          flit = make_flit(row, cut.at, OUTCOME_BREAK_DROP);
+          case (cut.mode)
+            BREAK_OTHER_TOKEN: flit.header[27:17] = 11'(row.token ^ 1);
+            BREAK_OTHER_SLOT: flit.header[16:14] = 3'(row.slot ^ 1);
+            default: flit.header[60] = ~flit.header[60];
+          endcase
+          job.push_back(flit);
+        end
         default: begin
           row_ref_t next;
           result_flit_t flit;
