@@ -52,12 +52,25 @@ module expert_map #(
     assign word[w] = entries;
   end
 
-  // register read
+  // register read, the word index is registered beside the map first
+  logic [5:0] read_word;
+
   always_ff @(posedge clk) begin
-    map_rd_data <= word[map_rd_word];
+    read_word <= map_rd_word;
+    map_rd_data <= word[read_word];
   end
 
-  // lane reads: word select, then entry select
+  // lane reads: the word index is decoded into two one-hot halves beside the map,
+  // then the word and the entry are selected
+  logic                            lookup_valid;
+  logic [10:0]                     lookup_token;
+  logic [1:0]                      lookup_phase;
+  logic                            lookup_end;
+  logic [NUM_LANES-1:0][7:0]       lookup_group;
+  logic [NUM_LANES-1:0][7:0]       lookup_member;
+  logic [NUM_LANES-1:0][1:0]       lookup_entry;
+  logic [NUM_LANES-1:0][31:0]      lookup_word;
+  logic                            lookup_clk;
   logic                            select_valid;
   logic [10:0]                     select_token;
   logic [1:0]                      select_phase;
@@ -67,9 +80,16 @@ module expert_map #(
   logic                            select_clk;
   logic                            physical_clk;
 
-  clock_gate u_select_gate (
+  clock_gate u_lookup_gate (
     .clk         (clk),
     .enable      (logical_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (lookup_valid),
     .test_enable (scan_en),
     .gated_clk   (select_clk)
   );
@@ -83,22 +103,44 @@ module expert_map #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      lookup_valid <= 1'b0;
       select_valid <= 1'b0;
       physical_valid <= 1'b0;
     end else begin
-      select_valid <= logical_valid;
+      lookup_valid <= logical_valid;
+      select_valid <= lookup_valid;
       physical_valid <= select_valid;
     end
   end
 
-  always_ff @(posedge select_clk) begin
-    select_token <= logical_token;
-    select_phase <= logical_phase;
-    select_end <= logical_end;
+  always_ff @(posedge lookup_clk) begin
+    lookup_token <= logical_token;
+    lookup_phase <= logical_phase;
+    lookup_end <= logical_end;
     for (int k = 0; k < NUM_LANES; k++) begin
-      select_word[k] <= word[logical_expert[k][7:2]];
-      select_entry[k] <= logical_expert[k][1:0];
+      lookup_group[k] <= 8'd1 << logical_expert[k][7:5];
+      lookup_member[k] <= 8'd1 << logical_expert[k][4:2];
+      lookup_entry[k] <= logical_expert[k][1:0];
     end
+  end
+
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      lookup_word[k] = '0;
+      for (int w = 0; w < 64; w++) begin
+        if (lookup_group[k][w / 8] && lookup_member[k][w % 8]) begin
+          lookup_word[k] = lookup_word[k] | word[w];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge select_clk) begin
+    select_token <= lookup_token;
+    select_phase <= lookup_phase;
+    select_end <= lookup_end;
+    select_word <= lookup_word;
+    select_entry <= lookup_entry;
   end
 
   always_ff @(posedge physical_clk) begin

@@ -34,6 +34,10 @@ module layout_tx (
   logic       capture_valid;
   logic [3:0] capture_position;
   logic       capture_last;
+  logic       word_valid;
+  logic [3:0] word_position;
+  logic       word_last;
+  logic [31:0] read_word;
   logic       flit_done;
 
   assign entries = (expert_shift >= 4'd4) ? 5'd16 : 5'(5'd1 << expert_shift);
@@ -102,14 +106,16 @@ module layout_tx (
     end
   end
 
-  // read data lands in its entry one cycle after the read
+  // read data registered once beside the tables, then into its entry
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_valid <= 1'b0;
+      word_valid <= 1'b0;
       layout_valid <= 1'b0;
     end else begin
       capture_valid <= layout_read_valid;
-      if (capture_valid && capture_last) begin
+      word_valid <= capture_valid;
+      if (word_valid && word_last) begin
         layout_valid <= 1'b1;
       end else if (layout_pop) begin
         layout_valid <= 1'b0;
@@ -120,10 +126,13 @@ module layout_tx (
   always_ff @(posedge clk) begin
     capture_position <= read_position;
     capture_last <= read_last;
+    word_position <= capture_position;
+    word_last <= capture_last;
+    read_word <= layout_read_data;
   end
 
   always_ff @(posedge clk) begin
-    if (capture_valid && capture_last) begin
+    if (word_valid && word_last) begin
       layout_hdr <= {2'b10, 1'b0, batch_parity, 8'(flit_first >> expert_shift), flit_first, entries, rank_end, batch_end, 37'd0};
     end
   end
@@ -134,17 +143,17 @@ module layout_tx (
     logic        selected;
     logic [31:0] entry;
 
-    assign selected = (capture_position == 4'(i));
+    assign selected = (word_position == 4'(i));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (capture_valid & (selected | (capture_position == 4'd0))),
+      .enable      (word_valid & (selected | (word_position == 4'd0))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= selected ? layout_read_data : 32'd0;
+      entry <= selected ? read_word : 32'd0;
     end
 
     assign layout_data[32 * i +: 32] = entry;

@@ -159,8 +159,8 @@ module lazulite_edm #(
   logic                          scan_read_valid;
   logic [7:0]                    scan_read_slot;
   logic [NUM_LANES-1:0][15:0]    lane_count;
-  logic                          scan_write_valid;
-  logic [7:0]                    scan_write_slot;
+  logic [NUM_LANES-1:0]          scan_write_valid;
+  logic [NUM_LANES-1:0][7:0]     scan_write_slot;
   logic [NUM_LANES-1:0][15:0]    scan_write_cursor;
   logic                          scan_done;
   logic                          scan_parity;
@@ -398,8 +398,8 @@ module lazulite_edm #(
       .scan_read_valid   (scan_read_valid),
       .scan_read_slot    (scan_read_slot),
       .scan_count        (lane_count[k]),
-      .scan_write_valid  (scan_write_valid),
-      .scan_write_slot   (scan_write_slot),
+      .scan_write_valid  (scan_write_valid[k]),
+      .scan_write_slot   (scan_write_slot[k]),
       .scan_write_cursor (scan_write_cursor[k]),
       .assign_valid      (assign_valid),
       .assign_slot       (assign_slot[k]),
@@ -630,6 +630,7 @@ module lazulite_edm #(
   writeback u_writeback (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .init_done         (init_done),
     .row_beats         (row_beats),
     .result_base       (result_base),

@@ -197,7 +197,8 @@ module link_rx (
     end
   end
 
-  // credit counts move on registered events, all in the same cycle
+  // credit counts move on registered events, all in the same cycle; a grant is counted
+  // at once but reaches the pin a cycle later, because the pin sits at the south end
   logic       arrived;
   logic       opened;
   logic       popped;
@@ -228,6 +229,7 @@ module link_rx (
   logic [10:0] beat_sum;
   logic [7:0]  record_sum;
   logic        grant;
+  logic        grant_held;
 
   assign beat_sum = 11'(beats_used) + 11'(granted);
   assign record_sum = 8'(records_held) + 8'(granted);
@@ -235,12 +237,14 @@ module link_rx (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      grant_held <= 1'b0;
       link_rx_credit <= 1'b0;
       granted <= '0;
       beats_used <= '0;
       records_held <= '0;
     end else begin
-      link_rx_credit <= grant;
+      grant_held <= grant;
+      link_rx_credit <= grant_held;
       granted <= granted + 7'(grant) - 7'(arrived);
       beats_used <= beats_used + 10'(ring_write_valid) - (freed ? 10'(freed_beats) : 10'd0);
       records_held <= records_held + 7'(opened) - 7'(popped);

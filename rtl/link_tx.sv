@@ -63,24 +63,90 @@ module link_tx #(
   logic       issue_layout;
   logic       issue;
 
+  // descriptor in service, taken from the queue head; the destination of each slot is
+  // chosen a cycle ahead through a one-hot copy of the slot, so the header needs no select
+  logic             held_valid;
+  logic             held_last;
+  logic [10:0]      held_token;
+  logic [7:0][31:0] held_dest;
+  logic             held_load;
+  logic             held_clk;
+  logic [7:0]       slot_select;
+  logic             slot_advance;
+  logic [31:0]      dest;
+  logic [31:0]      dest_following;
+
   always_ff @(posedge clk) begin
     last_beat <= row_beats[7:0] - 8'd1;
   end
 
   assign beat_last = beat == last_beat;
   assign row_end = beat_last && slot == 3'd7;
-  assign batch_end = row_end && desc_last[parity];
+  assign batch_end = row_end && held_last;
 
-  assign issue_data = data_phase && row_valid && desc_valid[parity] && credit_ok;
+  assign issue_data = data_phase && row_valid && held_valid && credit_ok;
   assign issue_layout = !data_phase && layout_valid && credit_ok;
   assign issue = issue_data || issue_layout;
 
   assign read_enable = issue_data;
   assign read_beat = beat;
   assign row_release = issue_data && row_end;
-  assign desc_pop[0] = issue_data && row_end && !parity;
-  assign desc_pop[1] = issue_data && row_end && parity;
   assign layout_pop = issue_layout;
+
+  // the next descriptor of the batch follows at a row end without a gap; after the
+  // batch end the parity turns first
+  assign held_load = desc_valid[parity] && (!held_valid || (issue_data && row_end && !held_last));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else if (held_load) begin
+      held_valid <= 1'b1;
+    end else if (issue_data && row_end) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  // the pop reaches the queue a cycle late, which is safe because the next load from
+  // the same queue comes a row of at least eight flits later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_pop <= '0;
+    end else begin
+      desc_pop[0] <= held_load && !parity;
+      desc_pop[1] <= held_load && parity;
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_last <= desc_last[parity];
+    held_token <= desc_token[parity];
+    held_dest <= desc_dest[parity];
+  end
+
+  assign slot_advance = issue_data && beat_last;
+
+  always_comb begin
+    dest_following = '0;
+    for (int k = 0; k < 8; k++) begin
+      dest_following = dest_following | (held_dest[k] & {32{slot_select[(k + 7) % 8]}});
+    end
+  end
+
+  // a slot change at slot 7 is a row end, where the row either takes the next
+  // descriptor or leaves the held one invalid, so the select needs no load term
+  always_ff @(posedge clk) begin
+    if (held_load || slot_advance) begin
+      dest <= (!held_valid || slot_select[7]) ? desc_dest[parity][0] : dest_following;
+    end
+  end
 
   // layout flits of a batch, then its rows, slot 0 first
   always_ff @(posedge clk) begin
@@ -89,6 +155,7 @@ module link_tx #(
       parity <= 1'b0;
       first_layout <= 1'b1;
       slot <= '0;
+      slot_select <= 8'd1;
       beat <= '0;
     end else begin
       if (issue_layout) begin
@@ -101,6 +168,7 @@ module link_tx #(
         if (beat_last) begin
           beat <= '0;
           slot <= slot + 3'd1;
+          slot_select <= {slot_select[6:0], slot_select[7]};
         end else begin
           beat <= beat + 8'd1;
         end
@@ -153,10 +221,8 @@ module link_tx #(
   logic         layout_issued;
   logic [63:0]  hdr_issued;
   logic [511:0] layout_issued_data;
-  logic [31:0]  dest;
   logic [63:0]  data_hdr;
 
-  assign dest = desc_dest[parity][slot];
   assign data_hdr = {2'b01, row_poison, parity, dest, row_token, slot, beat, beat_last, 5'd0};
 
   clock_gate u_issue_gate (
@@ -242,7 +308,7 @@ module link_tx #(
     link_tx_data <= flit_data;
   end
 
-  token_match: assert property (@(posedge clk) disable iff (rst) issue_data |-> row_token == desc_token[parity]);
+  token_match: assert property (@(posedge clk) disable iff (rst) issue_data |-> row_token == held_token);
   parity_match: assert property (@(posedge clk) disable iff (rst) issue_data |-> row_parity == parity);
   layout_match: assert property (@(posedge clk) disable iff (rst) issue_layout |-> layout_hdr[60] == parity);
 

@@ -81,7 +81,10 @@ module regs #(
 
   typedef enum logic [2:0] {
     IDLE,
+    DECODE,
+    SELECT,
     EXECUTE,
+    MAP_WAIT,
     MAP_READ,
     OFFSET_READ,
     ACKNOWLEDGE
@@ -96,12 +99,13 @@ module regs #(
   logic [31:0] access_data;
 
   logic [4:0]  index;
-  logic        aligned;
   logic        in_registers;
   logic        in_map;
   logic        in_offsets;
   logic        refused;
   logic [31:0] read_value;
+  logic        decoded_refused;
+  logic [31:0] decoded_value;
   logic        write_strobe;
   logic        register_write;
   logic        answer;
@@ -143,10 +147,17 @@ module regs #(
 
   // decode
   assign index = access_addr[6:2];
-  assign aligned = access_addr[1:0] == 2'd0;
-  assign in_registers = aligned && access_addr[11:7] == 5'd0;
-  assign in_map = aligned && access_addr[11:8] == 4'h4;
-  assign in_offsets = aligned && access_addr[11];
+
+  // the address decode and the read select are registered in turn, one cycle each,
+  // ahead of the access
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      in_registers <= access_addr[1:0] == 2'd0 && access_addr[11:7] == 5'd0;
+      in_map <= access_addr[1:0] == 2'd0 && access_addr[11:8] == 4'h4;
+      in_offsets <= access_addr[1:0] == 2'd0 && access_addr[11];
+    end
+  end
+
   assign selected_base = index[1] ? result_base[index[2]] : src_base[index[2]];
 
   always_comb begin
@@ -234,11 +245,20 @@ module regs #(
     end
   end
 
-  assign write_strobe = state == EXECUTE && access_write && !refused;
+  // only release can change an arm bit between the select and the access, and then
+  // the access acts as if it had come a cycle earlier
+  always_ff @(posedge clk) begin
+    if (state == SELECT) begin
+      decoded_refused <= refused;
+      decoded_value <= read_value;
+    end
+  end
+
+  assign write_strobe = state == EXECUTE && access_write && !decoded_refused;
   assign register_write = write_strobe && in_registers;
 
   // handshake
-  assign answer = (state == EXECUTE && (access_write || refused || in_registers))
+  assign answer = (state == EXECUTE && (access_write || decoded_refused || in_registers))
                || state == MAP_READ
                || (state == OFFSET_READ && ofs_rd_ack);
 
@@ -266,16 +286,25 @@ module regs #(
         case (state)
           IDLE: begin
             if (request) begin
-              state <= EXECUTE;
+              state <= DECODE;
             end
+          end
+          DECODE: begin
+            state <= SELECT;
+          end
+          SELECT: begin
+            state <= EXECUTE;
           end
           EXECUTE: begin
             if (in_map) begin
-              state <= MAP_READ;
+              state <= MAP_WAIT;
             end else begin
               ofs_rd_req <= 1'b1;
               state <= OFFSET_READ;
             end
+          end
+          MAP_WAIT: begin
+            state <= MAP_READ;
           end
           ACKNOWLEDGE: begin
             if (!request) begin
@@ -297,14 +326,14 @@ module regs #(
       response = map_rd_data;
     end else if (state == OFFSET_READ) begin
       response = ofs_rd_data;
-    end else if (!access_write && !refused) begin
-      response = read_value;
+    end else if (!access_write && !decoded_refused) begin
+      response = decoded_value;
     end
   end
 
   always_ff @(posedge clk) begin
     if (answer) begin
-      xerr <= state == EXECUTE && refused;
+      xerr <= state == EXECUTE && decoded_refused;
       xrdata <= response;
     end
   end

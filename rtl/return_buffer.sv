@@ -14,23 +14,31 @@ module return_buffer (
   output logic [511:0]          ring_read_data
 );
 
-  // east to west data pipeline, the middle stage is placed mid-die
+  // east to west data pipeline in three hops: the east and middle stages are placed
+  // at a third and two thirds of the way across, the write stage at the macro pins
+  logic [511:0] east_data;
   logic [511:0] middle_data;
   logic [511:0] write_data;
+  logic         middle_valid;
   logic         write_valid;
+  logic [8:0]   middle_index;
   logic [8:0]   write_index;
 
   always_ff @(posedge clk) begin
-    middle_data <= flit_data;
+    east_data <= flit_data;
+    middle_data <= east_data;
     write_data <= middle_data;
-    write_index <= ring_write_index;
+    middle_index <= ring_write_index;
+    write_index <= middle_index;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      middle_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      write_valid <= ring_write_valid;
+      middle_valid <= ring_write_valid;
+      write_valid <= middle_valid;
     end
   end
 
@@ -70,12 +78,18 @@ module return_buffer (
     end
   end
 
-  // read data two cycles after the read is taken
-  logic read_bank_held;
+  // read data two cycles after the read is taken; each slice has its own copy of the
+  // bank select, beside its macros
+  logic [3:0] read_bank_held;
 
   always_ff @(posedge clk) begin
-    read_bank_held <= read_bank;
-    ring_read_data <= bank_data[read_bank_held];
+    read_bank_held <= {4{read_bank}};
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : slice_read
+    always_ff @(posedge clk) begin
+      ring_read_data[128*s +: 128] <= bank_data[read_bank_held[s]][128*s +: 128];
+    end
   end
 
 endmodule

@@ -45,6 +45,7 @@ module row_fetch (
   localparam logic [1:0] IDLE    = 2'd0;
   localparam logic [1:0] ADDRESS = 2'd1;
   localparam logic [1:0] BURST   = 2'd2;
+  localparam logic [1:0] PAGE    = 2'd3;
 
   // token announcements, one count per parity
   logic [1:0][11:0] announced;
@@ -60,6 +61,8 @@ module row_fetch (
   logic        row_parity;
   logic [18:0] row_offset;
   logic [35:0] burst_page;
+  logic [18:0] page_low_following;
+  logic [17:0] page_high_following;
   logic [5:0]  burst_low;
   logic [8:0]  remaining;
   logic [6:0]  room;
@@ -169,6 +172,9 @@ module row_fetch (
           end
         end
         ADDRESS: begin
+          state <= PAGE;
+        end
+        PAGE: begin
           state <= BURST;
         end
         default: begin
@@ -187,13 +193,20 @@ module row_fetch (
     end
   end
 
+  // next page a cycle ahead, in halves: PAGE gives the first burst that cycle, and
+  // later bursts issue at most every other cycle
+  always_ff @(posedge clk) begin
+    page_low_following <= {1'b0, burst_page[17:0]} + 19'd1;
+    page_high_following <= burst_page[35:18] + 18'd1;
+  end
+
   // bursts after the first start on a page boundary
   always_ff @(posedge clk) begin
     if (state == ADDRESS) begin
       {burst_page, burst_low} <= src_base[row_parity] + {23'd0, row_offset};
       remaining <= row_beats;
     end else if (burst_issue && !fits) begin
-      burst_page <= burst_page + 36'd1;
+      burst_page <= {page_low_following[18] ? page_high_following : burst_page[35:18], page_low_following[17:0]};
       burst_low <= '0;
       remaining <= remaining - {2'd0, room};
     end

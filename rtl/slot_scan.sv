@@ -13,8 +13,8 @@ module slot_scan #(
   output logic [7:0]                      scan_read_slot,
   input  logic [NUM_LANES-1:0][15:0]      lane_count,
 
-  output logic                            scan_write_valid,
-  output logic [7:0]                      scan_write_slot,
+  output logic [NUM_LANES-1:0]            scan_write_valid,
+  output logic [NUM_LANES-1:0][7:0]       scan_write_slot,
   output logic [NUM_LANES-1:0][15:0]      scan_write_cursor,
 
   output logic                            scan_active,
@@ -39,6 +39,8 @@ module slot_scan #(
   // the lanes, the cycle after that operation's table write
   logic [2:0] start_delay;
   logic       read_last;
+  logic       table_write;
+  logic [7:0] table_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -53,7 +55,7 @@ module slot_scan #(
       if (physical_valid && physical_end) begin
         scan_active <= 1'b1;
         scan_parity <= count_parity;
-      end else if (scan_write_valid && scan_write_slot == 8'hff) begin
+      end else if (table_write && table_slot == 8'hff) begin
         scan_active <= 1'b0;
       end
 
@@ -71,12 +73,15 @@ module slot_scan #(
 
   assign read_last = scan_read_valid & (scan_read_slot == 8'hff);
 
-  // lane counts from stage D
+  // lane counts from stage D, added in pairs as they are registered
+  localparam int PAIRS = NUM_LANES / 2;
+
   logic                            lane_valid;
   logic [7:0]                      lane_slot;
   logic                            count_valid;
   logic [7:0]                      count_slot;
-  logic [NUM_LANES-1:0][15:0]      count;
+  logic [PAIRS-1:0][15:0]          pair_first;
+  logic [PAIRS-1:0][15:0]          pair_sum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -91,7 +96,10 @@ module slot_scan #(
   always_ff @(posedge clk) begin
     lane_slot <= scan_read_slot;
     count_slot <= lane_slot;
-    count <= lane_count;
+    for (int j = 0; j < PAIRS; j++) begin
+      pair_first[j] <= lane_count[2 * j];
+      pair_sum[j] <= lane_count[2 * j] + lane_count[2 * j + 1];
+    end
   end
 
   // quad sums and prefixes within each quad of lanes
@@ -103,6 +111,7 @@ module slot_scan #(
   logic [7:0]                      rank_mask;
 
   assign rank_mask = 8'((9'd1 << expert_shift) - 9'd1);
+  assign quad_rank_start = (quad_slot & rank_mask) == 8'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -114,63 +123,76 @@ module slot_scan #(
 
   always_ff @(posedge clk) begin
     quad_slot <= count_slot;
-    quad_rank_start <= (count_slot & rank_mask) == 8'd0;
   end
 
   if (NUM_LANES == 2) begin : g_pair
     always_ff @(posedge clk) begin
       quad_prefix[0] <= 16'd0;
-      quad_prefix[1] <= count[0];
-      quad_sum[0] <= count[0] + count[1];
+      quad_prefix[1] <= pair_first[0];
+      quad_sum[0] <= pair_sum[0];
     end
   end else begin : g_quads
     for (genvar m = 0; m < QUADS; m++) begin : g_quad
       always_ff @(posedge clk) begin
         quad_prefix[4 * m] <= 16'd0;
-        quad_prefix[4 * m + 1] <= count[4 * m];
-        quad_prefix[4 * m + 2] <= count[4 * m] + count[4 * m + 1];
-        quad_prefix[4 * m + 3] <= (count[4 * m] + count[4 * m + 1]) + count[4 * m + 2];
-        quad_sum[m] <= (count[4 * m] + count[4 * m + 1]) + (count[4 * m + 2] + count[4 * m + 3]);
+        quad_prefix[4 * m + 1] <= pair_first[2 * m];
+        quad_prefix[4 * m + 2] <= pair_sum[2 * m];
+        quad_prefix[4 * m + 3] <= pair_sum[2 * m] + pair_first[2 * m + 1];
+        quad_sum[m] <= pair_sum[2 * m] + pair_sum[2 * m + 1];
       end
     end
   end
 
-  // rank offset, slot total and lane cursors
-  logic [15:0]                     running;
-  logic [15:0]                     offset;
+  // slot total and lane prefixes across the quads
+  logic                            prefix_valid;
+  logic [7:0]                      prefix_slot;
   logic [15:0]                     total;
   logic [NUM_LANES-1:0][15:0]      lane_prefix;
-  logic [31:0]                     table_word;
-
-  assign offset = quad_rank_start ? 16'd0 : running;
-
-  always_comb begin
-    total = quad_sum[0];
-    for (int m = 1; m < QUADS; m++) begin
-      total = total + quad_sum[m];
-    end
-    for (int k = 0; k < NUM_LANES; k++) begin
-      lane_prefix[k] = quad_prefix[k];
-      if (k >= 4) begin
-        lane_prefix[k] = quad_sum[0] + quad_prefix[k];
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scan_write_valid <= 1'b0;
-      running <= 16'd0;
+      prefix_valid <= 1'b0;
     end else begin
-      scan_write_valid <= quad_valid;
-      if (quad_valid) begin
-        running <= offset + total;
+      prefix_valid <= quad_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prefix_slot <= quad_slot;
+    total <= (QUADS > 1) ? quad_sum[0] + quad_sum[QUADS - 1] : quad_sum[0];
+    for (int k = 0; k < NUM_LANES; k++) begin
+      lane_prefix[k] <= quad_prefix[k];
+      if (k >= 4) begin
+        lane_prefix[k] <= quad_sum[0] + quad_prefix[k];
+      end
+    end
+  end
+
+  // rank offset and lane cursors; the offset is cleared a cycle ahead, when the slot
+  // behind starts a rank, so that no select lies before the adders, and each lane has
+  // its own copy of the write valid and slot beside its table
+  logic [15:0]                     offset;
+  logic [31:0]                     table_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_write <= 1'b0;
+      scan_write_valid <= '0;
+      offset <= 16'd0;
+    end else begin
+      table_write <= prefix_valid;
+      scan_write_valid <= {NUM_LANES{prefix_valid}};
+      if (!prefix_valid || quad_rank_start) begin
+        offset <= 16'd0;
+      end else begin
+        offset <= offset + total;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    scan_write_slot <= quad_slot;
+    table_slot <= prefix_slot;
+    scan_write_slot <= {NUM_LANES{prefix_slot}};
     table_word <= {offset, total};
     for (int k = 0; k < NUM_LANES; k++) begin
       scan_write_cursor[k] <= offset + lane_prefix[k];
@@ -179,7 +201,7 @@ module slot_scan #(
 
   // pulsed two cycles ahead of the last write, so that the first cursor read
   // of the assign pass follows that write by one cycle
-  assign scan_done = count_valid & (count_slot == 8'hff);
+  assign scan_done = quad_valid & (quad_slot == 8'hff);
 
   // offset tables: scan write, then layout read, then register read
   logic [1:0]       register_grant;
@@ -225,14 +247,14 @@ module slot_scan #(
     logic       enable;
     logic [7:0] address;
 
-    assign scan_write = scan_write_valid & (scan_parity == 1'(q));
+    assign scan_write = table_write & (scan_parity == 1'(q));
     assign layout_read = layout_read_valid & (layout_read_parity == 1'(q));
     assign register_grant[q] = ofs_rd_req & ~register_busy & (ofs_rd_parity == 1'(q)) & ~scan_write & ~layout_read;
     assign enable = scan_write | layout_read | register_grant[q];
 
     always_comb begin
       if (scan_write) begin
-        address = scan_write_slot;
+        address = table_slot;
       end else if (layout_read) begin
         address = layout_read_addr;
       end else begin

@@ -1,6 +1,7 @@
 module writeback (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // configuration and batch state
   input  logic                  init_done,
@@ -61,7 +62,7 @@ module writeback (
   localparam int RECORD_DEPTH = 64;
   localparam int BURST_DEPTH = 16;
   localparam int RESPONSE_DEPTH = 32;
-  localparam int BEAT_DEPTH = 3;
+  localparam int BEAT_DEPTH = 4;
 
   assign axi_awsize = 3'd6;
   assign axi_awburst = 2'd1;
@@ -188,7 +189,7 @@ module writeback (
     end
   end
 
-  // row address in beats, four stages from the take that finish before the check answers;
+  // row address in beats, five stages from the take that finish before the check answers;
   // the wide sums are split in carry-select halves to keep each stage short
   logic [18:0] product_low;
   logic [17:0] product_high;
@@ -200,9 +201,9 @@ module writeback (
   logic [12:0] start_low;
   logic [10:0] base_middle;
   logic [10:0] offset_middle;
+  logic [11:0] start_middle;
   logic [18:0] base_high;
   logic [18:0] base_high_carry;
-  logic [11:0] start_middle;
   logic [41:0] row_start;
 
   always_ff @(posedge clk) begin
@@ -216,7 +217,6 @@ module writeback (
   assign offset_low = {1'b0, product_low[13:5]} + {1'b0, product_high[8:0]};
   assign offset_high = {4'd0, product_low[18:14]} + product_high[17:9];
   assign offset_high_carry = offset_high + 9'd1;
-  assign start_middle = {1'b0, base_middle} + {1'b0, offset_middle} + 12'(start_low[12]);
 
   always_ff @(posedge clk) begin
     row_offset <= {offset_low[9] ? offset_high_carry : offset_high, offset_low[8:0], product_low[4:0]};
@@ -225,6 +225,7 @@ module writeback (
     offset_middle <= row_offset[22:12];
     base_high <= row_base[41:23];
     base_high_carry <= row_base[41:23] + 19'd1;
+    start_middle <= {1'b0, base_middle} + {1'b0, offset_middle} + 12'(start_low[12]);
     row_start <= {start_middle[11] ? base_high_carry : base_high, start_middle[10:0], start_low[11:0]};
   end
 
@@ -430,11 +431,32 @@ module writeback (
   logic       pipe_zero_2;
   logic       pipe_last_1;
   logic       pipe_last_2;
-  logic [2:0] beat_count;
+  logic       beat_take;
+  logic [2:0] beat_credits;
+  logic [2:0] beat_credits_next;
   logic       beat_empty;
   logic [512:0] beat_head;
 
-  assign beat_room = ({1'b0, beat_count} + 4'(pipe_valid_1) + 4'(pipe_valid_2)) < 4'(BEAT_DEPTH);
+  // fill level unused: the credits below cover the queue
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0] beat_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // queue entries not yet claimed by a ring read, kept as a count with a registered
+  // room flag; the flag is formed without the count's adder, because wready reaches it
+  // through the pop
+  assign beat_credits_next = beat_credits - 3'(beat_go) + 3'(beat_take);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_credits <= 3'(BEAT_DEPTH);
+      beat_room <= 1'b1;
+    end else begin
+      beat_credits <= beat_credits_next;
+      beat_room <= beat_take || (beat_credits != 3'(beat_go));
+    end
+  end
+
   assign beat_present = (ring_left != 9'd0);
   assign ring_read_valid = beat_active && beat_room && beat_present;
   assign ring_read_index = ring_head;
@@ -505,15 +527,10 @@ module writeback (
     pipe_last_2 <= pipe_last_1;
   end
 
-  // a beat goes straight to the pins when nothing waits ahead of it
-  logic beat_free;
-  logic beat_bypass;
-  logic beat_load;
+  // every beat passes the queue, so the pin register loads from queue entries
+  // selected by registered pointers alone
   logic [511:0] beat_data;
 
-  assign beat_free = !axi_wvalid || axi_wready;
-  assign beat_bypass = pipe_valid_2 && beat_empty && beat_free;
-  assign beat_load = beat_free && (!beat_empty || pipe_valid_2);
   assign beat_data = pipe_zero_2 ? 512'd0 : ring_read_data;
 
   return_fifo #(
@@ -522,37 +539,41 @@ module writeback (
   ) u_beat_queue (
     .clk       (clk),
     .rst       (rst),
-    .push      (pipe_valid_2 && !beat_bypass),
+    .push      (pipe_valid_2),
     .push_data ({pipe_last_2, beat_data}),
-    .pop       (beat_free && !beat_empty),
+    .pop       (beat_take),
     .pop_data  (beat_head),
     .empty     (beat_empty),
     .count     (beat_count)
   );
 
-  // write data channel
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      axi_wvalid <= 1'b0;
-    end else if (beat_load) begin
-      axi_wvalid <= 1'b1;
-    end else if (axi_wready) begin
-      axi_wvalid <= 1'b0;
-    end
-  end
+  // write data channel: wready reaches only the pin load, the queue pointers and
+  // the enable of the data clock gate
+  logic pin_load;
+  logic pin_clk;
+
+  assign pin_load = !axi_wvalid || axi_wready;
+  assign beat_take = pin_load && !beat_empty;
+
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (beat_take),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      axi_wvalid <= 1'b0;
       axi_wlast <= 1'b0;
-    end else if (beat_load) begin
-      axi_wlast <= beat_empty ? pipe_last_2 : beat_head[512];
+    end else if (pin_load) begin
+      axi_wvalid <= !beat_empty;
+      axi_wlast <= beat_head[512];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      axi_wdata <= beat_empty ? beat_data : beat_head[511:0];
-    end
+  always_ff @(posedge pin_clk) begin
+    axi_wdata <= beat_head[511:0];
   end
 
   assign write_last_taken = axi_wvalid && axi_wready && axi_wlast;

@@ -92,7 +92,7 @@ module front_tb;
     if (trace) begin
       if (dut.physical_valid) $display("%0d physical token %0d end %b slot0 %0d", cycle, dut.physical_token, dut.physical_end, dut.physical_expert[0]);
       if (tok_valid) $display("%0d token %0d last %b", cycle, tok_index, tok_last);
-      if (dut.u_slot_scan.count_valid && dut.u_slot_scan.count_slot < 10) $display("%0d scan slot %0d counts %p", cycle, dut.u_slot_scan.count_slot, dut.u_slot_scan.count);
+      if (dut.u_slot_scan.count_valid && dut.u_slot_scan.count_slot < 10) $display("%0d scan slot %0d pair sums %p", cycle, dut.u_slot_scan.count_slot, dut.u_slot_scan.pair_sum);
     end
   end
 

@@ -62,6 +62,7 @@ module register_port_tb;
   logic [31:0]      map_wr_data;
   logic [5:0]       map_rd_word;
   logic [31:0]      map_rd_data;
+  logic [5:0]       map_read_word;
   logic             ofs_rd_req;
   logic             ofs_rd_parity;
   logic [7:0]       ofs_rd_addr;
@@ -220,7 +221,8 @@ module register_port_tb;
     end else if (map_wr_valid) begin
       map_words[map_wr_word] <= map_wr_data;
     end
-    map_rd_data <= map_words[map_rd_word];
+    map_read_word <= map_rd_word;
+    map_rd_data <= map_words[map_read_word];
   end
 
   // offset table model with a settable answer delay

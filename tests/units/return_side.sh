@@ -13,10 +13,12 @@ sources=(
   "$root/rtl/writeback.sv"
   "$root/rtl/scoreboard.sv"
   "$root/rtl/return_fifo.sv"
+  "$root/rtl/clock_gate.sv"
   "$root/rtl/sram_256x128.sv"
   "$root/rtl/sram_256x32.sv"
   "$root/sim/macros/fakeram_256x128.sv"
   "$root/sim/macros/fakeram7_256x32.sv"
+  "$root/sim/cells/ICGx2_ASAP7_75t_L.sv"
 )
 
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \

@@ -7,6 +7,7 @@ module return_side_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic scan_en = 1'b0;
 
   always #0.5 clk = !clk;
 
