@@ -147,7 +147,7 @@ Unit           Function                                         Memories     Pla
 router_in      router stream capture, ready, index check,       \            north
                batch start and end, token announcements
 expert_map     256 x 8-bit map in flops, NUM_LANES read ports,  \            north middle
-               two pipeline stages, register read and write
+               three pipeline stages, register read and write
 index_lane     read-modify-write of its table with forwarding,  lane table   middle
                used by clear, count, scan and assign
 index_buffer   one batch of physical IDs, 64 bits a token       8 x 256x64   middle
@@ -258,17 +258,19 @@ destination row. The internal chain at 8 lanes:
 ======================================================================= ======
 Step                                                                     Cycles
 ======================================================================= ======
-last beat to the first scan read (input flop, two map stages, R, D, I, W) 6
+last beat to the first scan read (input flop, three map stages, R, D,   7
+I, W)
 scan of 256 slots, one a cycle                                          256
-scan pipeline to the last cursor write (D, count register, two adders)  4
+scan pipeline to the last cursor write (D, paired sums, totals and      5
+prefixes, write)
 assign pass to the first destination row (index read, cursor read, add) 4
-total                                                                   270
+total                                                                   272
 ======================================================================= ======
 
 At fewer lanes the last token's slots enter the lanes over ``8 / NUM_LANES``
-cycles, which adds up to 6 cycles (272 at 4 lanes, 276 at 2). These figures
-were measured in simulation. The margin is ten cycles, so every added stage
-needs a matching saving. The scan's done pulse comes two cycles before its last
+cycles, which adds up to 6 cycles (274 at 4 lanes, 278 at 2). These figures
+were measured in simulation. The margin is eight cycles at 8 lanes and two at
+2 lanes, so every added stage needs a matching saving. The scan's done pulse comes two cycles before its last
 offset-table write, so ``layout_tx`` waits one more cycle before it reads the
 table. The ``LATENCY``
 register holds the figure of the last batch.
@@ -283,8 +285,8 @@ read and written at once. A row occupies the transmitter for
 read latency, so with four banks the link is fed every cycle for rows of 16
 beats or more. Layout flits are sent between batches and count as flits. The
 offset table gives one entry a cycle, so ``layout_tx`` fills a flit in 16
-cycles and a batch's layout holds the link for about 18 cycles a flit (about
-290 cycles at 16 flits, about 4,600 at ``expert_shift`` 0). This gap comes
+cycles and a batch's layout holds the link for about 19 cycles a flit (about
+300 cycles at 16 flits, about 4,600 at ``expert_shift`` 0). This gap comes
 once a batch and lies outside the latency chain.
 
 The return ring takes a link write every cycle. The writeback unit's ring read
@@ -311,7 +313,8 @@ queue between ``link_rx`` and the writeback unit to 64 entries, because every
 granted credit can open a new row. A dropped flit takes nothing from U or R,
 so its credit comes back at once. With rows of 16 beats or more R stays at 34
 or below, so 30 credits are always on offer, which covers a credit loop of 30
-cycles. No flit can arrive while the core is in reset, because the controller
+cycles. A pulse reaches the pin one cycle after it is counted, and that cycle
+is part of the loop. No flit can arrive while the core is in reset, because the controller
 holds no credit then.
 
 Transmit credits
@@ -344,7 +347,8 @@ flops after the floorplan and are stitched by location after global
 placement. ASAP7 scan flops have no asynchronous reset, so every register has
 a synchronous reset from its domain's reset synchronizer. Clock gates (test
 enable from ``scan_en``) gate the expert map, the lane pipelines, the flit
-registers and the descriptor queues.
+registers, the descriptor queues, the transmitter's held descriptor and the
+AXI write-data pin register.
 
 The only crossing is the register port. ``cfg_port`` holds each request
 stable and passes it to ``regs`` by a four-phase request and acknowledge, with
@@ -481,7 +485,7 @@ result_base         [1:0][41:0]  result base [47:6] of each parity
 map_wr_valid        1        write ``map_wr_data`` into map word ``map_wr_word``
 map_wr_word         6
 map_wr_data         32       entry 4w+j in [8j+7:8j]
-map_rd_word         6        map word read; ``map_rd_data`` holds it from the next cycle
+map_rd_word         6        map word read; ``map_rd_data`` holds it from the second cycle
 ofs_rd_req          1        offset-table read request, held until ``ofs_rd_ack``
 ofs_rd_parity       1
 ofs_rd_addr         8
@@ -524,7 +528,8 @@ layout_data         512
 =================== ======== ============================================================
 
 Inputs of the front from the transmitter: ``desc_pop`` ([1:0], pulse: the head
-of that queue is taken) and ``layout_pop`` (pulse: the layout flit is taken).
+of that queue is taken; the transmitter holds the taken descriptor in a
+register of its own, so the pop reaches the queue a cycle after the take) and ``layout_pop`` (pulse: the layout flit is taken).
 From the return side: ``release_done`` (pulse) and ``release_parity``.
 
 Transmit side (row_fetch, row_staging, link_tx)
