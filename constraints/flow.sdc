@@ -97,6 +97,11 @@ set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
+# scan_en carries a budget on clk only to get its buffer tree; its path into the
+# register port's flops is no crossing, so the core-period bound above must not
+# apply to it (the shift mode times it at 10 ns)
+set_max_delay 5000 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+
 # asynchronous resets
 # rst_n reaches the reset synchronizers of both domains and the gates that force the
 # handshake outputs low, cfg_rst_n only the register port's synchronizer. they are

@@ -66,6 +66,25 @@ set_input_delay {*}$port_clock -min 0 $register_inputs
 set_output_delay {*}$port_clock -max 2500 $register_outputs
 set_output_delay {*}$port_clock -min 0 $register_outputs
 
+# scan chains
+# scan_in is read only through the scan muxes, which the case analysis closes, and
+# scan_out follows the last flop of each chain; both keep a budget so that no port
+# is left without one
+set core_chain_inputs {}
+set core_chain_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_chain_inputs "scan_in\[$chain\]"
+    lappend core_chain_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_clock -max 300 [get_ports $core_chain_inputs]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_chain_inputs]
+set_output_delay {*}$core_clock -max 300 [get_ports $core_chain_outputs]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_chain_outputs]
+set_input_delay {*}$port_clock -max 2500 [get_ports {scan_in[15]}]
+set_input_delay {*}$port_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$port_clock -max 2500 [get_ports {scan_out[15]}]
+set_output_delay {*}$port_clock -min 0 [get_ports {scan_out[15]}]
+
 # register port crossing
 # the request, address and data from cfg_port and the acknowledge, error and read data
 # from regs are held stable while only request and acknowledge pass the synchronizers.

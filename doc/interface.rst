@@ -27,7 +27,8 @@ cfg_rst_n     in  1      register port reset, active low, at least 8 ``cfg_clk``
                          cycles
 scan_en       in  1      scan shift enable; low in functional operation
 scan_in       in  16     scan chain inputs
-scan_out      out 16     scan chain outputs (low in functional operation)
+scan_out      out 16     scan chain outputs; in functional operation they follow
+                         the last flop of each chain and carry no meaning
 ============= === ====== ==========================================================
 
 Router stream (north, ``clk``)

@@ -397,7 +397,12 @@ Scan
 
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are ports of the RTL.
 The RTL ties ``scan_out`` low and leaves ``scan_in`` unread; the chains are
-stitched in the layout. In ``func`` mode ``scan_en`` is held low.
+stitched in the layout by location after global placement, 1,548 or 1,549
+flops in each of chains 0 to 14 and 87 in chain 15. ASAP7 scan flops have only
+an inverting output, so each chain inverts once per flop: the scan_out of a
+chain of N flops is its scan_in inverted N times. No chain ends on a
+synchronizer's first stage. In ``func`` mode ``scan_en`` is held low and
+``scan_out`` follows the last flop of each chain.
 
 Floorplan
 ---------

@@ -437,14 +437,235 @@ proc track_share { layer_name } {
   return [expr { 100.0 * $taken / ([llength $tracks] * double($end - $start)) }]
 }
 
-foreach layer_name {M6 M7} {
+# signal layers only: the M1 rails cross that layer's tracks
+set grid_rows {}
+set signal_layers [lrange $routing_layers [lsearch -exact $routing_layers $min_layer] end]
+foreach layer_name $signal_layers {
+  set layer [$tech findLayer $layer_name]
+  if { [$block findTrackGrid $layer] eq "NULL" } {
+    continue
+  }
   set share [track_share $layer_name]
-  set limit [dict get $targets $layer_name]
+  set limit [expr { [dict exists $targets $layer_name] ? [dict get $targets $layer_name] : "" }]
+  lappend grid_rows [format "%-6s %-11s %6.1f%%  %s" $layer_name [string tolower [$layer getDirection]] $share \
+                       [expr { $limit eq "" ? "" : "$limit%" }]]
+  if { $limit eq "" } {
+    continue
+  }
   if { $share > $limit } {
     fail [format "grid: supply metal takes %.1f%% of the %s tracks, limit %.0f%%" $share $layer_name $limit]
   } else {
     pass [format "grid: supply metal takes %.1f%% of the %s tracks (limit %.0f%%)" $share $layer_name $limit]
   }
+}
+set grid_table [concat [list [format "%-6s %-11s %7s  %s" layer direction share limit]] $grid_rows]
+foreach row $grid_table {
+  puts "      $row"
+}
+if { [info exists ::env(GRID_REPORT)] } {
+  set report [open $::env(GRID_REPORT) w]
+  puts $report "supply metal as a share of each layer's routing tracks in the core"
+  puts $report [join $grid_table \n]
+  close $report
+}
+
+# scan chains: each runs from scan_in[i] to scan_out[i] through SI and QN, with
+# buffers and inverters allowed between flops
+proc is_repeater { master_name } {
+  return [regexp {^(BUF|INV|HB)} $master_name]
+}
+
+proc chain_successors { net } {
+  set found {}
+  set pending [list [list $net 0]]
+  set seen {}
+  while { [llength $pending] > 0 } {
+    lassign [lindex $pending 0] net inversions
+    set pending [lrange $pending 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if { [string match scan_out* [$bterm getName]] } {
+        lappend found [list port [$bterm getName] $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if { [string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SI" } {
+        lappend found [list flop $inst $inversions]
+      } elseif { [is_repeater $master_name] && [llength $pending] < 64 } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output ne "NULL" } {
+          lappend pending [list $output [expr { $inversions + [string match INV* $master_name] }]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_port { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 32 && $net ne "NULL" } { incr depth } {
+    set bterms [$net getBTerms]
+    if { [llength $bterms] > 0 } {
+      return [[lindex $bterms 0] getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+        set master_name [[$driver getMaster] getName]
+        if { [string match ICG* $master_name] } {
+          set next [[$driver findITerm CLK] getNet]
+        } elseif { [is_repeater $master_name] } {
+          set next [[$driver findITerm A] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set scan_flops 0
+foreach inst $cells {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    incr scan_flops
+  }
+}
+set chain_count 16
+set chain_faults 0
+set stitched 0
+set core_lengths {}
+set chain_rows {}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set clock [expr { $chain == 15 ? "cfg_clk" : "clk" }]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if { $port eq "NULL" || [$port getNet] eq "NULL" } {
+    fail "scan: no scan_in\[$chain\]"
+    incr chain_faults
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set inversions 0
+  set last ""
+  set wrong_clock 0
+  while { 1 } {
+    set next [chain_successors $net]
+    if { [llength $next] != 1 } {
+      fail "scan: chain $chain branches or breaks after [expr { $last eq {} ? {scan_in} : [$last getName] }] ([llength $next] successors)"
+      incr chain_faults
+      break
+    }
+    lassign [lindex $next 0] kind target hops
+    incr inversions $hops
+    if { $kind eq "port" } {
+      if { $target ne "scan_out\[$chain\]" } {
+        fail "scan: chain $chain ends on $target"
+        incr chain_faults
+      }
+      break
+    }
+    incr length
+    incr inversions
+    if { [clock_port $target] ne $clock } {
+      incr wrong_clock
+    }
+    set last $target
+    set net [[$target findITerm QN] getNet]
+    if { $net eq "NULL" || $length > $scan_flops } {
+      fail "scan: chain $chain stops at [$target getName]"
+      incr chain_faults
+      break
+    }
+  }
+  incr stitched $length
+  if { $wrong_clock > 0 } {
+    fail "scan: chain $chain holds $wrong_clock flops not clocked from $clock"
+    incr chain_faults
+  }
+  if { $last ne "" && [regexp {sync\.stage\\?\[0\\?\]} [$last getName]] } {
+    fail "scan: chain $chain ends on a synchronizer's first stage, [$last getName]"
+    incr chain_faults
+  }
+  if { $chain < 15 } {
+    lappend core_lengths $length
+  }
+  lappend chain_rows [format "      chain %2d  %-7s %5d flops, scan_out is scan_in %s" $chain $clock $length \
+                        [expr { $inversions % 2 ? "inverted" : "as shifted in" }]]
+}
+if { $stitched != $scan_flops } {
+  fail "scan: $stitched of $scan_flops scan flops are on a chain"
+  incr chain_faults
+}
+set core_lengths [lsort -integer $core_lengths]
+if { [llength $core_lengths] > 0 && [lindex $core_lengths end] - [lindex $core_lengths 0] > 1 } {
+  fail "scan: clk chains range from [lindex $core_lengths 0] to [lindex $core_lengths end] flops"
+  incr chain_faults
+}
+if { $chain_faults == 0 } {
+  pass "scan: $chain_count chains hold all $scan_flops scan flops, clk chains balanced, no synchronizer first stage at an end"
+}
+foreach row $chain_rows {
+  puts $row
+}
+
+# scan_en reaches every enable through buffers and inverter pairs, under a tree of at
+# most 12 levels with at most 32 loads a net
+set enable_net [[$block findBTerm scan_en] getNet]
+set pending [list [list $enable_net 0 0]]
+set enables 0
+set depth 0
+set widest 0
+set enable_faults 0
+while { [llength $pending] > 0 } {
+  lassign [lindex $pending end] net level inverted
+  set pending [lrange $pending 0 end-1]
+  set depth [expr { max($depth, $level) }]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [is_repeater $master_name] } {
+      lappend pending [list [[$inst findITerm Y] getNet] [expr { $level + 1 }] \
+                         [expr { $inverted ^ [string match INV* $master_name] }]]
+    } elseif { [[$iterm getMTerm] getName] eq "SE" && !$inverted } {
+      incr enables
+    } else {
+      incr enable_faults
+      if { $enable_faults <= 3 } {
+        fail "scan_en: reaches [$inst getName] ($master_name) [expr { $inverted ? {inverted} : {other than through buffers} }]"
+      }
+    }
+  }
+  set widest [expr { max($widest, $loads) }]
+}
+if { $widest > 32 } {
+  fail "scan_en: a net of its tree drives $widest loads"
+  incr enable_faults
+}
+if { $depth > 12 } {
+  fail "scan_en: its tree is $depth cells deep"
+  incr enable_faults
+}
+if { $enables < $scan_flops } {
+  fail "scan_en: reaches $enables enables for $scan_flops scan flops"
+  incr enable_faults
+}
+if { $enable_faults == 0 } {
+  pass "scan_en: $enables enables under a tree $depth cells deep, at most $widest loads a net"
 }
 
 if { $failures > 0 } {

@@ -19,6 +19,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm
                            $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
+# corners: SS for setup and FF for hold, with the macros' single view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+                        $(filter %/fakeram_256x128.lib %/fakeram_256x64.lib %/fakeram7_256x32.lib %/fakeregfile_128x64.lib,$(ADDITIONAL_LIBS))
+
+# hold margin in ps, over the 8 ps of the constraints
+export HOLD_SLACK_MARGIN = 10
+
 # floorplan: the first full synthesis has 11,077 um2 of cells (LEF area) and the macros
 # 43,679 um2, so 63% starting utilization asks for 86,903 um2 of core. At 1.6:1
 # standing north to south that is 233.064 x 372.870 um (4,316 sites by 1,381 rows).
@@ -37,10 +46,18 @@ export MACRO_PLACE_HALO = 2 2
 # power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
-# placement
+# placement; the chains are stitched by location once the cells have a first place
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree: the step builds the tree alone, and its hooks repair timing once the
+# macros hang on the register tree and the port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_finish.tcl
+export FLOW_SDC = $(SDC_FILE)
 
 # routing: M2 to M7 for signals, clocks from M4
 export MIN_ROUTING_LAYER = M2

@@ -61,14 +61,17 @@ set staging_channel 14.0
 set return_channel 14.0
 set least_channel 12.0
 
-# macro heights are whole M4 pitches, so stacks from a snapped edge keep every pin on a track
+# macro heights are whole M4 pitches, so stacks from a snapped edge keep every pin on a track.
+# Stacked macros stand two M4 tracks apart, because a wire to the lowest pin of a macro
+# breaks M4 spacing to the obstruction of the macro under it when they abut.
 set south [snap_up $core_ly $m4_pitch]
 set north [snap_down $core_uy $m4_pitch]
+set stack_gap [expr { 2 * $m4_pitch }]
 
 # slice s is macro row s from the south
 set slice_y {}
 for { set slice 0 } { $slice < 4 } { incr slice } {
-  lappend slice_y [expr { $south + $slice * $slice_height }]
+  lappend slice_y [expr { $south + $slice * ($slice_height + $stack_gap) }]
 }
 
 # return buffer: bank 0 faces the axi band, bank 1 backs onto it and faces the middle
@@ -96,7 +99,7 @@ foreach inst $staging index [lsearch -all $staging *] {
 # index buffer faces the lanes, with the channel of staging bank 0 behind it
 set index_x [snap_down [expr { [lindex $column_x 0] - $staging_channel - $index_width }] $site_width]
 foreach inst $index_buffer index [lsearch -all $index_buffer *] {
-  put_macro $inst $index_x [expr { $south + $index * $index_height }] R0
+  put_macro $inst $index_x [expr { $south + $index * ($index_height + $stack_gap) }] R0
 }
 
 # middle spine on the north core edge: scoreboard and offset tables face west to
@@ -109,10 +112,10 @@ if { $lane_region < $least_channel } {
 }
 set spine_west [concat $scoreboard $offset_tables]
 foreach inst $spine_west index [lsearch -all $spine_west *] {
-  put_macro $inst $spine_x [expr { $north - ($index + 1) * $narrow_height }] R0
+  put_macro $inst $spine_x [expr { $north - ($index + 1) * $narrow_height - $index * $stack_gap }] R0
 }
 foreach inst $lane_tables index [lsearch -all $lane_tables *] {
-  put_macro $inst $lane_x [expr { $north - ($index + 1) * $lane_height }] MY
+  put_macro $inst $lane_x [expr { $north - ($index + 1) * $lane_height - $index * $stack_gap }] MY
 }
 
 utl::info FLW 103 [format "macros placed; axi band %.1f, return channel %.1f, lane region %.1f, staging channels %.1f, link band %.1f um" \

@@ -1,4 +1,4 @@
-include = "signoff/lazulite_edm.limits.toml"
+include = ["signoff/lazulite_edm.limits.toml", "signoff/lazulite_edm.bumps.toml"]
 design = "design.json"
 patience = 2
 
