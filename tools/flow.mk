@@ -1,4 +1,4 @@
-# layout with laypnr through the stock flow, up to placement
+# layout with laypnr through the stock flow, from the floorplan to the GDS
 
 FLOW_OUT := $(BUILD)/flow
 PLATFORM_OUT := $(BUILD)/platform/asap7_7m
@@ -12,18 +12,28 @@ LAYPNR := /usr/local/bin/laypnr
 # RVT cells to it; scan flops stay free so that repair can size them
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R
 
+# the tree builder spends skew on timing unless -max_skew bounds it (ps); the
+# crosstalk cures of repair stay off, since no limit asks for them
+FLOW_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
+FLOW_AIM_PARTS := -noise_cures 0
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_OUT)) \
+	PLATFORM_DIR=$(abspath $(PLATFORM_OUT)) \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	CTS_ARGS="$(FLOW_CTS_ARGS)" \
+	PNR_AIM_PARTS="$(FLOW_AIM_PARTS)"
 
-FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
+  flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl
 
-.PHONY: platform floorplan place place-report place-picture check-floorplan
+.PHONY: platform floorplan place place-report place-picture check-floorplan cts grt route final bumps ir-estimate
 
 platform: $(PLATFORM_OUT)/changes.txt
 
@@ -44,6 +54,48 @@ place: $(FLOW_RESULTS)/3_place.def
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
+
+cts: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/4_cts.def
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(ORFS) do-cts
+
+# global route alone, to judge congestion and timing before detailed routing
+grt: $(FLOW_RESULTS)/5_1_grt.def
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+route: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/5_1_grt.def $(FLOW_RESULTS)/5_route.def
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/5_1_grt.def $(FLOW_RESULTS)/5_route.def $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# supply sources for sign-off: each bump lands on the M7 straps of its rail
+BUMPS_DEF ?= $(FLOW_RESULTS)/6_final.def
+
+bumps: $(BUILD)/layout/$(TOP).bumps.toml
+
+$(BUILD)/layout/$(TOP).bumps.toml: $(BUMPS_DEF) flow/bumps.py
+	@mkdir -p $(dir $@)
+	python3 flow/bumps.py $(BUMPS_DEF) --output $@
+
+# static drop with the bumps as sources; GRID_TCL tries another grid on the same cells
+IR_DEF ?= $(FLOW_RESULTS)/3_place.def
+IR_OUT := $(FLOW_OUT)/ir
+
+ir-estimate: $(IR_DEF)
+	@mkdir -p $(IR_OUT)
+	python3 flow/bumps.py $(IR_DEF) --output $(IR_OUT)/bumps.toml --vsrc $(IR_OUT)
+	PLATFORM_DIR=$(PLATFORM_OUT) LAYOUT_DEF=$(IR_DEF) FLOW_SDC=$(abspath $(FLOW_SDC)) BUMPS_DIR=$(IR_OUT) \
+	  $(if $(GRID_TCL),GRID_TCL=$(abspath $(GRID_TCL))) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl > $(IR_OUT)/ir.log 2>&1
+	@grep -E '^(Net|Total power|Worstcase IR drop|Percentage drop)' $(IR_OUT)/ir.log
 
 # other OpenROAD sessions read the layout as DEF
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
@@ -91,5 +143,19 @@ place-picture: $(FLOW_RESULTS)/3_place.def
 CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
 
 check-floorplan: $(CHECK_DEF)
-	FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_OUT) PLACED_DEF=$(CHECK_DEF) \
+	FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_OUT) PLACED_DEF=$(CHECK_DEF) GRID_REPORT=$(FLOW_REPORTS)/grid_tracks.rpt \
 	  SYNTH_NETLIST=$(FLOW_NETLIST) openroad -exit -no_init -no_splash flow/check_floorplan.tcl
+
+# hand the final layout to sign-off under the names its configuration gives
+LAYOUT_OUT := $(BUILD)/layout
+
+.PHONY: layout
+layout: $(LAYOUT_OUT)/$(TOP).def $(LAYOUT_OUT)/$(TOP).gds
+
+$(LAYOUT_OUT)/$(TOP).def: $(FLOW_RESULTS)/6_final.def
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(LAYOUT_OUT)/$(TOP).gds: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@

@@ -1,4 +1,4 @@
-lassign $argv file_list out_dir lanes threads
+lassign $argv file_list out_dir lanes threads stages_dir
 set top lazulite_edm
 file mkdir $out_dir
 set_thread_count $threads
@@ -60,7 +60,13 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # tree is not charged to port paths: clocks are ideal here
 set_clock_latency 0 [all_clocks]
 
-synthesize -effort medium
+# inner stages guide the equivalence check and leave the netlist as it is
+set stages {}
+if {$stages_dir ne ""} {
+    file delete -force $stages_dir
+    set stages [list -stages $stages_dir]
+}
+synthesize -effort medium {*}$stages
 
 write_netlist $out_dir/$top.v
 report_results > $out_dir/results.rpt
