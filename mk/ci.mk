@@ -10,16 +10,21 @@ ci:
 	-@$(MAKE) --no-print-directory ci-function && echo "function pass" >> $(CI_OUT)/results.txt || echo "function fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-flow && echo "flow pass" >> $(CI_OUT)/results.txt || echo "flow fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-early && echo "early pass" >> $(CI_OUT)/results.txt || echo "early fail" >> $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory equiv && echo "equivalence pass" >> $(CI_OUT)/results.txt || echo "equivalence fail" >> $(CI_OUT)/results.txt
 	@cat $(CI_OUT)/results.txt
 	@passed=$$(grep -c ' pass$$' $(CI_OUT)/results.txt); failed=$$(grep -c ' fail$$' $(CI_OUT)/results.txt); \
 	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
-# the flow at full size as far as it goes, then the floorplan and scan targets
+# the flow at full size through routing, the floorplan and scan targets on the
+# placed layout, and the router's violations and slack against the pending list
+FLOW_REPORT_DIR = $(BUILD)/flow/reports/asap7/$(TOP)/base
+
 ci-flow:
-	$(MAKE) --no-print-directory synth place place-report check-floorplan
+	$(MAKE) --no-print-directory synth place check-floorplan final layout
+	python3 scripts/check_route.py --timing $(FLOW_REPORT_DIR)/6_finish.rpt --drc $(FLOW_REPORT_DIR)/5_route_drc.rpt
 
 PLACED_DEF := $(BUILD)/flow/results/asap7/$(TOP)/base/3_place.def
 

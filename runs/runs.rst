@@ -12,4 +12,6 @@ Run        Stage        WNS (ps)     TNS (ns)     Hold  Overflow DRC   Area um2 
 ========== ============ ============ ============ ===== ======== ===== ========= =================
 place-01   placement    -362.8       -656.3       \     119      \     58,111    place-01.rst
 \          global route -287.0       -178.6       \
+place-02   placement    -35.7        -0.2         \     \        \     \         place-02.rst
+\          global route -48.9        -0.1         \     109
 ========== ============ ============ ============ ===== ======== ===== ========= =================

@@ -1,0 +1,8 @@
+# the whole sign-off: synthesis and layout from a clean build, then every check
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory synth final layout
+	python3 scripts/check_route.py --timing $(BUILD)/flow/reports/asap7/$(TOP)/base/6_finish.rpt \
+	  --drc $(BUILD)/flow/reports/asap7/$(TOP)/base/5_route_drc.rpt
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
