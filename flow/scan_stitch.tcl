@@ -293,7 +293,7 @@ foreach {limit master} {24 BUFx4f_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 16 BUFx12f_AS
     set name "scan_en_tree_${level}_$index"
     set buffer [add_buffer $block $master $name \
                   [expr { [lindex $nearest 0] / $site * $site }] [expr { [lindex $nearest 1] / $row * $row }]]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_out"]
     [$buffer findITerm Y] connect $net
     foreach sink $group {
       set iterm [lindex $sink 2]

@@ -7,6 +7,10 @@ synth = "build/synth/lazulite_edm.v"
 def = "build/layout/lazulite_edm.def"
 gds = "build/layout/lazulite_edm.gds"
 
+# the seven-layer platform that the layout was made with (make platform)
+[platform]
+lef = ["build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef", "build/platform/asap7_7m/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
