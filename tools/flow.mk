@@ -117,27 +117,29 @@ place-report: $(FLOW_RESULTS)/3_place.def
 	$(file > $(FLOW_OUT)/place_report.tcl,$(PLACE_REPORT_TCL))
 	$(ORFS) RUN_SCRIPT=$(abspath $(FLOW_OUT)/place_report.tcl) RUN_LOG_NAME_STEM=3_place_report run
 
-# picture of the placed layout: cells are drawn only at 0.2 um a pixel, so the image
-# is scaled down afterwards
+# picture of a layout stage (PICTURE_STAGE, the placement by default): cells are drawn
+# only at 0.2 um a pixel, so the image is scaled down afterwards
+PICTURE_STAGE ?= 3_place
+
 define PICTURE_TCL
 read_lef $(PLATFORM_OUT)/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $(PLATFORM_OUT)/lef/asap7sc7p5t_28_*_1x_*.lef $(PLATFORM_OUT)/lef/fake*.lef] {
   read_lef $$lef
 }
-read_def $(FLOW_RESULTS)/3_place.def
+read_def $(FLOW_RESULTS)/$(PICTURE_STAGE).def
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if { [$$layer getType] in {ROUTING CUT} } {
     lappend options -display_option [list Layers/[$$layer getName] false]
   }
 }
-save_image -resolution 0.2 {*}$$options $(FLOW_OUT)/3_place_full.png
+save_image -resolution 0.2 {*}$$options $(FLOW_OUT)/$(PICTURE_STAGE)_full.png
 endef
 
-place-picture: $(FLOW_RESULTS)/3_place.def
+place-picture: $(FLOW_RESULTS)/$(PICTURE_STAGE).def
 	$(file > $(FLOW_OUT)/picture.tcl,$(PICTURE_TCL))
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(FLOW_OUT)/picture.tcl
-	magick $(FLOW_OUT)/3_place_full.png -resize 600x -colors 64 $(FLOW_OUT)/3_place.png
+	magick $(FLOW_OUT)/$(PICTURE_STAGE)_full.png -resize 600x -colors 64 $(FLOW_OUT)/$(PICTURE_STAGE).png
 
 # placed design and flow settings against the floorplan targets
 CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
