@@ -80,7 +80,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # asynchronous resets
 # both resets stay asynchronous inputs into their synchronizers and the handshake
-# output gates, bounded as in functional mode, with no hold check.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n]
+# output gates, with no hold check. rst_n is bounded by one shift period here,
+# because its path to the handshake outputs also carries the tester's 2.5 ns
+# output budget, which one core period cannot hold.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

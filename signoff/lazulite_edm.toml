@@ -70,12 +70,6 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "outside resets, each synchronized into the domains that it resets (rst_n also into cfg_clk as the core's reset state)"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while shifting, and the scan muxes bypass the synchronizers' functional inputs"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -93,11 +87,6 @@ names = [
     "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
 ]
 reason = "read bursts start on a 64-byte row beat, so the low address bits are zero"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "tied low in the RTL until the chains are stitched in the layout"
 
 [[allow]]
 what = "unread_input"
