@@ -26,6 +26,25 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# scan ports in functional mode: scan_in reaches only the closed scan muxes and
+# scan_out follows the last flop of a chain, so they carry the router stream's
+# budget on clk and the register port's on cfg_clk
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]

@@ -10,27 +10,33 @@ their original positions over AXI4, and tokens are released in order to the
 combine engine. The block is one flat level, `lazulite_edm`, in ASAP7 on a
 seven-layer stack (M1 to M7) at 1.35 GHz, with 46 SRAM macros.
 
-<img src="runs/place-01.png" width="240" alt="placed layout, run place-01">
+<img src="runs/route-01.png" width="240" alt="routed layout, run route-01">
 
-The design is **not signed off**. It has been synthesized and placed at full
-size; the clock tree, routing and the full sign-off run have not been made.
+The design is **not signed off**. The full-size layout routes with no router
+violation, and the first full run of the sign-off command (run route-01)
+passed 22 checks and failed on static IR drop, a few picoseconds of setup
+and hold at the link receive pins, clock-pin slew at TT, and items of the
+configuration that are corrected since. Every miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 1.35 GHz (740.7 ps) at SS | placed WNS -362.8 ps (not met) | place-01 |
-| register port clock | 200 MHz | not timed with a layout yet | |
-| cells | about 85,000 (ceiling 170,000) | 67,657 synthesized at `NUM_LANES` 8 | synthesis |
-| outline | 1.6:1 at 63% starting utilization | 233.1 x 372.9 um core, 63.0% | place-01 |
+| core clock, setup | 1.35 GHz (740.7 ps) at SS | WNS -11.6 ps, 13 endpoints (not met) | route-01 |
+| hold | 8 ps uncertainty, SS and FF | WNS -7.0 ps, 4 endpoints (not met) | route-01 |
+| register port clock | 200 MHz | met | route-01 |
+| cells | about 85,000 (ceiling 170,000) | 71,655 synthesized at `NUM_LANES` 8 | route-01 |
+| outline | 1.6:1 at 63% starting utilization | 233.1 x 372.9 um core, 63.0%, 69.8% final | route-01 |
 | SLVT share | at most 35% of cells | 27.8% after placement | place-01 |
-| grid share of M6, M7 tracks | at most 20%, 25% | 16.2%, 21.7% | place-01 |
-| static IR drop | at most 3% per rail | not measured (estimate 4.4%) | |
-| layers | M1 to M7, no shape on M8, M9 | placement only | place-01 |
+| grid share of M6, M7 tracks | at most 20%, 25% | 16.2%, 21.7% | route-01 |
+| static IR drop | at most 3% per rail | VDD 3.02%, VSS 6.07% (not met) | route-01 |
+| layers | M1 to M7 | signals on M2 to M7, DRC and LVS pass | route-01 |
+| clock-pin slew at TT | at most 60 ps | 156 ps at 198 pins (not met) | route-01 |
 | count pass | at least 1000 tokens per kcycle | 1000 | bench workload |
 | transmit | at least 990 flits per kcycle | 1000 | bench workload |
 | receive | at least 990 beats per kcycle | 1000 | bench workload |
-| first-address latency | at most 280 cycles | 270 | bench workload |
+| first-address latency | at most 280 cycles | 272 | bench workload |
 
 The bench figures come from the sign-off command's bench check on the RTL
 (`signoff run signoff/lazulite_edm.toml --only lock,design,bench,mutants,coverage`).
@@ -39,12 +45,17 @@ The bench figures come from the sign-off command's bench check on the RTL
 
 Closed: specification and interface description, Murphi models of the lane
 pipeline and of the credit and return protocol, the RTL of every unit, the
-self-checking testbench (twelve runs, passing), coverage, mutants, the
-seven-layer platform, floorplan, power grid, scan swap and placement.
+self-checking testbench (twelve runs, passing), coverage, mutants, gate-level
+simulation, equivalence, the seven-layer platform, floorplan, power grid, scan
+swap and stitching (16 chains), clock tree, routing, DRC and LVS.
 
-Open: placed timing (see runs/), scan stitching, clock tree, routing, IR drop,
-the full sign-off run and the hand-off views. The open sign-off items stand in
-`signoff/pending`.
+Open: the last setup and hold picoseconds, IR drop at the lane-table macros,
+clock-pin slew at the slot scan, a second full sign-off run with the
+corrected configuration and its record in runs/signoff.csv, the scan shift
+simulation, the four-state reset check and the hand-off views (LEF, Liberty,
+SPEF). The M8/M9 absence in the GDS is checked by the sign-off command's
+platform and routing checks only; the project's own GDS layer check is not
+written yet.
 
 ## Layout of the repository
 
@@ -70,15 +81,20 @@ team's synthesis, layout, simulation and equivalence tools are described in
 tools/README.rst.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, synthesizes and
-places the full design, checks the floorplan targets and runs the early
-sign-off on the placed layout.
+command's lock, design, bench, coverage and mutant checks, takes the full
+design through synthesis, placement and routing, checks the floorplan and
+scan targets and the router's result against the pending list, runs the early
+sign-off on the placed layout, and proves the routed netlist equal to the RTL.
+`make signoff` runs the whole sign-off on a fresh layout (about 40 minutes and
+36 GB).
 
 | Target | Does |
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator |
 | `make model` | the Murphi models and their failing variants |
 | `make synth` | synthesis |
-| `make platform floorplan place` | the seven-layer platform and the layout up to placement |
+| `make platform floorplan place final layout` | the seven-layer platform and the layout through routing |
+| `make equiv` | equivalence of the newest layout netlist with the RTL |
+| `make signoff` | the whole sign-off |
 | `make check-floorplan` | the floorplan and scan targets on the placed layout |
 | `make ci` | all of the above that CI runs |
