@@ -25,6 +25,7 @@ FLOW_REPORT_DIR = $(BUILD)/flow/reports/asap7/$(TOP)/base
 ci-flow:
 	$(MAKE) --no-print-directory synth place check-floorplan final layout
 	python3 scripts/check_route.py --timing $(FLOW_REPORT_DIR)/6_finish.rpt --drc $(FLOW_REPORT_DIR)/5_route_drc.rpt
+	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(BUILD)/layout/$(TOP).gds
 
 PLACED_DEF := $(BUILD)/flow/results/asap7/$(TOP)/base/3_place.def
 

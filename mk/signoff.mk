@@ -5,4 +5,5 @@ signoff:
 	$(MAKE) --no-print-directory synth final layout
 	python3 scripts/check_route.py --timing $(BUILD)/flow/reports/asap7/$(TOP)/base/6_finish.rpt \
 	  --drc $(BUILD)/flow/reports/asap7/$(TOP)/base/5_route_drc.rpt
+	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(BUILD)/layout/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)

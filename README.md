@@ -31,7 +31,7 @@ configuration that are corrected since. Every miss stands in
 | SLVT share | at most 35% of cells | 27.8% after placement | place-01 |
 | grid share of M6, M7 tracks | at most 20%, 25% | 16.2%, 21.7% | route-01 |
 | static IR drop | at most 3% per rail | VDD 3.02%, VSS 6.07% (not met) | route-01 |
-| layers | M1 to M7 | signals on M2 to M7, DRC and LVS pass | route-01 |
+| layers | M1 to M7, no shape on M8, M9 or their vias | signals on M2 to M7, no shape above M7 (`scripts/check_gds_layers.py`), DRC and LVS pass | route-01 |
 | clock-pin slew at TT | at most 60 ps | 156 ps at 198 pins (not met) | route-01 |
 | count pass | at least 1000 tokens per kcycle | 1000 | bench workload |
 | transmit | at least 990 flits per kcycle | 1000 | bench workload |
@@ -53,9 +53,7 @@ Open: the last setup and hold picoseconds, IR drop at the lane-table macros,
 clock-pin slew at the slot scan, a second full sign-off run with the
 corrected configuration and its record in runs/signoff.csv, the scan shift
 simulation, the four-state reset check and the hand-off views (LEF, Liberty,
-SPEF). The M8/M9 absence in the GDS is checked by the sign-off command's
-platform and routing checks only; the project's own GDS layer check is not
-written yet.
+SPEF).
 
 ## Layout of the repository
 
