@@ -67,6 +67,9 @@ package lazulite_bench_pkg;
   } beat_ref_t;
   beat_ref_t router_queue[$];
 
+  // idle cycles the router source leaves after each accepted beat, taken in order before the random gaps
+  int router_gaps[$];
+
   // result rows and injected faults of the link controller
   typedef struct {
     int batch;
@@ -183,6 +186,7 @@ package lazulite_bench_pkg;
   // beats of batches lost to a core reset never reach the block
   function automatic void router_flush();
     router_queue.delete();
+    router_gaps.delete();
   endfunction
 
   function automatic void link_send_flit(logic [63:0] header, beat_t data);

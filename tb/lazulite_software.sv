@@ -493,6 +493,7 @@ package lazulite_software_pkg;
 
     // batch sizes 1 and 2,048, rows of 1 and 256 beats, expert_shift 0 and 8, 4 KB and 2^48 boundaries
     task test_sizes();
+      edm_batch lead;
       edm_batch full;
       edm_batch single;
       edm_batch wide;
@@ -500,13 +501,17 @@ package lazulite_software_pkg;
       edm_batch odd;
       bring_up();
 
-      // the 2,048th beat ends the batch without last, and the next beat opens the following batch
+      // the 2,048th beat ends the batch without last, and the next beat opens the following batch; a
+      // one-token batch goes first so that the long batch runs on parity 1
       configure(0, 1);
+      lead = make_batch(1);
       full = make_batch(MAX_TOKENS);
       full.last_flag = 0;
       single = make_batch(1);
+      schedule(lead);
       schedule(full);
       schedule(single);
+      arm(lead);
       arm(full);
       arm(single);
       wait_released(single, 300000);
@@ -563,6 +568,7 @@ package lazulite_software_pkg;
 
     task test_collisions();
       edm_batch patterned;
+      edm_batch spaced;
       edm_batch remapped;
       edm_batch crowded;
       edm_batch single_expert;
@@ -575,6 +581,19 @@ package lazulite_software_pkg;
       wait_released(patterned, 100000);
       wait_quiet();
       check_offset_table(patterned);
+
+      // one expert in every slot at router gaps of six and three idle cycles, then of 0 to 7, so that
+      // an update meets the one two tokens before it only in the write history of its lane
+      spaced = make_batch(40);
+      for (int t = 0; t < spaced.tokens; t++) begin
+        spaced.logical[t] = {8{8'd21}};
+        router_gaps.push_back(t < 20 ? (t % 2 ? 3 : 6) : t % 8);
+      end
+      schedule(spaced);
+      arm(spaced);
+      wait_released(spaced, 100000);
+      wait_quiet();
+      check_offset_table(spaced);
 
       // several logical experts on one physical expert
       for (int p = 0; p < EXPERTS; p++) shadow_map[p] = 8'((p * 37 + 11) % EXPERTS);
@@ -609,6 +628,7 @@ package lazulite_software_pkg;
     task test_errors();
       edm_batch reads_batch;
       edm_batch writes_batch;
+      edm_batch queued_batch;
       edm_batch results_batch;
       edm_batch late_batch;
       int row;
@@ -650,6 +670,24 @@ package lazulite_software_pkg;
       reg_write(REG_ERROR, 32'h3F);
       expected_error = '0;
       check_errors();
+
+      // rows of three beats behind a slow response channel fill the write response queue; some cross
+      // 4 KB and take two bursts, and a late row answers with an error
+      configure(6, 3);
+      write_latency_min = 500;
+      write_latency_max = 600;
+      queued_batch = make_batch(24);
+      queued_batch.write_error_kind[20 * SLOTS + 5] = 2;
+      schedule(queued_batch);
+      arm(queued_batch);
+      wait_released(queued_batch, 50000);
+      quiet_checks();
+      reg_write(REG_FIRST_ERROR, 32'h0);
+      first_error_valid = 0;
+      reg_write(REG_ERROR, 32'h3F);
+      expected_error = '0;
+      check_errors();
+      configure(6, 4);
 
       // slow write responses, so the first duplicate lands before its original's response
       write_latency_min = 200;
@@ -914,6 +952,7 @@ package lazulite_software_pkg;
     // the first access after it
     task test_core_reset();
       edm_batch batch;
+      edm_batch other;
       logic [31:0] value;
       bit error;
       bit completed;
@@ -938,6 +977,22 @@ package lazulite_software_pkg;
           reg_expect(REG_ROW_BEATS, 32'd256, "ROW_BEATS after rst_n");
         end
       bring_up();
+
+      // while the release walk reads a word of parity 0 with no rows in it, the rows of that batch held
+      // back, and after the last row check went to parity 1; the reset must leave no row counted
+      configure(5, 8);
+      batch = make_batch(8);
+      other = make_batch(8);
+      schedule(batch);
+      schedule(other);
+      link_hold_batch = batch.number;
+      link_hold_token = -1;
+      arm(batch);
+      arm(other);
+      for (int row = 0; row < other.tokens * SLOTS; row++)
+        while (other.row_done_cycle[row] < 0) @(posedge bus.clk);
+      wait_cycles(100);
+      reset_mid_traffic(minimum_reset_cycles);
 
       // mid-traffic at the minimum length: in a count pass, then with every port busy
       configure(5, 8);

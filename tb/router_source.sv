@@ -12,6 +12,7 @@ module router_source (
   prng random;
   longint last_accept = -1;
   longint ending_accept = -1;
+  int gap_left = 0;
 
   initial begin
     int seed;
@@ -76,6 +77,7 @@ module router_source (
     if (!rst_n) begin
       last_accept = -1;
       ending_accept = -1;
+      gap_left = 0;
     end
     if (rst_n && ending_accept >= 0 && cycle == ending_accept + 1 && rtr_ready === 1'b1)
       fail("rtr_ready is high in the cycle after the beat that ended a batch");
@@ -86,10 +88,15 @@ module router_source (
       beat_ref_t head;
       head = router_queue.pop_front();
       accept_checks(batches[head.batch], head.token);
+      if (router_gaps.size() > 0) gap_left = router_gaps.pop_front();
     end
 
     if (rtr_valid && rtr_ready !== 1'b1 && router_queue.size() > 0) begin
       rtr_data <= batches[router_queue[0].batch].router_beat(router_queue[0].token);
+    end else if (gap_left > 0) begin
+      gap_left--;
+      rtr_valid <= 0;
+      rtr_data <= '0;
     end else if (router_queue.size() > 0 && !random.percent(rtr_gap_percent)) begin
       rtr_valid <= 1;
       rtr_data <= batches[router_queue[0].batch].router_beat(router_queue[0].token);
