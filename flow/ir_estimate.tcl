@@ -32,13 +32,18 @@ if { [info exists ::env(GRID_TCL)] } {
   pdngen
 }
 
-# switching estimate: a tenth of the nets toggle each cycle, macros at their fixed power
+# switching estimate: a tenth of the nets toggle each cycle
 set_power_activity -input -activity 0.1
 set_power_activity -global -activity 0.1
+
+# sign-off adds the fixed macro power to each macro's own Liberty power at the workload,
+# so both are carried here. The second table is that Liberty power, in W.
+set macro_workload {fakeram_256x128 3.9e-3 fakeram_256x64 3.8e-3 fakeram7_256x32 3.8e-3 fakeregfile_128x64 7.4e-3}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if { [dict exists $macro_power $master] } {
-    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+    set power [expr { [dict get $macro_power $master] + [dict get $macro_workload $master] }]
+    set_pdnsim_inst_power -inst [$inst getName] -power $power
   }
 }
 

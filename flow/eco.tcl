@@ -1,0 +1,195 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+# extraction serves both corners, as at sign-off; ECO_PARASITICS can name a
+# sign-off run's parasitics folder instead, when it was run on this same layout
+define_process_corner -ext_model_index 0 X
+
+proc read_parasitics { name } {
+  if { [env_var_exists_and_non_empty ECO_PARASITICS] } {
+    read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+    read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+    return
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+proc report_corners { title } {
+  puts "eco timing $title"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 3
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 3
+  }
+}
+
+read_parasitics 7_eco_before
+
+# the saved constraints keep the reference register that the port budgets had
+# right after the clock tree. Sourced again, they count from the mean arrival of
+# the routed tree, which moves the link inputs about 6 ps towards sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_corners before
+
+remove_fillers
+
+# state before the edit
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+proc net_pins { net } {
+  set ids {}
+  foreach iterm [$net getITerms] {
+    lappend ids [$iterm getId]
+  }
+  return [lsort -integer $ids]
+}
+
+set pins_before {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# repair
+global_route -start_incremental
+
+# cell moves would tear the wires of cells that the edit does not touch, and pin
+# swaps would rewire nets without a change of master
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+  -skip_cell_moves -skip_placing_again
+report_worst_slack -max
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only \
+  -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again
+report_worst_slack -max
+
+# legalize only new and resized cells
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    dict set changed $name new
+    continue
+  }
+  lassign [dict get $before $name] master location status
+  if { [[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location } {
+    dict set changed $name resized
+  } elseif { $status eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added 0
+set resized 0
+foreach kind [dict values $changed] {
+  if { $kind eq "new" } { incr added } else { incr resized }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if { [$block findInst $name] eq "NULL" } {
+    incr removed
+  }
+}
+utl::info FLW 170 "eco: $added cells added, $resized resized, $removed removed"
+
+# wires of nets whose pins changed or moved are drawn again
+proc clear_wire { net } {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+
+set cleared 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] }]
+  if { !$touched } {
+    foreach iterm [$net getITerms] {
+      if { [dict exists $changed [[$iterm getInst] getName]] } {
+        set touched 1
+        break
+      }
+    }
+  }
+  if { $touched } {
+    incr cleared [clear_wire $net]
+  }
+}
+utl::info FLW 171 "eco: wires of $cleared nets cleared"
+
+global_route -end_incremental
+
+# reroute; the router can stop with DRT-1231 on a pin of a net that the edit did
+# not touch, which routes once that net's wire is cleared too
+set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route {*}$route_args } message] } {
+    break
+  }
+  if { $attempt > 2 || ![string match *DRT-1231* $message] } {
+    error $message
+  }
+  set nets {}
+  foreach word [regsub -all {[.,;:'"()]+(\s|$)} $message { }] {
+    set net [$block findNet $word]
+    if { $net eq "NULL" } {
+      set iterm [$block findITerm $word]
+      if { $iterm ne "NULL" } {
+        set net [$iterm getNet]
+      }
+    }
+    if { $net ne "NULL" } {
+      lappend nets $net
+    }
+  }
+  if { [llength $nets] == 0 } {
+    error $message
+  }
+  foreach net $nets {
+    clear_wire $net
+  }
+  utl::warn FLW 172 "eco: DRT-1231, wires of [llength $nets] more nets cleared"
+}
+
+set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
+if { [file size $drc_report] > 0 } {
+  utl::error FLW 173 "eco: the router left violations, see $drc_report"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# results
+read_parasitics 7_eco_after
+report_corners after
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
