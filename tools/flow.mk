@@ -148,16 +148,44 @@ check-floorplan: $(CHECK_DEF)
 	FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_OUT) PLACED_DEF=$(CHECK_DEF) GRID_REPORT=$(FLOW_REPORTS)/grid_tracks.rpt \
 	  SYNTH_NETLIST=$(FLOW_NETLIST) openroad -exit -no_init -no_splash flow/check_floorplan.tcl
 
-# hand the final layout to sign-off under the names its configuration gives
+# timing ECO on the routed design; the edited design is a variant of the flow's
+# results, so that the stock final report and GDS merge run on it unchanged
+ECO_RESULTS = $(FLOW_OUT)/results/asap7/$(TOP)/eco
+# margins in ps; the session still reads hold at the link inputs about 5 ps
+# better than sign-off does, so hold keeps the flow's 10 ps
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 10
+
+.PHONY: eco
+eco: $(FLOW_RESULTS)/7_eco.odb $(FLOW_RESULTS)/7_eco.def $(FLOW_RESULTS)/7_eco.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl
+	@mkdir -p $(ECO_RESULTS)
+	rm -f $@
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(if $(ECO_PARASITICS),ECO_PARASITICS=$(abspath $(ECO_PARASITICS))) \
+	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco run
+	test -f $@
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+$(FLOW_RESULTS)/7_eco.%: $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_RESULTS)/6_final.$* $@
+
+# hand the final layout to sign-off under the names its configuration gives; once
+# the ECO has run, or runs in the same call, it is the ECO's layout
 LAYOUT_OUT := $(BUILD)/layout
+LAYOUT_STAGE := $(if $(filter eco,$(MAKECMDGOALS))$(wildcard $(FLOW_RESULTS)/7_eco.def),7_eco,6_final)
 
 .PHONY: layout
 layout: $(LAYOUT_OUT)/$(TOP).def $(LAYOUT_OUT)/$(TOP).gds
 
-$(LAYOUT_OUT)/$(TOP).def: $(FLOW_RESULTS)/6_final.def
+$(LAYOUT_OUT)/$(TOP).def: $(FLOW_RESULTS)/$(LAYOUT_STAGE).def
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(LAYOUT_OUT)/$(TOP).gds: $(FLOW_RESULTS)/6_final.gds
+$(LAYOUT_OUT)/$(TOP).gds: $(FLOW_RESULTS)/$(LAYOUT_STAGE).gds
 	@mkdir -p $(dir $@)
 	cp $< $@
