@@ -18,13 +18,15 @@ ci:
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
-# the flow at full size through routing, the floorplan and scan targets on the
-# placed layout, and the router's violations and slack against the pending list
-FLOW_REPORT_DIR = $(BUILD)/flow/reports/asap7/$(TOP)/base
+# the flow at full size through routing and the timing ECO, the floorplan and scan
+# targets on the placed layout, and the router's violations and slack against the
+# pending list
+FLOW_REPORT_DIR = $(BUILD)/flow/reports/asap7/$(TOP)
 
 ci-flow:
-	$(MAKE) --no-print-directory synth place check-floorplan final layout
-	python3 scripts/check_route.py --timing $(FLOW_REPORT_DIR)/6_finish.rpt --drc $(FLOW_REPORT_DIR)/5_route_drc.rpt
+	$(MAKE) --no-print-directory synth place check-floorplan final eco layout
+	python3 scripts/check_route.py --timing $(FLOW_REPORT_DIR)/eco/6_finish.rpt \
+	  --drc $(FLOW_REPORT_DIR)/base/5_route_drc.rpt --drc $(FLOW_REPORT_DIR)/eco/7_eco_drc.rpt
 	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(BUILD)/layout/$(TOP).gds
 
 PLACED_DEF := $(BUILD)/flow/results/asap7/$(TOP)/base/3_place.def

@@ -31,13 +31,13 @@ def read_markers(report):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--timing", required=True, help="final timing report of the flow")
-parser.add_argument("--drc", required=True, help="router violation report")
+parser.add_argument("--drc", required=True, action="append", help="router violation report, once for each routing step")
 parser.add_argument("--pending", default="signoff/pending")
 arguments = parser.parse_args()
 
 keys = pending_keys(arguments.pending)
 slack = read_slack(arguments.timing)
-markers = read_markers(arguments.drc)
+markers = sum(read_markers(report) for report in arguments.drc)
 failures = 0
 
 if slack < 0 and "flow_setup_slack" not in keys:
