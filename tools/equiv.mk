@@ -13,7 +13,7 @@ EQUIV_LIBS := $(realpath \
 	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(EQUIV_LIB_DIR)/$(macro).lib))
 
 # layout stages, and the cells without logic that the netlist leaves out
-EQUIV_LAYOUT_STAGES := 6_final 5_route 4_cts 3_place
+EQUIV_LAYOUT_STAGES := 7_eco 6_final 5_route 4_cts 3_place
 EQUIV_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
 
 comma := ,
