@@ -344,5 +344,9 @@ included, and batches in flight are lost. The register port answers every
 access with ``cfg_err`` from at most three ``cfg_clk`` cycles after
 ``rst_n`` falls until at most three ``cfg_clk`` cycles after it rises.
 
-During ``cfg_rst_n`` the register port holds ``cfg_ack`` low and the core is
-unaffected.
+During ``cfg_rst_n`` the register port holds ``cfg_ack`` and ``cfg_err`` low
+and the core is unaffected.
+
+From the first cycle after both resets, every control output (valids,
+readies, credits, ``axi_wlast``, ``cfg_ack`` and ``cfg_err``) is 0 or 1.
+Data outputs may be unknown until their first transfer.

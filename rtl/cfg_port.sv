@@ -80,8 +80,15 @@ module cfg_port (
 
   // an acknowledge seen before the core reset completes normally
   always_ff @(posedge cfg_clk) begin
-    if (finish) begin
+    if (cfg_rst) begin
+      cfg_err <= 1'b0;
+    end else if (finish) begin
       cfg_err <= !completed || xerr;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (finish) begin
       cfg_rdata <= completed ? xrdata : 32'd0;
     end
   end

@@ -568,7 +568,7 @@ module writeback (
       axi_wlast <= 1'b0;
     end else if (pin_load) begin
       axi_wvalid <= !beat_empty;
-      axi_wlast <= beat_head[512];
+      axi_wlast <= !beat_empty && beat_head[512];
     end
   end
 
