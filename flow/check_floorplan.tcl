@@ -361,81 +361,8 @@ if { $pin_faults == 0 } {
   pass "pins: $pin_count on their sides (M4 west and east, M5 north and south), data slices facing their macro rows"
 }
 
-# grid: share of routing tracks that supply metal takes, counting the spacing a
-# minimum-width wire keeps from a wide strap
-proc track_share { layer_name } {
-  global block core_lx core_ly core_ux core_uy
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set grid [$block findTrackGrid $layer]
-  set horizontal [expr { [$layer getDirection] eq "HORIZONTAL" }]
-  set tracks [expr { $horizontal ? [$grid getGridY] : [$grid getGridX] }]
-  if { $horizontal } {
-    set low [ord::microns_to_dbu $core_ly]; set high [ord::microns_to_dbu $core_uy]
-    set start [ord::microns_to_dbu $core_lx]; set end [ord::microns_to_dbu $core_ux]
-  } else {
-    set low [ord::microns_to_dbu $core_lx]; set high [ord::microns_to_dbu $core_ux]
-    set start [ord::microns_to_dbu $core_ly]; set end [ord::microns_to_dbu $core_uy]
-  }
-  set inside {}
-  foreach track $tracks {
-    if { $track >= $low && $track <= $high } {
-      lappend inside $track
-    }
-  }
-  set tracks $inside
-  set first [lindex $tracks 0]
-  set pitch [expr { [lindex $tracks 1] - $first }]
-  set half_wire [expr { [$layer getWidth] / 2 }]
-  set blocked {}
-  foreach net [$block getNets] {
-    if { [$net getSigType] ni {POWER GROUND} } {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if { [$sbox isVia] || [$sbox getTechLayer] ne $layer } {
-          continue
-        }
-        set width [expr { $horizontal ? [$sbox getDY] : [$sbox getDX] }]
-        set spacing [$layer getSpacing $width 0]
-        set reach [expr { $spacing + $half_wire }]
-        if { $horizontal } {
-          set across_low [expr { [$sbox yMin] - $reach }]; set across_high [expr { [$sbox yMax] + $reach }]
-          set along_low [$sbox xMin]; set along_high [$sbox xMax]
-        } else {
-          set across_low [expr { [$sbox xMin] - $reach }]; set across_high [expr { [$sbox xMax] + $reach }]
-          set along_low [$sbox yMin]; set along_high [$sbox yMax]
-        }
-        set along_low [expr { max($along_low, $start) }]
-        set along_high [expr { min($along_high, $end) }]
-        if { $along_high <= $along_low } {
-          continue
-        }
-        set index [expr { int(ceil(double($across_low - $first) / $pitch)) }]
-        for { set position [expr { $first + $index * $pitch }] } { $position < $across_high } { incr position $pitch } {
-          if { $position > $across_low && $position >= $low && $position <= $high } {
-            dict lappend blocked $position [list $along_low $along_high]
-          }
-        }
-      }
-    }
-  }
-  set taken 0
-  dict for {position spans} $blocked {
-    set reach -1
-    foreach span [lsort -integer -index 0 $spans] {
-      lassign $span from to
-      if { $from > $reach } {
-        incr taken [expr { $to - $from }]
-        set reach $to
-      } elseif { $to > $reach } {
-        incr taken [expr { $to - $reach }]
-        set reach $to
-      }
-    }
-  }
-  return [expr { 100.0 * $taken / ([llength $tracks] * double($end - $start)) }]
-}
+# grid: share of routing tracks that supply metal takes
+source [file join [file dirname [info script]] .. scripts track_share.tcl]
 
 # signal layers only: the M1 rails cross that layer's tracks
 set grid_rows {}
@@ -445,7 +372,7 @@ foreach layer_name $signal_layers {
   if { [$block findTrackGrid $layer] eq "NULL" } {
     continue
   }
-  set share [track_share $layer_name]
+  set share [track_share $block $layer_name]
   set limit [expr { [dict exists $targets $layer_name] ? [dict get $targets $layer_name] : "" }]
   lappend grid_rows [format "%-6s %-11s %6.1f%%  %s" $layer_name [string tolower [$layer getDirection]] $share \
                        [expr { $limit eq "" ? "" : "$limit%" }]]
