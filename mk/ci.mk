@@ -1,5 +1,6 @@
 # continuous integration: function checks, the flow at full size as far as it goes,
-# the early sign-off on the placed layout and the floorplan check
+# the own measurements of its layout, the early sign-off on the placed layout and the
+# floorplan check
 
 CI_OUT := $(BUILD)/ci
 
@@ -9,6 +10,7 @@ ci:
 	@rm -f $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-function && echo "function pass" >> $(CI_OUT)/results.txt || echo "function fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-flow && echo "flow pass" >> $(CI_OUT)/results.txt || echo "flow fail" >> $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory checks && echo "checks pass" >> $(CI_OUT)/results.txt || echo "checks fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-early && echo "early pass" >> $(CI_OUT)/results.txt || echo "early fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory equiv && echo "equivalence pass" >> $(CI_OUT)/results.txt || echo "equivalence fail" >> $(CI_OUT)/results.txt
 	@cat $(CI_OUT)/results.txt
