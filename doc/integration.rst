@@ -81,3 +81,83 @@ supplies are taken from bumps at a 50 um pitch for each rail, on the block's
 M7 straps.
 The estimated macro power at the SS corner is 3.0 mW for each 256x128, 2.0
 mW for each 256x64 and 1.5 mW for each 256x32 and 128x64 macro.
+
+Hand-off views
+--------------
+
+The views are made from the routed layout by ``make handoff`` and are
+written to ``build/handoff``. Every view is read back in a fresh session
+before it is handed over.
+
+=========== ============================ =================================== ==========
+View        File                         How made                            Corner
+=========== ============================ =================================== ==========
+layout      ``lazulite_edm.gds``         the merged layout of the final      all
+                                         stage, cells and macros included
+abstract    ``lazulite_edm.lef``         abstract of the routed layout       all
+netlist     ``lazulite_edm.v``           written from the routed layout,     all
+                                         without tap, filler and decap cells
+parasitics  ``lazulite_edm_ss.spef``     extracted from the routed layout    SS
+            ``lazulite_edm_tt.spef``     with the platform's rules           TT
+            ``lazulite_edm_ff.spef``                                         FF
+timing      ``lazulite_edm_ss.lib``      timing model of the routed block    SS
+            ``lazulite_edm_tt.lib``      in the functional mode, one         TT
+            ``lazulite_edm_ff.lib``      session for each corner             FF
+constraints ``lazulite_edm_func.sdc``    the block's own constraints         all
+            ``lazulite_edm_shift.sdc``   as signed off
+=========== ============================ =================================== ==========
+
+The abstract has the block's outline (237.384 x 377.19 um), its signal pins
+on M4 and M5 at the edges, and the supplies ``VDD`` and ``VSS`` as the M7
+straps that carry the bumps. Every layer from M1 to M7 is obstructed over
+the whole die. The chip has no layer above M7, so no wire may cross the
+block.
+
+The ASAP7 platform has one set of extraction rules, so the SS, TT and FF
+parasitics are the same extraction and the three files are identical. Via
+resistance is the platform's, as in the layout flow and at sign-off.
+
+Each timing model is written in a session that holds only its own corner's
+libraries, because with several corners loaded the fast model takes the
+slow corner's clock-to-output. The models are written from the functional
+constraints without ``set_driving_cell``, since the port driver's delay
+would otherwise be counted into every arc. Note the following when the
+models are used at the chip:
+
+* The arcs include the block's clock insertion delay, so the chip must be
+  timed with propagated clocks. With ideal clocks and several corners in
+  one session, OpenSTA takes the insertion of the first corner's model for
+  all of them.
+* The block's own derates are in the models (5% on cells and nets, 10% on
+  the SRAMs), so the block's cell must not be derated again.
+* The models are of the functional mode, with ``scan_en`` held low, so
+  ``scan_en`` has no arc. Shift timing at the chip is done flat, with the
+  netlist, the parasitics and the shift constraints.
+* Exceptions that name a ``-to`` clock are left out of the models. In the
+  block these are the bounds between ``clk`` and ``cfg_clk``, which lie
+  between internal registers and touch no port arc.
+
+The constraints source the sign-off helper (``/opt/signoff/sdc.tcl``) that
+counts the port budgets from the mean clock arrival, so that file must be
+readable where they are used.
+
+The read-back checks are listed below. Each one stops ``make handoff`` when
+it fails.
+
+=========== ========================================================
+View        Read back
+=========== ========================================================
+layout      top cell ``lazulite_edm`` on the die outline, no shape
+            above M7
+abstract    read with the kit's nine-layer technology: outline equal
+            to the die, a shape on every pin, supplies on M7, an
+            obstruction on M1 to M7 and nothing above M7
+netlist     linked against the SS libraries, ports equal to the
+            abstract's signal pins
+parasitics  read against the netlist, every net with a load annotated
+constraints both modes read against the netlist and parasitics, no
+            name that matches nothing
+timing      each model read alone in a wrapper of the netlist's ports,
+            with setup, hold and clock-to-output arcs, and a shorter
+            clock-to-output at TT than at SS and at FF than at TT
+=========== ========================================================
