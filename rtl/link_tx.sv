@@ -308,8 +308,8 @@ module link_tx #(
     link_tx_data <= flit_data;
   end
 
-  token_match: assert property (@(posedge clk) disable iff (rst) issue_data |-> row_token == held_token);
-  parity_match: assert property (@(posedge clk) disable iff (rst) issue_data |-> row_parity == parity);
-  layout_match: assert property (@(posedge clk) disable iff (rst) issue_layout |-> layout_hdr[60] == parity);
+  token_match: assert property (@(posedge clk) disable iff (rst !== 1'b0) issue_data |-> row_token == held_token);
+  parity_match: assert property (@(posedge clk) disable iff (rst !== 1'b0) issue_data |-> row_parity == parity);
+  layout_match: assert property (@(posedge clk) disable iff (rst !== 1'b0) issue_layout |-> layout_hdr[60] == parity);
 
 endmodule

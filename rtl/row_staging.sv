@@ -126,6 +126,6 @@ module row_staging (
   assign chain[0] = '0;
   assign read_data = chain[4];
 
-  collision: assert property (@(posedge clk) disable iff (rst) (bank_write & bank_read) == 4'd0);
+  collision: assert property (@(posedge clk) disable iff (rst !== 1'b0) (bank_write & bank_read) == 4'd0);
 
 endmodule

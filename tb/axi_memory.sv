@@ -361,7 +361,7 @@ module axi_memory (
 
       if (!(axi_rvalid && axi_rready !== 1'b1)) drive_read();
       if (!(axi_bvalid && axi_bready !== 1'b1)) drive_response();
-      axi_arready <= !random.percent(ar_stall_percent);
+      axi_arready <= !ar_hold && !random.percent(ar_stall_percent);
       axi_awready <= !random.percent(aw_stall_percent);
       axi_wready <= !random.percent(w_stall_percent);
     end

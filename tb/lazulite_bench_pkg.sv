@@ -135,6 +135,7 @@ package lazulite_bench_pkg;
   int rx_gap_percent = 0;
   int rel_stall_percent = 0;
   bit tx_hold = 0;
+  bit ar_hold = 0;
   bit rel_hold = 0;
   bit rx_hold = 0;
   bit random_ignored_bits = 0;

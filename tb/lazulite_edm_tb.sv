@@ -230,8 +230,9 @@ module lazulite_edm_tb;
     end
   end
 
-  // the design's own assertions judge its state only once the reset synchronizer has put the core in
-  // reset; before that a four-state start has rst unknown and a random start may have it low
+  // a two-state start (random or all ones) can have the reset synchronizer read released for its first
+  // three edges while the state is arbitrary, so the design's assertions wait for four edges; from a
+  // four-state start their reset guards alone hold them off
   initial begin
     $assertoff(0, dut);
     repeat (4) @(posedge clk);
@@ -243,8 +244,9 @@ module lazulite_edm_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    bus.clk_half_ns = period_ns / 2.0;
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever #(bus.clk_half_ns) clk = ~clk;
       begin
         #(1.3 + 0.1 * (seed % 7));
         forever #(bus.cfg_half_ns) cfg_clk = ~cfg_clk;

@@ -458,9 +458,11 @@ package lazulite_software_pkg;
     endtask
 
     // random stalls on every port, transmit credits held at zero (layout flits wait behind the older
-    // batch's data) and rel_ready low for long stretches
+    // batch's data), rel_ready low for long stretches, then a held read address channel and slow read data
     task test_backpressure();
       edm_batch batch[3];
+      edm_batch split;
+      edm_batch slow;
       bring_up();
       configure(6, 8);
       set_traffic(30);
@@ -488,10 +490,34 @@ package lazulite_software_pkg;
         end
       join
       wait_released(batch[2], 200000);
+      wait_quiet();
+
+      // the read address channel held while rows that split at 4 KB queue behind it; 40-beat rows from
+      // 32 beats into a page take bursts of 32, 8, 40, 16 and 24 beats
+      set_traffic(0);
+      configure(6, 40);
+      split = make_batch(8);
+      split.src_base = 48'h0000_4321_0800;
+      schedule(split);
+      ar_hold = 1;
+      arm(split);
+      while (split.accepted < split.tokens) @(posedge bus.clk);
+      wait_cycles(40);
+      ar_hold = 0;
+      wait_released(split, 50000);
+
+      // one-beat rows with read data slower than the link, so that the transmitter waits on every staging bank
+      configure(6, 1);
+      r_stall_percent = 90;
+      slow = make_batch(16);
+      schedule(slow);
+      arm(slow);
+      wait_released(slow, 50000);
       quiet_checks();
     endtask
 
-    // batch sizes 1 and 2,048, rows of 1 and 256 beats, expert_shift 0 and 8, 4 KB and 2^48 boundaries
+    // batch sizes 1 and 2,048, lane counts of 2,048, rows of 1 and 256 beats, expert_shift 0 and 8, 4 KB,
+    // 16 GB and 2^48 boundaries
     task test_sizes();
       edm_batch lead;
       edm_batch full;
@@ -502,11 +528,13 @@ package lazulite_software_pkg;
       bring_up();
 
       // the 2,048th beat ends the batch without last, and the next beat opens the following batch; a
-      // one-token batch goes first so that the long batch runs on parity 1
+      // one-token batch goes first so that the long batch runs on parity 1. Slots 4 to 7 of every token go
+      // to one expert, so that their lane counts reach 2,048.
       configure(0, 1);
       lead = make_batch(1);
       full = make_batch(MAX_TOKENS);
       full.last_flag = 0;
+      for (int t = 0; t < full.tokens; t++) full.logical[t][63:32] = {4{8'd77}};
       single = make_batch(1);
       schedule(lead);
       schedule(full);
@@ -521,10 +549,11 @@ package lazulite_software_pkg;
       check_batch_size(full);
       check_batch_size(single);
 
+      // the wide row's results cross the 16 GB line, where the address carry reaches the upper bits
       configure(8, 256);
       wide = make_batch(1);
       wide.src_base = 48'h0000_1234_5FC0;
-      wide.result_base = 48'h0000_7654_3040;
+      wide.result_base = 48'h0003_FFFF_F040;
       wrapped = make_batch(2);
       wrapped.src_base = 48'hFFFF_FFFF_E040;
       wrapped.result_base = 48'hFFFF_FFFC_0FC0;
@@ -837,6 +866,16 @@ package lazulite_software_pkg;
       reg_expect(REG_EXPERT_SHIFT, 32'd8, "EXPERT_SHIFT");
       reg_write(REG_EXPERT_SHIFT, 32'h13);
       reg_expect(REG_EXPERT_SHIFT, 32'd3, "EXPERT_SHIFT");
+
+      // a core clock at half the register clock; the handshake alone keeps each answer with its access
+      bus.clk_half_ns = 5.0;
+      for (int i = 0; i < 4; i++) begin
+        reg_expect(REG_ID, ID_VALUE, "ID");
+        reg_write(REG_ROW_BEATS, 32'(20 + i));
+        reg_expect(REG_ROW_BEATS, 32'(20 + i), "ROW_BEATS");
+        reg_expect(REG_EXPERT_SHIFT, 32'd3, "EXPERT_SHIFT");
+      end
+      bus.clk_half_ns = period_ns / 2.0;
       reg_write(REG_ERROR, 32'h0);
       reg_write(REG_FIRST_ERROR, 32'hFFFF_FFFF);
       reg_write(REG_DROP_COUNT, 32'hFFFF_FFFF);

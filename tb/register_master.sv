@@ -70,10 +70,14 @@ module register_master (
       fail($sformatf("%s of %03h during core reset was not refused", request.write ? "write" : "read", request.address));
     cfg_req <= 0;
 
+    // the answer stays on the pins for as long as cfg_ack is high
     waited = 0;
     do begin
       @(posedge cfg_clk);
       waited++;
+      if (cfg_ack === 1'b1 && cfg_rst_n && (cfg_err !== request.error || cfg_rdata !== request.read_data))
+        fail($sformatf("cfg_err %b cfg_rdata %08h changed to %b %08h while cfg_ack was high after %03h",
+                       request.error, request.read_data, cfg_err, cfg_rdata, request.address));
     end while (cfg_ack !== 1'b0 && cfg_rst_n && waited < TIMEOUT);
     if (waited >= TIMEOUT) fail($sformatf("cfg_ack stuck high after %03h", request.address));
     active = 0;
