@@ -1,6 +1,7 @@
 # the testbench in poppy, four-state; runs and sources come from mk/bench.mk
 
 SIM_BENCH_DIR ?= $(BUILD)/bench/poppy
+SIM_THREADS ?= 1
 
 .PHONY: sim-bench sim-bench-one
 
@@ -14,7 +15,7 @@ sim-bench-one: $(SIM_BENCH_DIR)/files.f
 	 args="+$$(echo '$(RUN)' | sed 's/,/ +/g')"; \
 	 seed=$$(echo '$(RUN)' | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); seed=$${seed:-1}; \
 	 case "$(RUN)" in *both_resets*) start="--two-state=random:$$seed --two-state-module lazulite_edm";; *) start="";; esac; \
-	 poppy sim -f $(SIM_BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $$seed $$start $$args \
+	 poppy sim -f $(SIM_BENCH_DIR)/files.f --top $(BENCH_TOP) --threads $(SIM_THREADS) --seed $$seed $$start $$args \
 	   +period_ns=$(BENCH_PERIOD_NS) > "$$log" 2>&1; \
 	 code=$$?; \
 	 last=$$(grep -v -e '^FIGURE ' -e '^[[:space:]]*$$' -e '^poppy: note' "$$log" | tail -n 1); \
