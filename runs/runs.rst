@@ -15,4 +15,5 @@ place-01   placement    -362.8       -656.3       \     119      \     58,111   
 place-02   placement    -35.7        -0.2         \     \        \     \         place-02.rst
 \          global route -48.9        -0.1         \     109
 route-01   sign-off     -11.6        -0.09        -7.0  \        0     60,647    route-01.rst
+route-02   sign-off     +1.4         0            +4.7  \        0     60,650    route-02.rst
 ========== ============ ============ ============ ===== ======== ===== ========= =================
