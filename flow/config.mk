@@ -59,6 +59,10 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_finish.tcl
 export FLOW_SDC = $(SDC_FILE)
 
+# each macro clock pin gets a buffer of its own on the register tree, of the size that
+# the tree gives most register leaves, so that the macros are clocked with the registers
+export CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_L
+
 # routing: M2 to M7 for signals, clocks from M4
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

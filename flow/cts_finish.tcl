@@ -32,29 +32,33 @@ proc tree_leaves { net } {
   return $leaves
 }
 
-# each macro clock pin joins the register leaf of its own clock nearest to it
+# every macro clock pin gets a buffer of its own beside it, fed from the net that
+# drives the register leaf nearest to it. The pin loads 25 fF, as much as fifty flops, so a leaf
+# sized for its registers that drives one or two of them as well misses the slew limit
+# and clocks its registers up to 80 ps late.
+set units [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
 set leaves_of {}
+set index 0
 foreach macro_clock $::macro_clocks {
   lassign $macro_clock inst_name pin_name net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
   if { ![dict exists $leaves_of $net_name] } {
     set leaves {}
     foreach leaf [tree_leaves [$block findNet $net_name]] {
-      set driver "NULL"
       foreach candidate [$leaf getITerms] {
-        if { [$candidate isOutputSignal] } {
-          set driver $candidate
+        if { [$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]] } {
+          lappend leaves [list [[[$candidate getInst] findITerm A] getNet] {*}[pin_center $candidate]]
         }
-      }
-      if { $driver ne "NULL" } {
-        lappend leaves [list $leaf {*}[pin_center $driver]]
       }
     }
     if { [llength $leaves] == 0 } {
-      utl::error FLW 141 "no register leaf under $net_name for $inst_name/$pin_name"
+      utl::error FLW 141 "no buffered register leaf under $net_name for $inst_name/$pin_name"
     }
     dict set leaves_of $net_name $leaves
   }
+
   lassign [pin_center $iterm] x y
   set best ""
   set best_distance 0
@@ -65,9 +69,29 @@ foreach macro_clock $::macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
+
+  # just outside the halo on the macro edge that carries the pin
+  set box [$inst getBBox]
+  set gap [expr { 3 * $units }]
+  if { $x - [$box xMin] < [$box xMax] - $x } {
+    set buffer_x [expr { [$box xMin] - $gap - [$buffer_master getWidth] }]
+  } else {
+    set buffer_x [expr { [$box xMax] + $gap }]
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+  set buffer_net [odb::dbNet_create $block clknet_macro_$index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  incr index
 }
-utl::info FLW 142 "[llength $::macro_clocks] macro clock pins hung on register leaves"
+utl::info FLW 142 "$index macro clock pins on buffers beside the register leaves"
+
+detailed_placement
 
 # port budgets count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
