@@ -20,11 +20,12 @@ read_def $::env(LAYOUT_DEF)
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
+set block [ord::get_db_block]
 
 # a rebuilt grid is tried on the same cells
 if { [info exists ::env(GRID_TCL)] } {
   foreach net {VDD VSS} {
-    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach swire [[$block findNet $net] getSWires] {
       odb::dbSWire_destroy $swire
     }
   }
@@ -32,19 +33,50 @@ if { [info exists ::env(GRID_TCL)] } {
   pdngen
 }
 
-# switching estimate: a tenth of the nets toggle each cycle
-set_power_activity -input -activity 0.1
-set_power_activity -global -activity 0.1
-
-# sign-off adds the fixed macro power to each macro's own Liberty power at the workload,
-# so both are carried here. The second table is that Liberty power, in W.
+# sign-off adds the fixed macro power to each macro's own Liberty power at the
+# workload. With POWER_TABLE (the instance table of a sign-off power run) every
+# instance takes its figure from the workload; without it a tenth of the nets
+# toggle each cycle and the macros take the Liberty power of the workload below.
 set macro_workload {fakeram_256x128 3.9e-3 fakeram_256x64 3.8e-3 fakeram7_256x32 3.8e-3 fakeregfile_128x64 7.4e-3}
-foreach inst [[ord::get_db_block] getInsts] {
+set instance_power {}
+if { [info exists ::env(POWER_TABLE)] } {
+  set table [open $::env(POWER_TABLE)]
+  gets $table
+  while { [gets $table line] >= 0 } {
+    lassign [split $line \t] name cell internal switching leakage total
+    if { $total > 0.0 } {
+      dict set instance_power $name $total
+    }
+  }
+  close $table
+  if { [dict size $instance_power] == 0 } {
+    utl::error FLW 110 "no instance power in $::env(POWER_TABLE)"
+  }
+} else {
+  set_power_activity -input -activity 0.1
+  set_power_activity -global -activity 0.1
+}
+
+set matched 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
+  set power 0.0
+  if { [dict exists $instance_power $name] } {
+    set power [dict get $instance_power $name]
+    incr matched
+  } elseif { [dict exists $macro_workload $master] && [dict size $instance_power] == 0 } {
+    set power [dict get $macro_workload $master]
+  }
   if { [dict exists $macro_power $master] } {
-    set power [expr { [dict get $macro_power $master] + [dict get $macro_workload $master] }]
+    set power [expr { $power + [dict get $macro_power $master] }]
+  }
+  if { $power > 0.0 } {
     set_pdnsim_inst_power -inst [$inst getName] -power $power
   }
+}
+if { [dict size $instance_power] > 0 } {
+  utl::info FLW 111 "power of $matched of [dict size $instance_power] table instances set from the workload"
 }
 
 set supply 0.63
