@@ -85,7 +85,8 @@ $(BUILD)/layout/$(TOP).bumps.toml: $(BUMPS_DEF) flow/bumps.py
 	@mkdir -p $(dir $@)
 	python3 flow/bumps.py $(BUMPS_DEF) --output $@
 
-# static drop with the bumps as sources; GRID_TCL tries another grid on the same cells
+# static drop with the bumps as sources; GRID_TCL tries another grid on the same cells, and
+# POWER_TABLE (power/instances.tsv of a sign-off run) gives each instance its workload power
 IR_DEF ?= $(FLOW_RESULTS)/3_place.def
 IR_OUT := $(FLOW_OUT)/ir
 
@@ -93,7 +94,7 @@ ir-estimate: $(IR_DEF)
 	@mkdir -p $(IR_OUT)
 	python3 flow/bumps.py $(IR_DEF) --output $(IR_OUT)/bumps.toml --vsrc $(IR_OUT)
 	PLATFORM_DIR=$(PLATFORM_OUT) LAYOUT_DEF=$(IR_DEF) FLOW_SDC=$(abspath $(FLOW_SDC)) BUMPS_DIR=$(IR_OUT) \
-	  $(if $(GRID_TCL),GRID_TCL=$(abspath $(GRID_TCL))) \
+	  $(if $(GRID_TCL),GRID_TCL=$(abspath $(GRID_TCL))) $(if $(POWER_TABLE),POWER_TABLE=$(abspath $(POWER_TABLE))) \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl > $(IR_OUT)/ir.log 2>&1
 	@grep -E '^(Net|Total power|Worstcase IR drop|Percentage drop)' $(IR_OUT)/ir.log
 
