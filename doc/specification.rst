@@ -424,6 +424,13 @@ expert map and lanes near the router pins in the north, the lane tables and
 index buffer around them, the offset tables beside the scan, and the
 scoreboard toward the north-west between the writeback and the release pins.
 
+The scoreboard and offset tables (one column) and the lane tables (a second
+column, facing east) form the spine on the north core edge. The spine draws
+about 103 mW at the workload in a strip 16.7 um wide, so its place follows the
+bumps. It stands 18.4 um east of the return buffer, which puts the lane tables
+about midway between the VDD bump column at x = 68.7 um and the VSS column at
+x = 93.7 um.
+
 Technology, power grid and IR
 -----------------------------
 
@@ -434,11 +441,34 @@ routing-layer settings and the KLayout technology.
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the
 bumps. Bumps stand at a 50 um pitch for each rail, with VDD and VSS offset by
-half a pitch. No solid landing pad is drawn: each bump lands on the same-rail
-M7 straps that cross its 20 um window, and those points are the supply sources
-in sign-off. All M7 supply metal, straps included, stays within 25% of the M7
-tracks, and M6 supply metal within 20%. Static IR drop is at most 3% of each
-rail at the SS corner, with the fixed macro powers of the specification.
+half a pitch, on a lattice centred on the die: VDD columns at x = 18.7 + 50k um
+and VSS columns at x = 43.7 + 50k um. No solid landing pad is drawn: each bump
+lands on the same-rail M7 straps that cross its 20 um window, and those points
+are the supply sources in sign-off. All M7 supply metal, straps included, stays
+within 25% of the M7 tracks, and M6 supply metal within 20%. Static IR drop is
+at most 3% of each rail at the SS corner. Sign-off charges each macro its
+Liberty power at the workload plus the fixed macro power of the specification,
+so a lane table is charged about 8.9 mW rather than 1.5 mW.
+
+======== ======================== =========== =========== ===========
+Layer    Straps                   Width (um)  Pitch (um)  Track share
+======== ======================== =========== =========== ===========
+M1, M2   rails on the row edges   0.018       0.54        \-
+M5       VSS and VDD pair         0.12        2.7         17.1%
+M5       pair over spine macros   0.12        1.2         \-
+M6       VSS, VDD, VSS            0.544       11.264      18.6%
+M7       VSS and VDD pair         0.544       5.832       23.9%
+======== ======================== =========== =========== ===========
+
+M6 and M7 straps are as wide as their layers allow. M6 carries current
+sideways to the bump columns, and VSS takes two of its three straps because a
+VDD column runs through the spine while the nearest VSS columns stand 15 um
+and 35 um from the centre line of the lane tables. Three M6 straps in
+11.264 um (176 tracks) and an M7 pair in 5.832 um come close to the two share
+limits. The M5 pairs stand every 2.7 um, so that no cell sits more than about
+1.4 um of M1 and M2 rail from a strap. Over the spine macros the M5 pairs
+stand every 1.2 um, so that every M4 supply bar of these narrow macros has a
+via near its middle.
 
 Changes to the plan
 -------------------

@@ -54,11 +54,13 @@ lassign [master_size [lindex $index_buffer 0]] index_width index_height
 lassign [master_size [lindex $lane_tables 0]] lane_width lane_height
 lassign [master_size [lindex $offset_tables 0]] narrow_width narrow_height
 
-# bands and channels hold port flops, hold buffers and the bank merge
+# bands and channels hold port flops, hold buffers and the bank merge. The return channel
+# also places the spine: at 18.4 um the lane tables stand about midway between a VDD and
+# a VSS bump column, so that neither rail carries their current far sideways.
 set axi_band 12.0
 set link_band 12.0
 set staging_channel 14.0
-set return_channel 14.0
+set return_channel 18.4
 set least_channel 12.0
 
 # macro heights are whole M4 pitches, so stacks from a snapped edge keep every pin on a track.
