@@ -17,7 +17,7 @@ and assign passes take that many cycles per token. Figures below are for 8
 lanes unless stated.
 
 Port-level behaviour, the register map and the flit formats are given in the
-interface description (doc/interface.rst). This document gives the
+interface description, Lazulite-EDM interface. This document gives the
 architecture, the unit partition and the derivations.
 
 Parameters
@@ -397,7 +397,7 @@ Scan
 
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are ports of the RTL.
 The RTL ties ``scan_out`` low and leaves ``scan_in`` unread; the chains are
-stitched in the layout by location after global placement, 1,548 or 1,549
+stitched in the layout by location after global placement, 1,567 or 1,568
 flops in each of chains 0 to 14 and 87 in chain 15. ASAP7 scan flops have only
 an inverting output, so each chain inverts once per flop: the scan_out of a
 chain of N flops is its scan_in inverted N times. No chain ends on a
@@ -492,6 +492,17 @@ receive credits granted by pulses  a controller that started with 512 credits co
 after reset                        send into a core still in reset
 no solid M7 bump pads              the pads alone took 32% of M7 against the 25% limit
 ================================== ===================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d1f9f61, whose files under rtl/ are the ones
+laid out and signed off in run route-03. From then on an RTL change must name
+its reason (a report, a review finding or a failing test) in its commit
+message, and the flow, the bench with coverage and the equivalence check run
+at full size on it in continuous integration. The outline of that run
+(233.064 x 372.870 um core, 237.384 x 377.190 um die) is held by the floorplan
+check and by the die and core areas recorded in runs/signoff.csv.
 
 Unit interfaces
 ---------------
