@@ -16,4 +16,9 @@ place-02   placement    -35.7        -0.2         \     \        \     \        
 \          global route -48.9        -0.1         \     109
 route-01   sign-off     -11.6        -0.09        -7.0  \        0     60,647    route-01.rst
 route-02   sign-off     +1.4         0            +4.7  \        0     60,650    route-02.rst
+route-03   sign-off     +3.9         0            +3.3  \        0     60,530    route-03.rst
 ========== ============ ============ ============ ===== ======== ===== ========= =================
+
+runs/signoff.csv holds the figures of the last full sign-off made with
+``--record`` (route-03), as written by the sign-off command. A later full run
+must come within 2% of them.
