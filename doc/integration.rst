@@ -20,6 +20,11 @@ rst_n      asynchronous at least 64 ``clk`` cycles and 4 ``cfg_clk`` cycles
 cfg_rst_n  asynchronous at least 8 ``cfg_clk`` cycles low
 ========== ============ ===================================================
 
+The mean clock arrival at the registers, from the ``clk`` port, is 470 ps at
+SS, 356 ps at TT and 291 ps at FF in run route-03, and 154 ps at SS for
+``cfg_clk``. The port budgets below count from that mean arrival, so the
+chip's clock to the partners' registers must be balanced against it.
+
 Both clocks must run while their resets are low, because every register has a
 synchronous reset behind a synchronizer. In shift mode the tester drives both
 clock ports at 100 MHz with ``scan_en`` high. Chains 0 to 14 are on ``clk``
@@ -81,6 +86,11 @@ supplies are taken from bumps at a 50 um pitch for each rail, on the block's
 M7 straps.
 The estimated macro power at the SS corner is 3.0 mW for each 256x128, 2.0
 mW for each 256x64 and 1.5 mW for each 256x32 and 128x64 macro.
+
+The block draws 366 mW at SS in the sustained workload (run route-03), and
+its static drop from ideal bumps is 2.48% on VDD and 2.79% on VSS against the
+3% budget. The drop of the package and the chip's supply network adds to
+this, so the budget must be shared out between the levels.
 
 Hand-off views
 --------------
