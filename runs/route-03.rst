@@ -83,7 +83,10 @@ runs/signoff.csv, which the sign-off command wrote.
 
 Not investigated: the mean clock latency at SS rose from 338 to 470 ps
 between route-02 and this run, with most of the rise after the grid change
-(the clock-tree change alone gave 336 ps). Port budgets count from the mean
+(the clock-tree change alone gave 336 ps). The tree of this run has 2,234
+clock nets, with 733 BUFx4, against 1,871 nets and mostly BUFx6f in the
+trial of the clock-tree change alone, and about the same clock wire length
+per layer. Port budgets count from the mean
 arrival, so the rise does not cost slack inside the block, but chip
 integration sees it. The clock tree step inserts about 17,000 hold buffers
 (scan shift paths and the macros' 50 ps hold), which is most of the growth

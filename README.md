@@ -64,8 +64,9 @@ port reset, and a map word's clock gate loaded half a cycle early); the
 bench holds the design's assertions off for the first four clock edges,
 because a two-state random start can show the reset synchronizer released;
 the clock tree step inserts about 17,000 hold buffers; and the mean clock
-latency at SS rose to 470 ps with the denser grid, for reasons not yet
-investigated.
+latency at SS rose from 338 to 470 ps with the denser grid (a tree of 2,234
+clock nets against 1,871 before it), whose cause was not investigated
+further.
 
 ## Layout of the repository
 
