@@ -91,3 +91,9 @@ arrival, so the rise does not cost slack inside the block, but chip
 integration sees it. The clock tree step inserts about 17,000 hold buffers
 (scan shift paths and the macros' 50 ps hold), which is most of the growth
 from 71,608 synthesized cells to 104,799 placed logic cells.
+
+Rebuilt from a clean clone of main at commit c15ad35 (the layout built by the
+continuous integration, then ``make signoff``): the route check, the GDS layer
+check and the own measurements passed, and the sign-off gave SIGNOFF PASS with
+29 checks, among them record, whose 20 figures lay within 2% of
+runs/signoff.csv (42 minutes at -j 8).
