@@ -94,3 +94,10 @@ min = 990
 [[goal]]
 figure = "bench_max_first_address_latency_cycles"
 max = 280
+
+# outline at RTL freeze: 1.6:1 at 63% starting utilization of the first full
+# synthesis, die 237.384 x 377.19 um (core 233.064 x 372.870 um)
+[[goal]]
+figure = "die_area_um2"
+min = 89400
+max = 89700
