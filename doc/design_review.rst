@@ -12,8 +12,9 @@ edge, port budgets with a flop at each pin, SRAM read paths with the derate,
 one token and one flit a cycle, and one scan chain per clock domain.
 
 Runs named ``+test=...`` are testbench runs. The layout items are covered by
-the global-route congestion of the placement run and by the IR drop and
-grid-share reports at sign-off, none of which has been run yet.
+the global-route congestion of run place-01 and by the IR drop and
+grid-share reports of run route-03, whose whole sign-off passed (records in
+runs/).
 
 Plan review
 -----------
@@ -132,7 +133,8 @@ Plan review
      - The plan's 20 um landing pad was replaced by case 5 of the second
        review, so that every same-rail M7 strap that crosses a bump's 20 um
        window is fed.
-     - IR drop and grid-share reports at sign-off, not run yet
+     - IR drop and grid-share reports of run route-03 (VDD 2.48%, VSS
+       2.79%, grid share of M7 23.9%)
    * - 11
      - The flit mux pulls all four staging banks' read buses east over the
        staging columns, 640 wires a slice on M6, the only east-west layer
@@ -140,7 +142,9 @@ Plan review
      - medium
      - The banks of each slice are merged in the channels by an AND-OR
        chain, so one 128-bit bus crosses each column (about 49%).
-     - global-route congestion of the placement run, not run yet
+     - global-route congestion of run place-01 (signals on 42% of M6,
+       119 tracks of overflow with free tracks beside every edge), and no
+       router violation in run route-03
 
 Second review
 -------------
@@ -200,7 +204,8 @@ in the specification (Changes to the plan).
      - high
      - Fixed. No pads. Each bump lands on the same-rail M7 straps within
        its 20 um window.
-     - grid-share report and IR drop at sign-off, not run yet
+     - grid-share report and IR drop of run route-03 (M7 23.9% against
+       25%, VDD 2.48% and VSS 2.79% against 3%)
    * - 6
      - A link controller that started with 512 credits could send result
        flits into a core still in reset.
