@@ -92,6 +92,41 @@ its static drop from ideal bumps is 2.48% on VDD and 2.79% on VSS against the
 3% budget. The drop of the package and the chip's supply network adds to
 this, so the budget must be shared out between the levels.
 
+Seven-layer technology
+----------------------
+
+The block is built and checked on a seven-layer copy of the installed ASAP7
+platform, and the chip must use the same stack. ``flow/platform7.py`` makes
+that copy by removal alone. It takes M8, M9, V7 and V8, and V9 and Pad above
+them, out of these files of the platform:
+
+============================= =====================================================
+File                          What is removed
+============================= =====================================================
+lef/asap7_tech_1x_201209.lef  the layers, and every via and via rule that uses one
+rcx_patterns.rules            the sections of metals 8 to 10 and the coupling tables
+                              of lower metals against them (layer count 10 to 7)
+setRC.tcl                     the resistance of V7 and V8
+openRoad/make_tracks.tcl      the tracks of M8, M9 and Pad
+KLayout/asap7.lyt             the layer-map entries, connections and symbols of the
+                              removed layers
+============================= =====================================================
+
+Every other file of the platform is linked, not copied, and the platform's
+``config.mk`` must already stop routing at M7, or the script stops. Nothing is
+added, so the kit's DRC and LVS decks apply unchanged. The script writes a
+list of every removal to ``changes.txt`` in the copy.
+
+``make platform`` runs it into ``build/platform/asap7_7m``. Outside the flow
+it needs only Python 3 and the installed platform:
+
+.. code-block:: sh
+
+   python3 flow/platform7.py --source $FLOW_HOME/platforms/asap7 --output /path/to/asap7_7m
+
+The output folder must lie outside the installed platform, and an existing
+one is replaced.
+
 Hand-off views
 --------------
 
