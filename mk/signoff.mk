@@ -12,5 +12,5 @@ signoff:
 	  --drc $(SIGNOFF_REPORTS)/base/5_route_drc.rpt --drc $(SIGNOFF_REPORTS)/eco/7_eco_drc.rpt || status=1; \
 	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(BUILD)/layout/$(TOP).gds || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	exit $$status

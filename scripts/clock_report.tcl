@@ -1,38 +1,6 @@
-set corner $::env(CORNER)
-set platform $::env(PLATFORM_DIR)
-set macros {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
-
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] {
-  read_lef $lef
-}
-foreach macro $macros {
-  read_lef $platform/lef/$macro.lef
-}
-
-# the corner's LVT and SLVT views, the RVT buffer that drives the ports, and the
-# macros' single view
-set libraries {}
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    lappend libraries {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
-  }
-}
-lappend libraries {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]
-if { [llength $libraries] != 11 } {
-  puts "FAIL clocks: [llength $libraries] standard-cell libraries for $corner, 11 expected"
-  exit 1
-}
-foreach macro $macros {
-  lappend libraries $platform/lib/NLDM/$macro.lib
-}
-foreach library $libraries {
-  read_liberty $library
-}
-
-read_def $::env(LAYOUT_DEF)
+set check_name clocks
+source [file join [file dirname [info script]] layout_corner.tcl]
 read_sdc $::env(FUNC_SDC)
-read_spef $::env(SPEF)
 
 # nominal delays, so early and late arrival differ only through the slews
 unset_timing_derate
@@ -62,6 +30,43 @@ proc summary { values } {
   return [list [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
+# port registers: the first register behind each signal input and the last ahead
+# of each signal output; clocks, resets and scan ports are left out
+set signal_inputs {}
+foreach port [all_inputs] {
+  if { ![regexp {^(clk|cfg_clk|rst_n|cfg_rst_n|scan_en|scan_in.*)$} [get_full_name $port]] } {
+    lappend signal_inputs $port
+  }
+}
+set signal_outputs {}
+foreach port [all_outputs] {
+  if { ![regexp {^scan_out} [get_full_name $port]] } {
+    lappend signal_outputs $port
+  }
+}
+set port_registers {}
+set port_pins {}
+foreach path_end [find_timing_paths -from $signal_inputs -path_delay max -group_path_count 100000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_pins [get_property $path_end endpoint]
+}
+set input_paths [llength $port_pins]
+foreach path_end [find_timing_paths -to $signal_outputs -path_delay max -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+  lappend port_pins [get_property $path_end startpoint]
+}
+puts "port paths: $input_paths from [llength $signal_inputs] inputs, [expr { [llength $port_pins] - $input_paths }] to [llength $signal_outputs] outputs"
+foreach pin $port_pins {
+  if { [llength [get_ports -quiet [get_full_name $pin]]] > 0 } {
+    continue
+  }
+  dict set port_registers [get_full_name [$pin instance]] 1
+}
+if { [dict size $port_registers] == 0 } {
+  puts "FAIL clocks: no port register found"
+  exit 1
+}
+
 set failures 0
 set lines [list [format "%-6s %-8s %-10s %6s %8s %8s %8s %8s" corner clock sinks count min mean max spread]]
 foreach clock {clk cfg_clk} {
@@ -70,7 +75,7 @@ foreach clock {clk cfg_clk} {
     incr failures
     continue
   }
-  set found {registers {} macros {}}
+  set found {registers {} macros {} ports {}}
   set missing {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set instance [$pin instance]
@@ -82,6 +87,9 @@ foreach clock {clk cfg_clk} {
     }
     dict lappend found $kind $time
     incr clocked_pins
+    if { [dict exists $port_registers [get_full_name $instance]] } {
+      dict lappend found ports $time
+    }
     if { $kind eq "macros" } {
       dict set clocked_macros [get_full_name $instance] 1
     }
@@ -102,7 +110,9 @@ foreach clock {clk cfg_clk} {
     lassign [summary $values] least mean most
     lappend lines [format "%-6s %-8s %-10s %6d %8.1f %8.1f %8.1f %8.1f" $corner $clock $kind [llength $values] \
                      $least $mean $most [expr { $most - $least }]]
-    lappend everything {*}$values
+    if { $kind ne "ports" } {
+      lappend everything {*}$values
+    }
     if { $least <= 0.0 } {
       puts "FAIL clocks: $clock reaches its $kind at $least ps, so its tree is not propagated"
       incr failures

@@ -1,0 +1,36 @@
+# release 1.0: the whole sign-off with the release bars, the hand-off views and the
+# worst paths of the signed-off layout
+
+RELEASE_OUT := $(BUILD)/release
+RELEASE_PATHS := 5
+
+# the paths are timed on the parasitics that sign-off extracted, or on the flow's
+# where sign-off has not run
+RELEASE_PARASITICS = $(BUILD)/signoff/$(TOP)/parasitics
+RELEASE_SPEF = $(if $(wildcard $(RELEASE_PARASITICS)/$(1).spef),$(RELEASE_PARASITICS)/$(1).spef,$(CHECKS_SPEF))
+
+.PHONY: release paths
+
+# each step runs whatever the one before gave, and any failure fails the target
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory paths || status=1; \
+	exit $$status
+
+# setup at SS and hold at FF, one corner a session
+paths:
+	@$(call CHECKS_NEED,worst paths,$(CHECKS_DEF))
+	@mkdir -p $(RELEASE_OUT)
+	@failed=0; \
+	$(call CHECKS_SESSION,worst paths setup SS,$(RELEASE_OUT)/paths_setup_SS.log,\
+	  env CORNER=SS CHECK=setup PATHS=$(RELEASE_PATHS) PLATFORM_DIR=$(CHECKS_PLATFORM) LAYOUT_DEF=$(CHECKS_DEF) \
+	  SPEF=$(call RELEASE_SPEF,SS) FUNC_SDC=constraints/func.sdc REPORT=$(RELEASE_OUT)/paths_setup_SS.rpt \
+	  $(CHECKS_OPENROAD) scripts/worst_paths.tcl); \
+	$(call CHECKS_SESSION,worst paths hold FF,$(RELEASE_OUT)/paths_hold_FF.log,\
+	  env CORNER=FF CHECK=hold PATHS=$(RELEASE_PATHS) PLATFORM_DIR=$(CHECKS_PLATFORM) LAYOUT_DEF=$(CHECKS_DEF) \
+	  SPEF=$(call RELEASE_SPEF,FF) FUNC_SDC=constraints/func.sdc REPORT=$(RELEASE_OUT)/paths_hold_FF.rpt \
+	  $(CHECKS_OPENROAD) scripts/worst_paths.tcl); \
+	cat $(RELEASE_OUT)/paths_setup_SS.rpt $(RELEASE_OUT)/paths_hold_FF.rpt 2>/dev/null; \
+	exit $$failed
