@@ -20,10 +20,27 @@ rst_n      asynchronous at least 64 ``clk`` cycles and 4 ``cfg_clk`` cycles
 cfg_rst_n  asynchronous at least 8 ``cfg_clk`` cycles low
 ========== ============ ===================================================
 
-The mean clock arrival at the registers, from the ``clk`` port, is 470 ps at
-SS, 356 ps at TT and 291 ps at FF in run route-03, and 154 ps at SS for
-``cfg_clk``. The port budgets below count from that mean arrival, so the
-chip's clock to the partners' registers must be balanced against it.
+Eight blocks share the chip's clock tree, so the chip must balance its tree
+against the block's insertion delay. The table gives the clock arrival at the
+port registers (the first register behind each signal input and the last
+ahead of each signal output), from the clock port, in run route-03. Delays are
+nominal, without the 5% derate, with the extracted parasitics of the routed
+layout.
+
+======= ====== ============== ========= ========= =========== ==================
+Clock   Corner Port registers Least ps  Mean ps   Greatest ps Mean, all registers
+======= ====== ============== ========= ========= =========== ==================
+clk     SS     2,434          457.1     471.2     495.2       470.1
+clk     TT     2,434          342.9     356.2     370.8       353.8
+clk     FF     2,434          274.7     290.3     302.2       287.2
+cfg_clk SS     80             153.5     154.9     156.4       154.9
+cfg_clk TT     80             114.6     115.7     116.9       115.7
+cfg_clk FF     80             92.8      93.8      94.7        93.8
+======= ====== ============== ========= ========= =========== ==================
+
+The port budgets below count from the mean arrival at the registers, so the
+chip's clock to the partners' registers must be balanced against it. ``make
+checks`` writes these figures to ``build/checks/clocks.rpt``.
 
 Both clocks must run while their resets are low, because every register has a
 synchronous reset behind a synchronizer. In shift mode the tester drives both
@@ -89,7 +106,8 @@ mW for each 256x64 and 1.5 mW for each 256x32 and 128x64 macro.
 
 The block draws 366 mW at SS in the sustained workload (run route-03), and
 its static drop from ideal bumps is 2.48% on VDD and 2.79% on VSS against the
-3% budget. The drop of the package and the chip's supply network adds to
+3% budget. Both figures are estimates, because 312 mW of the power is the
+macros' and their views are typical only. The drop of the package and the chip's supply network adds to
 this, so the budget must be shared out between the levels.
 
 Seven-layer technology
