@@ -40,7 +40,7 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
-# $(1): folder, $(2): options of the reference
+# $(1): folder, $(2): options of the reference, $(3): its sources where not those of rtl/
 define EQUIV_PREPARE
 rm -rf $(1)/in $(1)/report.json $(1)/eqcheck.log $(1)/eqcheck.out
 mkdir -p $(1)/in
@@ -48,7 +48,7 @@ test -n "$(EQUIV_LIBS)" || { echo "equiv: no libraries in $(EQUIV_LIB_DIR)"; exi
 test -f $(SYNTH_OUT)/stages/hints.lec || { echo "equiv: no stages in $(SYNTH_OUT), run make synth again"; exit 1; }
 cp -r $(SYNTH_OUT)/stages $(1)/in/stages
 gatesyn ref --top $(TOP) -G NUM_LANES=$(NUM_LANES) $(addprefix --lib ,$(EQUIV_LIBS)) $(2) \
-  --findings $(1)/ref.findings --threads $(THREADS) -o $(1)/in/ref.v $(EQUIV_SOURCES) > $(1)/ref.log 2>&1 \
+  --findings $(1)/ref.findings --threads $(THREADS) -o $(1)/in/ref.v $(or $(3),$(EQUIV_SOURCES)) > $(1)/ref.log 2>&1 \
   || { tail -n 20 $(1)/ref.log; exit 1; }
 endef
 
@@ -61,13 +61,27 @@ cd "$$(realpath $(1))" && SECONDS=0 && { eqcheck --config job.yaml > eqcheck.out
   echo "equiv: $(2), eqcheck exit $$status after $$SECONDS s"; exit $$status; }
 endef
 
-.PHONY: equiv equiv-synth equiv-layout
+.PHONY: equiv equiv-synth equiv-layout equiv-frozen
 
 equiv-synth: synth | $(EQUIV_OUT)/synth
 	$(file > $(EQUIV_OUT)/synth/job.yaml,$(call EQUIV_JOB))
 	$(call EQUIV_PREPARE,$(EQUIV_OUT)/synth)
 	cp $(SYNTH_OUT)/$(TOP).v $(EQUIV_OUT)/synth/in/net.v
 	$(call EQUIV_RUN,$(EQUIV_OUT)/synth,synthesized netlist)
+
+# the netlist of the current RTL against the RTL frozen at EQUIV_FROZEN, taken from git
+EQUIV_FROZEN ?= d1f9f61
+EQUIV_FROZEN_RTL = $(EQUIV_OUT)/frozen/$(EQUIV_FROZEN)
+EQUIV_FROZEN_SOURCES = $$(sed -e 's:\(\#\|//\).*::' -e 's:^ *rtl/:$(EQUIV_FROZEN_RTL)/rtl/:' $(EQUIV_FROZEN_RTL)/rtl/files.f)
+
+equiv-frozen: synth | $(EQUIV_OUT)/frozen
+	$(file > $(EQUIV_OUT)/frozen/job.yaml,$(call EQUIV_JOB))
+	rm -rf $(EQUIV_FROZEN_RTL)
+	mkdir -p $(EQUIV_FROZEN_RTL)
+	git archive $(EQUIV_FROZEN) rtl | tar -x -C $(EQUIV_FROZEN_RTL)
+	$(call EQUIV_PREPARE,$(EQUIV_OUT)/frozen,,$(EQUIV_FROZEN_SOURCES))
+	cp $(SYNTH_OUT)/$(TOP).v $(EQUIV_OUT)/frozen/in/net.v
+	$(call EQUIV_RUN,$(EQUIV_OUT)/frozen,synthesized netlist against the RTL of $(EQUIV_FROZEN))
 
 # the layout that the flow wrote last, or the synthesized netlist where there is none
 equiv: synth
@@ -103,5 +117,5 @@ equiv-layout: | $(EQUIV_OUT)/layout
 	  || { tail -n 20 $(EQUIV_OUT)/layout/netlist.log; exit 1; }
 	$(call EQUIV_RUN,$(EQUIV_OUT)/layout,$(EQUIV_STAGE) netlist with scan_en held at 0 and scan_out removed)
 
-$(EQUIV_OUT)/synth $(EQUIV_OUT)/layout:
+$(EQUIV_OUT)/synth $(EQUIV_OUT)/layout $(EQUIV_OUT)/frozen:
 	mkdir -p $@
