@@ -18,6 +18,7 @@ module assign_pass #(
   input  logic [63:0]                     index_row,
 
   output logic                            assign_valid,
+  output logic [1:0]                      assign_phase,
   output logic [NUM_LANES-1:0][7:0]       assign_slot,
   input  logic [NUM_LANES-1:0][15:0]      lane_cursor_row,
 
@@ -33,8 +34,9 @@ module assign_pass #(
   output logic [15:0]                     latency_cycles
 );
 
-  localparam int SLOTS_PER_LANE = 8 / NUM_LANES;
+  localparam int SLOTS_PER_LANE = (8 + NUM_LANES - 1) / NUM_LANES;
   localparam logic [1:0] LAST_PHASE = 2'(SLOTS_PER_LANE - 1);
+  localparam int LAST_PHASE_LANES = 8 - NUM_LANES * (SLOTS_PER_LANE - 1);
 
   logic        parity;
   logic [10:0] final_token;
@@ -128,6 +130,7 @@ module assign_pass #(
 
   assign current_phase = index_row_valid ? 2'd0 : phase;
   assign assign_valid = index_row_valid | (phase != 2'd0);
+  assign assign_phase = current_phase;
 
   if (SLOTS_PER_LANE == 1) begin : g_single_phase
     assign phase = 2'd0;
@@ -143,10 +146,19 @@ module assign_pass #(
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < NUM_LANES; k++) begin
-      assign_slot[k] = index_row[8 * (k + NUM_LANES * current_phase) +: 8];
+  if (8 % NUM_LANES == 0) begin : g_full_phases
+    always_comb begin
+      for (int k = 0; k < NUM_LANES; k++) begin
+        assign_slot[k] = index_row[8 * (k + NUM_LANES * current_phase) +: 8];
+      end
     end
+  end else begin : g_short_phase
+    // lanes without a slot in the last phase read zero, and so do the phase
+    // values that never occur, to keep x out of the select
+    logic [3:0][NUM_LANES-1:0][7:0] phase_slots;
+
+    assign phase_slots = (32 * NUM_LANES)'(index_row);
+    assign assign_slot = phase_slots[current_phase];
   end
 
   // request details wait for the lane pipeline (stages D and I)
@@ -204,7 +216,7 @@ module assign_pass #(
   if (SLOTS_PER_LANE == 1) begin : g_direct
     assign token_dest = phase_dest;
   end else begin : g_staged
-    logic [8 - NUM_LANES - 1:0][31:0] staged;
+    logic [NUM_LANES * (SLOTS_PER_LANE - 1) - 1:0][31:0] staged;
 
     always_ff @(posedge request_clk) begin
       for (int j = 0; j < SLOTS_PER_LANE - 1; j++) begin
@@ -214,7 +226,7 @@ module assign_pass #(
       end
     end
 
-    assign token_dest = {phase_dest, staged};
+    assign token_dest = {phase_dest[LAST_PHASE_LANES-1:0], staged};
   end
 
   assign queue_write = result_valid & (request[2].phase == LAST_PHASE);

@@ -15,8 +15,9 @@ module index_buffer #(
   output logic [63:0]                     index_row
 );
 
-  localparam int SLOTS_PER_LANE = 8 / NUM_LANES;
+  localparam int SLOTS_PER_LANE = (8 + NUM_LANES - 1) / NUM_LANES;
   localparam logic [1:0] LAST_PHASE = 2'(SLOTS_PER_LANE - 1);
+  localparam int LAST_PHASE_LANES = 8 - NUM_LANES * (SLOTS_PER_LANE - 1);
 
   logic              write;
   logic [63:0]       write_row;
@@ -33,7 +34,7 @@ module index_buffer #(
   if (SLOTS_PER_LANE == 1) begin : g_direct
     assign write_row = physical_expert;
   end else begin : g_staged
-    logic [8 * (8 - NUM_LANES) - 1:0] staged;
+    logic [8 * NUM_LANES * (SLOTS_PER_LANE - 1) - 1:0] staged;
 
     always_ff @(posedge clk) begin
       for (int j = 0; j < SLOTS_PER_LANE - 1; j++) begin
@@ -43,7 +44,7 @@ module index_buffer #(
       end
     end
 
-    assign write_row = {physical_expert, staged};
+    assign write_row = {physical_expert[LAST_PHASE_LANES-1:0], staged};
   end
 
   // token t in macro t[10:8], row t[7:0]

@@ -69,6 +69,11 @@ module lazulite_edm #(
   output logic [31:0]   cfg_rdata
 );
 
+  // slot phases of a token
+  localparam int SLOTS_PER_LANE = (8 + NUM_LANES - 1) / NUM_LANES;
+  localparam logic [1:0] LAST_PHASE = 2'(SLOTS_PER_LANE - 1);
+  localparam int LAST_PHASE_LANES = 8 - NUM_LANES * (SLOTS_PER_LANE - 1);
+
   // resets
   logic rst;
   logic cfg_rst;
@@ -169,6 +174,10 @@ module lazulite_edm #(
   logic [7:0]                    layout_read_addr;
   logic [31:0]                   layout_read_data;
   logic                          assign_valid;
+  // read only where a lane sits out the last phase (3, 5, 6 and 7 lanes)
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]                    assign_phase;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [NUM_LANES-1:0][7:0]     assign_slot;
   logic [NUM_LANES-1:0][15:0]    lane_cursor_row;
 
@@ -387,13 +396,25 @@ module lazulite_edm #(
   );
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : u_lane
+    logic lane_count_valid;
+    logic lane_assign_valid;
+
+    // the lanes past the last slot sit out the last phase
+    if (k < LAST_PHASE_LANES) begin : g_every_phase
+      assign lane_count_valid = physical_valid;
+      assign lane_assign_valid = assign_valid;
+    end else begin : g_early_phases
+      assign lane_count_valid = physical_valid & (physical_phase != LAST_PHASE);
+      assign lane_assign_valid = assign_valid & (assign_phase != LAST_PHASE);
+    end
+
     index_lane u_index_lane (
       .clk               (clk),
       .rst               (rst),
       .scan_en           (scan_en),
       .clear_valid       (clear_valid),
       .clear_addr        (clear_addr),
-      .count_valid       (physical_valid),
+      .count_valid       (lane_count_valid),
       .count_slot        (physical_expert[k]),
       .scan_read_valid   (scan_read_valid),
       .scan_read_slot    (scan_read_slot),
@@ -401,7 +422,7 @@ module lazulite_edm #(
       .scan_write_valid  (scan_write_valid[k]),
       .scan_write_slot   (scan_write_slot[k]),
       .scan_write_cursor (scan_write_cursor[k]),
-      .assign_valid      (assign_valid),
+      .assign_valid      (lane_assign_valid),
       .assign_slot       (assign_slot[k]),
       .cursor_row        (lane_cursor_row[k])
     );
@@ -485,6 +506,7 @@ module lazulite_edm #(
     .index_row_valid  (index_row_valid),
     .index_row        (index_row),
     .assign_valid     (assign_valid),
+    .assign_phase     (assign_phase),
     .assign_slot      (assign_slot),
     .lane_cursor_row  (lane_cursor_row),
     .desc_valid       (desc_valid),

@@ -37,7 +37,7 @@ module router_in #(
   output logic [NUM_LANES-1:0][7:0]       logical_expert
 );
 
-  localparam int SLOTS_PER_LANE = 8 / NUM_LANES;
+  localparam int SLOTS_PER_LANE = (8 + NUM_LANES - 1) / NUM_LANES;
   localparam logic [1:0] LAST_PHASE = 2'(SLOTS_PER_LANE - 1);
 
   typedef enum logic [1:0] {
@@ -214,10 +214,19 @@ module router_in #(
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < NUM_LANES; k++) begin
-      logical_expert[k] = beat_experts[8 * (k + NUM_LANES * current_phase) +: 8];
+  if (8 % NUM_LANES == 0) begin : g_full_phases
+    always_comb begin
+      for (int k = 0; k < NUM_LANES; k++) begin
+        logical_expert[k] = beat_experts[8 * (k + NUM_LANES * current_phase) +: 8];
+      end
     end
+  end else begin : g_short_phase
+    // lanes without a slot in the last phase read zero, and so do the phase
+    // values that never occur, to keep x out of the select
+    logic [3:0][NUM_LANES-1:0][7:0] phase_experts;
+
+    assign phase_experts = (32 * NUM_LANES)'(beat_experts);
+    assign logical_expert = phase_experts[current_phase];
   end
 
 endmodule

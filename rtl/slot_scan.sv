@@ -132,13 +132,46 @@ module slot_scan #(
       quad_sum[0] <= pair_sum[0];
     end
   end else begin : g_quads
-    for (genvar m = 0; m < QUADS; m++) begin : g_quad
+    for (genvar m = 0; m < NUM_LANES / 4; m++) begin : g_quad
       always_ff @(posedge clk) begin
         quad_prefix[4 * m] <= 16'd0;
         quad_prefix[4 * m + 1] <= pair_first[2 * m];
         quad_prefix[4 * m + 2] <= pair_sum[2 * m];
         quad_prefix[4 * m + 3] <= pair_sum[2 * m] + pair_first[2 * m + 1];
         quad_sum[m] <= pair_sum[2 * m] + pair_sum[2 * m + 1];
+      end
+    end
+
+    // last quad of one to three lanes
+    localparam int LAST_QUAD = NUM_LANES / 4;
+
+    if (NUM_LANES % 4 == 2) begin : g_short_pair
+      always_ff @(posedge clk) begin
+        quad_prefix[4 * LAST_QUAD] <= 16'd0;
+        quad_prefix[4 * LAST_QUAD + 1] <= pair_first[2 * LAST_QUAD];
+        quad_sum[LAST_QUAD] <= pair_sum[2 * LAST_QUAD];
+      end
+    end else if (NUM_LANES % 2 == 1) begin : g_odd_lane
+      // the odd last lane has no partner, and its count is registered alone
+      // in the pair stage
+      logic [15:0] odd_count;
+
+      always_ff @(posedge clk) begin
+        odd_count <= lane_count[NUM_LANES - 1];
+      end
+
+      if (NUM_LANES % 4 == 1) begin : g_single
+        always_ff @(posedge clk) begin
+          quad_prefix[4 * LAST_QUAD] <= 16'd0;
+          quad_sum[LAST_QUAD] <= odd_count;
+        end
+      end else begin : g_triple
+        always_ff @(posedge clk) begin
+          quad_prefix[4 * LAST_QUAD] <= 16'd0;
+          quad_prefix[4 * LAST_QUAD + 1] <= pair_first[2 * LAST_QUAD];
+          quad_prefix[4 * LAST_QUAD + 2] <= pair_sum[2 * LAST_QUAD];
+          quad_sum[LAST_QUAD] <= pair_sum[2 * LAST_QUAD] + odd_count;
+        end
       end
     end
   end
