@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
-module lazulite_edm_tb;
+module lazulite_edm_tb #(
+  // lane count the design was built with. The bench must not override the design's parameters, so this
+  // one is only checked against CONFIGURATION and given to the reference model.
+  parameter int NUM_LANES = 8
+);
   import lazulite_model_pkg::*;
   import lazulite_bench_pkg::*;
   import lazulite_software_pkg::*;
@@ -241,6 +245,7 @@ module lazulite_edm_tb;
 
   // cfg_clk runs at 200 MHz, with its phase to clk set by the seed
   initial begin
+    lanes = NUM_LANES;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));

@@ -132,9 +132,8 @@ package lazulite_software_pkg;
       while (cycle <= reset_release_cycle + CLEAR_CYCLES + 8) @(posedge bus.clk);
       reg_expect(REG_ID, ID_VALUE, "ID");
       reg_read(REG_CONFIGURATION, data);
-      if (!(data[3:0] inside {4'd2, 4'd4, 4'd8}) || data[15:8] != 8'(LINK_TX_DEPTH) || data[31:16] != 0 || data[7:4] != 0)
-        fail($sformatf("CONFIGURATION reads %08h", data));
-      else lanes = data[3:0];
+      if (data !== {16'd0, 8'(LINK_TX_DEPTH), 4'd0, 4'(lanes)})
+        fail($sformatf("CONFIGURATION reads %08h at %0d lanes", data, lanes));
     endtask
 
     task configure(int shift, int row_beats);
@@ -329,7 +328,12 @@ package lazulite_software_pkg;
       sample_t samples[$];
       int judged[3];
       int late_token;
+      int entry_delay;
       late_token = batch.tokens - 6;
+
+      // below 8 lanes the last token's slots take one cycle per phase to enter the lanes, and every
+      // phase after the first moves the scan and the assign pass two cycles later
+      entry_delay = 2 * ((SLOTS + lanes - 1) / lanes - 1);
       while (batch.token_sent_cycle[late_token] < 0) begin
         register_request request;
         request = new;
@@ -352,11 +356,11 @@ package lazulite_software_pkg;
           judged[0]++;
           if (value[1] !== 1'b1 || value[2] !== 1'b0) fail($sformatf("STATUS %08h during the count pass", value));
         end
-        if (from > last + 12 && to < last + 256) begin
+        if (from > last + 12 + entry_delay && to < last + 256) begin
           judged[1]++;
           if (value[1] !== 1'b0 || value[2] !== 1'b1) fail($sformatf("STATUS %08h during the scan", value));
         end
-        if (from > last + 290 && to < batch.token_sent_cycle[late_token]) begin
+        if (from > last + 290 + entry_delay && to < batch.token_sent_cycle[late_token]) begin
           judged[2]++;
           if (value[2] !== 1'b0 || value[3] !== 1'b1) fail($sformatf("STATUS %08h during the assign pass", value));
         end

@@ -40,7 +40,7 @@ module router_source (
       if (cycle <= reset_release_cycle + CLEAR_CYCLES)
         fail("a router beat was accepted during the clear pass");
     end
-    if (last_accept >= 0 && cycle - last_accept < SLOTS / lanes)
+    if (last_accept >= 0 && cycle - last_accept < (SLOTS + lanes - 1) / lanes)
       fail($sformatf("router beats accepted %0d cycles apart at %0d lanes", cycle - last_accept, lanes));
     batch.accept_cycle[token] = cycle;
     batch.accepted++;
