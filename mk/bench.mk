@@ -19,11 +19,30 @@ BENCH_BIN := $(BENCH_DIR)/obj/$(BENCH_TOP)
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -O1 --build-jobs $(BENCH_JOBS)
 
-.PHONY: bench bench-one bench-build
+# The bench must not override the design's parameters and -G reaches only the bench top, so a build at
+# BENCH_LANES compiles a copy of the design top whose NUM_LANES default is that count.
+ifneq ($(BENCH_LANES),)
+BENCH_RTL := -f $(BENCH_DIR)/rtl.f
+BENCH_FLAGS += -GNUM_LANES=$(BENCH_LANES)
+BENCH_GENERATED := $(BENCH_DIR)/rtl.f $(BENCH_DIR)/lazulite_edm.sv
+endif
+
+.PHONY: bench bench-one bench-build bench-lanes bench-lanes-one
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_MODELS) $(wildcard rtl/*.sv) $(wildcard rtl/files.f) mk/bench.mk
+$(BENCH_DIR)/lazulite_edm.sv: rtl/lazulite_edm.sv mk/bench.mk
+	@mkdir -p $(@D)
+	@sed 's/^\(  parameter int NUM_LANES = \)[0-9]*,$$/\1$(BENCH_LANES),/' $< > $@
+	@test $$(grep -c '^  parameter int NUM_LANES = $(BENCH_LANES),$$' $@) -eq 1 || \
+	  { echo "no NUM_LANES default to set in $<"; rm -f $@; exit 1; }
+
+$(BENCH_DIR)/rtl.f: rtl/files.f mk/bench.mk
+	@mkdir -p $(@D)
+	@sed 's,^rtl/lazulite_edm\.sv$$,$(BENCH_DIR)/lazulite_edm.sv,' $< > $@
+	@grep -q '^$(BENCH_DIR)/lazulite_edm.sv$$' $@ || { echo "rtl/lazulite_edm.sv is not in $<"; rm -f $@; exit 1; }
+
+$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_MODELS) $(wildcard rtl/*.sv) $(wildcard rtl/files.f) $(BENCH_GENERATED) mk/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || \
@@ -51,4 +70,81 @@ bench: $(BENCH_BIN)
 	@printf '%s\n' $(BENCH_RUNS) | xargs -P $(BENCH_JOBS) -I{} $(MAKE) --no-print-directory bench-one RUN={} \
 	  > $(BENCH_DIR)/summary.txt; status=$$?; sort -k2 $(BENCH_DIR)/summary.txt; \
 	 awk '/^- Verilator: cpu/ {sum += $$4} END {printf "total cpu %.1f s over the runs\n", sum}' $(BENCH_DIR)/run.*.log; \
+	 exit $$status
+
+# the runs at other lane counts, each count in its own build
+BENCH_LANE_DIR ?= $(BUILD)/bench-lanes
+BENCH_LANE_COUNTS ?= 2 3 5 8
+BENCH_LANE_RUNS ?= $(BENCH_RUNS)
+BENCH_LATENCY_BOUND := 280
+
+# figure checks on one run log
+BENCH_LANE_CHECK := \
+  /^FIGURE / { \
+    if (NF == 3 && $$3 ~ /^[0-9]+$$/) { value[$$2] = $$3; figures = figures " " $$2 " " $$3 } \
+    else problems = problems " unparsed line [" $$0 "]"; \
+  } \
+  /BENCH FAIL/ && failure == "" { failure = $$0 } \
+  END { \
+    phases = int((8 + lanes - 1) / lanes); \
+    rate = int(1000 / phases); \
+    if (!passed) problems = problems " " (failure != "" ? failure : "no BENCH PASS, exit or log broken"); \
+    if (!("cycles" in value)) problems = problems " no FIGURE cycles"; \
+    if (run ~ /test=workload/) { \
+      if (!("count_tokens_per_kcycle" in value)) problems = problems " no FIGURE count_tokens_per_kcycle"; \
+      if (!("first_address_latency_cycles" in value)) problems = problems " no FIGURE first_address_latency_cycles"; \
+    } \
+    if (("count_tokens_per_kcycle" in value) && value["count_tokens_per_kcycle"] + 0 < rate) \
+      problems = problems " count_tokens_per_kcycle below " rate; \
+    if (("first_address_latency_cycles" in value) && value["first_address_latency_cycles"] + 0 > bound) \
+      problems = problems " first_address_latency_cycles above " bound; \
+    printf "%s lanes=%d %-24s%s%s\n", problems == "" ? "PASS" : "FAIL", lanes, run, figures, \
+      problems == "" ? "" : " ->" problems; \
+    exit (problems != ""); \
+  }
+
+bench-lanes-one:
+	@test -n "$(LANES)" -a -n "$(RUN)" || { echo "give LANES= and RUN="; exit 2; }
+	@dir=$(BENCH_LANE_DIR)/$(LANES); \
+	 $(MAKE) --no-print-directory bench-one BENCH_DIR=$$dir BENCH_LANES=$(LANES) RUN=$(RUN) > /dev/null 2>&1; \
+	 passed=$$(( $$? == 0 )); \
+	 log=$$dir/run.$(RUN).log; \
+	 test -f $$log || { echo "FAIL lanes=$(LANES) $(RUN) -> no log"; exit 1; }; \
+	 awk -v lanes=$(LANES) -v run='$(RUN)' -v passed=$$passed -v bound=$(BENCH_LATENCY_BOUND) \
+	   '$(BENCH_LANE_CHECK)' $$log
+
+# The builds take the jobs one at a time, and the runs of every count then share them. A run that
+# leaves no verdict line, such as one whose check broke, fails the target.
+bench-lanes:
+	@mkdir -p $(BENCH_LANE_DIR); \
+	 rm -f $(addprefix $(BENCH_LANE_DIR)/,summary.txt queue.txt stderr.txt); \
+	 begin=$$(date +%s); \
+	 status=0; \
+	 expected=0; \
+	 for lanes in $(BENCH_LANE_COUNTS); do \
+	   if $(MAKE) --no-print-directory bench-build BENCH_DIR=$(BENCH_LANE_DIR)/$$lanes BENCH_LANES=$$lanes \
+	        > $(BENCH_LANE_DIR)/build.$$lanes.txt 2>&1; then \
+	     for run in $(BENCH_LANE_RUNS); do echo "LANES=$$lanes RUN=$$run"; done >> $(BENCH_LANE_DIR)/queue.txt; \
+	   else \
+	     printf 'FAIL lanes=%d build -> %s\n' $$lanes \
+	       "$$(grep -m1 -v -e '^verilator ' -e '^  ' -e '^make' $(BENCH_LANE_DIR)/build.$$lanes.txt)" \
+	       >> $(BENCH_LANE_DIR)/summary.txt; \
+	     expected=$$(( expected + 1 )); \
+	     status=1; \
+	   fi; \
+	 done; \
+	 if [ -s $(BENCH_LANE_DIR)/queue.txt ]; then \
+	   expected=$$(( expected + $$(wc -l < $(BENCH_LANE_DIR)/queue.txt) )); \
+	   xargs -P $(BENCH_JOBS) -L 1 $(MAKE) --no-print-directory bench-lanes-one < $(BENCH_LANE_DIR)/queue.txt \
+	     >> $(BENCH_LANE_DIR)/summary.txt 2> $(BENCH_LANE_DIR)/stderr.txt || status=1; \
+	 fi; \
+	 sort -k2,2 -k3,3 $(BENCH_LANE_DIR)/summary.txt; \
+	 grep -v 'bench-lanes-one\] Error' $(BENCH_LANE_DIR)/stderr.txt 2> /dev/null; \
+	 passed=$$(grep -c '^PASS' $(BENCH_LANE_DIR)/summary.txt); \
+	 failed=$$(grep -c '^FAIL' $(BENCH_LANE_DIR)/summary.txt); \
+	 if [ $$(( passed + failed )) -ne $$expected ]; then \
+	   echo "bench-lanes: $$(( expected - passed - failed )) of $$expected runs gave no verdict"; \
+	   status=1; \
+	 fi; \
+	 echo "bench-lanes: $$passed passed, $$failed failed in $$(( $$(date +%s) - begin )) s"; \
 	 exit $$status
