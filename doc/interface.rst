@@ -50,7 +50,7 @@ is taken as token n whatever its index field says; a mismatch sets
 ``ERROR.index``. ``rtr_ready`` is low while the block cannot start a count
 pass (see the batch rules below), falls in the cycle after the beat that ends
 a batch, and at ``NUM_LANES`` below 8 is high in one cycle of every
-``8 / NUM_LANES``. The source may hold ``rtr_valid`` high across batch ends.
+``ceil(8 / NUM_LANES)``. The source may hold ``rtr_valid`` high across batch ends.
 
 Release stream (north, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

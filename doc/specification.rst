@@ -11,9 +11,13 @@ in order to the combine engine once all eight of its results are in memory.
 
 The block is one flat level, ``lazulite_edm``, in ASAP7 on a seven-layer stack
 (M1 to M7), clocked at 1.35 GHz (740.7 ps). The sizing parameter is
-``NUM_LANES`` (planned 8, accepted 2 to 8). Each lane serves
-``8 / NUM_LANES`` expert slots of a token in turn, so at fewer lanes the count
-and assign passes take that many cycles per token. Figures below are for 8
+``NUM_LANES`` (planned 8, accepted 2 to 8). A token's eight expert slots
+enter the lanes over ``ceil(8 / NUM_LANES)`` cycles, lane k taking slot
+``k + NUM_LANES * phase`` in cycle ``phase``, so at fewer lanes the count and
+assign passes take that many cycles per token. Where ``NUM_LANES`` does not
+divide 8 the last cycle is partly filled, and a lane without a slot in it does
+nothing. At 3 lanes, for example, the third cycle carries slots 6 and 7 and
+lane 2 is idle. Figures below are for 8
 lanes unless stated.
 
 Port-level behaviour, the register map and the flit formats are given in the
@@ -26,7 +30,8 @@ Parameters
 ============== ======= ======= ===============================================
 Parameter      Default Range   Meaning
 ============== ======= ======= ===============================================
-NUM_LANES      8       2, 4, 8 index lanes; slots per lane = 8 / NUM_LANES
+NUM_LANES      8       2 to 8  index lanes; a token takes
+                               ceil(8 / NUM_LANES) cycles in each pass
 LINK_TX_DEPTH  64      1-255   flit buffers of the link controller, loaded
                                into the transmit credit count at reset
 ============== ======= ======= ===============================================
@@ -34,6 +39,34 @@ LINK_TX_DEPTH  64      1-255   flit buffers of the link controller, loaded
 Fixed sizes: 2,048 tokens a batch (11-bit index), 256 expert slots (8-bit
 physical expert ID), 8 expert slots a token, rows of ``row_beats`` beats of
 64 bytes (1 to 256), 512-bit data, 48-bit AXI addresses.
+
+Size
+----
+
+The statement of work estimates the block at about 85,000 cells, and the
+plan set ``NUM_LANES`` after the first synthesis to come nearest that figure.
+``NUM_LANES`` is the only sizing parameter, and at 8, the top of its range,
+synthesis gives 71,608 standard cells (23,593 of them registers) and the 46
+macros. The planned size is therefore 71,608 synthesized cells at 8 lanes,
+16% under the estimate. The estimate is not reached because every unit is
+built at its specified size: the lane count scales only the map read ports,
+the lane pipelines, the scan adders and the assign pass, while the 512-bit
+data paths, the AXI and link ports and the macros are fixed. Nothing was
+added to reach the estimate. The layout adds the clock tree, hold buffers,
+repair buffers and scan, so run route-03 placed 104,799 logic cells.
+
+========= =============== ========== ===================
+NUM_LANES Standard cells  Registers  Cells against 8
+========= =============== ========== ===================
+2         55,517          20,573     -22.5%
+3         58,094          21,115     -18.9%
+8         71,608          23,593     \
+========= =============== ========== ===================
+
+The statement of work expects the block to be about 40% smaller at 2 lanes.
+Synthesis gives 22.5% fewer cells, because the fixed data paths hold most of
+the registers. Each figure is from ``make synth NUM_LANES=N`` with the
+release RTL. Only the 8-lane design is laid out.
 
 Batch sequence
 --------------
@@ -267,10 +300,13 @@ assign pass to the first destination row (index read, cursor read, add) 4
 total                                                                   272
 ======================================================================= ======
 
-At fewer lanes the last token's slots enter the lanes over ``8 / NUM_LANES``
-cycles, which adds up to 6 cycles (274 at 4 lanes, 278 at 2). These figures
-were measured in simulation. The margin is eight cycles at 8 lanes and two at
-2 lanes, so every added stage needs a matching saving. The scan's done pulse comes two cycles before its last
+At fewer lanes the last token's slots enter the lanes over
+``ceil(8 / NUM_LANES)`` cycles, which adds up to 6 cycles (274 at 4 to 7
+lanes, 276 at 3, 278 at 2). These figures were measured in simulation by
+``make bench-lanes``, at 2, 3, 5 and 8 lanes by default and at the other
+counts with ``BENCH_LANE_COUNTS``. The
+margin is eight cycles at 8 lanes and two at 2 lanes, so every added stage
+needs a matching saving. The scan's done pulse comes two cycles before its last
 offset-table write, so ``layout_tx`` waits one more cycle before it reads the
 table. The ``LATENCY``
 register holds the figure of the last batch.
@@ -278,7 +314,7 @@ register holds the figure of the last batch.
 Throughput
 ----------
 
-The count pass accepts a beat every ``8 / NUM_LANES`` cycles. The transmitter
+The count pass accepts a beat every ``ceil(8 / NUM_LANES)`` cycles. The transmitter
 reads one staging bank per row while row fetch fills the others, so no bank is
 read and written at once. A row occupies the transmitter for
 ``8 * row_beats`` cycles and the fetch for ``row_beats`` cycles plus the AXI
@@ -425,9 +461,10 @@ index buffer around them, the offset tables beside the scan, and the
 scoreboard toward the north-west between the writeback and the release pins.
 
 The scoreboard and offset tables (one column) and the lane tables (a second
-column, facing east) form the spine on the north core edge. The spine draws
-about 103 mW at the workload in a strip 16.7 um wide, so its place follows the
-bumps. It stands 18.4 um east of the return buffer, which puts the lane tables
+column, facing east) form the spine on the north core edge. As sign-off
+charges it, the spine draws about 103 mW at the workload in a strip 16.7 um
+wide (run route-03, an estimate that rests on the typical-only macro views),
+so its place follows the bumps. It stands 18.4 um east of the return buffer, which puts the lane tables
 about midway between the VDD bump column at x = 68.7 um and the VSS column at
 x = 93.7 um.
 
