@@ -76,14 +76,6 @@ if { [info exists ::env(HANDOFF_SPEF)] } {
   }
 }
 
-# constraints as handed off, with the tree built
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-check_setup -verbose
-report_worst_slack -max
-report_worst_slack -min
-
 if { $failures > 0 } {
   puts "netlist check: $failures failures"
   exit 1

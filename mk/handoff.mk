@@ -12,9 +12,12 @@ HANDOFF_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128
 handoff_libs = $(foreach vt,LVT SLVT,$(wildcard $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
   $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_PLATFORM)/lib/NLDM/$(macro).lib)
 
+HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(mode)_$(corner).sdc))
+
 HANDOFF_VIEWS := $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_OUT)/$(TOP).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(corner).lib $(HANDOFF_OUT)/$(TOP)_$(corner).spef) \
-  $(HANDOFF_OUT)/$(TOP)_func.sdc $(HANDOFF_OUT)/$(TOP)_shift.sdc
+  $(HANDOFF_SDCS)
 
 .PHONY: handoff handoff-views handoff-check handoff-layout
 handoff: handoff-views handoff-check
@@ -38,9 +41,27 @@ $(HANDOFF_OUT)/$(TOP).gds: $(HANDOFF_LAYOUT)
 $(HANDOFF_OUT)/$(TOP)_tt.spef $(HANDOFF_OUT)/$(TOP)_ff.spef: $(HANDOFF_OUT)/$(TOP)_ss.spef
 	cp $< $@
 
-$(HANDOFF_OUT)/$(TOP)_%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
+# the corner's cells with the RVT buffer that the constraints name as port driver
+handoff_sdc_libs = $(call handoff_libs,$(1)) $(wildcard $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib.gz)
+handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# Plain constraints for each mode and corner. The project constraints are timed on the
+# routed layout as at sign-off, and the clock arrival that their port budgets count
+# from is written into the delays as figures. The session is OpenROAD, the timer of
+# sign-off, because the router's timer picks another reference register and gives
+# other arrivals.
+HANDOFF_SDC_SESSION = PLATFORM_DIR=$(HANDOFF_PLATFORM) LAYOUT_DEF=$(HANDOFF_DEF) HANDOFF_CORNER=$(2) \
+  HANDOFF_LIBS="$(call handoff_sdc_libs,$(call handoff_upper,$(2)))" HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP)_$(2).spef \
+  HANDOFF_PROJECT_SDC=constraints/$(1).sdc HANDOFF_SDC=$@ HANDOFF_SLACKS=$(HANDOFF_OUT)/work/$(1)_$(2)_project_slacks.txt \
+  openroad -exit -no_init -no_splash -threads $(THREADS) flow/handoff_sdc.tcl > $(HANDOFF_OUT)/work/sdc_$(1)_$(2).log 2>&1 \
+  || { rm -f $@; tail -n 20 $(HANDOFF_OUT)/work/sdc_$(1)_$(2).log; exit 1; }
+HANDOFF_SDC_SCRIPTS := flow/handoff_load.tcl flow/handoff_sdc.tcl flow/handoff_port_slack.tcl
+
+$(HANDOFF_OUT)/$(TOP)_func_%.sdc: constraints/func.sdc $(HANDOFF_OUT)/$(TOP)_%.spef $(HANDOFF_SDC_SCRIPTS)
+	$(call HANDOFF_SDC_SESSION,func,$*)
+
+$(HANDOFF_OUT)/$(TOP)_shift_%.sdc: constraints/shift.sdc $(HANDOFF_OUT)/$(TOP)_%.spef $(HANDOFF_SDC_SCRIPTS)
+	$(call HANDOFF_SDC_SESSION,shift,$*)
 
 # the timing views are written without the port driver, which would otherwise be
 # counted into every arc of the model
@@ -73,9 +94,7 @@ if top.name != top_name or any(abs(a - b) > 0.001 for a, b in zip(found, die)):
 endef
 export HANDOFF_GDS_CHECK
 
-# read-back of every view in fresh sessions, with the SS cells and the RVT buffer
-# that the constraints name as port driver
-HANDOFF_CHECK_LIBS = $(call handoff_libs,SS) $(wildcard $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz)
+# read-back of every view in fresh sessions
 HANDOFF_CHECK_ENV = PLATFORM_DIR=$(HANDOFF_PLATFORM) LAYOUT_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_TOP=$(TOP)
 
 # $(1): log name, $(2): command
@@ -84,18 +103,27 @@ $(2) > $(HANDOFF_OUT)/work/$(1).log 2>&1; status=$$?; grep -E '^(pass|FAIL|Error
   if test $$status -ne 0; then tail -n 5 $(HANDOFF_OUT)/work/$(1).log; exit 1; fi
 endef
 
+# $(1): hand-off constraints, $(2): corner. A plain timer reads them with nothing else
+# loaded, and the slack at every port must equal that of the project constraints.
+define HANDOFF_CHECK_SDC
+	$(call HANDOFF_CHECK_RUN,check_$(notdir $(basename $(1))),$(HANDOFF_CHECK_ENV) HANDOFF_LIBS="$(call handoff_sdc_libs,$(call handoff_upper,$(2)))" \
+	  HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP)_$(2).spef HANDOFF_SDC=$(1) \
+	  HANDOFF_SLACKS=$(HANDOFF_OUT)/work/$(subst $(TOP)_,,$(notdir $(basename $(1))))_project_slacks.txt \
+	  sta -exit -no_init flow/handoff_check_sdc.tcl)
+
+endef
+
 handoff-check: $(HANDOFF_VIEWS)
 	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(HANDOFF_OUT)/$(TOP).gds
 	$${PYTHON_EXE:-python3} -c "$$HANDOFF_GDS_CHECK" $(HANDOFF_OUT)/$(TOP).gds $(TOP) $(HANDOFF_DEF)
 	$(call HANDOFF_CHECK_RUN,check_lef,$(HANDOFF_CHECK_ENV) openroad -exit -no_init -no_splash -threads $(THREADS) flow/handoff_check_lef.tcl)
 	cmp $(HANDOFF_OUT)/$(TOP)_ss.spef $(HANDOFF_OUT)/$(TOP)_tt.spef
 	cmp $(HANDOFF_OUT)/$(TOP)_ss.spef $(HANDOFF_OUT)/$(TOP)_ff.spef
-	$(call HANDOFF_CHECK_RUN,check_func,$(HANDOFF_CHECK_ENV) HANDOFF_LIBS="$(HANDOFF_CHECK_LIBS)" \
-	  HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP)_ss.spef HANDOFF_SDC=$(HANDOFF_OUT)/$(TOP)_func.sdc sta -exit -no_init flow/handoff_check_netlist.tcl)
-	$(call HANDOFF_CHECK_RUN,check_shift,$(HANDOFF_CHECK_ENV) HANDOFF_LIBS="$(HANDOFF_CHECK_LIBS)" \
-	  HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP)_ss.spef HANDOFF_SDC=$(HANDOFF_OUT)/$(TOP)_shift.sdc sta -exit -no_init flow/handoff_check_netlist.tcl)
-	@echo "names in the constraints that match nothing:"
-	! grep -h 'not found' $(HANDOFF_OUT)/work/check_func.log $(HANDOFF_OUT)/work/check_shift.log
+	$(call HANDOFF_CHECK_RUN,check_netlist,$(HANDOFF_CHECK_ENV) HANDOFF_LIBS="$(call handoff_sdc_libs,SS)" \
+	  HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP)_ss.spef sta -exit -no_init flow/handoff_check_netlist.tcl)
+	$(foreach sdc,$(HANDOFF_SDCS),$(call HANDOFF_CHECK_SDC,$(sdc),$(lastword $(subst _, ,$(basename $(sdc))))))
+	@echo "names in the constraints that match nothing, and commands that the timer does not know:"
+	! grep -h -i -E 'not found|invalid command|unknown command' $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_OUT)/work/check_$(notdir $(basename $(sdc))).log)
 	$(call HANDOFF_CHECK_RUN,check_ss,$(HANDOFF_CHECK_ENV) HANDOFF_CORNER=ss sta -exit -no_init flow/handoff_check_timing.tcl)
 	$(call HANDOFF_CHECK_RUN,check_tt,$(HANDOFF_CHECK_ENV) HANDOFF_CORNER=tt HANDOFF_SLOWER=ss sta -exit -no_init flow/handoff_check_timing.tcl)
 	$(call HANDOFF_CHECK_RUN,check_ff,$(HANDOFF_CHECK_ENV) HANDOFF_CORNER=ff HANDOFF_SLOWER=tt sta -exit -no_init flow/handoff_check_timing.tcl)
