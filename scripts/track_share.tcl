@@ -1,6 +1,8 @@
 # share of a layer's routing tracks in the core that supply metal takes, in percent,
-# counting the spacing that a minimum-width wire keeps from a wide strap
-proc track_share { block layer_name } {
+# counting the spacing that a minimum-width wire keeps from a wide strap. With counts
+# set, the result is {supply tracks, all tracks, share}, where supply tracks is the
+# blocked length in whole tracks across the core.
+proc track_share { block layer_name { counts 0 } } {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   if { $layer eq "NULL" } {
     error "track share: no layer $layer_name"
@@ -84,5 +86,9 @@ proc track_share { block layer_name } {
       }
     }
   }
-  return [expr { 100.0 * $taken / ([llength $tracks] * double($end - $start)) }]
+  set share [expr { 100.0 * $taken / ([llength $tracks] * double($end - $start)) }]
+  if { $counts } {
+    return [list [expr { double($taken) / ($end - $start) }] [llength $tracks] $share]
+  }
+  return $share
 }
