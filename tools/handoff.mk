@@ -11,6 +11,11 @@ $(HANDOFF_OUT)/$(TOP).v $(HANDOFF_OUT)/$(TOP)_ss.spef &: $(HANDOFF_LAYOUT) flow/
 	  $(HANDOFF_LAYPNR) flow/handoff_extract.tcl > $(HANDOFF_OUT)/work/extract.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_OUT)/work/extract.log; exit 1; }
 
+# supply metal against the routing tracks of each layer
+$(HANDOFF_OUT)/$(TOP)_grid_share.rpt: $(HANDOFF_LAYOUT) scripts/track_share.tcl flow/handoff_load.tcl flow/handoff_grid_share.tcl
+	HANDOFF_REPORT=$@ $(HANDOFF_LAYPNR) flow/handoff_grid_share.tcl > $(HANDOFF_OUT)/work/grid_share.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(HANDOFF_OUT)/work/grid_share.log; exit 1; }
+
 # each corner is written in a session of its own, because with several loaded the
 # fast model takes the slow corner's clock-to-output
 $(HANDOFF_OUT)/$(TOP)_ss.lib: HANDOFF_CORNER_LIBS = $(call handoff_libs,SS)
