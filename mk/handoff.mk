@@ -17,7 +17,7 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 
 HANDOFF_VIEWS := $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_OUT)/$(TOP).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(corner).lib $(HANDOFF_OUT)/$(TOP)_$(corner).spef) \
-  $(HANDOFF_SDCS)
+  $(HANDOFF_SDCS) $(HANDOFF_OUT)/$(TOP)_grid_share.rpt
 
 .PHONY: handoff handoff-views handoff-check handoff-layout
 handoff: handoff-views handoff-check
@@ -124,6 +124,7 @@ handoff-check: $(HANDOFF_VIEWS)
 	$(foreach sdc,$(HANDOFF_SDCS),$(call HANDOFF_CHECK_SDC,$(sdc),$(lastword $(subst _, ,$(basename $(sdc))))))
 	@echo "names in the constraints that match nothing, and commands that the timer does not know:"
 	! grep -h -i -E 'not found|invalid command|unknown command' $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_OUT)/work/check_$(notdir $(basename $(sdc))).log)
+	test $$(grep -c -E '^M[1-7] ' $(HANDOFF_OUT)/$(TOP)_grid_share.rpt) -eq 7
 	$(call HANDOFF_CHECK_RUN,check_ss,$(HANDOFF_CHECK_ENV) HANDOFF_CORNER=ss sta -exit -no_init flow/handoff_check_timing.tcl)
 	$(call HANDOFF_CHECK_RUN,check_tt,$(HANDOFF_CHECK_ENV) HANDOFF_CORNER=tt HANDOFF_SLOWER=ss sta -exit -no_init flow/handoff_check_timing.tcl)
 	$(call HANDOFF_CHECK_RUN,check_ff,$(HANDOFF_CHECK_ENV) HANDOFF_CORNER=ff HANDOFF_SLOWER=tt sta -exit -no_init flow/handoff_check_timing.tcl)
