@@ -256,7 +256,7 @@ Address   Name               Type  Fields                                       
                                    [27:16] of the parity-1 batch
 0x030     TOKENS_COUNTED     RO    beats accepted on the router stream             0
 0x034     FLITS_SENT         RO    flits sent on the link, layout flits included   0
-0x038     BEATS_WRITTEN      RO    result beats written over AXI4, zero fill      0
+0x038     BEATS_WRITTEN      RO    result beats written over AXI4, zero fill       0
                                    included
 0x03C     TOKENS_RELEASED    RO    tokens released                                 0
 0x040     SRC_BASE_LO_0      RW    [31:6] source base [31:6] of parity 0           0

@@ -554,61 +554,61 @@ the scan, the staging banks) are the group's own.
 Configuration and control, from ``regs``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================== ======== ============================================================
-Signal              Width    Meaning
-=================== ======== ============================================================
-clear_valid         1        clear pass in progress; write zero at ``clear_addr``
-clear_addr          8        0 to 255, one a cycle; lane tables use it while below 128
-init_done           1        the clear pass has ended; level, high until the next reset
-row_beats           9        1 to 256
-expert_shift        4        0 to 8
-armed               [1:0]    arm bit of each parity
-src_base            [1:0][41:0]  source base [47:6] of each parity
-result_base         [1:0][41:0]  result base [47:6] of each parity
-map_wr_valid        1        write ``map_wr_data`` into map word ``map_wr_word``
+=================== =========== =============================================================
+Signal              Width       Meaning
+=================== =========== =============================================================
+clear_valid         1           clear pass in progress; write zero at ``clear_addr``
+clear_addr          8           0 to 255, one a cycle; lane tables use it while below 128
+init_done           1           the clear pass has ended; level, high until the next reset
+row_beats           9           1 to 256
+expert_shift        4           0 to 8
+armed               [1:0]       arm bit of each parity
+src_base            [1:0][41:0] source base [47:6] of each parity
+result_base         [1:0][41:0] result base [47:6] of each parity
+map_wr_valid        1           write ``map_wr_data`` into map word ``map_wr_word``
 map_wr_word         6
-map_wr_data         32       entry 4w+j in [8j+7:8j]
-map_rd_word         6        map word read; ``map_rd_data`` holds it from the second cycle
-ofs_rd_req          1        offset-table read request, held until ``ofs_rd_ack``
+map_wr_data         32          entry 4w+j in [8j+7:8j]
+map_rd_word         6           map word read; ``map_rd_data`` holds it from the second cycle
+ofs_rd_req          1           offset-table read request, held until ``ofs_rd_ack``
 ofs_rd_parity       1
 ofs_rd_addr         8
-=================== ======== ============================================================
+=================== =========== =============================================================
 
 Dispatch front (router_in, expert_map, lanes, index_buffer, slot_scan, layout_tx, assign_pass)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================== ======== ============================================================
-Signal              Width    Meaning
-=================== ======== ============================================================
-map_rd_data         32       to regs
-ofs_rd_ack          1        pulse to regs; ``ofs_rd_data`` valid in the same cycle
+=================== ================ ============================================================
+Signal              Width            Meaning
+=================== ================ ============================================================
+map_rd_data         32               to regs
+ofs_rd_ack          1                pulse to regs; ``ofs_rd_data`` valid in the same cycle
 ofs_rd_data         32
-count_start         1        pulse: a count pass starts, parity ``count_parity``
+count_start         1                pulse: a count pass starts, parity ``count_parity``
 count_parity        1
-tok_valid           1        pulse: a beat was accepted as token ``tok_index`` of parity
-                             ``tok_parity``; ``tok_last`` when it ends the batch
+tok_valid           1                pulse: a beat was accepted as token ``tok_index`` of parity
+                                     ``tok_parity``; ``tok_last`` when it ends the batch
 tok_index           11
 tok_parity          1
 tok_last            1
-batch_tokens        [1:0][11:0]  tokens of the last batch of each parity (1 to 2,048),
-                             valid from ``tok_last``
-err_index           1        pulse: index mismatch
-latency_valid       1        pulse: ``latency_cycles`` holds a new figure
+batch_tokens        [1:0][11:0]      tokens of the last batch of each parity (1 to 2,048),
+                                     valid from ``tok_last``
+err_index           1                pulse: index mismatch
+latency_valid       1                pulse: ``latency_cycles`` holds a new figure
 latency_cycles      16
-count_active        1        status
-scan_active         1        status
-assign_active       1        status
-next_parity         1        status: parity of the next count pass
-in_flight           [1:0]    status: a batch of that parity is in flight
-desc_valid          [1:0]    head of each parity's descriptor queue is valid
+count_active        1                status
+scan_active         1                status
+assign_active       1                status
+next_parity         1                status: parity of the next count pass
+in_flight           [1:0]            status: a batch of that parity is in flight
+desc_valid          [1:0]            head of each parity's descriptor queue is valid
 desc_token          [1:0][10:0]
-desc_last           [1:0]    the head is the batch's last token
-desc_dest           [1:0][7:0][31:0]  destination of slot k: [31:24] rank,
-                             [23:16] expert, [15:0] row
-layout_valid        1        a layout flit is ready, batches in count order
-layout_hdr          64       as sent on the link
+desc_last           [1:0]            the head is the batch's last token
+desc_dest           [1:0][7:0][31:0] destination of slot k: [31:24] rank,
+                                     [23:16] expert, [15:0] row
+layout_valid        1                a layout flit is ready, batches in count order
+layout_hdr          64               as sent on the link
 layout_data         512
-=================== ======== ============================================================
+=================== ================ ============================================================
 
 Inputs of the front from the transmitter: ``desc_pop`` ([1:0], pulse: the head
 of that queue is taken; the transmitter holds the taken descriptor in a

@@ -1,5 +1,5 @@
 route-03: grid, spine and macro clock buffers; first sign-off pass
-=================================================================
+==================================================================
 
 Run route-02 closed timing with the ECO stage, and left two groups open:
 static drop at the lane-table macros and the clock tree around the macros.
