@@ -166,8 +166,12 @@ parasitics  ``lazulite_edm_ss.spef``     extracted from the routed layout    SS
 timing      ``lazulite_edm_ss.lib``      timing model of the routed block    SS
             ``lazulite_edm_tt.lib``      in the functional mode, one         TT
             ``lazulite_edm_ff.lib``      session for each corner             FF
-constraints ``lazulite_edm_func.sdc``    the block's own constraints         all
-            ``lazulite_edm_shift.sdc``   as signed off
+constraints ``lazulite_edm_func_ss.sdc`` plain SDC of each mode and corner,   SS, TT, FF
+            and the same for ``tt``,     the block's constraints as signed
+            ``ff`` and ``shift``         off with the clock arrival written
+                                         as figures
+grid share  ``lazulite_edm_grid_share``  supply and all tracks of each layer all
+            ``.rpt``                     from M1 to M7, with the limits
 =========== ============================ =================================== ==========
 
 The abstract has the block's outline (237.384 x 377.19 um), its signal pins
@@ -200,9 +204,40 @@ models are used at the chip:
   block these are the bounds between ``clk`` and ``cfg_clk``, which lie
   between internal registers and touch no port arc.
 
-The constraints source the sign-off helper (``/opt/signoff/sdc.tcl``) that
-counts the port budgets from the mean clock arrival, so that file must be
-readable where they are used.
+The block's port budgets count from the mean clock arrival at its registers.
+The project's own constraints compute that arrival from the layout when they
+are read, which needs procedures that only the sign-off environment has, so
+the hand-off constraints are written out instead: one plain SDC file for each
+mode and corner, which any timer reads on its own and which names no other
+file. Each is made by timing the routed layout with the project's
+constraints at its corner. The early and late clock arrival at the reference
+register is then added into every input and output delay (late into ``-max``,
+early into ``-min``, as the timer counts a reference pin), and the first
+comment lines of the file give the reference register and both arrivals.
+Times are in ps and capacitances in fF. Because the arrival now sits inside
+the output delays, the bound on ``rst_n`` to the clocked outputs is written
+shortened by the late arrival. ``make handoff-check`` reads each file in a
+plain timer session and requires the slack at every port to equal that of
+the project's constraints within 0.01 ps.
+
+The arrivals written into the hand-off constraints of run route-03, in ps
+(mean of early and late, then early and late at the reference register):
+
+===== ====== ======================== ========================
+Mode  Corner clk                      cfg_clk
+===== ====== ======================== ========================
+func  SS     470.46 (440.56, 500.35)  154.91 (144.43, 165.39)
+func  TT     354.02 (331.16, 376.87)  115.79 (107.94, 123.65)
+func  FF     287.45 (268.67, 306.23)  93.85 (87.49, 100.20)
+shift SS     468.42 (437.97, 498.88)  154.91
+shift TT     352.11 (329.10, 375.11)  115.79
+shift FF     285.54 (267.29, 303.78)  93.85
+===== ====== ======================== ========================
+
+The grid-share report gives, for each layer from M1 to M7, the supply
+tracks, all tracks, the share and the specification's limit where it has
+one (20% on M6, 25% on M7). On M1 the share is the length of track that the
+rails cover, because the rails cross the M1 tracks.
 
 The read-back checks are listed below. Each one stops ``make handoff`` when
 it fails.
@@ -218,8 +253,11 @@ abstract    read with the kit's nine-layer technology: outline equal
 netlist     linked against the SS libraries, ports equal to the
             abstract's signal pins
 parasitics  read against the netlist, every net with a load annotated
-constraints both modes read against the netlist and parasitics, no
-            name that matches nothing
+constraints each file read alone in a plain timer session with the
+            netlist and parasitics: no file read or named, no
+            unknown command, no name that matches nothing, and
+            the slack at every port within 0.01 ps of that of
+            the project's constraints
 timing      each model read alone in a wrapper of the netlist's ports,
             with setup, hold and clock-to-output arcs, and a shorter
             clock-to-output at TT than at SS and at FF than at TT
