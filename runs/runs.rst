@@ -7,18 +7,19 @@ specification's uncertainty). "Placement" is the placer's own wire estimate,
 "global route" the estimate after a global route of the placed design. Hold
 is not judged before the clock tree.
 
-========== ============ ============ ============ ===== ======== ===== ========= =================
-Run        Stage        WNS (ps)     TNS (ns)     Hold  Overflow DRC   Area um2  Record
-========== ============ ============ ============ ===== ======== ===== ========= =================
-place-01   placement    -362.8       -656.3       \     119      \     58,111    place-01.rst
-\          global route -287.0       -178.6       \
-place-02   placement    -35.7        -0.2         \     \        \     \         place-02.rst
-\          global route -48.9        -0.1         \     109
-route-01   sign-off     -11.6        -0.09        -7.0  \        0     60,647    route-01.rst
-route-02   sign-off     +1.4         0            +4.7  \        0     60,650    route-02.rst
-route-03   sign-off     +3.9         0            +3.3  \        0     60,530    route-03.rst
-========== ============ ============ ============ ===== ======== ===== ========= =================
+=========== ============ ============ ============ ===== ======== ===== ========= =================
+Run         Stage        WNS (ps)     TNS (ns)     Hold  Overflow DRC   Area um2  Record
+=========== ============ ============ ============ ===== ======== ===== ========= =================
+place-01    placement    -362.8       -656.3       \     119      \     58,111    place-01.rst
+\           global route -287.0       -178.6       \
+place-02    placement    -35.7        -0.2         \     \        \     \         place-02.rst
+\           global route -48.9        -0.1         \     109
+route-01    sign-off     -11.6        -0.09        -7.0  \        0     60,647    route-01.rst
+route-02    sign-off     +1.4         0            +4.7  \        0     60,650    route-02.rst
+route-03    sign-off     +3.9         0            +3.3  \        0     60,530    route-03.rst
+release-1.0 sign-off     +3.9         0            +3.3  \        0     60,530    release-1.0.rst
+=========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
 ``--record`` (route-03), as written by the sign-off command. A later full run
-must come within 2% of them.
+must come within 2% of them, and the release run (release-1.0) did.
