@@ -23,19 +23,19 @@ cfg_rst_n  asynchronous at least 8 ``cfg_clk`` cycles low
 Eight blocks share the chip's clock tree, so the chip must balance its tree
 against the block's insertion delay. The table gives the clock arrival at the
 port registers (the first register behind each signal input and the last
-ahead of each signal output), from the clock port, in run route-03. Delays are
+ahead of each signal output), from the clock port, in run release-1.0. Delays are
 nominal, without the 5% derate, with the extracted parasitics of the routed
 layout.
 
 ======= ====== ============== ========= ========= =========== ==================
 Clock   Corner Port registers Least ps  Mean ps   Greatest ps Mean, all registers
 ======= ====== ============== ========= ========= =========== ==================
-clk     SS     2,434          457.1     471.2     495.2       470.1
-clk     TT     2,434          342.9     356.2     370.8       353.8
-clk     FF     2,434          274.7     290.3     302.2       287.2
-cfg_clk SS     80             153.5     154.9     156.4       154.9
-cfg_clk TT     80             114.6     115.7     116.9       115.7
-cfg_clk FF     80             92.8      93.8      94.7        93.8
+clk     SS     2,434          457.1     471.2     495.1       470.1
+clk     TT     2,434          343.0     356.2     370.8       353.8
+clk     FF     2,434          274.8     290.4     302.2       287.3
+cfg_clk SS     80             153.6     155.0     156.4       155.0
+cfg_clk TT     80             114.7     115.8     117.0       115.8
+cfg_clk FF     80             92.9      93.8      94.8        93.8
 ======= ====== ============== ========= ========= =========== ==================
 
 The port budgets below count from the mean arrival at the registers, so the
@@ -220,7 +220,7 @@ shortened by the late arrival. ``make handoff-check`` reads each file in a
 plain timer session and requires the slack at every port to equal that of
 the project's constraints within 0.01 ps.
 
-The arrivals written into the hand-off constraints of run route-03, in ps
+The arrivals written into the hand-off constraints of run release-1.0, in ps
 (mean of early and late, then early and late at the reference register):
 
 ===== ====== ======================== ========================

@@ -1,0 +1,102 @@
+Lazulite-EDM release 1.0
+========================
+
+Release 1.0 is the full-size ``lazulite_edm`` block at ``NUM_LANES`` 8, laid
+out flat in ASAP7 on M1 to M7 at 1.35 GHz, with its RTL, testbench, scripts
+and hand-off views. The release run (runs/release-1.0.rst) rebuilt it from an
+empty build folder in a clean clone of commit 4ad63b1 with ``make
+release``, and the sign-off command gave SIGNOFF PASS (29 checks passed, none open) with the release bars.
+The layout is the one of run route-03, because the RTL at 8 lanes synthesizes
+to the same netlist and the flow is deterministic.
+
+Contents
+--------
+
+Views, written by ``make handoff`` into ``build/handoff``:
+
+=============== ======================================= =====================================
+View            Files                                   Checked by
+=============== ======================================= =====================================
+layout          ``lazulite_edm.gds``                    sign-off DRC and LVS; read back for
+                                                        its top cell, its outline and no
+                                                        shape above M7
+abstract        ``lazulite_edm.lef``                    read back with the kit's technology:
+                                                        outline, pins, supplies on M7,
+                                                        obstructions
+netlist         ``lazulite_edm.v``                      proved equal to the RTL (``make
+                                                        equiv``); linked against the
+                                                        libraries, ports equal to the
+                                                        abstract's
+parasitics      ``lazulite_edm_{ss,tt,ff}.spef``        read against the netlist, every
+                                                        loaded net annotated
+timing models   ``lazulite_edm_{ss,tt,ff}.lib``         read alone, with setup, hold and
+                                                        clock-to-output arcs ordered by
+                                                        corner
+constraints     ``lazulite_edm_{func,shift}_{ss,tt,     read alone in a plain timer; port
+                ff}.sdc``                               slacks equal those of the project's
+                                                        constraints within 0.01 ps
+grid share      ``lazulite_edm_grid_share.rpt``         the same measurement as ``make
+                                                        checks``, which fails over a limit
+=============== ======================================= =====================================
+
+Documents: the specification (with the size at each lane count), the
+interface description, the integration notes (clock insertion delay, port
+budgets, the seven-layer set-up script, the hand-off views), the design
+review, the protocol models, these notes, and the run records in runs/.
+
+Scripts: the RTL and its file list (rtl/), the testbench and reference model
+(tb/, model/), the Murphi models (``make model``), the constraints by mode
+(constraints/), the seven-layer set-up, floorplan, macro, pin, grid, scan,
+clock-tree and ECO scripts (flow/), the own measurements (scripts/,
+``make checks``), the sign-off configuration (signoff/), and the make
+targets listed in the README. The team's tools are named only in tools/.
+
+Checks of the release
+---------------------
+
+============================================ ===================================
+Check                                        Result in run release-1.0
+============================================ ===================================
+sign-off, every check, release bars          SIGNOFF PASS, 29 checks, none open
+own measurements (``make checks``)           6 of 6 pass
+router violations and slack (route check)    pass
+no shape above M7 in the GDS                 pass
+hand-off views read back                     every view passes
+8-lane netlist against the frozen RTL        equivalent (exit 0)
+bench at 2 to 8 lanes                        84 of 84 runs pass (``make
+                                             bench-lanes``, run separately)
+============================================ ===================================
+
+Known weaknesses
+----------------
+
+* Setup margin at SS is thin: +3.9 ps (func), on the link receive inputs.
+  Inside the block the worst register path has 35.6 ps. The worst paths of each group are listed in
+  runs/release-1.0.rst.
+* The clock tree has a mean insertion delay of 470 ps at SS (338 ps before
+  the grid change of run route-03, cause not investigated) and the tree step
+  inserts about 17,000 hold buffers. Both are the next work after the
+  release.
+* Every figure that passes through an SRAM (timing, power, static drop) rests
+  on typical-only macro views and is an estimate. The timing models are of
+  the functional mode only, and the three SPEF corners are one extraction,
+  because the platform has one set of extraction rules.
+* The timing models are written by the router's timer, which on this layout
+  reports a worst slack of -0.81 ps (setup) and -13.5 ps (hold) where
+  OpenSTA, the sign-off timer, gives +4.6 ps and +12.1 ps with the same
+  parasitics. The difference comes at least in part from a different choice
+  of the reference register that the port budgets count from, and was not
+  investigated further.
+* The VSS drop margin is 0.21% (2.79% against 3%).
+* Three mutants are left as equivalent, and the bench holds the design's
+  assertions off for the first four clock edges.
+* At 2 lanes synthesis gives 22.5% fewer cells than at 8, where the statement
+  of work expects about 40%, because the fixed data paths hold most of the
+  registers. Lane counts other than 8 are simulated and synthesized, never
+  laid out.
+
+Open
+----
+
+Nothing is open on the sign-off's pending lists (signoff/pending and
+tb/pending are empty).
