@@ -125,6 +125,16 @@ Hand-off read-back
 All six constraint files passed the same two checks, with port slacks within
 0.0010 ps of the project's constraints.
 
+New checks, each seen to fail once on a bad input before this run: the
+constraints check of the hand-off, on a copy of the project's functional
+constraints (``FAIL lazulite_edm_func_ss line 31: source reads another
+file`` and 2,589 ports off in slack); the worst-path report, which failed
+with ``FAIL worst paths: no hold path in the group reset input`` until the
+reset group was limited to setup, since the resets have no hold check;
+``make bench-lanes``, with the latency bound set to 271 (``first_address_latency_cycles
+above 271``); and ``make equiv-frozen``, on a one-line change to a scratch
+copy of the RTL (``Verdict: NOT-EQUIVALENT``).
+
 Not run in this run: ``make bench-lanes`` (2, 3, 5 and 8 lanes), which ran
 separately on the same RTL (84 runs at 2 to 8 lanes passed), and the
 synthesis at 2 and 3 lanes whose cell counts the specification gives. The
