@@ -10,7 +10,7 @@ THREADS ?= 8
 all: help
 
 help:
-	@echo "targets: lint bench synth floorplan place route signoff model ci"
+	@echo "targets: lint bench bench-lanes synth floorplan place route signoff release handoff paths model ci"
 
 -include mk/*.mk
 -include tools/*.mk
