@@ -25,9 +25,9 @@ Verdict
   PASS  goals        6 of 6 items passed, 0 s
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS lazulite_edm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  equiv: synthesized netlist against the RTL of d1f9f61, eqcheck exit 0 after 17 s
 
-The release bars were applied (``release`` is true in the report) and
+The equivalence check of the 8-lane netlist against the RTL of d1f9f61
+passed (exit 0, 17 s). The release bars were applied (``release`` is true in the report) and
 nothing is open. The own measurements passed (``checks: 6 passed, 0
 failed``), and so did the route check (``pass setup: worst slack 3.74 ps at
 SS after routing``, ``pass router: 0 violations``) and the GDS layer check.
@@ -132,8 +132,8 @@ file`` and 2,589 ports off in slack); the worst-path report, which failed
 with ``FAIL worst paths: no hold path in the group reset input`` until the
 reset group was limited to setup, since the resets have no hold check;
 ``make bench-lanes``, with the latency bound set to 271 (``first_address_latency_cycles
-above 271``); and ``make equiv-frozen``, on a one-line change to a scratch
-copy of the RTL (``Verdict: NOT-EQUIVALENT``).
+above 271``); and ``make equiv-frozen``, which found a one-line change to a
+scratch copy of the RTL not equivalent (exit 1).
 
 Not run in this run: ``make bench-lanes`` (2, 3, 5 and 8 lanes), which ran
 separately on the same RTL (84 runs at 2 to 8 lanes passed), and the
