@@ -16,9 +16,10 @@ CHECKS_CHAINS ?= $(CHECKS_RESULTS)/base/3_scan_chains.txt
 
 CHECKS_OPENROAD ?= openroad -exit -no_init -no_splash -threads 4
 CHECKS_CORNERS := SS TT FF
-CHECKS_TARGETS := check-vt check-utilization check-grid-share check-clocks check-scan check-reset
+CHECKS_TARGETS := check-vt check-utilization check-grid-share check-clocks check-scan check-reset \
+  check-hold-buffers
 
-.PHONY: checks check-vt check-utilization check-grid-share check-clocks check-cell-models
+.PHONY: checks check-vt check-utilization check-grid-share check-clocks check-cell-models check-hold-buffers
 
 checks:
 	@mkdir -p $(CHECKS_OUT)
@@ -51,6 +52,15 @@ check-vt:
 	@$(call CHECKS_NEED,vt share,$(CHECKS_DEF))
 	@mkdir -p $(CHECKS_OUT)
 	python3 scripts/vt_share.py $(CHECKS_DEF) --limit 35 --report $(CHECKS_OUT)/vt_share.rpt
+
+# limit for the next release, down from 17,282 in the release-1.0 clock tree layout, most of its cell growth after synthesis
+HOLD_BUFFER_LIMIT = 6000
+
+check-hold-buffers:
+	@$(call CHECKS_NEED,hold buffers,$(CHECKS_DEF))
+	@mkdir -p $(CHECKS_OUT)
+	python3 scripts/hold_buffers.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --limit $(HOLD_BUFFER_LIMIT) \
+	  --report $(CHECKS_OUT)/hold_buffers.rpt
 
 check-utilization:
 	@$(call CHECKS_NEED,utilization,$(CHECKS_DEF))
