@@ -12,7 +12,10 @@ CHECKS_DEF ?= $(BUILD)/layout/$(TOP).def
 CHECKS_STAGE = $(CHECKS_RESULTS)/$(if $(wildcard $(CHECKS_RESULTS)/base/7_eco.def),eco,base)
 CHECKS_NETLIST ?= $(CHECKS_STAGE)/6_final.v
 CHECKS_SPEF ?= $(CHECKS_STAGE)/6_final.spef
-CHECKS_CHAINS ?= $(CHECKS_RESULTS)/base/3_scan_chains.txt
+# the chains are stitched after placement and again after the clock tree, so the
+# newer listing is the one the netlist has
+CHECKS_LISTINGS = $(wildcard $(CHECKS_RESULTS)/base/[34]_scan_chains.txt)
+CHECKS_CHAINS ?= $(if $(CHECKS_LISTINGS),$(firstword $(shell ls -t $(CHECKS_LISTINGS))),$(CHECKS_RESULTS)/base/3_scan_chains.txt)
 
 CHECKS_OPENROAD ?= openroad -exit -no_init -no_splash -threads 4
 CHECKS_CORNERS := SS TT FF
