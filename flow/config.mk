@@ -25,8 +25,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
                         $(filter %/fakeram_256x128.lib %/fakeram_256x64.lib %/fakeram7_256x32.lib %/fakeregfile_128x64.lib,$(ADDITIONAL_LIBS))
 
-# hold margin in ps, over the 8 ps of the constraints
-export HOLD_SLACK_MARGIN = 10
+# hold margin in ps, over the 8 ps of the constraints. With inputs of one gate timed
+# apart, the router's timer reads the worst hold of the release layout within 0.1 ps
+# of sign-off on the same parasitics, so the margin covers only what the estimates
+# before routing miss; the ECO mends the rest on extracted wires with its own margin.
+export HOLD_SLACK_MARGIN = 4
 
 # floorplan: the first full synthesis has 11,077 um2 of cells (LEF area) and the macros
 # 43,679 um2, so 63% starting utilization asks for 86,903 um2 of core. At 1.6:1
@@ -59,11 +62,20 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_finish.tcl
 export FLOW_SDC = $(SDC_FILE)
 
+# the tree is built of one family of SLVT buffers. Left to choose, the tree builder
+# kept to the BUFx2 to BUFx24 family, deeper and 17% slower, and the LVT cells
+# gave a mean insertion of about 370 ps at SS.
+export CTS_TREE_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
 # each macro clock pin gets a buffer of its own on the register tree, of the size that
 # the tree gives most register leaves, so that the macros are clocked with the registers
-export CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_L
+export CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_SL
+
+# global route: its repair times on global routes with the router's settings
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_prepare.tcl
 
 # routing: M2 to M7 for signals, clocks from M4
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_finish.tcl

@@ -1,18 +1,30 @@
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 proc pin_center { iterm } {
   set box [$iterm getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# register nets of a clock's tree below a net, those behind an even count of inverters
-proc tree_leaves { net } {
-  set leaves {}
+proc driver_pin { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return ""
+}
+
+# nets of a clock's tree below a net that carry the clock uninverted
+proc tree_nets { net } {
+  set nets {}
   set pending [list [list $net 0]]
   while { [llength $pending] > 0 } {
     lassign [lindex $pending end] net inverted
     set pending [lrange $pending 0 end-1]
-    set registers 0
+    if { !$inverted } {
+      lappend nets $net
+    }
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
@@ -21,54 +33,105 @@ proc tree_leaves { net } {
       set master [[$inst getMaster] getName]
       if { [regexp {^(BUF|INV)} $master] } {
         lappend pending [list [[$inst findITerm Y] getNet] [expr { $inverted ^ [string match INV* $master] }]]
-      } elseif { [string match SDFH* $master] } {
-        incr registers
       }
     }
-    if { $registers > 0 && !$inverted } {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $nets
 }
 
-# every macro clock pin gets a buffer of its own beside it, fed from the net that
-# drives the register leaf nearest to it. The pin loads 25 fF, as much as fifty flops, so a leaf
-# sized for its registers that drives one or two of them as well misses the slew limit
-# and clocks its registers up to 80 ps late.
-set units [$block getDbUnitsPerMicron]
+# clock lead of each macro group over the registers' mean arrival, ps at SS.
+# A lead moves slack from into-SRAM setup to out-of-SRAM setup and pays the
+# macros' 50 ps hold on the write data, address and enables, which would
+# otherwise take hold buffers. The integration notes derive the values.
+set macro_leads {
+  u_index_buffer.*  0
+  u_lane*           10
+  u_slot_scan.*     25
+  u_scoreboard.*    25
+  u_row_staging.*   50
+  u_return_buffer.* 40
+}
+
+# arrivals of the tree as built, at the slow corner
+estimate_parasitics -placement
+set register_sum 0.0
+set register_count 0
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+foreach pin [all_registers -clock_pins -clock clk] {
+  if { [get_property [get_property $pin instance] ref_name] in $macro_masters } {
+    continue
+  }
+  set register_sum [expr { $register_sum + [get_property $pin arrival_max_rise] }]
+  incr register_count
+}
+set register_mean [expr { $register_sum / $register_count }]
+utl::info FLW 143 [format "mean clock arrival at %d clk registers %.1f ps" $register_count $register_mean]
+
+# tree net near a point whose arrival plus the tap's delay comes nearest to
+# the aim, counting about 0.2 ps a micron of distance
+proc nearest_tap { candidates x y aim delay } {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_score 0
+  foreach candidate $candidates {
+    lassign $candidate net arrival points
+    set distance ""
+    foreach point $points {
+      set d [expr { (abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / double($units) }]
+      if { $distance eq "" || $d < $distance } {
+        set distance $d
+      }
+    }
+    set score [expr { abs($arrival + $delay - $aim) + 0.2 * $distance }]
+    if { $best eq "" || $score < $best_score } {
+      set best [list $net $arrival]
+      set best_score $score
+    }
+  }
+  return $best
+}
+
+# every macro clock pin gets a buffer of its own just outside the halo, fed from
+# the tree net near the macro whose arrival puts the pin its group's lead ahead of
+# the registers. The pin loads 25 fF, as much as fifty flops, so it never shares
+# a register leaf.
 set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
-set leaves_of {}
+set candidates_of {}
+set taps {}
 set index 0
 foreach macro_clock $::macro_clocks {
   lassign $macro_clock inst_name pin_name net_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
-  if { ![dict exists $leaves_of $net_name] } {
-    set leaves {}
-    foreach leaf [tree_leaves [$block findNet $net_name]] {
-      foreach candidate [$leaf getITerms] {
-        if { [$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]] } {
-          lappend leaves [list [[[$candidate getInst] findITerm A] getNet] {*}[pin_center $candidate]]
-        }
-      }
+  set lead ""
+  foreach {pattern value} $macro_leads {
+    if { [string match $pattern $inst_name] } {
+      set lead $value
+      break
     }
-    if { [llength $leaves] == 0 } {
-      utl::error FLW 141 "no buffered register leaf under $net_name for $inst_name/$pin_name"
-    }
-    dict set leaves_of $net_name $leaves
   }
+  if { $lead eq "" } {
+    utl::error FLW 144 "no clock lead is given for $inst_name"
+  }
+  set aim [expr { $register_mean - $lead }]
 
-  lassign [pin_center $iterm] x y
-  set best ""
-  set best_distance 0
-  foreach leaf [dict get $leaves_of $net_name] {
-    set distance [expr { abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y) }]
-    if { $best eq "" || $distance < $best_distance } {
-      set best [lindex $leaf 0]
-      set best_distance $distance
+  if { ![dict exists $candidates_of $net_name] } {
+    set candidates {}
+    foreach net [tree_nets [$block findNet $net_name]] {
+      set driver [driver_pin $net]
+      if { $driver eq "" } {
+        continue
+      }
+      set points {}
+      foreach load [$net getITerms] {
+        lappend points [pin_center $load]
+      }
+      lappend candidates [list $net [get_property $driver arrival_max_rise] $points]
     }
+    dict set candidates_of $net_name $candidates
   }
+  lassign [pin_center $iterm] x y
+  lassign [nearest_tap [dict get $candidates_of $net_name] $x $y $aim 45.0] net arrival
 
   # just outside the halo on the macro edge that carries the pin
   set box [$inst getBBox]
@@ -82,26 +145,61 @@ foreach macro_clock $::macro_clocks {
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
   set buffer_net [odb::dbNet_create $block clknet_macro_$index]
   $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
   $iterm connect $buffer_net
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
+  lappend taps [list $inst_name $pin_name $net_name $buffer $lead $aim $arrival $x $y]
   incr index
 }
-utl::info FLW 142 "$index macro clock pins on buffers beside the register leaves"
-
+utl::info FLW 142 "$index macro clock pins on buffers of their own"
 detailed_placement
+
+# a tap whose pin lands over 5 ps from its aim moves once, with the delay that
+# its buffer and wires were seen to add
+estimate_parasitics -placement
+set moved 0
+foreach tap $taps {
+  lassign $tap inst_name pin_name net_name buffer lead aim arrival x y
+  set delay [expr { [get_property [get_pins $inst_name/$pin_name] arrival_max_rise] - $arrival }]
+  if { abs($arrival + $delay - $aim) <= 5.0 } {
+    continue
+  }
+  lassign [nearest_tap [dict get $candidates_of $net_name] $x $y $aim $delay] net arrival
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  incr moved
+}
+utl::info FLW 146 "$moved macro clock taps moved"
+
+# macro clock arrival against its aim
+estimate_parasitics -placement
+foreach tap $taps {
+  lassign $tap inst_name pin_name net_name buffer lead aim
+  set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+  utl::info FLW 145 [format "macro clock %s/%s lead %d ps: arrival %.1f ps, aim %.1f ps" \
+                       $inst_name $pin_name $lead $arrival $aim]
+}
 
 # port budgets count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(DESIGN_DIR)/scan_restitch.tcl
 
 report_clock_skew -setup
 report_clock_skew -hold
-repair_timing_helper
+
+# setup first with the kit's hold-delay cells barred, since setup repair would
+# take them for small buffers; hold then uses them, one cell in place of a chain
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing_helper -setup
+unset_dont_use $hold_cells
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,5 +1,11 @@
+# the router's own timer settings, from its make include
+eval $::env(TIMER_SETUP)
+
 # clock wires are estimated as M5, where the tree is routed
 set_wire_rc -clock -layer M5
+
+# tree cells
+set_cts_config -buf_list $::env(CTS_TREE_BUFFERS)
 
 # the tree builder gives macros a tree of their own, clocked well ahead of the
 # registers, so their clock pins are taken off now and hung on the register tree

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+eval $::env(TIMER_SETUP)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -69,13 +70,12 @@ foreach net [$block getNets] {
 # repair
 global_route -start_incremental
 
-# cell moves would tear the wires of cells that the edit does not touch, and pin
-# swaps would rewire nets without a change of master
+# pin swaps would rewire nets without a change of master
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
-  -skip_cell_moves -skip_placing_again
+  {*}$::env(ECO_REPAIR_ARGS)
 report_worst_slack -max
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only \
-  -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS) \
+  -skip_pin_swap -skip_gate_cloning {*}$::env(ECO_REPAIR_ARGS)
 report_worst_slack -max
 
 # legalize only new and resized cells

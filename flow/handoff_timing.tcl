@@ -1,8 +1,7 @@
 source [file join [file dirname [info script]] handoff_load.tcl]
 
-if { [info exists ::env(TIMER_SETUP)] } {
-  eval $::env(TIMER_SETUP)
-}
+# the router's own timer settings, from its make include
+eval $::env(TIMER_SETUP)
 
 # The parasitics go in ahead of the constraints, so that the reference register of the
 # port budgets is picked on the routed tree, and again after them, because a load set
