@@ -17,6 +17,17 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R
 FLOW_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
 FLOW_AIM_PARTS := -noise_cures 0
 
+# laypnr times two inputs of one gate that carry one signal as switching together,
+# which OpenSTA and sign-off do not; at FF that read hold up to 15 ps worse at 4,040
+# registers of release 1.0, and the repairs padded them (runs/timer-correlation.rst)
+FLOW_TIMER_SETUP := set_joint_inputs 0
+
+# laypnr's hold repair also pads ends that meet the margin narrowly; it mends only
+# the misses here. The ECO's repairs move no cells and place nothing again, since
+# that would tear the wires of cells that the edit does not touch.
+FLOW_HOLD_ARGS := -hold_missed_only
+FLOW_ECO_ARGS := -skip_cell_moves -skip_placing_again
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_OUT)) \
@@ -27,11 +38,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	CTS_ARGS="$(FLOW_CTS_ARGS)" \
-	PNR_AIM_PARTS="$(FLOW_AIM_PARTS)"
+	PNR_AIM_PARTS="$(FLOW_AIM_PARTS)" \
+	TIMER_SETUP="$(FLOW_TIMER_SETUP)" \
+	HOLD_REPAIR_ARGS="$(FLOW_HOLD_ARGS)" \
+	ECO_REPAIR_ARGS="$(FLOW_ECO_ARGS)"
 
 FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_restitch.tcl
 
 .PHONY: platform floorplan place place-report place-picture check-floorplan cts grt route final bumps ir-estimate
 
@@ -63,12 +77,12 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS)
 # global route alone, to judge congestion and timing before detailed routing
 grt: $(FLOW_RESULTS)/5_1_grt.def
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_prepare.tcl
 	$(ORFS) do-5_1_grt
 
 route: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/5_1_grt.def $(FLOW_RESULTS)/5_route.def
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_finish.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/5_1_grt.def $(FLOW_RESULTS)/5_route.def $(FLOW_RESULTS)/6_final.gds

@@ -1,6 +1,6 @@
 # hand-off views written by laypnr from the routed layout
 
-HANDOFF_LAYPNR = PLATFORM_DIR=$(HANDOFF_PLATFORM) LAYOUT_DEF=$(HANDOFF_DEF) $(LAYPNR) -exit -no_init -threads $(THREADS)
+HANDOFF_LAYPNR = PLATFORM_DIR=$(HANDOFF_PLATFORM) LAYOUT_DEF=$(HANDOFF_DEF) TIMER_SETUP="$(FLOW_TIMER_SETUP)" $(LAYPNR) -exit -no_init -threads $(THREADS)
 
 $(HANDOFF_OUT)/$(TOP).lef: $(HANDOFF_LAYOUT) flow/handoff_load.tcl flow/handoff_lef.tcl
 	HANDOFF_LEF=$@ $(HANDOFF_LAYPNR) flow/handoff_lef.tcl > $(HANDOFF_OUT)/work/lef.log 2>&1 \
