@@ -1,5 +1,6 @@
-# release 1.0: the whole sign-off with the release bars, the hand-off views, the
-# worst paths of the signed-off layout, and the 8-lane RTL against the frozen RTL
+# release: the whole sign-off with the release bars, the hand-off views, the worst
+# paths of the signed-off layout, the router's timer against sign-off's on the same
+# parasitics, and the 8-lane RTL against the frozen RTL
 
 RELEASE_OUT := $(BUILD)/release
 RELEASE_PATHS := 5
@@ -17,6 +18,7 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory paths || status=1; \
+	$(MAKE) --no-print-directory timer-correlation || status=1; \
 	$(MAKE) --no-print-directory equiv-frozen || status=1; \
 	exit $$status
 
