@@ -2,9 +2,8 @@
 
 TIMER_LAYPNR ?= $(LAYPNR) -exit -no_init -threads 4
 
-# laypnr takes inputs of one gate that carry the same signal as switching together, which
-# read hold at some registers up to 15 ps worse than sign-off; off, since OpenSTA has no such case
-TIMER_LAYPNR_SETUP ?= set_joint_inputs 0
+# the flow's own timer settings (flow.mk)
+TIMER_LAYPNR_SETUP ?= $(FLOW_TIMER_SETUP)
 
 .PHONY: timer-router
 
