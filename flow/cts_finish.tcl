@@ -193,13 +193,8 @@ source $::env(DESIGN_DIR)/scan_restitch.tcl
 report_clock_skew -setup
 report_clock_skew -hold
 
-# setup first with the kit's hold-delay cells barred, since setup repair would
-# take them for small buffers; hold then uses them, one cell in place of a chain
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing_helper -setup
-unset_dont_use $hold_cells
-repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
-set_dont_use $hold_cells
+source $::env(DESIGN_DIR)/hold_repair.tcl
+repair_setup_then_hold repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
