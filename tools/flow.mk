@@ -45,7 +45,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_restitch.tcl
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/hold_repair.tcl
 
 .PHONY: platform floorplan place place-report place-picture check-floorplan cts grt route final bumps ir-estimate
 
@@ -77,7 +77,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS)
 # global route alone, to judge congestion and timing before detailed routing
 grt: $(FLOW_RESULTS)/5_1_grt.def
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_prepare.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_prepare.tcl flow/hold_repair.tcl
 	$(ORFS) do-5_1_grt
 
 route: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/5_1_grt.def $(FLOW_RESULTS)/5_route.def
@@ -166,9 +166,10 @@ check-floorplan: $(CHECK_DEF)
 # timing ECO on the routed design; the edited design is a variant of the flow's
 # results, so that the stock final report and GDS merge run on it unchanged
 ECO_RESULTS = $(FLOW_OUT)/results/asap7/$(TOP)/eco
-# margins in ps; the session still reads hold at the link inputs about 5 ps
-# better than sign-off does, so hold keeps the flow's 10 ps
-ECO_SETUP_MARGIN ?= 5
+# margins in ps: the session extracts for itself, and reads the worst hold about 6 ps
+# better than sign-off does (runs/timer-correlation.rst) and link inputs up to 7 ps
+# better in setup
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 
 .PHONY: eco
