@@ -170,7 +170,7 @@ ECO_RESULTS = $(FLOW_OUT)/results/asap7/$(TOP)/eco
 # better than sign-off does (runs/timer-correlation.rst) and link inputs up to 7 ps
 # better in setup
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 13
 
 .PHONY: eco
 eco: $(FLOW_RESULTS)/7_eco.odb $(FLOW_RESULTS)/7_eco.def $(FLOW_RESULTS)/7_eco.gds
