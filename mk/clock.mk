@@ -18,3 +18,24 @@ clock-levels:
 	  FUNC_SDC=constraints/func.sdc REPORT=$(CLOCK_REPORT) $(CHECKS_OPENROAD) scripts/clock_levels.tcl); \
 	test -f $(CLOCK_REPORT) && cat $(CLOCK_REPORT); \
 	exit $$failed
+
+# the clock lead of each macro group over the registers, and its worst setup at SS
+# into and out of the macros and hold at FF into them
+SRAM_CLOCKS_REPORT ?= $(CHECKS_OUT)/sram_clocks
+
+.PHONY: sram-clocks
+
+sram-clocks:
+	@$(call CHECKS_NEED,sram clocks,$(CLOCK_DEF))
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(SRAM_CLOCKS_REPORT)_*.rpt
+	@failed=0; \
+	for check in setup:SS hold:FF; do \
+	  corner=$${check#*:}; check=$${check%:*}; \
+	  spef=$(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef; test -f $$spef || spef=$(CHECKS_SPEF); \
+	  $(call CHECKS_SESSION,sram clocks,$(SRAM_CLOCKS_REPORT)_$$check.log,\
+	    env CORNER=$$corner CHECK=$$check PLATFORM_DIR=$(CHECKS_PLATFORM) LAYOUT_DEF=$(CLOCK_DEF) SPEF=$$spef \
+	    FUNC_SDC=constraints/func.sdc REPORT=$(SRAM_CLOCKS_REPORT)_$$check.rpt $(CHECKS_OPENROAD) scripts/sram_clocks.tcl); \
+	  test -f $(SRAM_CLOCKS_REPORT)_$$check.rpt && cat $(SRAM_CLOCKS_REPORT)_$$check.rpt; \
+	done; \
+	exit $$failed
