@@ -23,19 +23,20 @@ cfg_rst_n  asynchronous at least 8 ``cfg_clk`` cycles low
 Eight blocks share the chip's clock tree, so the chip must balance its tree
 against the block's insertion delay. The table gives the clock arrival at the
 port registers (the first register behind each signal input and the last
-ahead of each signal output), from the clock port, in run release-1.0. Delays are
-nominal, without the 5% derate, with the extracted parasitics of the routed
-layout.
+ahead of each signal output), from the clock port, in run route-04, whose
+layout release 1.1 rebuilds. Delays are nominal, without the 5% derate, with
+the flow's extraction of the routed layout. In release 1.0 the mean at the
+``clk`` port registers was 471.2 ps at SS, 356.2 ps at TT and 290.4 ps at FF.
 
 ======= ====== ============== ========= ========= =========== ==================
 Clock   Corner Port registers Least ps  Mean ps   Greatest ps Mean, all registers
 ======= ====== ============== ========= ========= =========== ==================
-clk     SS     2,434          457.1     471.2     495.1       470.1
-clk     TT     2,434          343.0     356.2     370.8       353.8
-clk     FF     2,434          274.8     290.4     302.2       287.3
-cfg_clk SS     80             153.6     155.0     156.4       155.0
-cfg_clk TT     80             114.7     115.8     117.0       115.8
-cfg_clk FF     80             92.9      93.8      94.8        93.8
+clk     SS     2,434          296.7     308.0     326.3       307.0
+clk     TT     2,434          227.3     237.6     254.3       236.2
+clk     FF     2,434          191.1     200.5     217.1       198.7
+cfg_clk SS     80             103.3     104.3     105.9       104.3
+cfg_clk TT     80             79.3      80.1      81.7        80.1
+cfg_clk FF     80             66.5      67.3      68.9        67.3
 ======= ====== ============== ========= ========= =========== ==================
 
 The port budgets below count from the mean arrival at the registers, so the
@@ -46,6 +47,82 @@ Both clocks must run while their resets are low, because every register has a
 synchronous reset behind a synchronizer. In shift mode the tester drives both
 clock ports at 100 MHz with ``scan_en`` high. Chains 0 to 14 are on ``clk``
 and chain 15 on ``cfg_clk``.
+
+Clock tree
+----------
+
+The ``clk`` tree is built by the tree builder from one family of SLVT
+buffers, BUFx4f, BUFx6f, BUFx12f and BUFx16f (``CTS_TREE_BUFFERS``). Left to
+choose, the builder kept to the slower BUFx2 to BUFx24 family and needed 11
+to 14 buffers on each register's path (run cts-01). ``make clock-levels``
+reports the tree level by level; in run route-04 it is built as follows.
+
+========== ================================================================
+Part       Structure
+========== ================================================================
+root       a BUFx6f beside the ``clk`` pin, which is at x = 110.7 um on the
+           south edge
+trunk      14 cells, 1.5 mm of wire, 96% of it on M6 and M7. It runs north
+           through one repeater to the first split at (131.1, 156.9) um,
+           near the middle of the core, and branches into regions over the
+           next four levels
+branches   375 buffers and 25.0 mm of wire, 75% on M6 and M7
+leaves     1,601 buffers (1,142 of them BUFx4f), 14 registers a leaf on
+           average and 49 at most, wired mostly on M2 to M4
+gates      106 clock gates (ICGx2) 6 to 11 levels below the root
+macro taps one BUFx6f for each of the 54 macro clock pins, 3 um outside the
+           macro's halo
+========== ================================================================
+
+Every register is reached through 10 to 12 buffers. The tree is balanced by
+the builder within a skew bound of 30 ps, with the clock wires estimated at
+M5's resistance and capacitance.
+
+The macro clock pins are taken off the clock before the tree is built and
+each gets its own buffer afterwards, because a macro clock pin loads 25 fF,
+as much as fifty flops. Each buffer is fed from the tree net near its macro
+whose arrival puts the macro's clock a set lead ahead of the mean arrival at
+the registers (``flow/cts_finish.tcl``). The lead of each group is chosen
+from its setup slack into and out of the macros: a lead takes slack from the
+paths into the macro and gives it to the paths out of it, and it pays part of
+the macros' 50 ps hold on their data, address and enable pins, which would
+otherwise take hold buffers. The tree nets give only a few arrivals near
+each macro, so the lead reached differs from the aim by up to 20 ps. ``make
+sram-clocks`` gives the leads and slacks; in run route-04, with sign-off's
+parasitics:
+
+================ ====== ===== ======== ========== ========== ===========
+Group            Macros Aim   Lead, SS Into, SS   Out of, SS Into, FF
+                        ps    ps       setup ps   setup ps   hold ps
+================ ====== ===== ======== ========== ========== ===========
+index buffer     8      0     4.5      87.7       93.9       9.5
+lane tables      8      10    14.3     77.7       41.9       5.6
+offset tables    2      25    45.7     133.4      287.3      14.7
+scoreboard       4      25    22.5     32.0       248.2      4.4
+row staging      16     50    54.8     90.7       155.8      25.0
+return buffer    8      40    42.3     128.8      349.8      10.1
+================ ====== ===== ======== ========== ========== ===========
+
+The lead is the mean over the group's clock pins, at SS with the late
+derate, against the registers' mean of 331.7 ps. The aims follow from the
+setup slacks of release 1.0, where the macros were clocked about 40 ps after
+the registers: the index buffer and the lane tables, whose out-of-SRAM paths
+were the tighter, get little or no lead, and the offset tables, scoreboard,
+row staging and return buffer, with 120 to 330 ps out of the macros, get 25
+to 50 ps, limited by their into-SRAM setup. The row staging's leads spread
+over 53.5 ps between its 16 macros.
+
+The lead is an arrangement of the tree, not a constraint: no clock latency
+is set in the constraints for it, and every path into and out of the macros
+is timed on the routed tree.
+
+The scan chains are stitched again once the tree is built, in the tree's
+order: neighbours on a chain share a leaf or a parent buffer, so a shift path
+crosses no more of the tree than it must. Chains 0 to 14 hold 1,567 flops
+each (1,568 in chain 14) and chain 15 the 87 ``cfg_clk`` flops, and both ends
+of every chain stay at the south edge. Before hold repair, 35 scan inputs lay
+under the 4 ps hold margin, against 2,810 in the order of the placement
+stitching.
 
 Port budgets
 ------------

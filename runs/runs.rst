@@ -18,8 +18,16 @@ route-01    sign-off     -11.6        -0.09        -7.0  \        0     60,647  
 route-02    sign-off     +1.4         0            +4.7  \        0     60,650    route-02.rst
 route-03    sign-off     +3.9         0            +3.3  \        0     60,530    route-03.rst
 release-1.0 sign-off     +3.9         0            +3.3  \        0     60,530    release-1.0.rst
+timer-corr  sign-off     +3.9         0            +3.3  \        \     60,530    timer-correlation.rst
+cts-01      clock tree   +9.5         0            \     \        \     \         cts-01.rst
+hold-01     global route +8.9         0            +4.3  \        \     \         hold-01.rst
+route-04    sign-off     +7.2         0            +6.0  \        0     59,124    route-04.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
-``--record`` (route-03), as written by the sign-off command. A later full run
-must come within 2% of them, and the release run (release-1.0) did.
+``--record`` (route-04), as written by the sign-off command. A later full run
+must come within 2% of them. The timer-corr row times the layout of
+release-1.0 in both timers on sign-off's parasitics; the cts-01 row is the
+tree builder's trial of the SLVT tree on the placement of release 1.0, and
+the hold-01 row the global route of run v9 (hold after the flow's repair, at
+its 4 ps margin).
