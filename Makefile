@@ -10,7 +10,7 @@ THREADS ?= 8
 all: help
 
 help:
-	@echo "targets: lint bench bench-lanes synth floorplan place route signoff release handoff paths model ci"
+	@echo "targets: lint bench bench-lanes synth floorplan place route checks signoff release handoff paths timer-correlation clock-levels sram-clocks model ci"
 
 -include mk/*.mk
 -include tools/*.mk

@@ -53,7 +53,8 @@ built at its specified size: the lane count scales only the map read ports,
 the lane pipelines, the scan adders and the assign pass, while the 512-bit
 data paths, the AXI and link ports and the macros are fixed. Nothing was
 added to reach the estimate. The layout adds the clock tree, hold buffers,
-repair buffers and scan, so run route-03 placed 104,799 logic cells.
+repair buffers and scan, so run route-04 placed 88,716 logic cells (104,799
+in route-03, before the hold repair of release 1.1).
 
 ========= =============== ========== ===================
 NUM_LANES Standard cells  Registers  Cells against 8
@@ -432,9 +433,10 @@ Scan
 ~~~~
 
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are ports of the RTL.
-The RTL ties ``scan_out`` low and leaves ``scan_in`` unread; the chains are
-stitched in the layout by location after global placement, 1,567 or 1,568
-flops in each of chains 0 to 14 and 87 in chain 15. ASAP7 scan flops have only
+The RTL ties ``scan_out`` low and leaves ``scan_in`` unread. The chains are
+stitched in the layout, first by location after global placement and again
+in the clock tree's order once the tree is built, 1,567 or 1,568 flops in
+each of chains 0 to 14 and 87 in chain 15. ASAP7 scan flops have only
 an inverting output, so each chain inverts once per flop: the scan_out of a
 chain of N flops is its scan_in inverted N times. No chain ends on a
 synchronizer's first stage. In ``func`` mode ``scan_en`` is held low and
