@@ -120,9 +120,12 @@ The scan chains are stitched again once the tree is built, in the tree's
 order: neighbours on a chain share a leaf or a parent buffer, so a shift path
 crosses no more of the tree than it must. Chains 0 to 14 hold 1,567 flops
 each (1,568 in chain 14) and chain 15 the 87 ``cfg_clk`` flops, and both ends
-of every chain stay at the south edge. Before hold repair, 35 scan inputs lay
-under the 4 ps hold margin, against 2,810 in the order of the placement
-stitching.
+of every chain stay at the south edge. Timed at FF by the router before hold
+repair, 35 scan inputs lay under the 4 ps hold margin, against 2,810 in the
+order of the placement stitching; the worst stayed at -33.0 ps, at a link
+between two branches. The flow's constraints leave ``scan_en`` free, so these
+are the shift paths of the ``shift`` mode, whose hold does not depend on the
+shift clock's period.
 
 Port budgets
 ------------
@@ -297,19 +300,45 @@ shortened by the late arrival. ``make handoff-check`` reads each file in a
 plain timer session and requires the slack at every port to equal that of
 the project's constraints within 0.01 ps.
 
-The arrivals written into the hand-off constraints of run release-1.0, in ps
+The arrivals written into the hand-off constraints of run release-1.1, in ps
 (mean of early and late, then early and late at the reference register):
 
 ===== ====== ======================== ========================
 Mode  Corner clk                      cfg_clk
 ===== ====== ======================== ========================
-func  SS     470.46 (440.56, 500.35)  154.91 (144.43, 165.39)
-func  TT     354.02 (331.16, 376.87)  115.79 (107.94, 123.65)
-func  FF     287.45 (268.67, 306.23)  93.85 (87.49, 100.20)
-shift SS     468.42 (437.97, 498.88)  154.91
-shift TT     352.11 (329.10, 375.11)  115.79
-shift FF     285.54 (267.29, 303.78)  93.85
+func  SS     307.40 (284.23, 330.56)  104.40 (96.58, 112.22)
+func  TT     236.38 (219.41, 253.35)  80.12 (74.23, 86.01)
+func  FF     198.86 (184.95, 212.76)  67.32 (62.49, 72.14)
+shift SS     306.32 (284.14, 328.50)  104.40
+shift TT     236.46 (220.32, 252.61)  80.12
+shift FF     199.57 (185.81, 213.33)  67.32
 ===== ====== ======================== ========================
+
+The timing models carry the insertion delay in their arcs. The read-back of
+``make handoff-check`` gives the longest clock-to-output and the worst input
+hold slack of each model, with the chip's clock taken as ideal at the port:
+
+====== ======================= ======================= =======================
+Corner Clock to output, ps     Input setup slack, ps   Input hold slack, ps
+       1.0 / 1.1               1.0 / 1.1               1.0 / 1.1
+====== ======================= ======================= =======================
+SS     747.52 / 621.06         397.27 / 418.28         -446.09 / -266.33
+TT     561.36 / 476.83         475.78 / 497.60         -327.77 / -211.19
+FF     459.29 / 397.51         521.02 / 544.62         -264.68 / -181.24
+====== ======================= ======================= =======================
+
+The negative input hold slack is the block's insertion delay seen from an
+ideal clock: the chip's tree must deliver the partners' clock late by at
+least that much, or balance it against the block's arrival. Since release
+1.1 the models are written with the router's timer set to time the inputs of
+one gate apart, as sign-off does; with the router's default the FF model's
+hold constraints were up to 2.75 ps more pessimistic on 106 inputs. In run
+release-1.1 the router's timer and sign-off's agree on the worst setup of the
+layout within 0.41 ps and on the worst hold within 0.02 ps (``make
+timer-correlation``). For outputs whose budgets count from a reference
+register, the router's timer reads 20 to 40 ps more pessimistically than
+sign-off (run timer-correlation). No output is near the worst slack, and how
+far this reaches the models' output arcs was not checked.
 
 The grid-share report gives, for each layer from M1 to M7, the supply
 tracks, all tracks, the share and the specification's limit where it has

@@ -1,5 +1,102 @@
-Lazulite-EDM release 1.0
-========================
+Lazulite-EDM release notes
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the function, RTL, outline, power grid and every limit of
+release 1.0 and changes the clock tree and the hold repair. The release run
+(runs/release-1.1.rst) rebuilt it from an empty build folder in a clean clone
+of commit 05db567 with ``make release``, and the sign-off command gave
+SIGNOFF PASS with the release bars (29 checks passed, none open).
+Release 1.0 still rebuilds from its own commit, 4ad63b1.
+
+What changed
+~~~~~~~~~~~~
+
+* The clock tree is built of one family of SLVT buffers (BUFx4f to BUFx16f).
+  The mean clock arrival at the ``clk`` registers at SS, as sign-off reports
+  it, fell from 470 to 309 ps (runs cts-01 and release-1.1).
+* Each macro group's clock leads the registers by an amount chosen from its
+  setup slacks into and out of the macros (integration notes, Clock tree).
+* The scan chains are stitched again after the clock tree, in the tree's
+  order, and are shifted through in simulation on the final netlist.
+* The router's timer times the inputs of one gate apart, as sign-off does,
+  and agrees with it within 1 ps on the worst setup and hold of the layout
+  (run timer-correlation, ``make timer-correlation``, also run by ``make
+  release``). The hand-off timing models are written with that setting, and
+  their session reads the parasitics before the constraints.
+* Hold is repaired apart from setup, with the kit's hold-delay cells, only
+  at the ends that miss, with a 4 ps margin in the clock-tree and
+  global-route stages and 13 ps in the ECO. The layout holds 4,012 hold
+  buffers, against 20,022 in release 1.0 (run hold-01), counted by ``make
+  checks``.
+* The route stage calls the router a second time where the first call left
+  violations.
+
+Figures against release 1.0 are in runs/release-1.1.rst.
+
+Checks of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ===================================
+Check                                        Result in run release-1.1
+============================================ ===================================
+sign-off, every check, release bars          SIGNOFF PASS, 29 checks, none open;
+                                             figures within 2% of
+                                             runs/signoff.csv (route-04)
+own measurements (``make checks``)           7 of 7 pass, among them 4,012 hold
+                                             buffers against at most 6,000
+router violations and slack (route check)    pass
+no shape above M7 in the GDS                 pass
+hand-off views read back                     every view passes; the six
+                                             constraint files within 0.0010 ps
+router's timer against sign-off's            setup at SS within 0.41 ps, hold
+(``make timer-correlation``)                 at FF within 0.02 ps
+8-lane netlist against the frozen RTL        equivalent (exit 0)
+============================================ ===================================
+
+The views are checked as in release 1.0 (below). The timing models are now
+written with the router's timer set as sign-off's, and their session reads
+the parasitics before the constraints, so that the reference register of the
+port budgets is picked on the routed tree.
+
+Known weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup margin at SS is +7.2 ps (func), on the link receive inputs, and hold
+  at FF +6.0 ps. Inside the block the worst register path has 33.4 ps.
+* The ECO extracts the layout for itself and reads the worst hold about 6 ps
+  better than sign-off, so it keeps a 13 ps hold margin, which added 1,172 of
+  the 4,012 hold buffers.
+* For outputs whose budgets count from a reference register, the router's
+  timer reads 20 to 40 ps more pessimistically than sign-off. It is the
+  router's own behaviour, which no setting tried changed. No output is near
+  the worst slack.
+* The SRAM clock leads reach their aims only to within about 20 ps, since the
+  tree offers few arrivals near each macro, and the row staging's leads spread
+  over 53.5 ps. The scoreboard's enable has the least margin into the SRAMs:
+  32.0 ps in setup and 4.4 ps in hold.
+* The clock tree draws 13.0 mW at SS in the workload, 0.7 mW more than in
+  release 1.0, because its SLVT cells leak more.
+* Restitched in the tree's order, the scan chains take 75 mm of wire against
+  39 mm, and the first route call left 202 violations in the expert map that
+  a second call cleared.
+* Every figure that passes through an SRAM rests on typical-only macro views
+  and is an estimate; the SPEF corners are one extraction and the timing
+  models functional only. The VSS drop margin is 0.20%. Three mutants are
+  left as equivalent, and the bench holds the design's assertions off for the
+  first four clock edges. Lane counts other than 8 are not laid out.
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Nothing is open on the sign-off's pending list (signoff/pending is empty).
+Why the tree builder restricted itself to one cell family on the grid of
+release 1.0 was not found (run cts-01).
+
+Release 1.0
+-----------
 
 Release 1.0 is the full-size ``lazulite_edm`` block at ``NUM_LANES`` 8, laid
 out flat in ASAP7 on M1 to M7 at 1.35 GHz, with its RTL, testbench, scripts
@@ -10,7 +107,7 @@ The layout is the one of run route-03, because the RTL at 8 lanes synthesizes
 to the same netlist and the flow is deterministic.
 
 Contents
---------
+~~~~~~~~
 
 Views, written by ``make handoff`` into ``build/handoff``:
 
@@ -52,7 +149,7 @@ clock-tree and ECO scripts (flow/), the own measurements (scripts/,
 targets listed in the README. The team's tools are named only in tools/.
 
 Checks of the release
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ============================================ ===================================
 Check                                        Result in run release-1.0
@@ -68,7 +165,7 @@ bench at 2 to 8 lanes                        84 of 84 runs pass (``make
 ============================================ ===================================
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * Setup margin at SS is thin: +3.9 ps (func), on the link receive inputs.
   Inside the block the worst register path has 35.6 ps. The worst paths of each group are listed in
@@ -96,7 +193,7 @@ Known weaknesses
   laid out.
 
 Open
-----
+~~~~
 
 Nothing is open on the sign-off's pending lists (signoff/pending and
 tb/pending are empty).

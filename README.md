@@ -10,44 +10,52 @@ their original positions over AXI4, and tokens are released in order to the
 combine engine. The block is one flat level, `lazulite_edm`, in ASAP7 on a
 seven-layer stack (M1 to M7) at 1.35 GHz, with 46 SRAM macros.
 
-<img src="runs/release-1.0.png" width="240" alt="routed layout, run release-1.0">
+<img src="runs/release-1.1.png" width="240" alt="routed layout, run release-1.1">
 
-**Release 1.0.** The full-size layout is **signed off**: `make release` on a
-clean clone of commit 4ad63b1, from an empty build folder, gave SIGNOFF PASS
-with the sign-off command's release bars (29 checks passed, none open), the
-project's own measurements passed, and the hand-off views were written and
-read back (run release-1.0, runs/release-1.0.rst, which also lists the worst
-paths of each group). The figures below come from that run, whose layout is
-the same as that of run route-03, and are recorded in runs/signoff.csv. The
-RTL is frozen at commit d1f9f61. The one later change, which added the lane
-counts 3, 5, 6 and 7, leaves the 8-lane netlist byte-identical and is proved
-equal to the frozen RTL. doc/release_notes.rst lists what the release
-contains.
+**Release 1.1.** The full-size layout is **signed off**: `make release` on a
+clean clone of commit 05db567, from an empty build folder, gave SIGNOFF PASS
+with the sign-off command's release bars, the project's own measurements
+passed, the router's timer agreed with sign-off's within 1 ps, and the
+hand-off views were written and read back (run release-1.1,
+runs/release-1.1.rst, which also lists the worst paths of each group). The
+figures below come from that run, whose layout is the one of run route-04,
+and are recorded in runs/signoff.csv. Release 1.1 keeps the function, RTL,
+outline, grid and limits of release 1.0 and has a new clock tree (mean
+insertion delay at SS 309 ps, 470 ps in 1.0), SRAM clocks that lead the
+registers by group, scan chains stitched in the tree's order and a hold
+repair that leaves 4,012 hold buffers (20,022 in 1.0). Release 1.0 still
+rebuilds from its own commit, 4ad63b1. The RTL is frozen at commit d1f9f61;
+the one later change, which added the lane counts 3, 5, 6 and 7, leaves the
+8-lane netlist byte-identical and is proved equal to the frozen RTL.
+doc/release_notes.rst lists what each release contains.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 1.35 GHz (740.7 ps) at SS | WNS +3.9 ps (func SS), +64.0 ps TT, +93.3 ps FF | release-1.0 |
-| hold | 8 ps uncertainty, SS and FF | WNS +11.2 ps SS, +8.9 ps TT, +3.3 ps FF | release-1.0 |
-| register port clock | 200 MHz | met | release-1.0 |
-| scan shift | 100 MHz, 16 chains | setup +453 ps at SS; 16 chains shift in simulation | release-1.0 |
-| cells | about 85,000 (estimate) | planned size 71,608 synthesized at `NUM_LANES` 8, the top of the range; 104,799 logic cells placed | release-1.0 |
+| core clock, setup | 1.35 GHz (740.7 ps) at SS | WNS +7.2 ps (func SS), +79.3 ps TT, +108.6 ps FF | release-1.1 |
+| hold | 8 ps uncertainty, SS and FF | WNS +23.4 ps SS, +17.3 ps TT, +6.0 ps FF | release-1.1 |
+| register port clock | 200 MHz | met | release-1.1 |
+| scan shift | 100 MHz, 16 chains | setup +457 ps at SS; 16 chains shift in simulation | release-1.1 |
+| cells | about 85,000 (estimate) | planned size 71,608 synthesized at `NUM_LANES` 8, the top of the range; 88,716 logic cells placed (104,799 in 1.0) | release-1.1 |
 | lane counts | `NUM_LANES` 2 to 8 | bench passes at 2, 3, 5 and 8 lanes; 55,517 cells at 2 lanes (22.5% fewer, about 40% expected) | `make bench-lanes`, synthesis |
-| outline | 1.6:1 at 63% starting utilization; die 89,400 to 89,700 um2 | 233.1 x 372.9 um core (1.600:1), 63.0% starting, 69.7% final; die 237.384 x 377.19 um (89,539 um2) | release-1.0 |
-| SLVT share | at most 35% of cells | 8.5% of logic cells | release-1.0 |
-| grid share of M6, M7 tracks | at most 20%, 25% | 18.6%, 23.9% | release-1.0 |
-| static IR drop | at most 3% per rail | VDD 2.48%, VSS 2.79% | release-1.0 |
-| layers | M1 to M7, no shape on M8, M9 or their vias | signals on M2 to M7, no shape above M7, DRC and LVS pass | release-1.0 |
-| clock-pin slew at TT | at most 60 ps | 30.2 ps | release-1.0 |
-| port register skew | within 37.0 ps of the mean | 25.0 ps SS, 16.8 ps TT, 19.2 ps FF | release-1.0 |
+| outline | 1.6:1 at 63% starting utilization; die 89,400 to 89,700 um2 | 233.1 x 372.9 um core (1.600:1), 63.0% starting, 68.0% final; die 237.384 x 377.19 um (89,539 um2) | release-1.1 |
+| SLVT share | at most 35% of cells | 9.0% of logic cells | release-1.1 |
+| grid share of M6, M7 tracks | at most 20%, 25% | 18.6%, 23.9% | release-1.1 |
+| static IR drop | at most 3% per rail | VDD 2.48%, VSS 2.80% | release-1.1 |
+| layers | M1 to M7, no shape on M8, M9 or their vias | signals on M2 to M7, no shape above M7, DRC and LVS pass | release-1.1 |
+| clock-pin slew at TT | at most 60 ps | 29.7 ps | release-1.1 |
+| port register skew | within 37.0 ps of the mean | 21.5 ps SS, 21.1 ps TT, 21.5 ps FF | release-1.1 |
+| clock insertion (release 1.1 aim) | mean at the `clk` port registers at most 350 ps at SS | 309 ps SS, 239 ps TT, 202 ps FF (470, 356, 291 in 1.0) | release-1.1 |
+| hold buffers (release 1.1 aim) | at most 6,000 | 4,012: 554 scan input, 2,684 flop D, 672 SRAM, 102 behind inputs (`make checks`) | release-1.1 |
+| timer agreement (release 1.1 aim) | router and sign-off within 1 ps on worst setup and hold | setup 0.41 ps apart at SS, hold 0.02 ps at FF (`make timer-correlation`) | release-1.1 |
 | count pass | at least 1000 tokens per kcycle | 1000 | bench workload |
 | transmit | at least 990 flits per kcycle | 1000 | bench workload |
 | receive | at least 990 beats per kcycle | 1000 | bench workload |
 | first-address latency | at most 280 cycles | 272 | bench workload |
 
 The bench figures come from the sign-off command's bench check on the RTL.
-Power at SS in the workload is 366 mW, 312 mW of it the macros, whose views
+Power at SS in the workload is 363 mW, 312 mW of it the macros, whose views
 are typical only, so power, drop and every path through a macro are
 estimates. The sign-off charges each macro its Liberty power plus the fixed
 power of the specification, so the drop was judged at more macro power than
@@ -62,7 +70,9 @@ simulation, equivalence of the routed netlist, the seven-layer platform,
 floorplan, power grid, scan swap and stitching, clock tree, routing, the
 timing ECO, DRC and LVS, the own measurements, the hand-off views with plain
 constraints per mode and corner and the grid-share report, every lane count
-from 2 to 8 in simulation, and release 1.0.
+from 2 to 8 in simulation, release 1.0, and for release 1.1 the clock tree,
+the SRAM clock leads, the scan restitching after the tree, the hold repair and
+the agreement of the router's timer with sign-off's.
 
 RTL freeze: the RTL is frozen at commit d1f9f61. An RTL change from then on
 names its reason (a report, a review finding or a failing test) in its
@@ -72,18 +82,17 @@ Known weaknesses: three mutants are left as equivalent (a register-port pin
 flop loaded every cycle, an inverted capture of a withdrawn read after a
 port reset, and a map word's clock gate loaded half a cycle early); the
 bench holds the design's assertions off for the first four clock edges,
-because a two-state random start can show the reset synchronizer released;
-the clock tree step inserts about 17,000 hold buffers; and the mean clock
-latency at SS rose from 338 to 470 ps with the denser grid (a tree of 2,234
-clock nets against 1,871 before it), whose cause was not investigated
-further. The clock tree is the next work after the release. The timing
-models are written by the router's timer, which reports worst slacks of
--0.81 ps (setup) and -13.5 ps (hold) on this layout where the sign-off timer
-gives +4.6 ps and +12.1 ps on the same parasitics, at least partly because
-it picks another reference register for the port budgets. Lane counts other
-than 8 are simulated and synthesized but not laid out, and at 2 lanes the
-block is 22.5% smaller rather than the 40% that the statement of work
-expects.
+because a two-state random start can show the reset synchronizer released.
+The ECO extracts the layout for itself and reads the worst hold about 6 ps
+better than sign-off, so it keeps a 13 ps hold margin. For outputs whose
+budgets count from a reference register the router's timer reads 20 to
+40 ps more pessimistically than sign-off (run timer-correlation); no output
+is near the worst slack. The SRAM clock leads reach their aims only to
+within about 20 ps, because the tree gives few arrivals near each macro. The
+clock tree draws 13.0 mW at SS against 12.3 mW in release 1.0, since its
+SLVT cells leak more. The VSS drop margin is 0.20%. Lane counts other than 8
+are simulated and synthesized but not laid out, and at 2 lanes the block is
+22.5% smaller rather than the 40% that the statement of work expects.
 
 ## Layout of the repository
 
@@ -124,12 +133,14 @@ whole sign-off (about 45 minutes and 36 GB).
 | `make synth` | synthesis |
 | `make platform floorplan place final layout` | the seven-layer platform and the layout through routing |
 | `make eco` | the timing ECO on the routed layout |
-| `make checks` | SLVT share, utilization, grid share per layer, clock arrival, scan shift and reset from unknown on the final layout |
+| `make checks` | SLVT share, utilization, grid share per layer, clock arrival, scan shift, reset from unknown and hold buffers by class on the final layout |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, plain SDC per mode and corner and the grid-share report, each read back |
 | `make equiv` | equivalence of the newest layout netlist with the RTL |
 | `make signoff` | the whole sign-off |
-| `make release` | the whole sign-off with the release bars, the hand-off views, the worst paths and the 8-lane netlist against the frozen RTL |
+| `make release` | the whole sign-off with the release bars, the hand-off views, the worst paths, the timer comparison and the 8-lane netlist against the frozen RTL |
 | `make paths` | the worst setup paths at SS and hold paths at FF by group |
+| `make timer-correlation` | worst setup at SS and hold at FF in the router's timer and in sign-off's, on sign-off's parasitics, within 1 ps |
+| `make clock-levels`, `make sram-clocks` | the clock tree level by level, and the clock lead and slacks of each SRAM group |
 | `make bench-lanes` | the testbench runs at 2, 3, 5 and 8 lanes against the throughput and latency bounds |
 | `make equiv-frozen` | equivalence of the 8-lane netlist with the RTL frozen at d1f9f61 |
 | `make check-floorplan` | the floorplan and scan targets on the placed layout |
