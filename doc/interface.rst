@@ -10,6 +10,12 @@ inputs also act on a flop at once: ``rtr_valid`` and ``rtr_data[127]`` feed the
 ``rel_ready`` are the load enables of their channels' pin flops, because a
 valid must not fall before its handshake.
 
+The ID register gives the revision. Revision 0x4C5A_0100 is that of releases
+1.0 to 1.2, and revision 0x4C5A_0101 that of release 1.3, which ignores a
+transmit credit that would raise the count above ``LINK_TX_DEPTH`` and
+reports it in ``ERROR[6]``. Every statement here holds for both revisions
+unless it names one.
+
 Ports
 -----
 
@@ -141,9 +147,24 @@ link_rx_credit    out 1     each cycle high grants one flit
 ================= === ===== =======================================================
 
 The link has no ready signal. The block sends a flit only while it holds a
-transmit credit: the count starts at ``LINK_TX_DEPTH`` (64) when the core's
+transmit credit. The count starts at ``LINK_TX_DEPTH`` (64) when the core's
 reset ends, falls by one per flit and rises by one per ``link_tx_credit``
-cycle. The link controller may send a result flit only while it holds a
+cycle. A flit takes its credit three cycles before it is on the pins, and a
+credit is counted in the cycle after its pin samples it. A credit sampled at
+rising edge n therefore meets the flit that is on the pins from edge n + 3.
+
+A credit that arrives while the count is at ``LINK_TX_DEPTH``, in a cycle in
+which no flit takes one, is excess. Revision 0x4C5A_0100 counts it and the
+count exceeds ``LINK_TX_DEPTH``, after which the block can send more flits
+than the link controller has buffers. Revision 0x4C5A_0101 ignores it and sets
+``ERROR[6]``, and its count never exceeds ``LINK_TX_DEPTH``. FIRST_ERROR and
+DROP_COUNT are not changed by an excess credit. A credit in the same cycle as
+a take leaves the count at ``LINK_TX_DEPTH`` and is not excess. Note that a
+credit returned with no flit behind it while the count is below the depth
+cannot be told from a real one. It is counted in both revisions, and the block
+may then send one flit more than the controller can hold.
+
+The link controller may send a result flit only while it holds a
 receive credit, and uses one per flit. It starts with none after reset. After
 the clear pass the block grants credits, at most one a cycle, while the
 credits granted and not yet used plus the ring beats in use stay below 512,
@@ -231,7 +252,8 @@ register, is refused.
 ========= ================== ===== =============================================== ==========
 Address   Name               Type  Fields                                          Reset
 ========= ================== ===== =============================================== ==========
-0x000     ID                 RO    0x4C5A_0100                                     \
+0x000     ID                 RO    0x4C5A_0100 in releases 1.0 to 1.2,             \
+                                   0x4C5A_0101 in release 1.3
 0x004     CONFIGURATION      RO    [3:0] NUM_LANES, [15:8] LINK_TX_DEPTH           \
 0x008     STATUS             RO    [0] clear pass done, [1] count pass active,     \
                                    [2] scan active, [3] assign pass active,
@@ -243,7 +265,8 @@ Address   Name               Type  Fields                                       
                                    0 to 8
 0x018     ERROR              W1C   sticky: [0] index, [1] read, [2] write,         0
                                    [3] dropped flit, [4] broken row,
-                                   [5] duplicate row
+                                   [5] duplicate row, [6] excess transmit
+                                   credit (revision 0x4C5A_0101 only)
 0x01C     FIRST_ERROR        RW    [31] valid, [30] broken row (else write         0
                                    response), [29:28] response, [27] parity,
                                    [26:16] token, [15:13] slot; any write clears
@@ -323,6 +346,12 @@ a link write and a writeback read in the     the write wins; the read is taken o
 same ring bank
 transmit credits at zero                     the transmitter waits; no flit is lost or
                                              reordered
+a transmit credit with the count at          in 0x4C5A_0100 the count rises above
+``LINK_TX_DEPTH`` and no flit taking one     ``LINK_TX_DEPTH``. In 0x4C5A_0101 the credit
+                                             is ignored and ``ERROR[6]`` is set
+a transmit credit with the count at          the count stays at ``LINK_TX_DEPTH`` and no
+``LINK_TX_DEPTH`` and a flit taking one in   error is set
+the same cycle
 receive credits at zero                      the controller waits
 ``rel_ready`` low                            release waits; result rows keep arriving and are
                                              written
