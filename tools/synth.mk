@@ -4,12 +4,17 @@ SYNTH_OUT := $(BUILD)/synth
 NUM_LANES ?= 8
 SYNTH_STAGES ?= $(SYNTH_OUT)/stages
 
+# $(1): file list, $(2): output folder, $(3): folder of the inner stages (none if empty)
+define SYNTH_RUN
+	@mkdir -p $(2)
+	gatesyn tools/synth.tcl $(1) $(2) $(NUM_LANES) $(THREADS) $(3) 2>&1 | tee $(2)/synth.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	@grep -h 'FLOW-040' $(2)/synth.log
+	@cat $(2)/vt.rpt
+endef
+
 .PHONY: synth
 synth: $(SYNTH_OUT)/$(TOP).v
 
 $(SYNTH_OUT)/$(TOP).v: rtl/files.f $(wildcard rtl/*.sv) constraints/func.sdc tools/synth.tcl
-	@mkdir -p $(SYNTH_OUT)
-	gatesyn tools/synth.tcl rtl/files.f $(SYNTH_OUT) $(NUM_LANES) $(THREADS) $(SYNTH_STAGES) 2>&1 | tee $(SYNTH_OUT)/synth.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-	@grep -h 'FLOW-040' $(SYNTH_OUT)/synth.log
-	@cat $(SYNTH_OUT)/vt.rpt
+	$(call SYNTH_RUN,rtl/files.f,$(SYNTH_OUT),$(SYNTH_STAGES))
