@@ -1,0 +1,92 @@
+# release 1.3: the functional change as patches on copies of the frozen sources
+
+ECO1_DIR := $(BUILD)/eco
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_SYNTH := $(ECO1_DIR)/synth
+ECO1_RTL_PATCH := eco/rtl.patch
+ECO1_BENCH_PATCH := eco/bench.patch
+
+# 1 once the bench patch is part of the change; a missing one then stops the copy
+ECO1_BENCH_REQUIRED ?= 0
+
+# design.json with every path under rtl/, tb/ and model/ moved into the copy
+define ECO1_DESIGN
+import json
+import os
+import sys
+
+source, copy, target = sys.argv[1:4]
+folders = ("rtl/", "tb/", "model/")
+
+
+def moved(value):
+    if isinstance(value, dict):
+        return {key: moved(item) for key, item in value.items()}
+    if isinstance(value, list):
+        return [moved(item) for item in value]
+    if isinstance(value, str) and value.startswith(folders):
+        path = os.path.join(copy, value)
+        if not os.path.exists(path):
+            sys.exit(f"eco: {value} of {source} is not in {copy}")
+        return path
+    return value
+
+
+with open(source) as handle:
+    design = json.load(handle)
+with open(target, "w") as handle:
+    json.dump(moved(design), handle, indent=2)
+    handle.write("\n")
+endef
+export ECO1_DESIGN
+
+.PHONY: eco1-src eco1-lint eco1-bench eco1-synth eco1-registers
+
+eco1-src: $(ECO1_DIR)/design.json $(ECO1_DIR)/files.f
+
+$(ECO1_DIR)/design.json $(ECO1_DIR)/files.f &: design.json rtl/files.f $(wildcard rtl/*.sv tb/*.sv model/*.sv) \
+  $(ECO1_RTL_PATCH) $(wildcard $(ECO1_BENCH_PATCH)) mk/eco.mk
+	rm -rf $(ECO1_SRC) $(ECO1_DIR)/design.json $(ECO1_DIR)/files.f
+	mkdir -p $(ECO1_SRC)
+	cp -a rtl tb model $(ECO1_SRC)/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_RTL_PATCH)
+	@if test -f $(ECO1_BENCH_PATCH); then \
+	  echo "patch -p1 -d $(ECO1_SRC) < $(ECO1_BENCH_PATCH)"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_BENCH_PATCH); \
+	elif test "$(ECO1_BENCH_REQUIRED)" = 1; then \
+	  echo "eco: $(ECO1_BENCH_PATCH) is missing"; exit 1; \
+	else \
+	  echo "eco: no $(ECO1_BENCH_PATCH) yet, so the copy keeps the frozen bench and model"; \
+	fi
+	sed 's,^rtl/,$(ECO1_SRC)/rtl/,' $(ECO1_SRC)/rtl/files.f > $(ECO1_DIR)/files.f
+	python3 -c "$$ECO1_DESIGN" design.json $(ECO1_SRC) $(ECO1_DIR)/design.json
+
+# lint of the patched RTL as the bench builds it, with the macro and cell models
+eco1-lint: $(ECO1_DIR)/files.f
+	verilator --lint-only -Wall --top-module $(TOP) -f $(ECO1_DIR)/files.f $(BENCH_MODELS)
+
+# the bench of mk/bench.mk on the copy; the binary is rebuilt whenever the copy is
+$(ECO1_DIR)/bench/obj/$(BENCH_TOP): $(ECO1_DIR)/files.f
+
+eco1-bench: $(ECO1_DIR)/design.json $(ECO1_DIR)/files.f
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO1_DIR)/bench BENCH_RTL="-f $(ECO1_DIR)/files.f" \
+	  BENCH_SOURCES="$(addprefix $(ECO1_SRC)/,$(BENCH_SOURCES))"
+
+eco1-synth: $(ECO1_SYNTH)/$(TOP).v
+
+$(ECO1_SYNTH)/$(TOP).v: $(ECO1_DIR)/files.f constraints/func.sdc tools/synth.tcl
+	$(call SYNTH_RUN,$(ECO1_DIR)/files.f,$(ECO1_SYNTH),$(ECO1_SYNTH)/stages)
+
+# registers of the patched synthesis against those of the frozen RTL, whose netlist
+# only needs to exist
+ECO1_BASE_NETLIST := $(BUILD)/synth/$(TOP).v
+ECO1_FLOPS := sed -n 's/^ *[A-Za-z0-9]*DFF[A-Za-z0-9_]* \(\S*\) .*/\1/p'
+
+eco1-registers: $(ECO1_SYNTH)/$(TOP).v | $(ECO1_BASE_NETLIST)
+	@$(ECO1_FLOPS) $(ECO1_BASE_NETLIST) | sort > $(ECO1_DIR)/registers.base
+	@$(ECO1_FLOPS) $(ECO1_SYNTH)/$(TOP).v | sort > $(ECO1_DIR)/registers.eco
+	@test -s $(ECO1_DIR)/registers.base -a -s $(ECO1_DIR)/registers.eco || { echo "eco: no registers found"; exit 1; }
+	@echo "registers: $$(wc -l < $(ECO1_DIR)/registers.base) frozen, $$(wc -l < $(ECO1_DIR)/registers.eco) patched"
+	@comm -13 $(ECO1_DIR)/registers.base $(ECO1_DIR)/registers.eco | sed 's/^/added   /'
+	@comm -23 $(ECO1_DIR)/registers.base $(ECO1_DIR)/registers.eco | sed 's/^/removed /'
+	@grep -h 'FLOW-040' $(dir $(ECO1_BASE_NETLIST))synth.log $(ECO1_SYNTH)/synth.log
