@@ -6,8 +6,8 @@ ECO1_SYNTH := $(ECO1_DIR)/synth
 ECO1_RTL_PATCH := eco/rtl.patch
 ECO1_BENCH_PATCH := eco/bench.patch
 
-# 1 once the bench patch is part of the change; a missing one then stops the copy
-ECO1_BENCH_REQUIRED ?= 0
+# the bench patch is part of the change, so a missing one stops the copy
+ECO1_BENCH_REQUIRED ?= 1
 
 # design.json with every path under rtl/, tb/ and model/ moved into the copy
 define ECO1_DESIGN
