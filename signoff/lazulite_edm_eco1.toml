@@ -161,3 +161,12 @@ reason = "read beats are counted, so the last flag of a burst is ignored"
 
 [power]
 workload = "test=workload"
+
+# timing floors of the change: the setup and hold slack of release 1.0
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0039
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0033
