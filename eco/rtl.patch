@@ -53,7 +53,7 @@ index 3fc2ab7..064a87b 100644
 -  assign credits_next = credits - {7'd0, issue} + {7'd0, credit_return};
 +  // a credit that would raise a full count is dropped and reported; one that meets a
 +  // flit taking a credit in the same cycle leaves the count as it is
-+  assign err_credit = credit_return && !issue && credits >= DEPTH;
++  assign err_credit = credit_return && !issue && credits == DEPTH;
 +  assign credit_accepted = credit_return && !err_credit;
 +  assign credits_next = credits - {7'd0, issue} + {7'd0, credit_accepted};
  
