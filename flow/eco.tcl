@@ -7,18 +7,20 @@ set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
-# extraction serves both corners, as at sign-off; ECO_PARASITICS can name a
-# sign-off run's parasitics folder instead, when it was run on this same layout
-define_process_corner -ext_model_index 0 X
+source [file join [file dirname [info script]] extract.tcl]
 
+# ECO_PARASITICS can name a sign-off run's parasitics folder instead, when it was run
+# on this same layout
 proc read_parasitics { name } {
   if { [env_var_exists_and_non_empty ECO_PARASITICS] } {
     read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
     read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
     return
   }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+  set def $::env(RESULTS_DIR)/$name.def
+  write_def $def
+  extract_layout $def $::env(RESULTS_DIR)/$name.spef $::env(LOG_DIR)/${name}_extract.log
+  file delete $def
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
 

@@ -11,9 +11,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $::env(HANDOFF_NETLIST)
 
-# via resistance is the platform's, as in the flow and at sign-off
-source $platform/setRC.tcl
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(HANDOFF_SPEF)
+# parasitics as the ECO and sign-off extract them
+source [file join [file dirname [info script]] extract.tcl]
+extract_layout $::env(LAYOUT_DEF) $::env(HANDOFF_SPEF) [file join [file dirname $::env(HANDOFF_SPEF)] work extract_spef.log]
