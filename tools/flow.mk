@@ -166,16 +166,19 @@ check-floorplan: $(CHECK_DEF)
 # timing ECO on the routed design; the edited design is a variant of the flow's
 # results, so that the stock final report and GDS merge run on it unchanged
 ECO_RESULTS = $(FLOW_OUT)/results/asap7/$(TOP)/eco
-# margins in ps: the session extracts for itself, and reads the worst hold about 6 ps
-# better than sign-off does (runs/timer-correlation.rst) and link inputs up to 7 ps
-# better in setup
-ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 13
+# margins in ps. The session times on the SPEF that sign-off extracts from the same
+# layout (flow/extract.tcl), and laypnr read the worst slack within 0.62 ps of
+# sign-off after the ECO of release 1.1 (runs/extraction-01.rst).
+# setup: covers that and the reroute of the edited nets (0.4 ps in release 1.1)
+ECO_SETUP_MARGIN ?= 3
+# hold: the repair stopped 2.7 ps short of its margin in release 1.1, so 6 ps leaves
+# about 3 ps at sign-off, as in release 1.0
+ECO_HOLD_MARGIN ?= 6
 
 .PHONY: eco
 eco: $(FLOW_RESULTS)/7_eco.odb $(FLOW_RESULTS)/7_eco.def $(FLOW_RESULTS)/7_eco.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl flow/extract.tcl flow/extract_def.tcl
 	@mkdir -p $(ECO_RESULTS)
 	rm -f $@
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/
