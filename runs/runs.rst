@@ -23,6 +23,7 @@ cts-01      clock tree   +9.5         0            \     \        \     \       
 hold-01     global route +8.9         0            +4.3  \        \     \         hold-01.rst
 route-04    sign-off     +7.2         0            +6.0  \        0     59,124    route-04.rst
 release-1.1 sign-off     +7.2         0            +6.0  \        0     59,124    release-1.1.rst
+extract-01  sign-off     -4.7         -0.005       +5.5  \        \     \         extraction-01.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -31,4 +32,6 @@ must come within 2% of them, and the release run (release-1.1) did. The timer-co
 release-1.0 in both timers on sign-off's parasitics; the cts-01 row is the
 tree builder's trial of the SLVT tree on the placement of release 1.0, and
 the hold-01 row the global route of run v9 (hold after the flow's repair, at
-its 4 ps margin).
+its 4 ps margin). The extract-01
+row is the ECO of release 1.1 run again with sign-off's extraction and margins of
+3 and 6 ps, checked for slack alone.
