@@ -49,8 +49,13 @@ export MACRO_PLACE_HALO = 2 2
 # power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
-# placement; the chains are stitched by location once the cells have a first place
+# placement; the chains are stitched by location once the cells have a first place.
+# The expert map's OA332 cells keep a free site on each side, since packed together
+# they overfilled the global route below the lane tables (runs/route-05.rst). The
+# padding holds for global and detailed placement only, not for later legalization.
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
