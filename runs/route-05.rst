@@ -106,7 +106,7 @@ Overflow is that of the final global route, in tracks. With seed 2 the
 unpadded call reached 0 only after several new starts. Setup WNS at global
 route for seeds 2 and 3 was +0.4 and +0.3 ps unpadded and +0.2 and +7.2 ps
 padded, and hold +2.9 and +0.6 ps unpadded and +1.0 and +4.3 ps padded.
-The wall times were taken on a shared machine, and the same route took
+The wall times depend on the load of the machine, and the same route took
 64 s in one run and 81 s in another.
 
 A trial that also padded the OA332 cells in the global route stage's
@@ -126,11 +126,31 @@ On the report of the call stopped after six rounds it failed with
 with "is missing; the violations left are unknown". On the report of the
 release route, which is empty, it passed.
 
+Routed layout
+-------------
+
+``make route``, ``make final eco layout`` and the sign-off's slack check
+(``--only slack``) were then run on the committed flow at 4 threads. The
+route stage reproduced the padded run above and passed its check. The ECO
+added 1,051 hold buffers, against 1,172 in route-04.
+
+====================================== ================= =================
+Sign-off slack, func                   route-04          route-05
+====================================== ================= =================
+setup WNS SS / TT / FF (ps)            +7.2 / +79.3 /    +6.0 / +77.2 /
+                                       +108.6            +114.2
+hold WNS SS / TT / FF (ps)             +23.4 / +17.3 /   +17.4 / +15.0 /
+                                       +6.0              +6.8
+====================================== ================= =================
+
+The worst setup path is the link input ``link_rx_data[273]`` to
+``u_link_rx.flit_data[273]``, and the worst hold at FF is
+``u_link_tx.flit_data[80]`` to ``u_link_tx.link_tx_data[80]``.
+
 Not checked
 -----------
 
-The padded layout was not taken through the final stage, the ECO or
-sign-off, so its routed timing and hold buffer count are not known. The
-spare cells of release 1.2 were not in these placements. They are placed
-after the padding has been applied and can take the free sites in the map.
-The lane table pin edge is still the slowest place for the router.
+No other sign-off group was run on this layout. The spare cells of release
+1.2 were not in these placements. They are placed after the padding has
+been applied and can take the free sites in the map. The lane table pin
+edge is still the slowest place for the router.

@@ -25,6 +25,7 @@ route-04    sign-off     +7.2         0            +6.0  \        0     59,124  
 release-1.1 sign-off     +7.2         0            +6.0  \        0     59,124    release-1.1.rst
 extract-01  sign-off     -4.7         -0.005       +5.5  \        \     \         extraction-01.rst
 route-05    global route +5.4         0            +3.8  76       0     58,885    route-05.rst
+\           sign-off     +6.0         0            +6.8  \        \     \
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -35,6 +36,6 @@ tree builder's trial of the SLVT tree on the placement of release 1.0, and
 the hold-01 row the global route of run v9 (hold after the flow's repair, at
 its 4 ps margin). The extract-01
 row is the ECO of release 1.1 run again with sign-off's extraction and margins of
-3 and 6 ps, checked for slack alone. The route-05 row is the padded placement at
-global route, and its DRC the violations left by a single call of the detailed
-router.
+3 and 6 ps, checked for slack alone. The route-05 rows are the padded placement
+at global route, with the violations left by a single call of the detailed
+router as DRC, and the sign-off's slack check alone on its layout after the ECO.
