@@ -3,9 +3,9 @@ load_design 6_final.odb 6_final.sdc
 eval $::env(TIMER_SETUP)
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(ECO_HOLD_MARGIN)
+set ::block [ord::get_db_block]
+set ::setup_margin $::env(ECO_SETUP_MARGIN)
+set ::hold_margin $::env(ECO_HOLD_MARGIN)
 
 source [file join [file dirname [info script]] extract.tcl]
 
@@ -46,14 +46,6 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_corners before
 
-remove_fillers
-
-# state before the edit
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-
 proc net_pins { net } {
   set ids {}
   foreach iterm [$net getITerms] {
@@ -62,61 +54,6 @@ proc net_pins { net } {
   return [lsort -integer $ids]
 }
 
-set pins_before {}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-
-# repair
-global_route -start_incremental
-
-# pin swaps would rewire nets without a change of master
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
-  {*}$::env(ECO_REPAIR_ARGS)
-report_worst_slack -max
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS) \
-  -skip_pin_swap -skip_gate_cloning {*}$::env(ECO_REPAIR_ARGS)
-report_worst_slack -max
-
-# legalize only new and resized cells
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] } {
-    dict set changed $name new
-    continue
-  }
-  lassign [dict get $before $name] master location status
-  if { [[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location } {
-    dict set changed $name resized
-  } elseif { $status eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set added 0
-set resized 0
-foreach kind [dict values $changed] {
-  if { $kind eq "new" } { incr added } else { incr resized }
-}
-set removed 0
-foreach name [dict keys $before] {
-  if { [$block findInst $name] eq "NULL" } {
-    incr removed
-  }
-}
-utl::info FLW 170 "eco: $added cells added, $resized resized, $removed removed"
-
-# wires of nets whose pins changed or moved are drawn again
 proc clear_wire { net } {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -125,73 +62,149 @@ proc clear_wire { net } {
   return 0
 }
 
-set cleared 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
+# one round of repair on the extracted wires: edit, legalize only new and resized
+# cells, clear the wires of nets whose pins changed or moved, and route them again
+proc eco_round { round } {
+  set block $::block
+  remove_fillers
+
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
-  set name [$net getName]
-  set touched [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] }]
-  if { !$touched } {
-    foreach iterm [$net getITerms] {
-      if { [dict exists $changed [[$iterm getInst] getName]] } {
-        set touched 1
-        break
-      }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set pins_before [$net getName] [net_pins $net]
     }
   }
-  if { $touched } {
-    incr cleared [clear_wire $net]
+
+  # pin swaps would rewire nets without a change of master
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning \
+    {*}$::env(ECO_REPAIR_ARGS)
+  report_worst_slack -max
+  repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin {*}$::env(HOLD_REPAIR_ARGS) \
+    -skip_pin_swap -skip_gate_cloning {*}$::env(ECO_REPAIR_ARGS)
+  report_worst_slack -max
+
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] } {
+      dict set changed $name new
+      continue
+    }
+    lassign [dict get $before $name] master location status
+    if { [[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location } {
+      dict set changed $name resized
+    } elseif { $status eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set added 0
+  set resized 0
+  foreach kind [dict values $changed] {
+    if { $kind eq "new" } { incr added } else { incr resized }
+  }
+  set removed 0
+  foreach name [dict keys $before] {
+    if { [$block findInst $name] eq "NULL" } {
+      incr removed
+    }
+  }
+  utl::info FLW 170 "eco round $round: $added cells added, $resized resized, $removed removed"
+
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] }]
+    if { !$touched } {
+      foreach iterm [$net getITerms] {
+        if { [dict exists $changed [[$iterm getInst] getName]] } {
+          set touched 1
+          break
+        }
+      }
+    }
+    if { $touched } {
+      incr cleared [clear_wire $net]
+    }
+  }
+  utl::info FLW 171 "eco round $round: wires of $cleared nets cleared"
+
+  global_route -end_incremental
+
+  # the router can stop with DRT-1231 on a pin of a net that the edit did not
+  # touch, which routes once that net's wire is cleared too
+  set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
+  set route_args [list -output_drc $drc_report -verbose 1]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { detailed_route {*}$route_args } message] } {
+      break
+    }
+    if { $attempt > 2 || ![string match *DRT-1231* $message] } {
+      error $message
+    }
+    set nets {}
+    foreach word [regsub -all {[.,;:'"()]+(\s|$)} $message { }] {
+      set net [$block findNet $word]
+      if { $net eq "NULL" } {
+        set iterm [$block findITerm $word]
+        if { $iterm ne "NULL" } {
+          set net [$iterm getNet]
+        }
+      }
+      if { $net ne "NULL" } {
+        lappend nets $net
+      }
+    }
+    if { [llength $nets] == 0 } {
+      error $message
+    }
+    foreach net $nets {
+      clear_wire $net
+    }
+    utl::warn FLW 172 "eco round $round: DRT-1231, wires of [llength $nets] more nets cleared"
+  }
+  if { [file size $drc_report] > 0 } {
+    utl::error FLW 173 "eco round $round: the router left violations, see $drc_report"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 }
-utl::info FLW 171 "eco: wires of $cleared nets cleared"
 
-global_route -end_incremental
-
-# reroute; the router can stop with DRT-1231 on a pin of a net that the edit did
-# not touch, which routes once that net's wire is cleared too
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route {*}$route_args } message] } {
+# The repairs time new and rerouted nets on estimates. In release 1.1 the hold
+# repair sized a hold cell into a link input that it judged at +7.5 ps of setup,
+# and the extracted wires gave -4.7 ps (runs/extraction-01.rst), so a round that
+# leaves a miss on the extracted wires is followed by another, three at most. A
+# miss is a slack under 1 ps, the timers' greatest difference on the same SPEF.
+set rounds 3
+for { set round 1 } { 1 } { incr round } {
+  eco_round $round
+  read_parasitics 7_eco_round$round
+  report_corners "after round $round"
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 174 "eco round $round: worst setup [format %.2f $setup] ps, hold [format %.2f $hold] ps on extracted wires"
+  if { ($setup >= 1.0 && $hold >= 1.0) || $round == $rounds } {
     break
   }
-  if { $attempt > 2 || ![string match *DRT-1231* $message] } {
-    error $message
-  }
-  set nets {}
-  foreach word [regsub -all {[.,;:'"()]+(\s|$)} $message { }] {
-    set net [$block findNet $word]
-    if { $net eq "NULL" } {
-      set iterm [$block findITerm $word]
-      if { $iterm ne "NULL" } {
-        set net [$iterm getNet]
-      }
-    }
-    if { $net ne "NULL" } {
-      lappend nets $net
-    }
-  }
-  if { [llength $nets] == 0 } {
-    error $message
-  }
-  foreach net $nets {
-    clear_wire $net
-  }
-  utl::warn FLW 172 "eco: DRT-1231, wires of [llength $nets] more nets cleared"
 }
-
-set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
-if { [file size $drc_report] > 0 } {
-  utl::error FLW 173 "eco: the router left violations, see $drc_report"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# results
-read_parasitics 7_eco_after
-report_corners after
+file copy -force $::env(RESULTS_DIR)/7_eco_round$round.spef $::env(RESULTS_DIR)/7_eco_after.spef
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -86,8 +86,21 @@ the hold-delay cell HB1xp67, which drives 10.3 fF with a 194 ps slew. The
 repair judged the path at +7.5 ps or more, and the routed result read
 -4.3 ps in the ECO. With a setup margin of 10 ps the repair made the same
 change and the ECO read -4.29 ps after the edit, so the setup margin does
-not guard this path. The fix belongs in the repair (for example keeping
-delay cells off resizes on the link inputs), not in the extraction.
+not guard this path. The fix belongs in the repair, not in the extraction.
+
+The ECO now repairs in rounds (flow/eco.tcl). Each round edits, reroutes the
+touched nets and extracts, and a round whose worst setup or hold on the
+extracted wires is under 1 ps is followed by another, three at most. On the
+same release 1.1 layout (``make eco layout THREADS=4`` from a copy of its
+build) the second round resized one cell and cleared two nets' wires.
+
+============================================= =============== ===============
+Figure, ECO in rounds                         round 1         round 2
+============================================= =============== ===============
+cells added / resized                         209 / 20        0 / 1
+ECO's own worst setup / hold, after the round -4.30 / +6.08   +7.73 / +6.08
+sign-off worst setup / hold (``--only slack``) \               +7.34 / +5.46
+============================================= =============== ===============
 
 Checks
 ------
