@@ -1,6 +1,9 @@
 # the router's own timer settings, from its make include
 eval $::env(TIMER_SETUP)
 
+# spare cells go in before the tree, so that it clocks the spare flops
+source $::env(DESIGN_DIR)/spares.tcl
+
 # clock wires are estimated as M5, where the tree is routed
 set_wire_rc -clock -layer M5
 
