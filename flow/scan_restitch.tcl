@@ -307,6 +307,28 @@ foreach order $chains chain [lsearch -all $chains *] {
 }
 
 set all_flops [concat {*}$chains]
+
+# the spare flops, placed before the tree, join the chains here; every other flop
+# was on a chain of the placement stitching
+set placed_flops {}
+dict for {chain flops} $old_chains {
+  foreach inst $flops {
+    dict set placed_flops [$inst getName] 1
+  }
+}
+set spare_flops {}
+foreach inst $all_flops {
+  if { [dict exists $placed_flops [$inst getName]] } {
+    continue
+  }
+  if { ![string match spare_*_flop [$inst getName]] } {
+    utl::error FLW 156 "[$inst getName] is on no chain of 3_scan_chains.txt and is no spare flop"
+  }
+  lappend spare_flops $inst
+}
+if { [llength $all_flops] != [dict size $placed_flops] + [llength $spare_flops] } {
+  utl::error FLW 157 "[llength $all_flops] flops on the chains, [dict size $placed_flops] of them stitched after placement and [llength $spare_flops] spares"
+}
 set hold_before [si_hold $all_flops]
 
 # unstitch; buffers that placement put on the scan nets go once they drive nothing
@@ -403,7 +425,13 @@ puts $report [format "%-24s %8.1f %8d %8d" "  placement order" {*}$hold_before]
 puts $report [format "%-24s %8.1f %8d %8d" "  clock tree order" {*}$hold_after]
 puts $report ""
 puts $report "$removed buffers of the placement stitching removed"
+puts $report "[llength $spare_flops] spare flops joined the chains"
 close $report
+
+# stitched spare flops are kept from every later repair
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 lassign $totals wire was
 utl::info FLW 154 [format "scan chains restitched in clock tree order: %.0f um of scan wire (was %.0f), %d leaf changes (was %d)" \
