@@ -45,7 +45,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/place_padding.tcl
-CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/hold_repair.tcl
+CTS_SCRIPTS := flow/spares.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/hold_repair.tcl
 
 .PHONY: platform floorplan place place-report place-picture check-floorplan cts grt route final bumps ir-estimate
 
