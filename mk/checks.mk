@@ -20,9 +20,10 @@ CHECKS_CHAINS ?= $(if $(CHECKS_LISTINGS),$(firstword $(shell ls -t $(CHECKS_LIST
 CHECKS_OPENROAD ?= openroad -exit -no_init -no_splash -threads 4
 CHECKS_CORNERS := SS TT FF
 CHECKS_TARGETS := check-vt check-utilization check-grid-share check-clocks check-scan check-reset \
-  check-hold-buffers
+  check-hold-buffers check-spares
 
-.PHONY: checks check-vt check-utilization check-grid-share check-clocks check-cell-models check-hold-buffers
+.PHONY: checks check-vt check-utilization check-grid-share check-clocks check-cell-models check-hold-buffers \
+  check-spares
 
 checks:
 	@mkdir -p $(CHECKS_OUT)
@@ -64,6 +65,16 @@ check-hold-buffers:
 	@mkdir -p $(CHECKS_OUT)
 	python3 scripts/hold_buffers.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --limit $(HOLD_BUFFER_LIMIT) \
 	  --report $(CHECKS_OUT)/hold_buffers.rpt
+
+# the plan's spare groups and the bound on the distance from logic to each spare type (um)
+SPARE_GROUPS = 88
+SPARE_BOUND = 55
+
+check-spares:
+	@$(call CHECKS_NEED,spare cells,$(CHECKS_DEF))
+	@mkdir -p $(CHECKS_OUT)
+	python3 scripts/spare_cells.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --groups $(SPARE_GROUPS) \
+	  --bound $(SPARE_BOUND) --report $(CHECKS_OUT)/spare_cells.rpt
 
 check-utilization:
 	@$(call CHECKS_NEED,utilization,$(CHECKS_DEF))
