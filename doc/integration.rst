@@ -190,6 +190,62 @@ its static drop from ideal bumps is 2.48% on VDD and 2.79% on VSS against the
 macros' and their views are typical only. The drop of the package and the chip's supply network adds to
 this, so the budget must be shared out between the levels.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries 88 groups of spare cells in its base
+layers, spread over every standard-cell region outside the macro halos, with
+a spare of each kind near every logic cell. A group holds a NAND2, a NOR2,
+an AOI22, an OAI22, an XOR2, a BUFx2, two inverters and a scan flop on
+``clk``, with a tie-high and a tie-low cell that hold every spare input. The specification derives the plan in its section "Spare
+cells". The spares are part of the delivered netlist and GDS, so the chip
+must keep them: they are not fill and must not be removed or swapped at the
+chip level.
+
+Spares in the views
+~~~~~~~~~~~~~~~~~~~
+
+The cells are named ``spare_<group>_<kind>`` (``spare_17_aoi22``,
+``spare_17_flop``), so a fix finds the groups near its logic by name and
+place. The spare gates have unconnected outputs and inputs on the group's tie
+nets ``spare_<group>_high`` and ``spare_<group>_low``. They add no timing arc
+and no load on the block's logic, and the timing models and the functional
+netlist behave as without them. The spare flops are clocked by the ``clk``
+tree and are on the scan chains. Their D is tied low, so in the functional
+mode they capture a constant and feed only the next flop's SI. No spare
+reaches an output, so equivalence checking of the layout against the RTL
+passes with them in place.
+
+Taking a spare in a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix on the routed database of release 1.2 may change the wiring and vias
+of M1 to M7 but no cell, place or size. It takes spares as follows:
+
+1. Choose a group near both the cells that drive the new logic and those
+   that it drives. A wire at the distance bound of the specification adds
+   roughly 11 ps on the middle layers, which matters on a path with little
+   slack.
+2. Clear dont_touch on the cells that are taken and on their group's tie
+   nets, and set it again once the edit is made. The layout database
+   refuses to connect or disconnect a pin of a marked cell or on a marked
+   net.
+3. Cut each taken input from its tie net and connect it to its new net.
+   Connect the output, which is open.
+4. For a flop, cut D from the tie-low net and connect it. QN already drives
+   the next flop's SI, and the new logic taps that net, so the chain, its
+   length and the shift order stay as they were. The flop holds the
+   complement of its D at QN, as every flop of the chains does. CLK and SE
+   stay on their nets.
+5. Leave every untaken spare tied. A tie cell that no longer drives any
+   input stays in place.
+6. Route the changed nets incrementally, with every other wire kept, and
+   time the result at both corners before the GDS is merged.
+
+A fix that needs more than a group holds can take cells of the next group.
+The test patterns must be generated again after any functional fix,
+because the captured values of the chains change.
+
 Seven-layer technology
 ----------------------
 

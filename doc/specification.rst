@@ -509,6 +509,88 @@ limits. The M5 pairs stand every 2.7 um, so that no cell sits more than about
 stand every 1.2 um, so that every M4 supply bar of these narrow macros has a
 via near its middle.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers hold groups of spare cells, so that a later
+functional fix can be made in the metal layers alone. The groups are added
+to the placed design before the clock tree is built, so the tree clocks the
+spare flops and a fix that takes one changes no clock net.
+
+The logic is built mostly of AND-OR and OR-AND gates (AO32, OA332, AO221 and
+the like) and inverters, and a third of its cells are registers. A group
+therefore offers two-input NAND and NOR gates, an AOI22 and an OAI22, from
+which a 2:1 multiplexer or any of those forms is built with an inverter, an
+XOR2 for compare and count logic, a buffer to drive a long wire of the fix,
+two inverters and a scan flop on ``clk``. All are LVT, like the design's
+flops, and of the x1 size that the logic uses, because the flow bars the xp
+cells.
+
+========== ======================= ===== ==============================
+Kind       Master                  Count Inputs
+========== ======================= ===== ==============================
+nand2      NAND2x1_ASAP7_75t_L     1     tie high
+nor2       NOR2x1_ASAP7_75t_L      1     tie high
+aoi22      AOI22x1_ASAP7_75t_L     1     tie high
+oai22      OAI22x1_ASAP7_75t_L     1     tie high
+xor2       XOR2x1_ASAP7_75t_L      1     tie low
+buf        BUFx2_ASAP7_75t_L       1     tie low
+inv0, inv1 INVx1_ASAP7_75t_L       2     tie high
+flop       SDFHx1_ASAP7_75t_L      1     D tie low, CLK on ``clk``, SE on
+                                         ``scan_en``, SI in a chain
+tiehi      TIEHIx1_ASAP7_75t_L     1     \-
+tielo      TIELOx1_ASAP7_75t_L     1     \-
+========== ======================= ===== ==============================
+
+Each cell is named ``spare_<group>_<kind>``, and the tie nets of a group are
+``spare_<group>_high`` and ``spare_<group>_low``. The inputs are tied so that
+every spare gate output rests low, and the outputs are left unconnected. The
+gates, tie cells and tie nets are marked dont_touch when they are created,
+so that no repair sizes, buffers or removes them. The flops are marked once
+the chains are stitched after the clock tree, because the tree builder stops
+at a flop that may not be touched.
+
+The spare flops are on the scan chains. They join the ``clk`` chains when
+the chains are restitched in the clock tree's order, with SE on the nearest
+``scan_en`` leaf buffer, and each QN drives only the next flop's SI. A flop
+that a fix takes is then already scan-testable, and no chain needs a metal
+change. With the spares, chains 0 to 14 hold 1,572 or 1,573 flops and chain
+15 keeps its 87.
+
+Number and place
+~~~~~~~~~~~~~~~~
+
+About 1% of the 88,716 logic cells of release 1.1 is 887 spare cells, or
+about 89 groups of ten. The groups are found by recursive bisection of the
+placed logic cells (tap, tie and physical cells left out). A part is kept as
+a group when it holds at most 2,400 cells and no cell of it lies farther than
+45 um (Manhattan) from its anchor, the cell nearest the part's centre of
+cells. Otherwise it is cut across its longer side: into equal shares of cells
+when it holds too many, or at the middle of its box when it only reaches too
+far. Dense logic thus gets groups by its cell count, and the thin bands and
+channels get groups by their length. The anchor is a placed cell, so it lies
+in a row outside every macro halo. The group is laid in the anchor's row,
+4.64 um of cells, and legalized with the rest of the design.
+
+On the placement of release 1.1 (82,572 logic cells) the bisection gives 88
+groups (968 cells, 110.3 um2), served as follows:
+
+====================================================== ====== =========== =========
+Region                                                 Groups Logic cells Per group
+====================================================== ====== =========== =========
+middle region (expert map, lanes, scan, register port) 34     41,510      1,221
+north band                                             9      17,018      1,891
+AXI band, west edge                                    8      7,754       969
+link band, east edge                                   9      4,744       527
+channels beside the index buffer and staging columns   28     11,546      412
+====================================================== ====== =========== =========
+
+Every logic cell must lie within 55 um (Manhattan, centre to centre) of the
+nearest spare of each kind. The bound is the 45 um reach of a part, plus
+4.64 um for the row of its group, plus up to 4.6 um moved by legalization,
+rounded up. ``make checks`` holds the final layout to the group count, the
+kinds and ties of each group and this bound.
+
 Changes to the plan
 -------------------
 
