@@ -18,12 +18,14 @@ $(HANDOFF_OUT)/$(TOP)_grid_share.rpt: $(HANDOFF_LAYOUT) scripts/track_share.tcl 
 
 # each corner is written in a session of its own, because with several loaded the
 # fast model takes the slow corner's clock-to-output
-$(HANDOFF_OUT)/$(TOP)_ss.lib: HANDOFF_CORNER_LIBS = $(call handoff_libs,SS)
-$(HANDOFF_OUT)/$(TOP)_tt.lib: HANDOFF_CORNER_LIBS = $(call handoff_libs,TT)
-$(HANDOFF_OUT)/$(TOP)_ff.lib: HANDOFF_CORNER_LIBS = $(call handoff_libs,FF)
+# $(1): mode, $(2): corner, $(3): library and log name
+HANDOFF_TIMING_MODEL = HANDOFF_LIBS="$(call handoff_libs,$(call handoff_upper,$(2)))" HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP)_$(2).spef \
+  HANDOFF_SDC=$(HANDOFF_OUT)/work/$(1)_views.sdc HANDOFF_LIBRARY=$(TOP)_$(3) HANDOFF_LIBERTY=$@ \
+  $(HANDOFF_LAYPNR) flow/handoff_timing.tcl > $(HANDOFF_OUT)/work/timing_$(3).log 2>&1 \
+  || { tail -n 20 $(HANDOFF_OUT)/work/timing_$(3).log; exit 1; }
 
 $(HANDOFF_OUT)/$(TOP)_%.lib: $(HANDOFF_OUT)/$(TOP)_%.spef $(HANDOFF_OUT)/work/func_views.sdc flow/handoff_load.tcl flow/handoff_timing.tcl
-	HANDOFF_LIBS="$(HANDOFF_CORNER_LIBS)" HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_OUT)/work/func_views.sdc \
-	  HANDOFF_LIBRARY=$(TOP)_$* HANDOFF_LIBERTY=$@ \
-	  $(HANDOFF_LAYPNR) flow/handoff_timing.tcl > $(HANDOFF_OUT)/work/timing_$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_OUT)/work/timing_$*.log; exit 1; }
+	$(call HANDOFF_TIMING_MODEL,func,$*,$*)
+
+$(HANDOFF_OUT)/$(TOP)_shift_%.lib: $(HANDOFF_OUT)/$(TOP)_%.spef $(HANDOFF_OUT)/work/shift_views.sdc flow/handoff_load.tcl flow/handoff_timing.tcl
+	$(call HANDOFF_TIMING_MODEL,shift,$*,shift_$*)
