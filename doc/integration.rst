@@ -288,27 +288,29 @@ The views are made from the routed layout by ``make handoff`` and are
 written to ``build/handoff``. Every view is read back in a fresh session
 before it is handed over.
 
-=========== ============================ =================================== ==========
-View        File                         How made                            Corner
-=========== ============================ =================================== ==========
-layout      ``lazulite_edm.gds``         the merged layout of the final      all
-                                         stage, cells and macros included
-abstract    ``lazulite_edm.lef``         abstract of the routed layout       all
-netlist     ``lazulite_edm.v``           written from the routed layout,     all
-                                         without tap, filler and decap cells
-parasitics  ``lazulite_edm_ss.spef``     extracted from the routed layout    SS
-            ``lazulite_edm_tt.spef``     with the platform's rules           TT
-            ``lazulite_edm_ff.spef``                                         FF
-timing      ``lazulite_edm_ss.lib``      timing model of the routed block    SS
-            ``lazulite_edm_tt.lib``      in the functional mode, one         TT
-            ``lazulite_edm_ff.lib``      session for each corner             FF
-constraints ``lazulite_edm_func_ss.sdc`` plain SDC of each mode and corner,   SS, TT, FF
-            and the same for ``tt``,     the block's constraints as signed
-            ``ff`` and ``shift``         off with the clock arrival written
-                                         as figures
-grid share  ``lazulite_edm_grid_share``  supply and all tracks of each layer all
-            ``.rpt``                     from M1 to M7, with the limits
-=========== ============================ =================================== ==========
+=========== ============================== =================================== ==========
+View        File                           How made                            Corner
+=========== ============================== =================================== ==========
+layout      ``lazulite_edm.gds``           the merged layout of the final      all
+                                           stage, cells and macros included
+abstract    ``lazulite_edm.lef``           abstract of the routed layout       all
+netlist     ``lazulite_edm.v``             written from the routed layout,     all
+                                           without tap, filler and decap cells
+parasitics  ``lazulite_edm_ss.spef``       extracted from the routed layout    SS
+            ``lazulite_edm_tt.spef``       with the platform's rules           TT
+            ``lazulite_edm_ff.spef``                                           FF
+timing      ``lazulite_edm_ss.lib``        timing model of the routed block    SS
+            ``lazulite_edm_tt.lib``        in the functional mode, one         TT
+            ``lazulite_edm_ff.lib``        session for each corner             FF
+            ``lazulite_edm_shift_ss.lib``  the same in the shift mode          SS
+            ``lazulite_edm_shift_ff.lib``                                      FF
+constraints ``lazulite_edm_func_ss.sdc``   plain SDC of each mode and corner,   SS, TT, FF
+            and the same for ``tt``,       the block's constraints as signed
+            ``ff`` and ``shift``           off with the clock arrival written
+                                           as figures
+grid share  ``lazulite_edm_grid_share``    supply and all tracks of each layer all
+            ``.rpt``                       from M1 to M7, with the limits
+=========== ============================== =================================== ==========
 
 The abstract has the block's outline (237.384 x 377.19 um), its signal pins
 on M4 and M5 at the edges, and the supplies ``VDD`` and ``VSS`` as the M7
@@ -331,14 +333,38 @@ models are used at the chip:
   timed with propagated clocks. With ideal clocks and several corners in
   one session, OpenSTA takes the insertion of the first corner's model for
   all of them.
-* The block's own derates are in the models (5% on cells and nets, 10% on
-  the SRAMs), so the block's cell must not be derated again.
-* The models are of the functional mode, with ``scan_en`` held low, so
-  ``scan_en`` has no arc. Shift timing at the chip is done flat, with the
-  netlist, the parasitics and the shift constraints.
+* The block's derates are not in the models. Read back against the layout,
+  the models matched it only with the 5% derate of cells and nets applied to
+  the block's cell, and were about 20 ps optimistic at the outputs without
+  it. The chip must therefore derate the block's cell like its own cells.
+* Each model holds ``scan_en`` at the value of its mode (low in the
+  functional models, high in the shift models), so ``scan_en`` has no arc.
 * Exceptions that name a ``-to`` clock are left out of the models. In the
   block these are the bounds between ``clk`` and ``cfg_clk``, which lie
   between internal registers and touch no port arc.
+
+The shift models are written in the same way from the shift constraints,
+with both clocks at 100 MHz. Chains 0 to 14 have their ``scan_in`` setup and
+hold arcs and their clock-to-``scan_out`` arcs on ``clk``, and chain 15 on
+``cfg_clk``. The platform's scan flops and clock gates time their data and
+scan pins whatever the value of ``scan_en``, so the port arcs of the two
+modes agree within 0.2 ps and the functional models carry the same scan
+arcs. The modes differ in the minimum period of each clock pin, which
+includes the mode's setup uncertainty (300 ps while shifting).
+
+The read-back gives the scan arcs of the shift models of run release-1.1,
+with the chip's clock taken as ideal at the port. Setup and hold are the
+times required at ``scan_in`` before and after the clock edge at the port.
+
+======= ====== ============== ============= ===================== ==============
+Clock   Corner scan_in setup, scan_in hold, Clock to scan_out, ps Minimum period,
+               ps             ps                                  ps
+======= ====== ============== ============= ===================== ==============
+clk     SS     -85.88         236.96        520.76                1000.27
+clk     FF     -69.66         161.85        309.66                895.75
+cfg_clk SS     13.92          34.51         223.15                1027.00
+cfg_clk FF     -5.03          34.40         129.81                706.77
+======= ====== ============== ============= ===================== ==============
 
 The block's port budgets count from the mean clock arrival at its registers.
 The project's own constraints compute that arrival from the layout when they
@@ -423,4 +449,18 @@ constraints each file read alone in a plain timer session with the
 timing      each model read alone in a wrapper of the netlist's ports,
             with setup, hold and clock-to-output arcs, and a shorter
             clock-to-output at TT than at SS and at FF than at TT
+            in each mode; every scan port with arcs to its chain's
+            clock alone; then timed with the hand-off constraints of
+            its mode and corner against the layout (below)
 =========== ========================================================
+
+For the comparison with the layout, the routed netlist and the model are each
+timed with the hand-off constraints of the model's mode and corner, without
+the port driver and with the two clocks asynchronous, because the models
+leave out the bounds between them. The model session keeps the global
+derates and drops those that name the SRAMs. The setup and hold slack of
+every port must agree within 1 ps, and the minimum period of each clock pin
+must not lie more than 1 ps below the layout's. Ports under an exception
+(``rst_n``, ``cfg_rst_n`` and the outputs bounded from ``rst_n``) are left
+out, and so are inputs that drive no pin. Ports with an arc in the model
+that the layout leaves untimed are listed but do not fail the check.

@@ -15,9 +15,13 @@ handoff_libs = $(foreach vt,LVT SLVT,$(wildcard $(HANDOFF_PLATFORM)/lib/NLDM/asa
 HANDOFF_MODES := func shift
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(mode)_$(corner).sdc))
 
+# timing models of the shift mode, at the corners where shift setup and hold are signed off
+HANDOFF_SHIFT_CORNERS := ss ff
+HANDOFF_SHIFT_LIBS := $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_OUT)/$(TOP)_shift_$(corner).lib)
+
 HANDOFF_VIEWS := $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_OUT)/$(TOP).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(corner).lib $(HANDOFF_OUT)/$(TOP)_$(corner).spef) \
-  $(HANDOFF_SDCS) $(HANDOFF_OUT)/$(TOP)_grid_share.rpt
+  $(HANDOFF_SHIFT_LIBS) $(HANDOFF_SDCS) $(HANDOFF_OUT)/$(TOP)_grid_share.rpt
 
 .PHONY: handoff handoff-views handoff-check handoff-layout
 handoff: handoff-views handoff-check
@@ -65,7 +69,7 @@ $(HANDOFF_OUT)/$(TOP)_shift_%.sdc: constraints/shift.sdc $(HANDOFF_OUT)/$(TOP)_%
 
 # the timing views are written without the port driver, which would otherwise be
 # counted into every arc of the model
-$(HANDOFF_OUT)/work/func_views.sdc: constraints/func.sdc
+$(HANDOFF_OUT)/work/%_views.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
@@ -99,7 +103,7 @@ HANDOFF_CHECK_ENV = PLATFORM_DIR=$(HANDOFF_PLATFORM) LAYOUT_DEF=$(HANDOFF_DEF) H
 
 # $(1): log name, $(2): command
 define HANDOFF_CHECK_RUN
-$(2) > $(HANDOFF_OUT)/work/$(1).log 2>&1; status=$$?; grep -E '^(pass|FAIL|Error)' $(HANDOFF_OUT)/work/$(1).log; \
+$(2) > $(HANDOFF_OUT)/work/$(1).log 2>&1; status=$$?; grep -E '^(pass|note|FAIL|Error)' $(HANDOFF_OUT)/work/$(1).log; \
   if test $$status -ne 0; then tail -n 5 $(HANDOFF_OUT)/work/$(1).log; exit 1; fi
 endef
 
@@ -113,7 +117,42 @@ define HANDOFF_CHECK_SDC
 
 endef
 
-handoff-check: $(HANDOFF_VIEWS)
+# Timing of the layout at each model's mode and corner, from the hand-off constraints
+# without the port driver. The model session keeps the global derates, which the
+# models leave out, and drops those that name the SRAMs, which it does not load.
+HANDOFF_MODEL_TOLERANCE := 1.0
+HANDOFF_PERIODS_func := clk 740.7 cfg_clk 5000
+HANDOFF_PERIODS_shift := clk 10000 cfg_clk 10000
+HANDOFF_MODEL_RUNS := $(addprefix func_,$(HANDOFF_CORNERS)) $(addprefix shift_,$(HANDOFF_SHIFT_CORNERS))
+HANDOFF_LAYOUT_TIMING := $(foreach run,$(HANDOFF_MODEL_RUNS),$(addprefix $(HANDOFF_OUT)/work/$(run)_,layout.sdc model.sdc layout_slacks.txt))
+
+$(HANDOFF_OUT)/work/%_layout.sdc: $(HANDOFF_OUT)/$(TOP)_%.sdc
+	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(HANDOFF_OUT)/work/%_model.sdc: $(HANDOFF_OUT)/work/%_layout.sdc
+	sed -e '/^[[:space:]]*set_timing_derate.*get_lib_cells/d' $< > $@
+
+$(HANDOFF_OUT)/work/%_layout_slacks.txt $(HANDOFF_OUT)/work/%_layout_periods.txt &: $(HANDOFF_OUT)/work/%_layout.sdc \
+    $(HANDOFF_OUT)/work/%_model.sdc $(HANDOFF_OUT)/$(TOP).v flow/handoff_layout_timing.tcl flow/handoff_port_slack.tcl
+	$(HANDOFF_CHECK_ENV) HANDOFF_LIBS="$(call handoff_libs,$(call handoff_upper,$(lastword $(subst _, ,$*))))" \
+	  HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP)_$(lastword $(subst _, ,$*)).spef HANDOFF_SDC=$< \
+	  HANDOFF_LAYOUT_SLACKS=$(HANDOFF_OUT)/work/$*_layout_slacks.txt HANDOFF_LAYOUT_PERIODS=$(HANDOFF_OUT)/work/$*_layout_periods.txt \
+	  sta -exit -no_init -threads $(THREADS) flow/handoff_layout_timing.tcl > $(HANDOFF_OUT)/work/layout_$*.log 2>&1 \
+	  || { rm -f $(HANDOFF_OUT)/work/$*_layout_slacks.txt; tail -n 20 $(HANDOFF_OUT)/work/layout_$*.log; exit 1; }
+
+# $(1): mode, $(2): corner, $(3): model, $(4): model of the slower corner. The model is
+# read alone in a wrapper, and then again against the layout's timing.
+define HANDOFF_CHECK_MODEL
+	$(call HANDOFF_CHECK_RUN,check_$(3),$(HANDOFF_CHECK_ENV) HANDOFF_CORNER=$(2) HANDOFF_MODEL=$(HANDOFF_OUT)/$(3).lib \
+	  HANDOFF_PERIODS="$(HANDOFF_PERIODS_$(1))" $(if $(4),HANDOFF_SLOWER=$(4)) sta -exit -no_init flow/handoff_check_timing.tcl)
+	$(call HANDOFF_CHECK_RUN,layout_$(3),$(HANDOFF_CHECK_ENV) HANDOFF_MODEL=$(HANDOFF_OUT)/$(3).lib \
+	  HANDOFF_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) HANDOFF_SDC=$(HANDOFF_OUT)/work/$(1)_$(2)_model.sdc \
+	  HANDOFF_LAYOUT_SLACKS=$(HANDOFF_OUT)/work/$(1)_$(2)_layout_slacks.txt \
+	  HANDOFF_LAYOUT_PERIODS=$(HANDOFF_OUT)/work/$(1)_$(2)_layout_periods.txt sta -exit -no_init flow/handoff_check_model.tcl)
+
+endef
+
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT_TIMING)
 	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(HANDOFF_OUT)/$(TOP).gds
 	$${PYTHON_EXE:-python3} -c "$$HANDOFF_GDS_CHECK" $(HANDOFF_OUT)/$(TOP).gds $(TOP) $(HANDOFF_DEF)
 	$(call HANDOFF_CHECK_RUN,check_lef,$(HANDOFF_CHECK_ENV) openroad -exit -no_init -no_splash -threads $(THREADS) flow/handoff_check_lef.tcl)
@@ -125,6 +164,8 @@ handoff-check: $(HANDOFF_VIEWS)
 	@echo "names in the constraints that match nothing, and commands that the timer does not know:"
 	! grep -h -i -E 'not found|invalid command|unknown command' $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_OUT)/work/check_$(notdir $(basename $(sdc))).log)
 	test $$(grep -c -E '^M[1-7] ' $(HANDOFF_OUT)/$(TOP)_grid_share.rpt) -eq 7
-	$(call HANDOFF_CHECK_RUN,check_ss,$(HANDOFF_CHECK_ENV) HANDOFF_CORNER=ss sta -exit -no_init flow/handoff_check_timing.tcl)
-	$(call HANDOFF_CHECK_RUN,check_tt,$(HANDOFF_CHECK_ENV) HANDOFF_CORNER=tt HANDOFF_SLOWER=ss sta -exit -no_init flow/handoff_check_timing.tcl)
-	$(call HANDOFF_CHECK_RUN,check_ff,$(HANDOFF_CHECK_ENV) HANDOFF_CORNER=ff HANDOFF_SLOWER=tt sta -exit -no_init flow/handoff_check_timing.tcl)
+	$(call HANDOFF_CHECK_MODEL,func,ss,$(TOP)_ss,)
+	$(call HANDOFF_CHECK_MODEL,func,tt,$(TOP)_tt,$(TOP)_ss)
+	$(call HANDOFF_CHECK_MODEL,func,ff,$(TOP)_ff,$(TOP)_tt)
+	$(call HANDOFF_CHECK_MODEL,shift,ss,$(TOP)_shift_ss,)
+	$(call HANDOFF_CHECK_MODEL,shift,ff,$(TOP)_shift_ff,$(TOP)_shift_ss)
