@@ -8,9 +8,9 @@ proc extract_layout { def spef log } {
   set threads [ord::thread_count]
   if { [catch { exec env -u HANDOFF_LIBS LAYOUT_DEF=$def EXTRACT_SPEF=$spef \
                   openroad -exit -no_init -no_splash -threads $threads $::extract_script >& $log } message] } {
-    utl::error FLW 182 "extract: OpenROAD stopped ($message), see $log"
+    utl::error FLW 192 "extract: OpenROAD stopped ($message), see $log"
   }
   if { ![file exists $spef] || [file size $spef] == 0 } {
-    utl::error FLW 183 "extract: no parasitics in $spef, see $log"
+    utl::error FLW 193 "extract: no parasitics in $spef, see $log"
   }
 }

@@ -8,7 +8,7 @@ foreach line [split [read $rc] \n] {
   if { [regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line - name kohm] } {
     set layer [[ord::get_db_tech] findLayer $name]
     if { $layer eq "NULL" } {
-      utl::error FLW 180 "extract: no cut layer $name in the technology"
+      utl::error FLW 190 "extract: no cut layer $name in the technology"
     }
     $layer setResistance [expr { $kohm * 1000.0 }]
     incr cuts
@@ -16,7 +16,7 @@ foreach line [split [read $rc] \n] {
 }
 close $rc
 if { $cuts == 0 } {
-  utl::error FLW 181 "extract: no via resistance in $platform/setRC.tcl"
+  utl::error FLW 191 "extract: no via resistance in $platform/setRC.tcl"
 }
 
 # the kit's ten-layer rules, as at sign-off: the platform's seven-layer copy reads

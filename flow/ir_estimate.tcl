@@ -50,7 +50,7 @@ if { [info exists ::env(POWER_TABLE)] } {
   }
   close $table
   if { [dict size $instance_power] == 0 } {
-    utl::error FLW 110 "no instance power in $::env(POWER_TABLE)"
+    utl::error FLW 114 "no instance power in $::env(POWER_TABLE)"
   }
 } else {
   set_power_activity -input -activity 0.1
@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
   }
 }
 if { [dict size $instance_power] > 0 } {
-  utl::info FLW 111 "power of $matched of [dict size $instance_power] table instances set from the workload"
+  utl::info FLW 115 "power of $matched of [dict size $instance_power] table instances set from the workload"
 }
 
 set supply 0.63
