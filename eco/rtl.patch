@@ -27,7 +27,7 @@ index db71d00..3f78ba6 100644
      .row_parity      (row_parity),
      .row_token       (row_token),
 diff --git a/rtl/link_tx.sv b/rtl/link_tx.sv
-index 3fc2ab7..064a87b 100644
+index 3fc2ab7..4346732 100644
 --- a/rtl/link_tx.sv
 +++ b/rtl/link_tx.sv
 @@ -24,6 +24,7 @@ module link_tx #(
@@ -38,24 +38,31 @@ index 3fc2ab7..064a87b 100644
  
    input  logic                  row_valid,
    input  logic                  row_parity,
-@@ -55,6 +56,7 @@ module link_tx #(
+@@ -55,6 +56,8 @@ module link_tx #(
  
    // credits
    logic       credit_return;
++  logic       excess_credit;
 +  logic       credit_accepted;
    logic [7:0] credits;
    logic [7:0] credits_next;
    logic       credit_ok;
-@@ -202,7 +204,11 @@ module link_tx #(
+@@ -202,7 +205,17 @@ module link_tx #(
      end
    end
  
 -  assign credits_next = credits - {7'd0, issue} + {7'd0, credit_return};
 +  // a credit that would raise a full count is dropped and reported; one that meets a
 +  // flit taking a credit in the same cycle leaves the count as it is
-+  assign err_credit = credit_return && !issue && credits == DEPTH;
-+  assign credit_accepted = credit_return && !err_credit;
++  assign excess_credit = credit_return && !issue && credits == DEPTH;
++  assign credit_accepted = credit_return && !excess_credit;
 +  assign credits_next = credits - {7'd0, issue} + {7'd0, credit_accepted};
++
++  // The report is registered once, because the error flags lie across the macro field.
++  // It needs no reset: credit_return is held low in reset, so it is low long before the end.
++  always_ff @(posedge clk) begin
++    err_credit <= excess_credit;
++  end
  
    always_ff @(posedge clk) begin
      if (rst) begin
