@@ -588,8 +588,10 @@ channels beside the index buffer and staging columns   28     11,546      412
 Every logic cell must lie within 55 um (Manhattan, centre to centre) of the
 nearest spare of each kind. The bound is the 45 um reach of a part, plus
 4.64 um for the row of its group, plus up to 4.6 um moved by legalization,
-rounded up. ``make checks`` holds the final layout to the group count, the
-kinds and ties of each group and this bound.
+rounded up. The group count follows the placement (89 groups on that of
+release 1.2), and ``make checks`` holds the final layout to at least 80
+groups (880 cells, about 1% of the logic), to the kinds and ties of each
+group and to this bound.
 
 Changes to the plan
 -------------------

@@ -66,14 +66,15 @@ check-hold-buffers:
 	python3 scripts/hold_buffers.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --limit $(HOLD_BUFFER_LIMIT) \
 	  --report $(CHECKS_OUT)/hold_buffers.rpt
 
-# the plan's spare groups and the bound on the distance from logic to each spare type (um)
-SPARE_GROUPS = 88
+# the plan's fewest spare groups (80 groups of eleven cells are about 1% of the logic;
+# the bisection sets the count) and the bound on the distance from logic to each spare type (um)
+SPARE_MIN_GROUPS = 80
 SPARE_BOUND = 55
 
 check-spares:
 	@$(call CHECKS_NEED,spare cells,$(CHECKS_DEF))
 	@mkdir -p $(CHECKS_OUT)
-	python3 scripts/spare_cells.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --groups $(SPARE_GROUPS) \
+	python3 scripts/spare_cells.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --min-groups $(SPARE_MIN_GROUPS) \
 	  --bound $(SPARE_BOUND) --report $(CHECKS_OUT)/spare_cells.rpt
 
 check-utilization:

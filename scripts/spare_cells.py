@@ -205,7 +205,7 @@ def main():
     parser = argparse.ArgumentParser(description="spare cells of a layout against the plan: count by type and distance from the logic")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True, help="LEF file or folder of LEFs, may be repeated")
-    parser.add_argument("--groups", type=int, required=True, help="number of spare groups of the plan")
+    parser.add_argument("--min-groups", type=int, required=True, help="fewest spare groups of the plan; the bisection sets the count")
     parser.add_argument("--bound", type=float, required=True, help="greatest distance in um from a logic cell to the nearest spare of each type")
     parser.add_argument("--report", help="file for the tables")
     arguments = parser.parse_args()
@@ -235,8 +235,8 @@ def main():
     counts = collections.Counter()
     points = collections.defaultdict(list)
     for group in sorted(groups):
-        if group >= arguments.groups:
-            faults.append(f"group {group} is beyond the {arguments.groups} groups of the plan")
+        if group >= len(groups):
+            faults.append(f"group {group} is numbered beyond the {len(groups)} groups found")
         for kind, (master_name, tie) in KINDS.items():
             name = groups[group].get(kind)
             if name is None:
@@ -266,9 +266,8 @@ def main():
                 for pin in ("CLK", "SE", "SI", "QN"):
                     if pin not in nets:
                         faults.append(f"{name}/{pin} is open")
-    missing = arguments.groups - len([group for group in groups if group < arguments.groups])
-    if missing:
-        faults.append(f"{missing} of the {arguments.groups} groups of the plan have no spare")
+    if len(groups) < arguments.min_groups:
+        faults.append(f"{len(groups)} spare groups, the plan asks for at least {arguments.min_groups}")
 
     # nearest spare of each type from every logic cell
     worst = {}
@@ -288,9 +287,9 @@ def main():
     for kind in TYPES + ["tiehi", "tielo"]:
         master_name = KINDS.get(kind, KINDS.get(kind + "0"))[0]
         farthest = "" if kind not in worst else ("-" if worst[kind] is None else f"{worst[kind]:.1f}")
-        lines.append(f"{kind:8} {master_name:22} {counts[kind]:6d} {per_group[kind] * arguments.groups:6d} {farthest:>12}")
+        lines.append(f"{kind:8} {master_name:22} {counts[kind]:6d} {per_group[kind] * len(groups):6d} {farthest:>12}")
     lines.append("")
-    lines.append(f"groups {len(groups)}, plan {arguments.groups}")
+    lines.append(f"groups {len(groups)}, plan at least {arguments.min_groups}")
     lines.append(f"spare and tie cell area {area:.1f} um2")
     lines.append(f"logic cells {len(logic)}, bound {arguments.bound:.1f} um")
     table = "\n".join(lines)
@@ -303,8 +302,8 @@ def main():
         if worst[kind] is not None and worst[kind] > arguments.bound:
             faults.append(f"a logic cell lies {worst[kind]:.1f} um from the nearest {kind} spare, bound {arguments.bound:.1f} um")
     for kind in per_group:
-        if counts[kind] != per_group[kind] * arguments.groups:
-            faults.append(f"{counts[kind]} {kind} cells, plan {per_group[kind] * arguments.groups}")
+        if counts[kind] != per_group[kind] * len(groups):
+            faults.append(f"{counts[kind]} {kind} cells, plan {per_group[kind] * len(groups)}")
     if faults:
         for fault in faults[:20]:
             print(f"  {fault}")
