@@ -138,3 +138,17 @@ reason = "read beats are counted, so the last flag of a burst is ignored"
 
 [power]
 workload = "test=workload"
+
+# release aims: setup and hold no worse than release 1.0, and the mean clock
+# insertion at the registers of release 1.1's tree
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0039
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0033
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350
