@@ -458,9 +458,12 @@ channels between columns by a 128-bit AND-OR chain that runs east, so one read
 bus a slice crosses each column. The 512-bit buses that cross the die (the
 staging write data from the AXI read port and the ring write data from the
 link receive port) are pipelined flop to flop. The middle region holds the
-expert map and lanes near the router pins in the north, the lane tables and
-index buffer around them, the offset tables beside the scan, and the
+lane tables and index buffer, with the offset tables beside the scan and the
 scoreboard toward the north-west between the writeback and the release pins.
+No unit is fenced, so the placer sets the logic. It puts the lanes beside
+their tables and the expert map south of them, between the lanes and the
+register port that writes the map, with the map's registers about 80 um from
+the west core edge and 75 um from the south edge (release 1.1 and 1.2).
 
 The scoreboard and offset tables (one column) and the lane tables (a second
 column, facing east) form the spine on the north core edge. As sign-off
