@@ -193,7 +193,7 @@ this, so the budget must be shared out between the levels.
 Spare cells
 -----------
 
-From release 1.2 the block carries 88 groups of spare cells in its base
+From release 1.2 the block carries 89 groups of spare cells in its base
 layers, spread over every standard-cell region outside the macro halos, with
 a spare of each kind near every logic cell. A group holds a NAND2, a NOR2,
 an AOI22, an OAI22, an XOR2, a BUFx2, two inverters and a scan flop on
@@ -297,7 +297,7 @@ abstract    ``lazulite_edm.lef``           abstract of the routed layout       a
 netlist     ``lazulite_edm.v``             written from the routed layout,     all
                                            without tap, filler and decap cells
 parasitics  ``lazulite_edm_ss.spef``       extracted from the routed layout    SS
-            ``lazulite_edm_tt.spef``       with the platform's rules           TT
+            ``lazulite_edm_tt.spef``       as at sign-off                      TT
             ``lazulite_edm_ff.spef``                                           FF
 timing      ``lazulite_edm_ss.lib``        timing model of the routed block    SS
             ``lazulite_edm_tt.lib``        in the functional mode, one         TT
@@ -318,9 +318,11 @@ straps that carry the bumps. Every layer from M1 to M7 is obstructed over
 the whole die. The chip has no layer above M7, so no wire may cross the
 block.
 
-The ASAP7 platform has one set of extraction rules, so the SS, TT and FF
-parasitics are the same extraction and the three files are identical. Via
-resistance is the platform's, as in the layout flow and at sign-off.
+The parasitics are extracted by OpenROAD with the kit's rules and the
+platform's via resistances, the settings of the sign-off, so the hand-off
+SPEF equals the sign-off's on the same layout. The kit has one set of
+extraction rules, so the SS, TT and FF parasitics are the same extraction
+and the three files are identical.
 
 Each timing model is written in a session that holds only its own corner's
 libraries, because with several corners loaded the fast model takes the
