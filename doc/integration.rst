@@ -118,8 +118,9 @@ is timed on the routed tree.
 
 The scan chains are stitched again once the tree is built, in the tree's
 order: neighbours on a chain share a leaf or a parent buffer, so a shift path
-crosses no more of the tree than it must. Chains 0 to 14 hold 1,567 flops
-each (1,568 in chain 14) and chain 15 the 87 ``cfg_clk`` flops, and both ends
+crosses no more of the tree than it must. Chains 0 to 14 hold 1,573 flops
+each in release 1.2, the 89 spare flops among them (1,567 or 1,568 in
+release 1.1), and chain 15 the 87 ``cfg_clk`` flops, and both ends
 of every chain stay at the south edge. Timed at FF by the router before hold
 repair, 35 scan inputs lay under the 4 ps hold margin, against 2,810 in the
 order of the placement stitching; the worst stayed at -33.0 ps, at a link

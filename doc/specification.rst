@@ -435,8 +435,8 @@ Scan
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are ports of the RTL.
 The RTL ties ``scan_out`` low and leaves ``scan_in`` unread. The chains are
 stitched in the layout, first by location after global placement and again
-in the clock tree's order once the tree is built, 1,567 or 1,568 flops in
-each of chains 0 to 14 and 87 in chain 15. ASAP7 scan flops have only
+in the clock tree's order once the tree is built, 1,573 flops in each of
+chains 0 to 14 (the spare flops among them) and 87 in chain 15. ASAP7 scan flops have only
 an inverting output, so each chain inverts once per flop: the scan_out of a
 chain of N flops is its scan_in inverted N times. No chain ends on a
 synchronizer's first stage. In ``func`` mode ``scan_en`` is held low and
@@ -557,8 +557,8 @@ The spare flops are on the scan chains. They join the ``clk`` chains when
 the chains are restitched in the clock tree's order, with SE on the nearest
 ``scan_en`` leaf buffer, and each QN drives only the next flop's SI. A flop
 that a fix takes is then already scan-testable, and no chain needs a metal
-change. With the spares, chains 0 to 14 hold 1,572 or 1,573 flops and chain
-15 keeps its 87.
+change. With the spares, chains 0 to 14 hold 1,573 flops each and chain 15
+keeps its 87.
 
 Number and place
 ~~~~~~~~~~~~~~~~
