@@ -1,5 +1,4 @@
-# release: the whole sign-off with the release bars, recording its figures in
-# runs/signoff.csv, the hand-off views, the worst
+# release: the whole sign-off with the release bars, the hand-off views, the worst
 # paths of the signed-off layout, the router's timer against sign-off's on the same
 # parasitics, and the 8-lane RTL against the frozen RTL
 
@@ -16,7 +15,7 @@ RELEASE_SPEF = $(if $(wildcard $(RELEASE_PARASITICS)/$(1).spef),$(RELEASE_PARASI
 # each step runs whatever the one before gave, and any failure fails the target
 release:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory paths || status=1; \
 	$(MAKE) --no-print-directory timer-correlation || status=1; \
