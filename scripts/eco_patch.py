@@ -1,0 +1,1063 @@
+#!/usr/bin/env python3
+"""Functional patch of a metal-only ECO, cut from the patched netlist and laid on spare cells."""
+
+import argparse
+import fnmatch
+import gzip
+import hashlib
+import json
+import math
+import re
+import sys
+from collections import defaultdict, deque
+
+
+def fail(message):
+    sys.exit(f"eco_patch: {message}")
+
+
+# liberty
+
+def open_text(path):
+    return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
+
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.inputs = []
+        self.outputs = {}
+        self.directions = {}
+        self.flop = False
+        self.black_box = False
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        cell = None
+        pin = None
+        depth = 0
+        pin_depth = 0
+        with open_text(path) as text:
+            for line in text:
+                stripped = line.strip()
+                match = re.match(r"cell\s*\(\s*\"?([\w$]+)\"?\s*\)", stripped)
+                if match and depth == 1:
+                    # the first library that has a cell gives it
+                    cell = None if match.group(1) in cells else Cell(match.group(1))
+                    if cell is not None:
+                        cells[cell.name] = cell
+                if cell is not None:
+                    match = re.match(r"(pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", stripped)
+                    if match and depth == 2:
+                        pin = match.group(2)
+                        pin_depth = depth
+                    elif re.match(r"(ff|latch|ff_bank|latch_bank)\s*\(", stripped) and depth == 2:
+                        cell.flop = stripped.startswith("ff")
+                        cell.black_box = not cell.flop
+                    elif re.match(r"(statetable|clock_gating_integrated_cell)\b", stripped) and depth == 2:
+                        cell.black_box = True
+                    elif pin is not None and depth == pin_depth + 1:
+                        match = re.match(r"direction\s*:\s*\"?(\w+)", stripped)
+                        if match:
+                            cell.directions[pin] = match.group(1)
+                        match = re.match(r"function\s*:\s*\"(.*)\"", stripped)
+                        if match:
+                            cell.outputs[pin] = match.group(1)
+                depth += line.count("{") - line.count("}")
+                if pin is not None and depth <= pin_depth:
+                    pin = None
+                if depth <= 1:
+                    cell = None
+    for cell in cells.values():
+        cell.inputs = [p for p, d in cell.directions.items() if d == "input"]
+        for pin, direction in cell.directions.items():
+            if direction == "output" and pin not in cell.outputs:
+                cell.black_box = True
+    return cells
+
+
+def compile_function(text, mask_name="M"):
+    """liberty function to a python expression over pin names"""
+    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!*&+|^()']", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            value = f"({mask_name}^{primary()})"
+        elif token == "(":
+            value = expr_or()
+            take()
+        elif token == "1":
+            value = mask_name
+        elif token == "0":
+            value = "0"
+        else:
+            value = f"v[{token!r}]"
+        while peek() == "'":
+            take()
+            value = f"({mask_name}^{value})"
+        return value
+
+    def expr_xor():
+        value = primary()
+        while peek() == "^":
+            take()
+            value = f"({value}^{primary()})"
+        return value
+
+    def expr_and():
+        value = expr_xor()
+        while peek() in ("*", "&") or (peek() not in (None, "+", "|", ")", "^", "*", "&")):
+            if peek() in ("*", "&"):
+                take()
+            value = f"({value}&{expr_xor()})"
+        return value
+
+    def expr_or():
+        value = expr_and()
+        while peek() in ("+", "|"):
+            take()
+            value = f"({value}|{expr_and()})"
+        return value
+
+    return expr_or()
+
+
+# verilog netlists as written by synthesis and by the router
+
+class Instance:
+    __slots__ = ("name", "master", "pins")
+
+    def __init__(self, name, master):
+        self.name = name
+        self.master = master
+        self.pins = {}
+
+
+class Netlist:
+    def __init__(self, path):
+        self.inputs = []
+        self.outputs = []
+        self.instances = {}
+        self.assigns = []
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        body = text[text.index(";") + 1:text.rindex("endmodule")]
+        for statement in self.statements(body):
+            self.parse(statement)
+
+    @staticmethod
+    def statements(body):
+        start = 0
+        index = 0
+        length = len(body)
+        while index < length:
+            char = body[index]
+            if char == "\\":
+                while index < length and not body[index].isspace():
+                    index += 1
+                continue
+            if char == ";":
+                yield body[start:index].strip()
+                start = index + 1
+            index += 1
+
+    @staticmethod
+    def name(token):
+        token = token.strip()
+        if token.startswith("\\"):
+            return token[1:].rstrip()
+        return token
+
+    @staticmethod
+    def bus_bits(declaration):
+        match = re.match(r"\[(\d+):(\d+)\]\s*(.*)", declaration.strip())
+        if not match:
+            return [Netlist.name(n) for n in declaration.split(",")]
+        high, low = int(match.group(1)), int(match.group(2))
+        bits = []
+        for name in match.group(3).split(","):
+            name = Netlist.name(name)
+            step = -1 if high >= low else 1
+            bits += [f"{name}[{i}]" for i in range(high, low + step, step)]
+        return bits
+
+    def parse(self, statement):
+        if not statement:
+            return
+        keyword = statement.split(None, 1)[0]
+        if keyword in ("input", "output"):
+            bits = self.bus_bits(statement.split(None, 1)[1])
+            (self.inputs if keyword == "input" else self.outputs).extend(bits)
+            return
+        if keyword in ("wire", "reg", "supply0", "supply1"):
+            return
+        if keyword == "assign":
+            left, right = statement[len("assign"):].split("=", 1)
+            self.assigns.append((self.name(left), self.name(right)))
+            return
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            fail(f"cannot read statement: {statement[:80]}")
+        instance = Instance(self.name(match.group(2)), match.group(1))
+        for pin, value in re.findall(r"\.(\w+)\s*\(\s*((?:\{[^}]*\})|[^()]*?)\s*\)", match.group(3)):
+            value = value.strip()
+            if value.startswith("{"):
+                nets = [self.name(n) for n in re.findall(r"\\\S+\s|[^\s,{}]+", value[1:-1])]
+                width = len(nets)
+                for position, net in enumerate(nets):
+                    instance.pins[f"{pin}[{width - 1 - position}]"] = net
+            elif value:
+                instance.pins[pin] = self.name(value)
+        self.instances[instance.name] = instance
+
+
+def def_name(token):
+    return re.sub(r"\\(.)", r"\1", token)
+
+
+class Layout:
+    """cells, places and connections of a DEF, read as a netlist"""
+
+    def __init__(self, path):
+        self.inputs = []
+        self.outputs = []
+        self.instances = {}
+        self.assigns = []
+        self.places = {}
+        self.pin_places = {}
+        self.units = 1000
+        section = None
+        statement = []
+        with open(path) as text:
+            for line in text:
+                stripped = line.strip()
+                if section is None:
+                    match = re.match(r"UNITS DISTANCE MICRONS (\d+)", stripped)
+                    if match:
+                        self.units = int(match.group(1))
+                    match = re.match(r"(COMPONENTS|PINS|NETS)\s+\d+", stripped)
+                    if match:
+                        section = match.group(1)
+                    continue
+                if stripped.startswith("END "):
+                    section = None
+                    continue
+                statement.append(stripped)
+                if stripped.endswith(";"):
+                    self.read(section, " ".join(statement))
+                    statement = []
+
+    def read(self, section, statement):
+        words = statement.split()
+        if not words or words[0] != "-":
+            return
+        name = def_name(words[1])
+        if section == "COMPONENTS":
+            instance = Instance(name, words[2])
+            self.instances[name] = instance
+            match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+            if match:
+                self.places[name] = (int(match.group(1)), int(match.group(2)))
+        elif section == "PINS":
+            if "+ SPECIAL" in statement:
+                return
+            match = re.search(r"\+ DIRECTION (\w+)", statement)
+            direction = match.group(1) if match else "INPUT"
+            (self.inputs if direction == "INPUT" else self.outputs).append(name)
+            match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+            if match:
+                self.pin_places[name] = (int(match.group(1)), int(match.group(2)))
+        elif section == "NETS":
+            head = statement.split("+", 1)[0]
+            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                if inst == "PIN":
+                    continue
+                instance = self.instances.get(def_name(inst))
+                if instance is not None:
+                    instance.pins[def_name(pin)] = name
+            for pin in re.findall(r"\(\s*PIN\s+(\S+)\s*\)", head):
+                if def_name(pin) != name:
+                    self.assigns.append((def_name(pin), name) if def_name(pin) in self.outputs
+                                        else (name, def_name(pin)))
+
+    def place(self, point):
+        if point[0] == "port":
+            return self.pin_places.get(point[1], (0, 0))
+        return self.places.get(point[1], (0, 0))
+
+
+CONSTANTS = {"1'b0": 0, "1'b1": 1, "1'h0": 0, "1'h1": 1}
+
+
+def register_key(instance_name):
+    return re.sub(r"\$_\w+_$", "", instance_name)
+
+
+class Model:
+    """netlist with cell functions, evaluated bit-parallel on python integers"""
+
+    def __init__(self, netlist, cells, width, seed):
+        self.netlist = netlist
+        self.cells = cells
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.seed = seed
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.flops = {}
+        self.sinks = {}
+        self.order = []
+        self.functions = {}
+        self.build()
+
+    def random(self, key):
+        digest = hashlib.sha256(f"{self.seed}:{key}".encode()).digest()
+        state = int.from_bytes(digest, "big")
+        words = []
+        for _ in range(math.ceil(self.width / 256)):
+            digest = hashlib.sha256(digest + b"x").digest()
+            words.append(int.from_bytes(digest, "big"))
+        value = 0
+        for word in words:
+            value = (value << 256) | word
+        return (value ^ state) & self.mask
+
+    def direction(self, instance, pin):
+        cell = self.cells.get(instance.master)
+        base = pin.split("[")[0]
+        if cell is not None:
+            if pin in cell.directions:
+                return cell.directions[pin]
+            if base in cell.directions:
+                return cell.directions[base]
+        return None
+
+    def build(self):
+        netlist = self.netlist
+        for port in netlist.inputs:
+            self.driver[port] = ("port", port)
+        unknown = []
+        for instance in netlist.instances.values():
+            cell = self.cells.get(instance.master)
+            for pin, net in instance.pins.items():
+                direction = self.direction(instance, pin)
+                if direction == "output":
+                    if net in self.driver:
+                        fail(f"net {net} has two drivers")
+                    self.driver[net] = ("cell", instance.name, pin)
+                elif direction == "input":
+                    self.loads[net].append((instance.name, pin))
+                elif cell is None:
+                    unknown.append((instance, pin, net))
+        for instance, pin, net in unknown:
+            if net in self.driver:
+                self.loads[net].append((instance.name, pin))
+            else:
+                self.driver[net] = ("cell", instance.name, pin)
+        for left, right in netlist.assigns:
+            self.driver[left] = ("assign", right)
+            self.loads[right].append(("assign", left))
+
+        # sources and sinks
+        comb = []
+        for instance in netlist.instances.values():
+            cell = self.cells.get(instance.master)
+            if cell is not None and cell.flop:
+                key = register_key(instance.name)
+                self.flops[instance.name] = key
+                if "D" in instance.pins:
+                    self.sinks[f"reg:{key}"] = instance.pins["D"]
+            elif cell is None or cell.black_box:
+                for pin, net in instance.pins.items():
+                    driver = self.driver.get(net)
+                    if not (driver and driver[0] == "cell" and driver[1] == instance.name):
+                        self.sinks[f"pin:{instance.name}/{pin}"] = net
+            elif cell.outputs:
+                comb.append(instance)
+        for port in netlist.outputs:
+            self.sinks[f"out:{port}"] = port
+
+        # combinational order
+        pending = {}
+        ready = deque()
+        for instance in comb:
+            count = 0
+            for pin in self.cells[instance.master].inputs:
+                net = instance.pins.get(pin)
+                driver = self.driver.get(net)
+                if driver and driver[0] == "cell" and self.is_comb(driver[1]):
+                    count += 1
+            pending[instance.name] = count
+            if count == 0:
+                ready.append(instance)
+        while ready:
+            instance = ready.popleft()
+            self.order.append(instance)
+            for pin in self.cells[instance.master].outputs:
+                net = instance.pins.get(pin)
+                for load, _ in self.loads.get(net, []):
+                    if load in pending:
+                        pending[load] -= 1
+                        if pending[load] == 0:
+                            ready.append(self.netlist.instances[load])
+        if len(self.order) != len(comb):
+            fail("combinational loop in the netlist")
+        for instance in comb:
+            cell = self.cells[instance.master]
+            if cell.name not in self.functions:
+                self.functions[cell.name] = {
+                    pin: eval(f"lambda v, M: {compile_function(text)}")
+                    for pin, text in cell.outputs.items()}
+
+    def is_comb(self, name):
+        instance = self.netlist.instances[name]
+        cell = self.cells.get(instance.master)
+        return cell is not None and not cell.flop and not cell.black_box and bool(cell.outputs)
+
+    def simulate(self, register_values=None):
+        mask = self.mask
+        values = {}
+        for net, driver in self.driver.items():
+            if driver[0] == "port":
+                values[net] = self.random(f"port:{driver[1]}")
+            elif driver[0] == "cell":
+                instance = self.netlist.instances[driver[1]]
+                if instance.name in self.flops:
+                    key = self.flops[instance.name]
+                    value = (register_values or {}).get(key)
+                    if value is None:
+                        value = self.random(f"reg:{key}")
+                    values[net] = value ^ mask if driver[2] == "QN" else value
+                elif not self.is_comb(instance.name):
+                    values[net] = self.random(f"pin:{instance.name}/{driver[2]}")
+        for name, value in CONSTANTS.items():
+            values[name] = mask if value else 0
+        for instance in self.order:
+            local = {}
+            for pin in self.cells[instance.master].inputs:
+                local[pin] = values.get(instance.pins.get(pin), 0)
+            for pin, function in self.functions[instance.master].items():
+                net = instance.pins.get(pin)
+                if net is not None:
+                    values[net] = function(local, mask)
+        for left, right in self.netlist.assigns:
+            values[left] = values.get(right, 0)
+        return values
+
+
+# cone
+
+class Patch:
+    """the patch as a graph of nodes, one per function, with the leaves on the layout's nets.
+    Every function is carried as a pair of signatures from two independent random runs: the
+    first finds a match, the second must confirm it, so that a rare condition cannot be met
+    by chance."""
+
+    def __init__(self, frozen, patched, layout, max_factors, seed):
+        self.frozen = frozen
+        self.patched = patched
+        self.layout = layout
+        self.mask = patched.mask
+        self.max_factors = max_factors
+        self.frozen_values = frozen.simulate()
+        self.patched_values = patched.simulate()
+        self.layout_values = layout.simulate()
+        for model in (frozen, patched, layout):
+            model.seed = seed + 1000
+        self.frozen_check = frozen.simulate()
+        self.patched_check = patched.simulate()
+        self.layout_check = layout.simulate()
+        for model in (frozen, patched, layout):
+            model.seed = seed
+        self.nodes = []
+        self.by_value = {}
+        self.registers = {}
+        self.available = {}
+        self.find_available()
+
+    def find_available(self):
+        """nets of the layout by function; the layout's own nets are taken, not the frozen
+        netlist's names, because repair turns some nets over through inverter pairs"""
+        mask = self.mask
+        layout = self.layout
+        for net, driver in layout.driver.items():
+            if driver[0] == "port":
+                point = ["port", net]
+                rank = 0
+            elif driver[0] == "cell":
+                point = ["pin", driver[1], driver[2]]
+                rank = 0 if driver[1] in layout.flops else 1
+            else:
+                continue
+            if net.startswith("spare_"):
+                continue
+            value = self.layout_values.get(net)
+            if value is None or value in (0, mask):
+                continue
+            current = self.available.get(value)
+            if current is None or rank < current[0]:
+                self.available[value] = (rank, point, net, self.layout_check.get(net, 0))
+
+    def add(self, pair, node):
+        node["check"] = pair[1]
+        self.nodes.append(node)
+        index = len(self.nodes) - 1
+        self.by_value[pair[0]] = index
+        return index
+
+    def invert(self, pair):
+        return (pair[0] ^ self.mask, pair[1] ^ self.mask)
+
+    def leaf(self, pair):
+        """a node for a function that the layout or the patch has, directly or inverted"""
+        value, check = pair
+        index = self.by_value.get(value)
+        if index is not None:
+            return index if self.nodes[index]["check"] == check else None
+        if value == 0 or value == self.mask:
+            if check != value:
+                return None
+            return self.add(pair, {"kind": "constant", "value": int(value == self.mask)})
+        match = self.available.get(value)
+        if match is not None:
+            if match[3] != check:
+                return None
+            return self.add(pair, {"kind": "leaf", "point": match[1], "net": match[2]})
+        inverse = self.invert(pair)
+        if inverse[0] in self.available or inverse[0] in self.by_value:
+            base = self.leaf(inverse)
+            if base is None:
+                return None
+            return self.add(pair, {"kind": "not", "inputs": [base]})
+        return None
+
+    def factors(self):
+        mask = self.mask
+        for value, match in self.available.items():
+            yield value, match[3]
+            yield value ^ mask, match[3] ^ mask
+        for index, node in enumerate(self.nodes):
+            if node["kind"] == "register":
+                value = next(v for v, i in self.by_value.items() if i == index)
+                yield value, node["check"]
+                yield value ^ mask, node["check"] ^ mask
+
+    def product(self, pair):
+        """a function as an AND of few available ones, chosen greedily"""
+        mask = self.mask
+        target, check = pair
+        candidates = [(value, other) for value, other in self.factors() if value & target == target]
+        current = mask
+        chosen = []
+        while current != target and len(chosen) < self.max_factors:
+            best = min(candidates, key=lambda item: bin(current & item[0]).count("1"), default=None)
+            if best is None or current & best[0] == current:
+                return None
+            chosen.append(best)
+            current &= best[0]
+        if current != target:
+            return None
+        confirm = mask
+        for _, other in chosen:
+            confirm &= other
+        return chosen if confirm == check else None
+
+    def logic(self, pair):
+        """a product or a sum of available functions"""
+        chosen = self.product(pair)
+        if chosen is not None:
+            return self.gate("and", pair, chosen)
+        chosen = self.product(self.invert(pair))
+        if chosen is not None:
+            return self.gate("or", pair, [self.invert(item) for item in chosen])
+        return None
+
+    def gate(self, kind, pair, terms):
+        inputs = []
+        for term in terms:
+            node = self.leaf(term)
+            if node is None:
+                return None
+            inputs.append(node)
+        if len(inputs) == 1:
+            return inputs[0]
+        return self.add(pair, {"kind": kind, "inputs": inputs})
+
+    def resolve(self, net, old=None):
+        """node for the function of a patched net; old is the frozen pair at a changed sink"""
+        pair = (self.patched_values.get(net, 0), self.patched_check.get(net, 0))
+        found = self.leaf(pair)
+        if found is not None:
+            return found
+        driver = self.patched.driver.get(net)
+        if driver and driver[0] == "cell" and driver[1] in self.patched.flops:
+            return self.register(driver[1])
+        if old is not None:
+            node = self.rectify(pair, old)
+            if node is not None:
+                return node
+        node = self.logic(pair)
+        if node is not None:
+            return node
+        if driver is None or driver[0] != "cell" or not self.patched.is_comb(driver[1]):
+            fail(f"net {net} of the patch has no counterpart and no gate")
+        instance = self.patched.netlist.instances[driver[1]]
+        cell = self.patched.cells[instance.master]
+        inputs = [self.resolve(instance.pins[pin]) for pin in cell.inputs]
+        return self.add(pair, {"kind": "cell", "master": instance.master, "instance": instance.name,
+                               "pin": driver[2], "function": cell.outputs[driver[2]],
+                               "pins": cell.inputs, "inputs": inputs})
+
+    def register(self, name):
+        if name in self.registers:
+            return self.registers[name]
+        instance = self.patched.netlist.instances[name]
+        key = self.patched.flops[name]
+        if f"reg:{key}" in self.frozen.sinks:
+            fail(f"register {key} is in both netlists but its output differs")
+        pin = "QN" if "QN" in instance.pins else "Q"
+        net = instance.pins[pin]
+        pair = (self.patched_values[net], self.patched_check[net])
+        node = self.add(pair, {"kind": "register", "instance": name, "key": key, "pin": pin,
+                               "master": instance.master, "inputs": []})
+        self.registers[name] = node
+        return node
+
+    def rectify(self, pair, old):
+        """new = old AND NOT d, old OR d, or old XOR d, with d a product or sum"""
+        mask = self.mask
+        old_node = self.leaf(old)
+        if old_node is None:
+            return None
+        value = pair[0]
+        difference = (pair[0] ^ old[0], pair[1] ^ old[1])
+        if value & ~old[0] & mask == 0:
+            relation, term = "and", self.invert(difference)
+        elif old[0] & ~value & mask == 0:
+            relation, term = "or", difference
+        else:
+            relation, term = "xor", difference
+        term_node = self.leaf(term)
+        if term_node is None:
+            term_node = self.logic(term)
+        if term_node is None:
+            return None
+        return self.add(pair, {"kind": relation, "inputs": [old_node, term_node]})
+
+
+def find_changes(frozen, patched, frozen_values, patched_values):
+    changed = []
+    for key, net in sorted(patched.sinks.items()):
+        value = patched_values.get(net, 0)
+        if key not in frozen.sinks:
+            if key.startswith("reg:"):
+                continue
+            fail(f"sink {key} has no counterpart in the frozen netlist")
+        elif frozen_values.get(frozen.sinks[key], 0) != value:
+            changed.append((key, net))
+    for key in frozen.sinks:
+        if key not in patched.sinks and not key.startswith("reg:"):
+            fail(f"sink {key} is missing from the patched netlist")
+    return changed
+
+
+def expression(node, names, nodes):
+    kind = node["kind"]
+    inputs = [names[i] for i in node.get("inputs", [])]
+    if kind == "constant":
+        return "1'b1" if node["value"] else "1'b0"
+    if kind == "not":
+        return f"~{inputs[0]}"
+    if kind in ("and", "or", "xor"):
+        operator = {"and": " & ", "or": " | ", "xor": " ^ "}[kind]
+        return "(" + operator.join(inputs) + ")"
+    if kind == "cell":
+        return verilog_function(node["function"], dict(zip(node["pins"], inputs)))
+    fail(f"no expression for {kind}")
+
+
+def write_patch_verilog(path, patch, roots):
+    """the patch alone, as plain logic, for mapping onto the spare types"""
+    names = {}
+    ports = []
+    body = []
+    for index, node in enumerate(patch.nodes):
+        if node["kind"] == "leaf":
+            names[index] = f"cut_{index}"
+            ports.append(("input", names[index]))
+        elif node["kind"] == "register":
+            names[index] = f"reg_{index}"
+            ports.append(("input", names[index]))
+            ports.append(("output", f"d_{index}"))
+        else:
+            names[index] = f"n_{index}"
+    wires = []
+    for index, node in enumerate(patch.nodes):
+        if node["kind"] == "register":
+            body.append(f"  assign d_{index} = {names[node['inputs'][0]]};")
+        elif node["kind"] != "leaf":
+            wires.append(f"  wire {names[index]};")
+            body.append(f"  assign {names[index]} = {expression(node, names, patch.nodes)};")
+    for key, index in roots:
+        ports.append(("output", f"sink_{index}"))
+        body.append(f"  assign sink_{index} = {names[index]};")
+    seen = set()
+    unique = []
+    for direction, name in ports:
+        if name not in seen:
+            seen.add(name)
+            unique.append((direction, name))
+    lines = ["module eco_patch (" + ", ".join(name for _, name in unique) + ");"]
+    lines += [f"  {direction} {name};" for direction, name in unique]
+    lines += wires + body
+    lines.append("endmodule")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def verilog_function(text, names):
+    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!*&+|^()']", text)
+    out = []
+    for token in tokens:
+        if token == "!":
+            out.append("~")
+        elif token in ("*", "&"):
+            out.append(" & ")
+        elif token in ("+", "|"):
+            out.append(" | ")
+        elif token == "^":
+            out.append(" ^ ")
+        elif token in ("(", ")"):
+            out.append(token)
+        elif token == "1":
+            out.append("1'b1")
+        elif token == "0":
+            out.append("1'b0")
+        elif token == "'":
+            fail("postfix complement in a cell function")
+        else:
+            out.append(names[token])
+    return "".join(out)
+
+
+def command_cone(args):
+    cells = read_liberty(args.lib)
+    frozen = Model(Netlist(args.frozen), cells, args.width, args.seed)
+    patched = Model(Netlist(args.patched), cells, args.width, args.seed)
+    layout = Model(read_layout(args.layout), cells, args.width, args.seed)
+    patch = Patch(frozen, patched, layout, args.max_factors, args.seed)
+    changed = find_changes(frozen, patched, patch.frozen_values, patch.patched_values)
+    if not changed:
+        fail("the two netlists do not differ")
+
+    # new registers first, so that the changed logic can take their outputs as factors
+    for name, key in patched.flops.items():
+        if f"reg:{key}" not in frozen.sinks:
+            patch.register(name)
+    roots = []
+    for key, net in changed:
+        if key not in layout.sinks:
+            fail(f"sink {key} is not in the layout")
+        layout_net = layout.sinks[key]
+        old = (patch.layout_values.get(layout_net, 0), patch.layout_check.get(layout_net, 0))
+        if old[0] != patch.frozen_values.get(frozen.sinks[key], 0):
+            fail(f"sink {key} of the layout differs from the frozen netlist")
+        roots.append((key, patch.resolve(net, old)))
+    for name, index in list(patch.registers.items()):
+        instance = patched.netlist.instances[name]
+        patch.nodes[index]["inputs"] = [patch.resolve(instance.pins["D"])]
+    write_patch_verilog(f"{args.out}/patch.v", patch, roots)
+    sinks = []
+    for key, index in roots:
+        sinks.append({"sink": key, "node": index, "net": layout.sinks[key]})
+    for name in patch.registers:
+        sinks.append({"sink": f"reg:{patch.patched.flops[name]}", "node": None, "new": True})
+    with open(f"{args.out}/cone.json", "w") as out:
+        nodes = [{k: v for k, v in node.items() if k != "check"} for node in patch.nodes]
+        json.dump({"sinks": sinks, "nodes": nodes}, out, indent=1)
+
+    print(f"changed sinks: {len(roots)}, new registers: {len(patch.registers)}")
+    for key, index in roots:
+        print(f"  {key}")
+    for name in patch.registers:
+        print(f"  new {patch.patched.flops[name]}")
+    counts = defaultdict(int)
+    for node in patch.nodes:
+        counts[node["kind"] if node["kind"] != "cell" else node["master"]] += 1
+    print("patch nodes:", ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
+
+
+def read_layout(path):
+    return Layout(path) if path.endswith(".def") else Netlist(path)
+
+
+# spares
+
+SPARE_KINDS = {
+    "NAND2x1": ["nand2"], "NOR2x1": ["nor2"], "AOI22x1": ["aoi22"], "OAI22x1": ["oai22"],
+    "XOR2x1": ["xor2"], "BUFx2": ["buf"], "INVx1": ["inv0", "inv1"], "SDFHx1": ["flop"],
+}
+OUTPUT_PINS = {"Y", "QN", "Q", "H", "L"}
+
+
+def spare_kind(master):
+    return master.split("_ASAP7")[0]
+
+
+def free_spares(layout):
+    """spare cells whose inputs still rest on their group's tie nets"""
+    spares = defaultdict(list)
+    ties = {}
+    for name, instance in layout.instances.items():
+        match = re.match(r"spare_(\d+)_(\w+)$", name)
+        if not match:
+            continue
+        group, kind = match.groups()
+        if kind in ("tiehi", "tielo"):
+            ties[(group, kind)] = instance.pins.get("H" if kind == "tiehi" else "L")
+            continue
+        tied = [net for pin, net in instance.pins.items()
+                if pin not in OUTPUT_PINS and pin not in ("CLK", "SE", "SI")]
+        if all(re.match(r"spare_\d+_(high|low)$", net) for net in tied):
+            spares[spare_kind(instance.master)].append(name)
+    return spares, ties
+
+
+def command_assign(args):
+    cone = json.load(open(f"{args.dir}/cone.json"))
+    nodes = cone["nodes"]
+    mapped = Netlist(f"{args.dir}/mapped.v")
+    layout = read_layout(args.layout)
+    spares, ties = free_spares(layout)
+    if not spares:
+        fail(f"{args.layout} holds no free spare cell")
+
+    # nets of the mapped patch: ports are the layout's nets, inner nets are new
+    alias = {}
+    for left, right in mapped.assigns:
+        alias[left] = right
+
+    def port_net(name):
+        while name in alias:
+            name = alias[name]
+        return name
+
+    layout_net = {}
+    places = {}
+    for index, node in enumerate(nodes):
+        if node["kind"] == "leaf":
+            layout_net[f"cut_{index}"] = node["net"]
+            places[f"cut_{index}"] = layout.place(node["point"])
+
+    # the new registers take the nearest free spare flop to their cone's cut points
+    edits = []
+    register_spares = {}
+    for index, node in enumerate(nodes):
+        if node["kind"] != "register":
+            continue
+        points = [places[name] for name in places]
+        centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        spare = nearest(spares["SDFHx1"], layout, centre)
+        spares["SDFHx1"].remove(spare)
+        register_spares[index] = spare
+        net = layout.instances[spare].pins[node["pin"]]
+        layout_net[f"reg_{index}"] = net
+        places[f"reg_{index}"] = layout.places[spare]
+
+    # sinks: the changed registers' data pins
+    sink_pins = {}
+    for sink in cone["sinks"]:
+        if sink.get("new"):
+            continue
+        key = sink["sink"].split(":", 1)[1]
+        register = next((name for name in layout.instances if register_key(name) == key), None)
+        if register is None:
+            fail(f"register {key} is not in the layout")
+        sink_pins[f"sink_{sink['node']}"] = (register, "D")
+        places[f"sink_{sink['node']}"] = layout.places[register]
+    for index, spare in register_spares.items():
+        sink_pins[f"d_{index}"] = (spare, "D")
+        places[f"d_{index}"] = layout.places[spare]
+
+    # cells of the mapped patch in order from the cut points, each placed at the mean of
+    # the places that it connects to, then given the nearest free spare of its type
+    cells = [inst for inst in mapped.instances.values()]
+    net_places = defaultdict(list)
+    for name, place in places.items():
+        net_places[port_net(name)].append(place)
+    position = {}
+    for _ in range(50):
+        for cell in cells:
+            points = []
+            for pin, net in cell.pins.items():
+                points += net_places.get(port_net(net), [])
+                for other in cells:
+                    if other is not cell and other.name in position and port_net(net) in map(port_net, other.pins.values()):
+                        points.append(position[other.name])
+            if points:
+                position[cell.name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    taken = {}
+    for cell in sorted(cells, key=lambda c: c.name):
+        kind = spare_kind(cell.master)
+        if kind in ("TIEHIx1", "TIELOx1"):
+            continue
+        if kind not in SPARE_KINDS:
+            fail(f"{cell.master} is no spare type")
+        spare = nearest(spares.get(kind, []), layout, position.get(cell.name, (0, 0)))
+        if spare is None:
+            fail(f"no free {kind} spare is left")
+        spares[kind].remove(spare)
+        taken[cell.name] = spare
+
+    # the edits: new nets for the inner nets, spare inputs moved off their ties
+    new_nets = {}
+    def net_of(net):
+        net = port_net(net)
+        if net in layout_net:
+            return layout_net[net]
+        if net in CONSTANTS:
+            return net
+        if net not in new_nets:
+            new_nets[net] = f"{args.prefix}_{len(new_nets)}"
+        return new_nets[net]
+
+    constants = {}
+    for cell in cells:
+        kind = spare_kind(cell.master)
+        if kind in ("TIEHIx1", "TIELOx1"):
+            pin, net = next(iter(cell.pins.items()))
+            constants[port_net(net)] = "tiehi" if kind == "TIEHIx1" else "tielo"
+    for cell in cells:
+        if cell.name not in taken:
+            continue
+        spare = taken[cell.name]
+        group = spare.split("_")[1]
+        for pin, net in sorted(cell.pins.items()):
+            if port_net(net) in constants:
+                target = ties[(group, constants[port_net(net)])]
+            else:
+                target = net_of(net)
+            if pin in OUTPUT_PINS:
+                edits.append(("output", spare, pin, target))
+            else:
+                edits.append(("input", spare, pin, target))
+    for port, (instance, pin) in sorted(sink_pins.items()):
+        net = port_net(port)
+        if net in constants:
+            fail(f"{port} is constant")
+        edits.append(("input", instance, pin, net_of(net)))
+
+    with open(f"{args.dir}/edits.tsv", "w") as out:
+        for name in sorted(new_nets.values()):
+            out.write(f"net\t{name}\n")
+        for edit in edits:
+            out.write("\t".join(edit) + "\n")
+
+    counts = defaultdict(int)
+    for spare in list(taken.values()) + list(register_spares.values()):
+        counts[spare_kind(layout.instances[spare].master)] += 1
+    report = [f"spares taken: {sum(counts.values())}"]
+    report += [f"  {kind:8s} {count:3d}  ({len(spares.get(kind, []))} left)" for kind, count in sorted(counts.items())]
+    report.append(f"new nets: {len(new_nets)}, pins moved: {len(edits)}")
+    longest = 0
+    for cell_name, spare in taken.items():
+        if cell_name in position:
+            x, y = layout.places[spare]
+            px, py = position[cell_name]
+            longest = max(longest, abs(x - px) + abs(y - py))
+    report.append(f"farthest spare from its ideal place: {longest / layout.units:.1f} um")
+    with open(f"{args.dir}/assign.rpt", "w") as out:
+        out.write("\n".join(report) + "\n")
+    print("\n".join(report))
+
+    if args.patched:
+        verify(args, layout, edits, new_nets, register_spares, nodes)
+
+
+def nearest(names, layout, centre):
+    best = None
+    best_distance = None
+    for name in names:
+        x, y = layout.places[name]
+        distance = abs(x - centre[0]) + abs(y - centre[1])
+        if best is None or distance < best_distance:
+            best, best_distance = name, distance
+    return best
+
+
+def verify(args, layout, edits, new_nets, register_spares, nodes):
+    """the edited layout against the patched netlist, register by register"""
+    for kind, instance, pin, net in edits:
+        layout.instances[instance].pins[pin] = net
+    for index, spare in register_spares.items():
+        instance = layout.instances[spare]
+        renamed = nodes[index]["instance"]
+        layout.instances[renamed] = instance
+        del layout.instances[spare]
+        instance.name = renamed
+    cells = read_liberty(args.lib)
+    for seed in (args.seed + 7, args.seed + 8):
+        edited = Model(layout, cells, args.width, seed)
+        patched = Model(Netlist(args.patched), cells, args.width, seed)
+        edited_values = edited.simulate()
+        patched_values = patched.simulate()
+        differ = []
+        for key, net in patched.sinks.items():
+            if key.startswith("out:") and any(fnmatch.fnmatchcase(key[4:], p) for p in args.inserted):
+                continue
+            if key not in edited.sinks:
+                fail(f"sink {key} of the patched netlist is not in the edited layout")
+            if edited_values.get(edited.sinks[key], 0) != patched_values.get(net, 0):
+                differ.append(key)
+        if differ:
+            fail(f"the edited layout differs from the patched netlist at {len(differ)} sinks, such as "
+                 + ", ".join(differ[:5]))
+    print(f"edited layout equals the patched netlist at {len(patched.sinks)} sinks in random simulation")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    cone = commands.add_parser("cone")
+    cone.add_argument("--frozen", required=True)
+    cone.add_argument("--patched", required=True)
+    cone.add_argument("--layout", required=True, help="netlist of the routed layout")
+    cone.add_argument("--lib", action="append", required=True)
+    cone.add_argument("--width", type=int, default=32768)
+    cone.add_argument("--seed", type=int, default=1)
+    cone.add_argument("--max-factors", type=int, default=10)
+    cone.add_argument("--out", required=True)
+    cone.set_defaults(run=command_cone)
+
+    assign = commands.add_parser("assign")
+    assign.add_argument("--dir", required=True, help="folder of cone.json and mapped.v")
+    assign.add_argument("--layout", required=True, help="DEF of the routed layout")
+    assign.add_argument("--prefix", default="eco_net")
+    assign.add_argument("--patched", help="patched netlist, to check the edited layout against")
+    assign.add_argument("--lib", action="append", default=[])
+    assign.add_argument("--inserted", action="append", default=[],
+                        help="output ports that the layout added or rewired, such as scan_out*")
+    assign.add_argument("--width", type=int, default=4096)
+    assign.add_argument("--seed", type=int, default=1)
+    assign.set_defaults(run=command_assign)
+
+    args = parser.parse_args()
+    args.run(args)
+
+
+if __name__ == "__main__":
+    main()
