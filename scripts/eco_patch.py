@@ -238,6 +238,7 @@ class Layout:
         self.assigns = []
         self.places = {}
         self.pin_places = {}
+        self.net_layers = {}
         self.units = 1000
         section = None
         statement = []
@@ -282,6 +283,10 @@ class Layout:
                 self.pin_places[name] = (int(match.group(1)), int(match.group(2)))
         elif section == "NETS":
             head = statement.split("+", 1)[0]
+            layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", statement))
+            for low, high in re.findall(r"\bVIA(\d)(\d)\w*", statement):
+                layers.update((f"M{low}", f"M{high}"))
+            self.net_layers[name] = layers
             for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
                 if inst == "PIN":
                     continue
@@ -466,8 +471,9 @@ class Patch:
     first finds a match, the second must confirm it, so that a rare condition cannot be met
     by chance."""
 
-    def __init__(self, frozen, patched, layout, max_factors, seed):
+    def __init__(self, frozen, patched, layout, max_factors, seed, held_layers=()):
         self.frozen = frozen
+        self.held_layers = set(held_layers)
         self.patched = patched
         self.layout = layout
         self.mask = patched.mask
@@ -503,6 +509,9 @@ class Patch:
             else:
                 continue
             if net.startswith("spare_"):
+                continue
+            # a net with wires on a held layer would lose them when it is routed again
+            if self.held_layers & getattr(layout.netlist, "net_layers", {}).get(net, set()):
                 continue
             value = self.layout_values.get(net)
             if value is None or value in (0, mask):
@@ -758,7 +767,7 @@ def command_cone(args):
     frozen = Model(Netlist(args.frozen), cells, args.width, args.seed)
     patched = Model(Netlist(args.patched), cells, args.width, args.seed)
     layout = Model(read_layout(args.layout), cells, args.width, args.seed)
-    patch = Patch(frozen, patched, layout, args.max_factors, args.seed)
+    patch = Patch(frozen, patched, layout, args.max_factors, args.seed, args.held_layers)
     changed = find_changes(frozen, patched, patch.frozen_values, patch.patched_values)
     if not changed:
         fail("the two netlists do not differ")
@@ -789,6 +798,8 @@ def command_cone(args):
         nodes = [{k: v for k, v in node.items() if k != "check"} for node in patch.nodes]
         json.dump({"sinks": sinks, "nodes": nodes}, out, indent=1)
 
+    write_points(f"{args.out}/points.txt", layout.netlist, patch.nodes, sinks)
+
     print(f"changed sinks: {len(roots)}, new registers: {len(patch.registers)}")
     for key, index in roots:
         print(f"  {key}")
@@ -798,6 +809,33 @@ def command_cone(args):
     for node in patch.nodes:
         counts[node["kind"] if node["kind"] != "cell" else node["master"]] += 1
     print("patch nodes:", ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
+
+
+def sta_name(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def write_points(path, layout, nodes, sinks):
+    """pins whose latest arrival the assignment weighs: the cut points' drivers, the
+    clock pins of the changed registers, and the output and clock pins of every spare flop"""
+    points = []
+    for node in nodes:
+        if node["kind"] == "leaf":
+            point = node["point"]
+            points.append(point[1] if point[0] == "port" else f"{point[1]}/{point[2]}")
+    for sink in sinks:
+        if sink.get("new"):
+            continue
+        key = sink["sink"].split(":", 1)[1]
+        register = next((name for name in layout.instances if register_key(name) == key), None)
+        if register is None:
+            fail(f"register {key} is not in the layout")
+        points.append(f"{register}/CLK")
+    for name in sorted(layout.instances):
+        if re.match(r"spare_\d+_flop$", name):
+            points += [f"{name}/QN", f"{name}/CLK"]
+    with open(path, "w") as out:
+        out.write("\n".join(sta_name(point) for point in dict.fromkeys(points)) + "\n")
 
 
 def read_layout(path):
@@ -922,6 +960,25 @@ def command_assign(args):
         spares[kind].remove(spare)
         taken[cell.name] = spare
 
+    arrivals = {}
+    if args.arrivals:
+        for line in open(args.arrivals):
+            name, value, slack = line.rstrip("\n").split("\t")
+            arrivals[name.replace("\\", "")] = (float(value), float(slack))
+    starts = {}
+    for index, node in enumerate(nodes):
+        if node["kind"] == "leaf":
+            point = node["point"]
+            starts[f"cut_{index}"] = point[1] if point[0] == "port" else f"{point[1]}/{point[2]}"
+    sink_registers = {name: instance for name, (instance, _) in sink_pins.items()}
+    before, after = draw_together(taken, register_spares, cells, places, spares, layout, port_net,
+                                  arrivals, starts, sink_registers, args.period)
+    for index, spare in register_spares.items():
+        layout_net[f"reg_{index}"] = layout.instances[spare].pins[nodes[index]["pin"]]
+        places[f"reg_{index}"] = layout.places[spare]
+        sink_pins[f"d_{index}"] = (spare, "D")
+        places[f"d_{index}"] = layout.places[spare]
+
     # the edits: new nets for the inner nets, spare inputs moved off their ties
     new_nets = {}
     def net_of(net):
@@ -979,12 +1036,149 @@ def command_assign(args):
             px, py = position[cell_name]
             longest = max(longest, abs(x - px) + abs(y - py))
     report.append(f"farthest spare from its ideal place: {longest / layout.units:.1f} um")
+    report.append(f"patch nets, half perimeter: {before[1] / layout.units:.0f} um nearest, "
+                  f"{after[1] / layout.units:.0f} um drawn together")
+    if arrivals:
+        report.append(f"latest estimated arrival against the clock: {before[0]:.0f} ps nearest, "
+                      f"{after[0]:.0f} ps drawn together (setup and uncertainty aside)")
     with open(f"{args.dir}/assign.rpt", "w") as out:
         out.write("\n".join(report) + "\n")
     print("\n".join(report))
 
     if args.patched:
         verify(args, layout, edits, new_nets, register_spares, nodes)
+
+
+# delay of a spare gate and of its wire per um of half perimeter at SS, in ps. The
+# wire figure is a long net's on an x1 driver, slew into the next gate included.
+GATE_DELAY = 25.0
+WIRE_DELAY = 4.0
+
+
+def draw_together(taken, register_spares, cells, places, spares, layout, port_net, arrivals, starts, sinks, period):
+    """The nearest spare to each cell's ideal place leaves the patch spread out, since
+    a group holds one or two of each type. Each cell moves in turn to the free spare
+    of its type, or swaps with the cell of its type, that most improves the patch:
+    first the latest estimated arrival at its sinks against their clocks, then the
+    length of its nets. Returns the worst estimated slack and the length, before and
+    after."""
+    items = dict(taken)
+    kinds = {name: spare_kind(layout.instances[spare].master) for name, spare in taken.items()}
+    for index, spare in register_spares.items():
+        items[f"flop_{index}"] = spare
+        kinds[f"flop_{index}"] = "SDFHx1"
+    constant = set()
+    for cell in cells:
+        if spare_kind(cell.master) in ("TIEHIx1", "TIELOx1"):
+            constant.update(port_net(net) for net in cell.pins.values())
+
+    # terminals of each net, and the arrival where the patch starts
+    fixed = defaultdict(list)
+    movable = defaultdict(set)
+    start = {}
+    slacks = {}
+    for name, place in places.items():
+        match = re.match(r"(reg|d)_(\d+)$", name)
+        if match:
+            movable[port_net(name)].add(f"flop_{match.group(2)}")
+        else:
+            fixed[port_net(name)].append(place)
+        if name in starts:
+            start[port_net(name)] = arrivals.get(starts[name], (0.0, None))[0]
+            slacks[port_net(name)] = arrivals.get(starts[name], (0.0, None))[1]
+    drivers = {}
+    for cell in cells:
+        if cell.name not in items:
+            continue
+        for pin, net in cell.pins.items():
+            net = port_net(net)
+            if net in constant:
+                continue
+            movable[net].add(cell.name)
+            if pin in OUTPUT_PINS:
+                drivers[net] = cell
+    item_nets = defaultdict(set)
+    for net, names in movable.items():
+        for name in names:
+            item_nets[name].add(net)
+
+    def length(net):
+        points = fixed[net] + [layout.places[items[name]] for name in movable[net]]
+        if len(points) < 2:
+            return 0
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    def arrival(net, memo):
+        if net in memo:
+            return memo[net]
+        wire = WIRE_DELAY * length(net) / layout.units
+        match = re.match(r"reg_(\d+)$", net)
+        if match:
+            value = arrivals.get(f"{items['flop_' + match.group(1)]}/QN", (0.0, None))[0] + wire
+        elif net in drivers:
+            cell = drivers[net]
+            inputs = [port_net(n) for p, n in cell.pins.items() if p not in OUTPUT_PINS]
+            value = max((arrival(n, memo) for n in inputs if n not in constant), default=0.0) + GATE_DELAY + wire
+        else:
+            value = start.get(net, 0.0) + wire
+        memo[net] = value
+        return value
+
+    def worst():
+        memo = {}
+        slack = None
+        for name, register in sinks.items():
+            match = re.match(r"d_(\d+)$", name)
+            clock = f"{items['flop_' + match.group(1)]}/CLK" if match else f"{register}/CLK"
+            value = arrivals.get(clock, (0.0, None))[0] + period - arrival(port_net(name), memo)
+            slack = value if slack is None else min(slack, value)
+        # a branch added to a net that the layout drives slows its own paths as well
+        for net, margin in slacks.items():
+            if margin is not None:
+                slack = min(slack, margin - WIRE_DELAY * length(net) / layout.units)
+        return slack
+
+    def cost():
+        total = sum(length(net) for net in movable)
+        return (-worst() if arrivals else 0.0, total)
+
+    first = (worst() if arrivals else None, sum(length(net) for net in movable))
+    best_cost = cost()
+    for _ in range(50):
+        moved = False
+        for name in sorted(items):
+            kind = kinds[name]
+            current = items[name]
+            best = current
+            for spare in spares.get(kind, []):
+                items[name] = spare
+                candidate = cost()
+                if candidate < best_cost:
+                    best, best_cost = spare, candidate
+            items[name] = best
+            if best != current:
+                spares[kind].remove(best)
+                spares[kind].append(current)
+                moved = True
+            for other in sorted(items):
+                if other == name or kinds[other] != kind:
+                    continue
+                items[name], items[other] = items[other], items[name]
+                candidate = cost()
+                if candidate < best_cost:
+                    best_cost = candidate
+                    moved = True
+                else:
+                    items[name], items[other] = items[other], items[name]
+        if not moved:
+            break
+    for name in taken:
+        taken[name] = items[name]
+    for index in register_spares:
+        register_spares[index] = items[f"flop_{index}"]
+    return first, (worst() if arrivals else None, sum(length(net) for net in movable))
 
 
 def nearest(names, layout, centre):
@@ -1028,6 +1222,102 @@ def verify(args, layout, edits, new_nets, register_spares, nodes):
     print(f"edited layout equals the patched netlist at {len(patched.sinks)} sinks in random simulation")
 
 
+# splice
+
+def net_statements(path):
+    """the raw statements of a DEF's NETS section, with its count line"""
+    inside = False
+    lines = []
+    with open(path) as text:
+        for line in text:
+            stripped = line.strip()
+            if not inside:
+                if re.match(r"NETS\s+\d+\s*;", stripped):
+                    inside = True
+                continue
+            if stripped.startswith("END NETS"):
+                return
+            lines.append(line)
+            if stripped.endswith(";"):
+                yield lines[0].split()[1], "".join(lines)
+                lines = []
+
+
+def wire_layers(statement):
+    layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", statement))
+    for low, high in re.findall(r"\bVIA(\d)(\d)\w*", statement):
+        layers.update((f"M{low}", f"M{high}"))
+    return layers
+
+
+def command_splice(args):
+    changed = set(open(args.nets).read().split())
+    added = [line.split("\t")[1].strip() for line in open(args.edits) if line.startswith("net\t")]
+    routed = {}
+    for name, statement in net_statements(args.routed):
+        if name in changed:
+            routed[name] = statement
+    missing = changed - set(routed)
+    if missing:
+        fail(f"{len(missing)} changed nets are not in {args.routed}, such as {sorted(missing)[0]}")
+
+    report = []
+    held = set(args.held_layers)
+    broken = []
+    replaced = set()
+    with open(args.start) as text, open(args.out, "w") as out:
+        section = None
+        lines = []
+        for line in text:
+            stripped = line.strip()
+            if section is None:
+                match = re.match(r"NETS\s+(\d+)\s*;", stripped)
+                if match:
+                    section = "NETS"
+                    line = f"NETS {int(match.group(1)) + len(added)} ;\n"
+                out.write(line)
+                continue
+            if section == "NETS" and stripped.startswith("END NETS"):
+                for name in added:
+                    out.write(routed[name])
+                    report.append((name, set(), wire_layers(routed[name])))
+                out.write(line)
+                section = "done"
+                continue
+            if section == "done":
+                out.write(line)
+                continue
+            lines.append(line)
+            if not stripped.endswith(";"):
+                continue
+            statement = "".join(lines)
+            lines = []
+            name = statement.split()[1]
+            if name in changed and name not in added:
+                report.append((name, wire_layers(statement), wire_layers(routed[name])))
+                replaced.add(name)
+                statement = routed[name]
+            out.write(statement)
+    if replaced | set(added) != changed:
+        fail("the start DEF lacks some changed nets: " + ", ".join(sorted(changed - replaced - set(added))[:5]))
+
+    lines = [f"nets changed: {len(changed)} ({len(replaced)} rerouted, {len(added)} new)"]
+    all_before = set()
+    all_after = set()
+    for name, before, after in sorted(report):
+        all_before |= before
+        all_after |= after
+        if held & (before | after):
+            broken.append(name)
+        lines.append(f"  {name:24s} {' '.join(sorted(before)) or '-':20s} -> {' '.join(sorted(after))}")
+    lines.insert(1, f"layers of the changed nets: before {' '.join(sorted(all_before))}, after {' '.join(sorted(all_after))}")
+    with open(args.report, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print("\n".join(lines[:2]))
+    if broken:
+        fail(f"{len(broken)} changed nets have wires on {' '.join(sorted(held))}, such as {broken[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1040,6 +1330,8 @@ def main():
     cone.add_argument("--width", type=int, default=32768)
     cone.add_argument("--seed", type=int, default=1)
     cone.add_argument("--max-factors", type=int, default=10)
+    cone.add_argument("--held-layers", nargs="*", default=[],
+                      help="layers that the change must leave as they are, such as M6 M7")
     cone.add_argument("--out", required=True)
     cone.set_defaults(run=command_cone)
 
@@ -1047,6 +1339,8 @@ def main():
     assign.add_argument("--dir", required=True, help="folder of cone.json and mapped.v")
     assign.add_argument("--layout", required=True, help="DEF of the routed layout")
     assign.add_argument("--prefix", default="eco_net")
+    assign.add_argument("--arrivals", help="latest arrival and setup slack at the pins of points.txt, in ps")
+    assign.add_argument("--period", type=float, default=740.7, help="clock period in ps")
     assign.add_argument("--patched", help="patched netlist, to check the edited layout against")
     assign.add_argument("--lib", action="append", default=[])
     assign.add_argument("--inserted", action="append", default=[],
@@ -1054,6 +1348,16 @@ def main():
     assign.add_argument("--width", type=int, default=4096)
     assign.add_argument("--seed", type=int, default=1)
     assign.set_defaults(run=command_assign)
+
+    splice = commands.add_parser("splice")
+    splice.add_argument("--start", required=True, help="DEF of the routed layout before the change")
+    splice.add_argument("--routed", required=True, help="DEF of the session that routed the changed nets")
+    splice.add_argument("--nets", required=True, help="names of the changed nets")
+    splice.add_argument("--edits", required=True)
+    splice.add_argument("--held-layers", nargs="*", default=[])
+    splice.add_argument("--report", required=True)
+    splice.add_argument("--out", required=True)
+    splice.set_defaults(run=command_splice)
 
     args = parser.parse_args()
     args.run(args)
