@@ -1,0 +1,50 @@
+# release 1.3 on the routed release-1.2 layout: the patch cut from the patched
+# synthesis, laid on spare cells and routed on the lower metals
+
+ECO1_START := $(BUILD)/layout/$(TOP).def
+ECO1_FROZEN_NETLIST := $(BUILD)/synth/$(TOP).v
+ECO1_PATCH := $(ECO1_DIR)/patch
+ECO1_ROUTE := $(ECO1_DIR)/route
+ECO1_LAYOUT := $(ECO1_DIR)/layout
+ECO1_PLATFORM := $(BUILD)/platform/asap7_7m
+ECO1_HELD_LAYERS := M6 M7
+ECO1_PERIOD_PS := 740.7
+
+# SS views for the random simulation of the netlists; only the cell functions count
+ECO1_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO1_LIBS = $(wildcard $(foreach group,INVBUF SIMPLE AO OA SEQ,$(ECO1_LIB_DIR)/asap7sc7p5t_$(group)_*_SS_nldm_*.lib*)) \
+  $(wildcard $(ECO1_PLATFORM)/lib/NLDM/fake*.lib)
+
+.PHONY: eco-patch eco-layout eco-timing
+
+eco-patch: $(ECO1_PATCH)/edits.tsv
+
+# the frozen netlist and the start layout are releases 1.1 and 1.2, which this stage
+# must never rebuild, so they are no prerequisites and only need to exist
+ECO1_INPUTS := test -f $(ECO1_FROZEN_NETLIST) -a -f $(ECO1_START) || { echo "eco: $(ECO1_FROZEN_NETLIST) and $(ECO1_START) are needed"; exit 1; }
+
+# functions of the patched netlist that the layout already has are taken from its
+# nets, except nets wired on the held layers, which would lose those wires
+$(ECO1_PATCH)/patch.v $(ECO1_PATCH)/cone.json $(ECO1_PATCH)/points.txt &: $(ECO1_SYNTH)/$(TOP).v scripts/eco_patch.py
+	@$(ECO1_INPUTS)
+	@mkdir -p $(ECO1_PATCH)
+	python3 scripts/eco_patch.py cone --frozen $(ECO1_FROZEN_NETLIST) --patched $(ECO1_SYNTH)/$(TOP).v \
+	  --layout $(ECO1_START) $(addprefix --lib ,$(ECO1_LIBS)) --held-layers $(ECO1_HELD_LAYERS) --out $(ECO1_PATCH)
+
+# each cell of the mapped patch goes to a free spare of its type, chosen by the
+# arrivals of the start layout, and the edited layout is simulated against the
+# patched netlist
+$(ECO1_PATCH)/edits.tsv: $(ECO1_PATCH)/mapped.v $(ECO1_PATCH)/cone.json $(ECO1_PATCH)/arrivals.tsv
+	@$(ECO1_INPUTS)
+	python3 scripts/eco_patch.py assign --dir $(ECO1_PATCH) --layout $(ECO1_START) --arrivals $(ECO1_PATCH)/arrivals.tsv \
+	  --period $(ECO1_PERIOD_PS) --patched $(ECO1_SYNTH)/$(TOP).v $(addprefix --lib ,$(ECO1_LIBS)) --inserted 'scan_out*'
+
+# the changed nets' new wiring in place of the old, every other net as it was
+$(ECO1_LAYOUT)/$(TOP).def: $(ECO1_ROUTE)/routed.def
+	@mkdir -p $(ECO1_LAYOUT)
+	python3 scripts/eco_patch.py splice --start $(ECO1_START) --routed $< --nets $(ECO1_ROUTE)/changed_nets.txt \
+	  --edits $(ECO1_PATCH)/edits.tsv --held-layers $(ECO1_HELD_LAYERS) --report $(ECO1_ROUTE)/layers.rpt --out $@
+
+eco-layout: $(ECO1_LAYOUT)/$(TOP).def $(ECO1_LAYOUT)/$(TOP).gds
+	@cat $(ECO1_ROUTE)/summary.rpt
+	@head -2 $(ECO1_ROUTE)/layers.rpt
