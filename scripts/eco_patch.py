@@ -240,6 +240,7 @@ class Layout:
         self.pin_places = {}
         self.net_layers = {}
         self.units = 1000
+        self.die = None
         section = None
         statement = []
         with open(path) as text:
@@ -249,6 +250,9 @@ class Layout:
                     match = re.match(r"UNITS DISTANCE MICRONS (\d+)", stripped)
                     if match:
                         self.units = int(match.group(1))
+                    match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", stripped)
+                    if match:
+                        self.die = tuple(int(value) for value in match.groups())
                     match = re.match(r"(COMPONENTS|PINS|NETS)\s+\d+", stripped)
                     if match:
                         section = match.group(1)
@@ -465,6 +469,9 @@ class Model:
 
 # cone
 
+MAX_OPTIONS = 400
+
+
 class Patch:
     """the patch as a graph of nodes, one per function, with the leaves on the layout's nets.
     Every function is carried as a pair of signatures from two independent random runs: the
@@ -492,6 +499,7 @@ class Patch:
         self.by_value = {}
         self.registers = {}
         self.available = {}
+        self.options = defaultdict(list)
         self.find_available()
 
     def find_available(self):
@@ -516,6 +524,7 @@ class Patch:
             value = self.layout_values.get(net)
             if value is None or value in (0, mask):
                 continue
+            self.options[value].append((rank, point, net, self.layout_check.get(net, 0)))
             current = self.available.get(value)
             if current is None or rank < current[0]:
                 self.available[value] = (rank, point, net, self.layout_check.get(net, 0))
@@ -544,7 +553,11 @@ class Patch:
         if match is not None:
             if match[3] != check:
                 return None
-            return self.add(pair, {"kind": "leaf", "point": match[1], "net": match[2]})
+            # every net of the layout with this function, so that the assignment can tap
+            # the one nearest to the patch
+            options = [[point, net] for _, point, net, other in sorted(self.options[value], key=lambda item: item[0])
+                       if other == check][:MAX_OPTIONS]
+            return self.add(pair, {"kind": "leaf", "point": match[1], "net": match[2], "options": options})
         inverse = self.invert(pair)
         if inverse[0] in self.available or inverse[0] in self.by_value:
             base = self.leaf(inverse)
@@ -816,13 +829,14 @@ def sta_name(name):
 
 
 def write_points(path, layout, nodes, sinks):
-    """pins whose latest arrival the assignment weighs: the cut points' drivers, the
-    clock pins of the changed registers, and the output and clock pins of every spare flop"""
+    """pins whose setup slack the assignment weighs: the driver of every net that a cut
+    point can tap, the clock pins of the changed registers, and the output and clock
+    pins of every spare flop"""
     points = []
     for node in nodes:
         if node["kind"] == "leaf":
-            point = node["point"]
-            points.append(point[1] if point[0] == "port" else f"{point[1]}/{point[2]}")
+            for point, _ in node.get("options") or [[node["point"], node["net"]]]:
+                points.append(point[1] if point[0] == "port" else f"{point[1]}/{point[2]}")
     for sink in sinks:
         if sink.get("new"):
             continue
@@ -855,8 +869,11 @@ def spare_kind(master):
     return master.split("_ASAP7")[0]
 
 
-def free_spares(layout):
-    """spare cells whose inputs still rest on their group's tie nets"""
+def free_spares(layout, held_layers=()):
+    """spare cells whose inputs still rest on their group's tie nets. A spare whose tie
+    or output net is wired on a held layer is left out, since that net is routed again
+    once the spare is taken."""
+    held = set(held_layers)
     spares = defaultdict(list)
     ties = {}
     for name, instance in layout.instances.items():
@@ -869,9 +886,230 @@ def free_spares(layout):
             continue
         tied = [net for pin, net in instance.pins.items()
                 if pin not in OUTPUT_PINS and pin not in ("CLK", "SE", "SI")]
+        touched = [net for pin, net in instance.pins.items() if pin not in ("CLK", "SE", "SI")]
+        if any(held & layout.net_layers.get(net, set()) for net in touched):
+            continue
         if all(re.match(r"spare_\d+_(high|low)$", net) for net in tied):
             spares[spare_kind(instance.master)].append(name)
     return spares, ties
+
+
+class Grid:
+    """wire distance on a coarse grid of the die. The macros block M1 to M4 and M6 is
+    held, so a new wire crosses a macro only vertically on M5 and must pass around the
+    ends of a macro column to cross it horizontally."""
+
+    def __init__(self, layout, lefs, step=2.0, halo=0.5):
+        sizes = {}
+        for path in lefs:
+            name = None
+            for line in open(path):
+                match = re.match(r"\s*MACRO\s+(\S+)", line)
+                if match:
+                    name = match.group(1)
+                match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+                if match and name:
+                    sizes[name] = (float(match.group(1)), float(match.group(2)))
+        units = layout.units
+        self.step = int(step * units)
+        x1, y1, x2, y2 = layout.die
+        self.width = (x2 - x1) // self.step + 1
+        self.height = (y2 - y1) // self.step + 1
+        self.inside = bytearray(self.width * self.height)
+        margin = halo * units
+        for name, instance in layout.instances.items():
+            if instance.master not in sizes or name not in layout.places:
+                continue
+            x, y = layout.places[name]
+            w, h = (value * units for value in sizes[instance.master])
+            for i in range(max(0, int((x - margin) // self.step)), min(self.width, int((x + w + margin) // self.step) + 1)):
+                for j in range(max(0, int((y - margin) // self.step)), min(self.height, int((y + h + margin) // self.step) + 1)):
+                    cx, cy = (i + 0.5) * self.step, (j + 0.5) * self.step
+                    if x - margin <= cx <= x + w + margin and y - margin <= cy <= y + h + margin:
+                        self.inside[j * self.width + i] = 1
+        self.fields = {}
+
+    def cell(self, point):
+        i = min(self.width - 1, max(0, int(point[0] // self.step)))
+        j = min(self.height - 1, max(0, int(point[1] // self.step)))
+        return j * self.width + i
+
+    def field(self, point):
+        start = self.cell(point)
+        if start in self.fields:
+            return self.fields[start]
+        width, inside = self.width, self.inside
+        far = len(inside) * 4
+        steps = [far] * len(inside)
+        steps[start] = 0
+        queue = deque([start])
+        while queue:
+            here = queue.popleft()
+            i = here % width
+            nexts = []
+            if here >= width:
+                nexts.append(here - width)
+            if here + width < len(inside):
+                nexts.append(here + width)
+            if not inside[here]:
+                if i > 0 and not inside[here - 1]:
+                    nexts.append(here - 1)
+                if i + 1 < width and not inside[here + 1]:
+                    nexts.append(here + 1)
+            for other in nexts:
+                if steps[other] == far:
+                    steps[other] = steps[here] + 1
+                    queue.append(other)
+        self.fields[start] = steps
+        return steps
+
+    def distance(self, a, b):
+        """wire length from a to b in DEF units, never under the plain distance"""
+        steps = self.field(a)[self.cell(b)]
+        return max(steps * self.step, abs(a[0] - b[0]) + abs(a[1] - b[1]))
+
+    def path(self, a, b):
+        """grid points from a to b along a shortest wire"""
+        steps = self.field(b)
+        here = self.cell(a)
+        points = []
+        width = self.width
+        while steps[here] > 0:
+            i = here % width
+            options = [here - width, here + width]
+            if not self.inside[here]:
+                options += [here - 1 if i > 0 else here, here + 1 if i + 1 < width else here]
+            options = [o for o in options if 0 <= o < len(steps) and steps[o] == steps[here] - 1
+                       and (o in (here - width, here + width) or not self.inside[o])]
+            if not options:
+                break
+            here = options[0]
+            points.append(((here % width + 0.5) * self.step, (here // width + 0.5) * self.step))
+        return points
+
+
+# reach of one driver of the patch, as the estimated wire from the driver to a load at
+# SS: an x1 gate, a spare flop and a tap on a layout net of unknown strength take 60 um,
+# a BUFx2 120 um (runs/eco-01.rst derives both)
+WEAK_REACH = 60.0
+BUFFER_REACH = 120.0
+BUFFER = "BUFx2"
+MAX_REPEATERS = 8
+
+# other spare types that can stand in for a gate of the mapped patch, with the pins that
+# they take and the ties on their spare inputs; they double the gates of each type that
+# a group offers, so the patch spreads over fewer groups
+SUBSTITUTES = {
+    "NOR2x1": [("AOI22x1", {"A": "A1", "B": "B1", "Y": "Y"}, {"A2": "tiehi", "B2": "tiehi"})],
+    "NAND2x1": [("OAI22x1", {"A": "A1", "B": "B1", "Y": "Y"}, {"A2": "tielo", "B2": "tielo"})],
+    "INVx1": [("XOR2x1", {"A": "A", "Y": "Y"}, {"B": "tiehi"})],
+}
+SUBSTITUTE_PENALTY = 2.0
+
+# setup slack in ps below which a layout net is tapped only when no other net has
+# its function
+TAP_SLACK = 60.0
+
+# delay of a wire from an x1 driver in ps per um at SS, near the reach, for weighing a
+# later tap against a longer wire
+WIRE_PS_PER_UM = 1.0
+
+# a net whose estimated arrival at SS is later than LATE_PS weighs one more for every
+# WEIGHT_PS in the choice of spares, so that late nets are kept short; a gate of the
+# patch counts GATE_PS
+LATE_PS = 600.0
+WEIGHT_PS = 25.0
+GATE_PS = 30.0
+
+
+def centre(points):
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+class Design:
+    """the mapped patch as nets of terminals, each terminal on a spare, a register pin or
+    a tap on a layout net"""
+
+    def __init__(self, mapped, nodes, sinks):
+        alias = {left: right for left, right in mapped.assigns}
+
+        def port_net(name):
+            while name in alias:
+                name = alias[name]
+            return name
+
+        self.repeated_tap = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.kind = {}
+        self.pins = defaultdict(dict)
+        self.constant = {}
+        for cell in mapped.instances.values():
+            kind = spare_kind(cell.master)
+            if kind in ("TIEHIx1", "TIELOx1"):
+                for net in cell.pins.values():
+                    self.constant[port_net(net)] = "tiehi" if kind == "TIEHIx1" else "tielo"
+                continue
+            if kind not in SPARE_KINDS:
+                fail(f"{cell.master} is no spare type")
+            self.kind[cell.name] = kind
+        for cell in mapped.instances.values():
+            if cell.name not in self.kind:
+                continue
+            for pin, net in sorted(cell.pins.items()):
+                net = port_net(net)
+                self.pins[cell.name][pin] = net
+                if pin in OUTPUT_PINS:
+                    self.driver[net] = ("item", cell.name, pin)
+                elif net not in self.constant:
+                    self.loads[net].append(("item", cell.name, pin))
+
+        self.leaves = {}
+        self.flops = {}
+        for index, node in enumerate(nodes):
+            if node["kind"] == "leaf":
+                self.driver[f"cut_{index}"] = ("leaf", index)
+                self.leaves[index] = node.get("options") or [[node["point"], node["net"]]]
+            elif node["kind"] == "register":
+                name = f"flop_{index}"
+                self.kind[name] = "SDFHx1"
+                self.flops[index] = name
+                self.driver[port_net(f"reg_{index}")] = ("item", name, node["pin"])
+                self.pins[name][node["pin"]] = port_net(f"reg_{index}")
+                self.pins[name]["D"] = port_net(f"d_{index}")
+                self.loads[port_net(f"d_{index}")].append(("item", name, "D"))
+        for port, (register, pin) in sinks.items():
+            self.loads[port_net(port)].append(("fixed", register, pin))
+        for net in self.loads:
+            if net not in self.driver and net not in self.constant:
+                fail(f"net {net} of the mapped patch has no driver")
+
+    def groups(self):
+        """each item joins the group of the registers that it feeds; a new register's
+        flop joins the group of its own data cone"""
+        feeds = defaultdict(set)
+
+        def walk(net, seen):
+            result = set()
+            for load in self.loads.get(net, []):
+                if load[0] == "fixed":
+                    result.add(load[1])
+                elif load[2] == "D" and self.kind[load[1]] == "SDFHx1":
+                    result.add(load[1])
+                elif load[1] not in seen:
+                    seen.add(load[1])
+                    for pin, out in self.pins[load[1]].items():
+                        if pin in OUTPUT_PINS:
+                            result |= walk(out, seen)
+            return result
+
+        for item in self.kind:
+            if self.kind[item] == "SDFHx1":
+                feeds[item] = {item}
+            else:
+                out = next(net for pin, net in self.pins[item].items() if pin in OUTPUT_PINS)
+                feeds[item] = walk(out, {item})
+        return feeds
 
 
 def command_assign(args):
@@ -879,44 +1117,14 @@ def command_assign(args):
     nodes = cone["nodes"]
     mapped = Netlist(f"{args.dir}/mapped.v")
     layout = read_layout(args.layout)
-    spares, ties = free_spares(layout)
+    spares, ties = free_spares(layout, args.held_layers)
     if not spares:
         fail(f"{args.layout} holds no free spare cell")
+    units = layout.units
+    grid = Grid(layout, args.lef_file)
 
-    # nets of the mapped patch: ports are the layout's nets, inner nets are new
-    alias = {}
-    for left, right in mapped.assigns:
-        alias[left] = right
-
-    def port_net(name):
-        while name in alias:
-            name = alias[name]
-        return name
-
-    layout_net = {}
-    places = {}
-    for index, node in enumerate(nodes):
-        if node["kind"] == "leaf":
-            layout_net[f"cut_{index}"] = node["net"]
-            places[f"cut_{index}"] = layout.place(node["point"])
-
-    # the new registers take the nearest free spare flop to their cone's cut points
-    edits = []
-    register_spares = {}
-    for index, node in enumerate(nodes):
-        if node["kind"] != "register":
-            continue
-        points = [places[name] for name in places]
-        centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        spare = nearest(spares["SDFHx1"], layout, centre)
-        spares["SDFHx1"].remove(spare)
-        register_spares[index] = spare
-        net = layout.instances[spare].pins[node["pin"]]
-        layout_net[f"reg_{index}"] = net
-        places[f"reg_{index}"] = layout.places[spare]
-
-    # sinks: the changed registers' data pins
-    sink_pins = {}
+    # the changed registers' data pins
+    sinks = {}
     for sink in cone["sinks"]:
         if sink.get("new"):
             continue
@@ -924,98 +1132,343 @@ def command_assign(args):
         register = next((name for name in layout.instances if register_key(name) == key), None)
         if register is None:
             fail(f"register {key} is not in the layout")
-        sink_pins[f"sink_{sink['node']}"] = (register, "D")
-        places[f"sink_{sink['node']}"] = layout.places[register]
-    for index, spare in register_spares.items():
-        sink_pins[f"d_{index}"] = (spare, "D")
-        places[f"d_{index}"] = layout.places[spare]
+        sinks[f"sink_{sink['node']}"] = (register, "D")
+    design = Design(mapped, nodes, sinks)
+    feeds = design.groups()
 
-    # cells of the mapped patch in order from the cut points, each placed at the mean of
-    # the places that it connects to, then given the nearest free spare of its type
-    cells = [inst for inst in mapped.instances.values()]
-    net_places = defaultdict(list)
-    for name, place in places.items():
-        net_places[port_net(name)].append(place)
-    position = {}
-    for _ in range(50):
-        for cell in cells:
-            points = []
-            for pin, net in cell.pins.items():
-                points += net_places.get(port_net(net), [])
-                for other in cells:
-                    if other is not cell and other.name in position and port_net(net) in map(port_net, other.pins.values()):
-                        points.append(position[other.name])
-            if points:
-                position[cell.name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-    taken = {}
-    for cell in sorted(cells, key=lambda c: c.name):
-        kind = spare_kind(cell.master)
-        if kind in ("TIEHIx1", "TIELOx1"):
+    # groups: items joined through the registers that they feed, each anchored at
+    # its fixed registers or else at the cone's own cut points
+    parent = {}
+
+    def find(name):
+        parent.setdefault(name, name)
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    for item, registers in feeds.items():
+        for register in registers:
+            parent[find(item)] = find(register)
+    group = {item: find(item) for item in design.kind}
+
+    fixed = defaultdict(list)
+    for register, _ in sinks.values():
+        fixed[find(register)].append(layout.places[register])
+    anchors = {name: centre(points) for name, points in fixed.items()}
+    # a group without a fixed register, such as a new register's data cone, is anchored
+    # at the cut points that it must read from one net, since the others can move
+    loose = defaultdict(lambda: ([], []))
+    for index, options in design.leaves.items():
+        for load in design.loads.get(f"cut_{index}", []):
+            found = group[load[1]] if load[0] == "item" else find(load[1])
+            if found not in fixed:
+                point = layout.place(nodes[index]["point"])
+                loose[found][0 if len(options) == 1 else 1].append(point)
+    for name, (single, many) in loose.items():
+        anchors[name] = centre(single or many)
+
+    # pins of the layout nets that the leaves can tap, and the start layout's slack at
+    # their drivers
+    wanted = {net for options in design.leaves.values() for _, net in options}
+    net_pins = defaultdict(list)
+    for name, instance in layout.instances.items():
+        place = layout.places.get(name)
+        if place is None:
             continue
-        if kind not in SPARE_KINDS:
-            fail(f"{cell.master} is no spare type")
-        spare = nearest(spares.get(kind, []), layout, position.get(cell.name, (0, 0)))
-        if spare is None:
-            fail(f"no free {kind} spare is left")
-        spares[kind].remove(spare)
-        taken[cell.name] = spare
-
-    arrivals = {}
+        for pin, net in instance.pins.items():
+            if net in wanted:
+                net_pins[net].append(place)
+    for name, place in layout.pin_places.items():
+        if name in wanted:
+            net_pins[name].append(place)
+    slack = {}
+    arrival = {}
     if args.arrivals:
         for line in open(args.arrivals):
-            name, value, slack = line.rstrip("\n").split("\t")
-            arrivals[name.replace("\\", "")] = (float(value), float(slack))
-    starts = {}
-    for index, node in enumerate(nodes):
-        if node["kind"] == "leaf":
-            point = node["point"]
-            starts[f"cut_{index}"] = point[1] if point[0] == "port" else f"{point[1]}/{point[2]}"
-    sink_registers = {name: instance for name, (instance, _) in sink_pins.items()}
-    before, after = draw_together(taken, register_spares, cells, places, spares, layout, port_net,
-                                  arrivals, starts, sink_registers, args.period)
-    for index, spare in register_spares.items():
-        layout_net[f"reg_{index}"] = layout.instances[spare].pins[nodes[index]["pin"]]
-        places[f"reg_{index}"] = layout.places[spare]
-        sink_pins[f"d_{index}"] = (spare, "D")
-        places[f"d_{index}"] = layout.places[spare]
+            name, late, value = line.rstrip("\n").split("\t")
+            slack[name.replace("\\", "")] = float(value)
+            arrival[name.replace("\\", "")] = float(late)
 
-    # the edits: new nets for the inner nets, spare inputs moved off their ties
+    def driver_name(point):
+        return point[1] if point[0] == "port" else f"{point[1]}/{point[2]}"
+
+    # places: fixed ones, the spares taken, and the taps chosen per leaf and group
+    taken = {}
+
+    def where(terminal):
+        if terminal[0] == "fixed":
+            return layout.places[terminal[1]]
+        if terminal[0] == "tap":
+            return taps[(terminal[1], terminal[2])][1]
+        spare = taken.get(terminal[1])
+        return layout.places[spare] if spare else None
+
+    taps = {}
+
+    def choose_tap(index, target):
+        best = None
+        for point, net in design.leaves[index]:
+            points = net_pins.get(net)
+            if not points:
+                continue
+            tap = min(points, key=lambda p: grid.distance(target, p))
+            cost = WIRE_PS_PER_UM * grid.distance(target, tap) / units + arrival.get(driver_name(point), 0.0)
+            if slack.get(driver_name(point), 1e6) < TAP_SLACK:
+                cost += 1e4
+            if best is None or cost < best[0]:
+                best = (cost, net, tap, arrival.get(driver_name(point), 0.0))
+        if best is None:
+            fail(f"leaf cut_{index} has no net with pins in the layout")
+        return best[1], best[2], best[3]
+
+    def leaf_groups(index):
+        return {group[load[1]] if load[0] == "item" else find(load[1])
+                for load in design.loads.get(f"cut_{index}", [])}
+
+    def late(net, found, memo):
+        """estimated arrival of a net of the patch at SS, in ps"""
+        if (net, found) in memo:
+            return memo[(net, found)]
+        memo[(net, found)] = 0.0
+        driver = design.driver[net]
+        if driver[0] == "leaf":
+            value = taps[(driver[1], found)][2] if (driver[1], found) in taps else 0.0
+        elif design.kind[driver[1]] == "SDFHx1":
+            spare = taken.get(driver[1])
+            value = arrival.get(f"{spare}/QN", 0.0) if spare else 0.0
+        else:
+            inputs = [other for pin, other in design.pins[driver[1]].items()
+                      if pin not in OUTPUT_PINS and other not in design.constant]
+            value = max((late(other, group[driver[1]], memo) for other in inputs), default=0.0) + GATE_PS
+        memo[(net, found)] = value
+        return value
+
+    def neighbours(item, weights=None, settled=False):
+        """places of the terminals that share a net with an item, within its group, and
+        the weight of each net; settled leaves out taps that can still move to another
+        net of the same function"""
+        points = []
+        memo = {}
+        for pin, net in design.pins[item].items():
+            if net in design.constant:
+                continue
+            weight = 1.0 + max(0.0, late(net, group[item], memo) - LATE_PS) / WEIGHT_PS
+            terminals = list(design.loads.get(net, []))
+            driver = design.driver.get(net)
+            if driver and driver[0] == "item":
+                terminals.append(("item", driver[1], driver[2]))
+            elif driver:
+                terminals.append(("tap", driver[1], group[item]))
+            for terminal in terminals:
+                if terminal[0] == "item" and terminal[1] == item:
+                    continue
+                if terminal[0] == "item" and group[terminal[1]] != group[item]:
+                    continue
+                if terminal[0] == "tap" and (terminal[1], terminal[2]) not in taps:
+                    continue
+                if terminal[0] == "tap" and settled and len(design.leaves[terminal[1]]) > 1:
+                    continue
+                point = where(terminal)
+                if point is not None:
+                    points.append(point)
+                    if weights is not None:
+                        weights.append(weight)
+        return points
+
+    for index in design.leaves:
+        for found in leaf_groups(index):
+            taps[(index, found)] = choose_tap(index, anchors[found])
+
+    variant = {}
+
+    def pick(item, points, weights=None):
+        """the free spare that can serve as the item with the least weighted wire to the
+        points, its own type first"""
+        kind = design.kind[item]
+        fields = [grid.field(point) for point in points]
+        weights = weights or [1.0] * len(points)
+        best = None
+        for other, pins, tied in [(kind, None, {})] + SUBSTITUTES.get(kind, []):
+            for spare in spares.get(other, []):
+                cell = grid.cell(layout.places[spare])
+                lengths = [field[cell] for field in fields]
+                cost = (sum(w * length for w, length in zip(weights, lengths)) + max(lengths)) * grid.step / units
+                cost += SUBSTITUTE_PENALTY if pins else 0
+                if best is None or cost < best[0]:
+                    best = (cost, other, spare, pins, tied)
+        if best is None:
+            fail(f"no free {kind} spare is left")
+        _, other, spare, pins, tied = best
+        spares[other].remove(spare)
+        variant[item] = (pins, tied)
+        return spare
+
+    def release(item):
+        spare = taken.pop(item)
+        spares[spare_kind(layout.instances[spare].master)].append(spare)
+
+    # cells nearest the fixed pins first, each on the spare with the least wire to what
+    # is already placed
+    items = sorted(design.kind)
+    for _ in range(len(items)):
+        waiting = [item for item in items if item not in taken]
+        if not waiting:
+            break
+        scored = [(len(neighbours(item, settled=True)), item) for item in waiting]
+        _, item = max(scored)
+        weights = []
+        points = neighbours(item, weights, settled=True)
+        if not points:
+            points, weights = [anchors[group[item]]], [1.0]
+        taken[item] = pick(item, points, weights)
+
+    # then each in turn again against all its neighbours, the taps moved to the cells
+    # that read them
+    for _ in range(4):
+        for (index, found) in list(taps):
+            readers = [where(load) for load in design.loads.get(f"cut_{index}", [])
+                       if load[0] == "item" and group[load[1]] == found]
+            if readers:
+                middle = min(readers, key=lambda p: sum(grid.distance(p, q) for q in readers))
+                taps[(index, found)] = choose_tap(index, middle)
+        moved = 0
+        for item in items:
+            weights = []
+            points = neighbours(item, weights)
+            if not points:
+                continue
+            before = taken[item]
+            release(item)
+            taken[item] = pick(item, points, weights)
+            moved += taken[item] != before
+        if not moved:
+            break
+
+    def load_group(load):
+        if load[0] == "item":
+            return design.repeated_tap.get(load[1], group[load[1]])
+        return find(load[1])
+
+    # repeaters: loads beyond a driver's reach hang on a chain of BUFx2 spares toward
+    # them, the first within the driver's reach
+    repeaters = []
+    chains = []
+    new_loads = {}
+    for net in sorted(design.loads):
+        if net in design.constant:
+            continue
+        driver = design.driver[net]
+        if driver[0] == "leaf":
+            starts = [(("tap", driver[1], found), found) for found in leaf_groups(driver[1])]
+        else:
+            starts = [(("item", driver[1]), None)]
+        for start, found in starts:
+            loads = [load for load in design.loads[net] if found is None or load_group(load) == found]
+            origin = where(start)
+            far = [load for load in loads if grid.distance(origin, where(load)) / units > WEAK_REACH]
+            if not far:
+                continue
+            ends = [where(load) for load in far]
+            target = min(ends, key=lambda p: sum(grid.distance(p, q) for q in ends))
+            current, reach = origin, WEAK_REACH
+            chain = []
+            while grid.distance(current, target) / units > reach and len(chain) < MAX_REPEATERS:
+                walked = 0
+                ideal = target
+                previous = current
+                for point in grid.path(current, target):
+                    walked += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+                    previous = point
+                    if walked >= 0.8 * reach * units:
+                        ideal = point
+                        break
+                field = grid.field(ideal)
+                free = spares.get(BUFFER, [])
+                if not free:
+                    fail("no free BUFx2 spare is left for a repeater")
+                spare = min(free, key=lambda name: field[grid.cell(layout.places[name])])
+                # a repeater that lands beside the loads only adds a stage
+                if grid.distance(layout.places[spare], target) < 0.15 * grid.distance(current, target):
+                    break
+                spares[BUFFER].remove(spare)
+                name = f"repeater_{len(repeaters)}"
+                chain.append(name)
+                repeaters.append(name)
+                taken[name] = spare
+                variant[name] = (None, {})
+                design.kind[name] = BUFFER
+                group[name] = group[far[0][1]] if far[0][0] == "item" else find(far[0][1])
+                current, reach = layout.places[spare], BUFFER_REACH
+            if not chain:
+                continue
+            chains.append((net, origin, [taken[name] for name in chain], target))
+            # the chain's nets: the first input on the original net, each output a new net
+            input_net = net
+            for position, name in enumerate(chain):
+                output_net = f"{net}__{name}"
+                design.pins[name] = {"A": input_net, "Y": output_net}
+                design.driver[output_net] = ("item", name, "Y")
+                new_loads.setdefault(input_net, []).append(("item", name, "A"))
+                input_net = output_net
+            for load in far:
+                design.loads[net].remove(load)
+                new_loads.setdefault(input_net, []).append(load)
+                if load[0] == "item":
+                    design.pins[load[1]][load[2]] = input_net
+            if found is not None:
+                design.repeated_tap[chain[0]] = found
+    for net, loads in new_loads.items():
+        design.loads[net].extend(loads)
+
+    # nets: a leaf's loads take the net tapped for their group, a flop's output keeps
+    # the spare's own net, every other net is new
     new_nets = {}
-    def net_of(net):
-        net = port_net(net)
-        if net in layout_net:
-            return layout_net[net]
-        if net in CONSTANTS:
-            return net
+    register_spares = {index: taken[name] for index, name in design.flops.items()}
+
+    def net_name(net, item_group):
+        driver = design.driver[net]
+        if driver[0] == "leaf":
+            return taps[(driver[1], item_group)][0]
+        if driver[1] in design.flops.values():
+            return layout.instances[taken[driver[1]]].pins[driver[2]]
         if net not in new_nets:
             new_nets[net] = f"{args.prefix}_{len(new_nets)}"
         return new_nets[net]
 
-    constants = {}
-    for cell in cells:
-        kind = spare_kind(cell.master)
-        if kind in ("TIEHIx1", "TIELOx1"):
-            pin, net = next(iter(cell.pins.items()))
-            constants[port_net(net)] = "tiehi" if kind == "TIEHIx1" else "tielo"
-    for cell in cells:
-        if cell.name not in taken:
-            continue
-        spare = taken[cell.name]
-        group = spare.split("_")[1]
-        for pin, net in sorted(cell.pins.items()):
-            if port_net(net) in constants:
-                target = ties[(group, constants[port_net(net)])]
+    edits = []
+
+    def edit(direction, instance, pin, net):
+        if layout.instances[instance].pins.get(pin) != net:
+            edits.append((direction, instance, pin, net))
+
+    for item in items + repeaters:
+        spare = taken[item]
+        spare_group = spare.split("_")[1]
+        pins, tied = variant.get(item, (None, {}))
+        for pin, net in sorted(design.pins[item].items()):
+            physical = pins[pin] if pins else pin
+            if net in design.constant:
+                edit("input", spare, physical, ties[(spare_group, design.constant[net])])
+            elif pin in OUTPUT_PINS:
+                if item in design.flops.values():
+                    continue
+                edit("output", spare, physical, net_name(net, None))
             else:
-                target = net_of(net)
-            if pin in OUTPUT_PINS:
-                edits.append(("output", spare, pin, target))
-            else:
-                edits.append(("input", spare, pin, target))
-    for port, (instance, pin) in sorted(sink_pins.items()):
-        net = port_net(port)
-        if net in constants:
-            fail(f"{port} is constant")
-        edits.append(("input", instance, pin, net_of(net)))
+                edit("input", spare, physical, net_name(net, load_group(("item", item, pin))))
+        for pin, tie in sorted(tied.items()):
+            edit("input", spare, pin, ties[(spare_group, tie)])
+    for net, loads in sorted(design.loads.items()):
+        for load in loads:
+            if load[0] == "fixed":
+                edit("input", load[1], load[2], net_name(net, load_group(load)))
+
+    with open(f"{args.dir}/spares.tsv", "w") as out:
+        for item in items + repeaters:
+            x, y = layout.places[taken[item]]
+            pins = variant.get(item, (None, {}))[0] or {}
+            nets = " ".join(f"{pins.get(pin, pin)}={net}" for pin, net in sorted(design.pins[item].items()))
+            out.write(f"{taken[item]}\t{design.kind[item]}\t{x / units:.1f}\t{y / units:.1f}\t{group[item]}\t{nets}\n")
 
     with open(f"{args.dir}/edits.tsv", "w") as out:
         for name in sorted(new_nets.values()):
@@ -1023,162 +1476,48 @@ def command_assign(args):
         for edit in edits:
             out.write("\t".join(edit) + "\n")
 
+    # estimated wire of each driver to its farthest load, against its reach
+    longest = []
+    for net, loads in design.loads.items():
+        if net in design.constant or not loads:
+            continue
+        driver = design.driver[net]
+        if driver[0] == "leaf":
+            origins = {found: where(("tap", driver[1], found)) for found in leaf_groups(driver[1])}
+        else:
+            origins = {None: where(("item", driver[1]))}
+        for load in loads:
+            found = load_group(load) if driver[0] == "leaf" else None
+            origin = origins.get(found) or next(iter(origins.values()))
+            reach = BUFFER_REACH if driver[0] == "item" and design.kind[driver[1]] == BUFFER else WEAK_REACH
+            longest.append((grid.distance(origin, where(load)) / units, reach, net))
+
     counts = defaultdict(int)
-    for spare in list(taken.values()) + list(register_spares.values()):
+    for item, spare in taken.items():
         counts[spare_kind(layout.instances[spare].master)] += 1
     report = [f"spares taken: {sum(counts.values())}"]
     report += [f"  {kind:8s} {count:3d}  ({len(spares.get(kind, []))} left)" for kind, count in sorted(counts.items())]
+    report.append(f"repeaters: {len(repeaters)}")
+    for net, origin, chain, target in chains:
+        steps = [origin] + [layout.places[spare] for spare in chain] + [target]
+        lengths = " ".join(f"{grid.distance(a, b) / units:.0f}" for a, b in zip(steps, steps[1:]))
+        report.append(f"  {net}: {' '.join(chain)}, segments {lengths} um")
     report.append(f"new nets: {len(new_nets)}, pins moved: {len(edits)}")
-    longest = 0
-    for cell_name, spare in taken.items():
-        if cell_name in position:
-            x, y = layout.places[spare]
-            px, py = position[cell_name]
-            longest = max(longest, abs(x - px) + abs(y - py))
-    report.append(f"farthest spare from its ideal place: {longest / layout.units:.1f} um")
-    report.append(f"patch nets, half perimeter: {before[1] / layout.units:.0f} um nearest, "
-                  f"{after[1] / layout.units:.0f} um drawn together")
-    if arrivals:
-        report.append(f"latest estimated arrival against the clock: {before[0]:.0f} ps nearest, "
-                      f"{after[0]:.0f} ps drawn together (setup and uncertainty aside)")
+    for index in sorted(design.leaves):
+        for (leaf, found), (net, tap, _) in sorted(taps.items()):
+            if leaf == index:
+                report.append(f"  cut_{index} taps {net} at ({tap[0] / units:.1f}, {tap[1] / units:.1f}) um")
+    worst = max(longest, key=lambda item: item[0] / item[1])
+    report.append(f"longest wire against its driver's reach: {worst[0]:.1f} of {worst[1]:.0f} um ({worst[2]})")
+    over = [item for item in longest if item[0] > item[1] + 20]
     with open(f"{args.dir}/assign.rpt", "w") as out:
         out.write("\n".join(report) + "\n")
     print("\n".join(report))
+    if over:
+        fail(f"{len(over)} loads lie more than 20 um beyond their driver's reach, such as net {over[0][2]} at {over[0][0]:.0f} um")
 
     if args.patched:
         verify(args, layout, edits, new_nets, register_spares, nodes)
-
-
-# delay of a spare gate and of its wire per um of half perimeter at SS, in ps. The
-# wire figure is a long net's on an x1 driver, slew into the next gate included.
-GATE_DELAY = 25.0
-WIRE_DELAY = 4.0
-
-
-def draw_together(taken, register_spares, cells, places, spares, layout, port_net, arrivals, starts, sinks, period):
-    """The nearest spare to each cell's ideal place leaves the patch spread out, since
-    a group holds one or two of each type. Each cell moves in turn to the free spare
-    of its type, or swaps with the cell of its type, that most improves the patch:
-    first the latest estimated arrival at its sinks against their clocks, then the
-    length of its nets. Returns the worst estimated slack and the length, before and
-    after."""
-    items = dict(taken)
-    kinds = {name: spare_kind(layout.instances[spare].master) for name, spare in taken.items()}
-    for index, spare in register_spares.items():
-        items[f"flop_{index}"] = spare
-        kinds[f"flop_{index}"] = "SDFHx1"
-    constant = set()
-    for cell in cells:
-        if spare_kind(cell.master) in ("TIEHIx1", "TIELOx1"):
-            constant.update(port_net(net) for net in cell.pins.values())
-
-    # terminals of each net, and the arrival where the patch starts
-    fixed = defaultdict(list)
-    movable = defaultdict(set)
-    start = {}
-    slacks = {}
-    for name, place in places.items():
-        match = re.match(r"(reg|d)_(\d+)$", name)
-        if match:
-            movable[port_net(name)].add(f"flop_{match.group(2)}")
-        else:
-            fixed[port_net(name)].append(place)
-        if name in starts:
-            start[port_net(name)] = arrivals.get(starts[name], (0.0, None))[0]
-            slacks[port_net(name)] = arrivals.get(starts[name], (0.0, None))[1]
-    drivers = {}
-    for cell in cells:
-        if cell.name not in items:
-            continue
-        for pin, net in cell.pins.items():
-            net = port_net(net)
-            if net in constant:
-                continue
-            movable[net].add(cell.name)
-            if pin in OUTPUT_PINS:
-                drivers[net] = cell
-    item_nets = defaultdict(set)
-    for net, names in movable.items():
-        for name in names:
-            item_nets[name].add(net)
-
-    def length(net):
-        points = fixed[net] + [layout.places[items[name]] for name in movable[net]]
-        if len(points) < 2:
-            return 0
-        xs = [point[0] for point in points]
-        ys = [point[1] for point in points]
-        return max(xs) - min(xs) + max(ys) - min(ys)
-
-    def arrival(net, memo):
-        if net in memo:
-            return memo[net]
-        wire = WIRE_DELAY * length(net) / layout.units
-        match = re.match(r"reg_(\d+)$", net)
-        if match:
-            value = arrivals.get(f"{items['flop_' + match.group(1)]}/QN", (0.0, None))[0] + wire
-        elif net in drivers:
-            cell = drivers[net]
-            inputs = [port_net(n) for p, n in cell.pins.items() if p not in OUTPUT_PINS]
-            value = max((arrival(n, memo) for n in inputs if n not in constant), default=0.0) + GATE_DELAY + wire
-        else:
-            value = start.get(net, 0.0) + wire
-        memo[net] = value
-        return value
-
-    def worst():
-        memo = {}
-        slack = None
-        for name, register in sinks.items():
-            match = re.match(r"d_(\d+)$", name)
-            clock = f"{items['flop_' + match.group(1)]}/CLK" if match else f"{register}/CLK"
-            value = arrivals.get(clock, (0.0, None))[0] + period - arrival(port_net(name), memo)
-            slack = value if slack is None else min(slack, value)
-        # a branch added to a net that the layout drives slows its own paths as well
-        for net, margin in slacks.items():
-            if margin is not None:
-                slack = min(slack, margin - WIRE_DELAY * length(net) / layout.units)
-        return slack
-
-    def cost():
-        total = sum(length(net) for net in movable)
-        return (-worst() if arrivals else 0.0, total)
-
-    first = (worst() if arrivals else None, sum(length(net) for net in movable))
-    best_cost = cost()
-    for _ in range(50):
-        moved = False
-        for name in sorted(items):
-            kind = kinds[name]
-            current = items[name]
-            best = current
-            for spare in spares.get(kind, []):
-                items[name] = spare
-                candidate = cost()
-                if candidate < best_cost:
-                    best, best_cost = spare, candidate
-            items[name] = best
-            if best != current:
-                spares[kind].remove(best)
-                spares[kind].append(current)
-                moved = True
-            for other in sorted(items):
-                if other == name or kinds[other] != kind:
-                    continue
-                items[name], items[other] = items[other], items[name]
-                candidate = cost()
-                if candidate < best_cost:
-                    best_cost = candidate
-                    moved = True
-                else:
-                    items[name], items[other] = items[other], items[name]
-        if not moved:
-            break
-    for name in taken:
-        taken[name] = items[name]
-    for index in register_spares:
-        register_spares[index] = items[f"flop_{index}"]
-    return first, (worst() if arrivals else None, sum(length(net) for net in movable))
 
 
 def nearest(names, layout, centre):
@@ -1339,8 +1678,9 @@ def main():
     assign.add_argument("--dir", required=True, help="folder of cone.json and mapped.v")
     assign.add_argument("--layout", required=True, help="DEF of the routed layout")
     assign.add_argument("--prefix", default="eco_net")
+    assign.add_argument("--held-layers", nargs="*", default=[], help="layers that the change must leave as they are")
+    assign.add_argument("--lef-file", action="append", default=[], help="LEF of the macros, for their sizes")
     assign.add_argument("--arrivals", help="latest arrival and setup slack at the pins of points.txt, in ps")
-    assign.add_argument("--period", type=float, default=740.7, help="clock period in ps")
     assign.add_argument("--patched", help="patched netlist, to check the edited layout against")
     assign.add_argument("--lib", action="append", default=[])
     assign.add_argument("--inserted", action="append", default=[],
