@@ -11,9 +11,9 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
   read_lef $platform/lef/$macro.lef
 }
 
-# timing of a layout at one corner, with its own extraction; the arrivals step also
-# lists the latest arrival and the setup slack at the pins that the patch starts
-# from and ends at
+# timing of a layout at one corner on the parasitics that sign-off extracts; the
+# arrivals step also lists the latest arrival and the setup slack at the pins that
+# the patch starts from and ends at
 if { $::env(ECO_STEP) in {timing arrivals} } {
   set corner $::env(CORNER)
   foreach vt {LVT SLVT} {
@@ -30,11 +30,10 @@ if { $::env(ECO_STEP) in {timing arrivals} } {
   read_def $::env(LAYOUT_DEF)
   eval $::env(TIMER_SETUP)
 
-  source $platform/setRC.tcl
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # parasitics as sign-off extracts them
+  source [file join [file dirname [info script]] extract.tcl]
   set label $::env(ECO_LABEL)
-  write_spef $out/${label}_$corner.spef
+  extract_layout $::env(LAYOUT_DEF) $out/${label}_$corner.spef $out/${label}_${corner}_extract.log
 
   set ::clock_tree_built 1
   read_sdc $::env(FUNC_SDC)

@@ -8,7 +8,6 @@ ECO1_ROUTE := $(ECO1_DIR)/route
 ECO1_LAYOUT := $(ECO1_DIR)/layout
 ECO1_PLATFORM := $(BUILD)/platform/asap7_7m
 ECO1_HELD_LAYERS := M6 M7
-ECO1_PERIOD_PS := 740.7
 
 # SS views for the random simulation of the netlists; only the cell functions count
 ECO1_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -31,13 +30,14 @@ $(ECO1_PATCH)/patch.v $(ECO1_PATCH)/cone.json $(ECO1_PATCH)/points.txt &: $(ECO1
 	python3 scripts/eco_patch.py cone --frozen $(ECO1_FROZEN_NETLIST) --patched $(ECO1_SYNTH)/$(TOP).v \
 	  --layout $(ECO1_START) $(addprefix --lib ,$(ECO1_LIBS)) --held-layers $(ECO1_HELD_LAYERS) --out $(ECO1_PATCH)
 
-# each cell of the mapped patch goes to a free spare of its type, chosen by the
-# arrivals of the start layout, and the edited layout is simulated against the
+# each gate of the mapped patch goes to a free spare by what it connects to, group by
+# group, with BUFx2 repeaters on long nets; the edited layout is simulated against the
 # patched netlist
-$(ECO1_PATCH)/edits.tsv: $(ECO1_PATCH)/mapped.v $(ECO1_PATCH)/cone.json $(ECO1_PATCH)/arrivals.tsv
+$(ECO1_PATCH)/edits.tsv: $(ECO1_PATCH)/mapped.v $(ECO1_PATCH)/cone.json $(ECO1_PATCH)/arrivals.tsv scripts/eco_patch.py
 	@$(ECO1_INPUTS)
 	python3 scripts/eco_patch.py assign --dir $(ECO1_PATCH) --layout $(ECO1_START) --arrivals $(ECO1_PATCH)/arrivals.tsv \
-	  --period $(ECO1_PERIOD_PS) --patched $(ECO1_SYNTH)/$(TOP).v $(addprefix --lib ,$(ECO1_LIBS)) --inserted 'scan_out*'
+	  --held-layers $(ECO1_HELD_LAYERS) $(addprefix --lef-file ,$(wildcard $(ECO1_PLATFORM)/lef/fake*.lef)) \
+	  --patched $(ECO1_SYNTH)/$(TOP).v $(addprefix --lib ,$(ECO1_LIBS)) --inserted 'scan_out*'
 
 # the changed nets' new wiring in place of the old, every other net as it was
 $(ECO1_LAYOUT)/$(TOP).def: $(ECO1_ROUTE)/routed.def
