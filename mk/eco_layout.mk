@@ -48,3 +48,13 @@ $(ECO1_LAYOUT)/$(TOP).def: $(ECO1_ROUTE)/routed.def
 eco-layout: $(ECO1_LAYOUT)/$(TOP).def $(ECO1_LAYOUT)/$(TOP).gds
 	@cat $(ECO1_ROUTE)/summary.rpt
 	@head -2 $(ECO1_ROUTE)/layers.rpt
+
+# the layout picture of the change, with the spares taken and the changed nets drawn
+ECO1_PICTURE := $(ECO1_LAYOUT)/$(TOP)_eco.png
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO1_LAYOUT)/$(TOP).def
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$< PICTURE_OUT=$(ECO1_LAYOUT)/$(TOP)_units.png PICTURE_LARGE=
+	python3 scripts/eco_patch.py picture --svg $(ECO1_LAYOUT)/$(TOP)_units.svg --def $< \
+	  --nets $(ECO1_ROUTE)/changed_nets.txt --edits $(ECO1_PATCH)/edits.tsv --spares $(ECO1_PATCH)/spares.tsv --out $(ECO1_PICTURE)

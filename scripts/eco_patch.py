@@ -1657,6 +1657,85 @@ def command_splice(args):
         fail(f"{len(broken)} changed nets have wires on {' '.join(sorted(held))}, such as {broken[0]}")
 
 
+# picture
+
+def wire_paths(statement):
+    """the wire segments of a DEF net statement, as point pairs"""
+    segments = []
+    for part in re.split(r"\b(?:ROUTED|NEW)\b", statement)[1:]:
+        points = []
+        last = None
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", part.split("+")[0]):
+            if last is None and "*" in (x, y):
+                continue
+            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            points.append(point)
+            last = point
+        segments += list(zip(points, points[1:]))
+    return segments
+
+
+def command_picture(args):
+    """the taken spares and the changed nets' wiring drawn over the layout picture's SVG"""
+    sys.path.insert(0, str(__import__("pathlib").Path(__file__).parent))
+    import layout_picture
+
+    svg = open(args.svg).read()
+    match = re.search(r'<rect x="([\d.]+)" y="([\d.]+)" width="([\d.]+)" height="([\d.]+)"[^>]*stroke="#303030"', svg)
+    if not match:
+        fail(f"{args.svg} has no die outline")
+    left, top, width, height = (float(value) for value in match.groups())
+    layout_die = None
+    with open(args.def_file) as text:
+        for line in text:
+            found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line.strip())
+            if found:
+                layout_die = tuple(int(value) for value in found.groups())
+                break
+    x1, y1, x2, y2 = layout_die
+    scale = width / (x2 - x1)
+
+    def px(x):
+        return left + (x - x1) * scale
+
+    def py(y):
+        return top + (y2 - y) * scale
+
+    changed = set(open(args.nets).read().split())
+    new = {line.split("\t")[1].strip() for line in open(args.edits) if line.startswith("net\t")}
+    marks = []
+    counts = {"new": 0, "rerouted": 0}
+    for name, statement in net_statements(args.def_file):
+        if name not in changed:
+            continue
+        colour = "#d0021b" if name in new else "#f5a623"
+        counts["new" if name in new else "rerouted"] += 1
+        for a, b in wire_paths(statement):
+            marks.append(f'<line x1="{px(a[0]):.2f}" y1="{py(a[1]):.2f}" x2="{px(b[0]):.2f}" y2="{py(b[1]):.2f}" '
+                         f'stroke="{colour}" stroke-width="{args.width:.2f}" stroke-opacity="1" stroke-linecap="round"/>')
+    taken = 0
+    for line in open(args.spares):
+        fields = line.rstrip("\n").split("\t")
+        x, y = float(fields[2]) * 1000, float(fields[3]) * 1000
+        marks.append(f'<circle cx="{px(x):.2f}" cy="{py(y):.2f}" r="{2.5 * args.width:.2f}" fill="none" '
+                     f'stroke="#0047ab" stroke-width="{args.width:.2f}" stroke-opacity="1"/>')
+        taken += 1
+    legend = [("#d0021b", f"new net ({counts['new']})"), ("#f5a623", f"net routed again ({counts['rerouted']})"),
+              ("#0047ab", f"spare cell taken ({taken})")]
+    size = 10 * args.width / 1.2
+    x = left + width + 40 * args.width / 1.2
+    y = top + height - 4 * size
+    for colour, label in legend:
+        marks.append(f'<rect x="{x:.2f}" y="{y - size * 0.8:.2f}" width="{size:.2f}" height="{size * 0.8:.2f}" fill="{colour}"/>')
+        marks.append(f'<text x="{x + 1.5 * size:.2f}" y="{y:.2f}" font-family="DejaVu Sans" font-size="{size:.2f}" fill="#000000">{label}</text>')
+        y += 1.4 * size
+    out_svg = args.out.rsplit(".", 1)[0] + ".svg"
+    with open(out_svg, "w") as out:
+        out.write(svg.replace("</svg>", "\n".join(marks) + "\n</svg>"))
+    layout_picture.convert(out_svg, args.out)
+    print(f"wrote {args.out}: {counts['new']} new nets, {counts['rerouted']} routed again, {taken} spares")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1698,6 +1777,16 @@ def main():
     splice.add_argument("--report", required=True)
     splice.add_argument("--out", required=True)
     splice.set_defaults(run=command_splice)
+
+    picture = commands.add_parser("picture")
+    picture.add_argument("--svg", required=True, help="SVG of the layout picture")
+    picture.add_argument("--def", dest="def_file", required=True, help="DEF of the changed layout")
+    picture.add_argument("--nets", required=True, help="names of the changed nets")
+    picture.add_argument("--edits", required=True)
+    picture.add_argument("--spares", required=True, help="spares.tsv of the assignment")
+    picture.add_argument("--width", type=float, default=1.2, help="line width in pixels")
+    picture.add_argument("--out", required=True)
+    picture.set_defaults(run=command_picture)
 
     args = parser.parse_args()
     args.run(args)
