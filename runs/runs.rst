@@ -26,7 +26,7 @@ release-1.1 sign-off     +7.2         0            +6.0  \        0     59,124  
 extract-01  sign-off     -4.7         -0.005       +5.5  \        \     \         extraction-01.rst
 route-05    global route +5.4         0            +3.8  76       0     58,885    route-05.rst
 \           sign-off     +6.0         0            +6.8  \        \     \
-eco-01      sign-off     -307.6       -1.87        -4.7  \        0     \         eco-01.rst
+eco-01      sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -41,6 +41,6 @@ row is the ECO of release 1.1 run again with sign-off's extraction and margins o
 at global route, with the violations left by a single call of the detailed
 router as DRC, and the sign-off's slack check alone on its layout after the ECO.
 
-The eco-01 row is the draft metal-only change of release 1.3 on the routed
-layout of release 1.2, judged by the frozen, equiv, routing and slack checks
-alone.
+The eco-01 row is the metal-only change of release 1.3 on the routed layout
+of release 1.2 after its timing ECO, judged by the frozen, equiv, routing,
+slack, electrical and goals checks and by the patched bench at gate level.
