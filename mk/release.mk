@@ -1,6 +1,6 @@
-# release: the whole sign-off with the release bars, the hand-off views, the worst
-# paths of the signed-off layout, the router's timer against sign-off's on the same
-# parasitics, and the 8-lane RTL against the frozen RTL
+# release: the whole sign-off of both configurations with the release bars, the
+# hand-off views and the worst paths of both layouts, the router's timer against
+# sign-off's on the same parasitics, and the 8-lane RTL against the frozen RTL
 
 RELEASE_OUT := $(BUILD)/release
 RELEASE_PATHS := 5
@@ -17,7 +17,11 @@ release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(ECO1_DIR)/handoff HANDOFF_DEF=$(ECO1_LAYOUT)/$(TOP).def \
+	  HANDOFF_GDS=$(ECO1_LAYOUT)/$(TOP).gds || status=1; \
 	$(MAKE) --no-print-directory paths || status=1; \
+	$(MAKE) --no-print-directory paths RELEASE_OUT=$(ECO1_DIR)/release CHECKS_DEF=$(ECO1_LAYOUT)/$(TOP).def \
+	  RELEASE_PARASITICS=$(BUILD)/signoff/$(TOP)_eco1/parasitics || status=1; \
 	$(MAKE) --no-print-directory timer-correlation || status=1; \
 	$(MAKE) --no-print-directory equiv-frozen || status=1; \
 	exit $$status

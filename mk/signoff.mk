@@ -1,11 +1,18 @@
 # the whole sign-off: synthesis and layout from a clean build, the timing ECO
 # included, then the own measurements of the layout and every check of the command;
-# each runs whatever the others gave, and any failure fails the target
+# then the metal-only change of release 1.3 on that layout and its own configuration.
+# Each runs whatever the others gave, and any failure fails the target.
 
 SIGNOFF_REPORTS = $(BUILD)/flow/reports/asap7/$(TOP)
 
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-eco1
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-base:
 	$(MAKE) --no-print-directory synth final eco layout
 	@status=0; \
 	python3 scripts/check_route.py --timing $(SIGNOFF_REPORTS)/eco/6_finish.rpt \
@@ -13,4 +20,11 @@ signoff:
 	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(BUILD)/layout/$(TOP).gds || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	exit $$status
+
+signoff-eco1:
+	$(MAKE) --no-print-directory eco-layout
+	@status=0; \
+	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(ECO1_LAYOUT)/$(TOP).gds || status=1; \
+	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_eco1 || status=1; \
 	exit $$status
