@@ -1,4 +1,5 @@
-# continuous integration: function checks, the flow at full size as far as it goes,
+# continuous integration: function checks (with the patched bench of release 1.3
+# on its patched RTL), the flow at full size as far as it goes,
 # the own measurements of its layout, the early sign-off on the placed layout and the
 # floorplan check
 
@@ -19,6 +20,8 @@ ci:
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	$(MAKE) --no-print-directory eco1-src
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-eco1-function
 
 # the flow at full size through routing and the timing ECO, the floorplan and scan
 # targets on the placed layout, and the router's violations and slack against the
