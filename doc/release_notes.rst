@@ -1,6 +1,126 @@
 Lazulite-EDM release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the function, RTL, outline, power grid and every limit of
+release 1.1 and adds spare cells to the base layers, so that a later fix can
+be made in the metal layers alone. The release run (runs/release-1.2.rst)
+rebuilt it from an empty build folder in a clean clone of commit edb9a55
+with ``make release``, and the sign-off command gave SIGNOFF PASS with the
+release bars (29 checks passed, none open). Its figures were recorded in runs/signoff.csv by a whole
+sign-off run of their own beforehand, because the command does not record in
+a release run. Release 1.1 rebuilds from commit 05db567 and release 1.0 from
+4ad63b1.
+
+What changed
+~~~~~~~~~~~~
+
+* 89 groups of spare cells (979 cells with their tie cells, 111.6 um2) are
+  placed by ``flow/spares.tcl`` before the clock tree is built, so the tree
+  clocks the spare flops. Each group holds a NAND2, a NOR2, an AOI22, an
+  OAI22, an XOR2, a BUFx2, two inverters and a scan flop, with a tie-high and
+  a tie-low cell that hold every input. The spare flops are on the ``clk``
+  scan chains (1,573 flops a chain). Every logic cell lies within 43.6 um of
+  a spare of each kind, against the plan's bound of 55 um, and ``make
+  checks`` holds the layout to the plan. The specification derives the plan
+  (section "Spare cells"), and the integration notes say how a metal-only fix
+  takes a spare.
+* The timing ECO times on parasitics that OpenROAD extracts with the
+  sign-off's settings. The router's own extraction read 9.9% more
+  capacitance than sign-off and the worst hold about 4 ps better (run
+  extraction-01), which the 13 ps hold margin of release 1.1 covered. The
+  margins are now 3 ps (setup) and 6 ps (hold), and the ECO repairs in rounds
+  until the extracted result has at least 1 ps of setup and hold. It added
+  161 hold buffers, against 1,172 in release 1.1.
+* The expert map's OA332 cells are placed with one free site on each side.
+  At the release floorplan the global route overflow fell from 383 to 76
+  tracks, and detailed routing closes in one call of the router, which the
+  route stage now demands (run route-05).
+* Timing models of the shift mode at SS and FF are handed off beside the
+  functional ones, and every model is read back against the layout's timing
+  at its mode and corner (port slacks within 1 ps).
+* The release aims stand in the sign-off configuration as goals: setup at SS
+  and hold at FF no worse than release 1.0, and a mean clock insertion of at
+  most 350 ps.
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================================== ================ ================
+Figure                                Release 1.1      Release 1.2
+===================================== ================ ================
+setup WNS, func, SS / TT / FF (ps)    +7.2 / +79.3 /   +14.2 / +84.1 /
+                                      +108.6           +114.7
+hold WNS, func, SS / TT / FF (ps)     +23.4 / +17.3 /  +7.7 / +8.1 /
+                                      +6.0             +3.7
+hold buffers                          4,012            3,980
+mean ``clk`` arrival at the port      309 / 239 / 202  307 / 242 / 209
+registers, SS / TT / FF (ps)
+port register skew (ps)               21.5             26.4
+clock-pin slew at TT (ps)             29.7             30.7
+placed cells, spares included         88,716           87,577
+spare cells with ties, area           none             979, 111.6 um2
+cell area (um2)                       14,987           14,986
+utilization                           68.0%            68.0%
+SLVT share of the cells               9.0%             4.5%
+power at SS in the workload (mW)      363.5            362.1
+clock tree power (mW)                 13.04            12.07
+static drop, VDD / VSS                2.48% / 2.80%    2.48% / 2.79%
+wire length (mm)                      1,456            1,387
+===================================== ================ ================
+
+The figures of release 1.2 are those of its release run and of the sign-off
+run that recorded them, which read the same layout.
+
+Checks of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ===================================
+Check                                        Result in run release-1.2
+============================================ ===================================
+sign-off, every check, release bars          SIGNOFF PASS, 29 checks, none open;
+                                             goals 9 of 9, record 20 of 20
+own measurements (``make checks``)           8 of 8 pass, among them 3,980 hold
+                                             buffers and the spare plan
+router violations and slack (route check)    pass, one router call
+no shape above M7 in the GDS                 pass
+hand-off views read back                     every view passes; the five timing
+                                             models within 0.71 ps of the
+                                             layout's port slacks
+router's timer against sign-off's            setup at SS within 0.51 ps, hold
+(``make timer-correlation``)                 at FF within 0.30 ps
+8-lane netlist against the frozen RTL        equivalent (exit 0)
+============================================ ===================================
+
+Known weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold at FF is +3.7 ps, 0.4 ps above the floor of release 1.0. The ECO's hold
+  repair stopped short of its 6 ps margin, as it did in release 1.1.
+* The spare gates are x1 cells. A fix whose logic lies far from the nearest
+  group needs the spare buffers as repeaters.
+* For outputs whose budgets count from a reference register the router's
+  timer reads 20 to 40 ps more pessimistically than sign-off, as in release
+  1.1. The ECO and the hand-off views now extract with OpenROAD, since the
+  router's extraction was seen to differ.
+* Under the shift constraints, OpenSTA times nothing at 1,094 ports whose
+  registers are clocked through a clock gate whose test enable ``scan_en``
+  holds open (such as ``scan_in[13]`` and ``link_tx_data``). The hand-off
+  read-back reports them as notes. They are timed in the functional mode.
+* Every figure that passes through an SRAM rests on typical-only macro views
+  and is an estimate, and the SPEF corners are one extraction. The VSS drop
+  margin is 0.21%. Three mutants are left as equivalent, and the bench holds
+  the design's assertions off for the first four clock edges. Lane counts
+  other than 8 are not laid out. The lane tables' pin edge is the slowest
+  place for the router (run route-05).
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Nothing is open on the sign-off's pending list (signoff/pending is empty).
+
 Release 1.1
 -----------
 

@@ -26,12 +26,15 @@ release-1.1 sign-off     +7.2         0            +6.0  \        0     59,124  
 extract-01  sign-off     -4.7         -0.005       +5.5  \        \     \         extraction-01.rst
 route-05    global route +5.4         0            +3.8  76       0     58,885    route-05.rst
 \           sign-off     +6.0         0            +6.8  \        \     \
+record-12   sign-off     +14.2        0            +3.7  \        0     59,123    release-1.2.rst
+release-1.2 sign-off     +14.2        0            +3.7  \        0     59,123    release-1.2.rst
 eco-01      sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
-``--record`` (route-04), as written by the sign-off command. A later full run
-must come within 2% of them, and the release run (release-1.1) did. The timer-corr row times the layout of
+``--record`` (record-12, ``make signoff SIGNOFF_FLAGS=--record`` on commit
+ee12299, SIGNOFF PASS), as written by the sign-off command. A later full run
+must come within 2% of them, and the release run (release-1.2) did. The timer-corr row times the layout of
 release-1.0 in both timers on sign-off's parasitics; the cts-01 row is the
 tree builder's trial of the SLVT tree on the placement of release 1.0, and
 the hold-01 row the global route of run v9 (hold after the flow's repair, at

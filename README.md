@@ -10,52 +10,69 @@ their original positions over AXI4, and tokens are released in order to the
 combine engine. The block is one flat level, `lazulite_edm`, in ASAP7 on a
 seven-layer stack (M1 to M7) at 1.35 GHz, with 46 SRAM macros.
 
-<img src="runs/release-1.1.png" width="240" alt="routed layout, run release-1.1">
+<img src="runs/release-1.2.png" width="420" alt="routed layout of release 1.2, cells coloured by unit, macro groups labelled, spare groups marked">
 
-**Release 1.1.** The full-size layout is **signed off**: `make release` on a
-clean clone of commit 05db567, from an empty build folder, gave SIGNOFF PASS
+**Release 1.2.** The full-size layout is **signed off**: `make release` on a
+clean clone of commit edb9a55, from an empty build folder, gave SIGNOFF PASS
 with the sign-off command's release bars, the project's own measurements
 passed, the router's timer agreed with sign-off's within 1 ps, and the
-hand-off views were written and read back (run release-1.1,
-runs/release-1.1.rst, which also lists the worst paths of each group). The
-figures below come from that run, whose layout is the one of run route-04,
-and are recorded in runs/signoff.csv. Release 1.1 keeps the function, RTL,
-outline, grid and limits of release 1.0 and has a new clock tree (mean
-insertion delay at SS 309 ps, 470 ps in 1.0), SRAM clocks that lead the
-registers by group, scan chains stitched in the tree's order and a hold
-repair that leaves 4,012 hold buffers (20,022 in 1.0). Release 1.0 still
-rebuilds from its own commit, 4ad63b1. The RTL is frozen at commit d1f9f61;
-the one later change, which added the lane counts 3, 5, 6 and 7, leaves the
-8-lane netlist byte-identical and is proved equal to the frozen RTL.
-doc/release_notes.rst lists what each release contains.
+hand-off views were written and read back (run release-1.2,
+runs/release-1.2.rst, which also lists the worst paths of each group). The
+figures below come from that run and are recorded in runs/signoff.csv by a
+whole sign-off of their own, since the command records in no release run.
+Release 1.2 keeps the function, RTL, outline, grid and limits of release 1.1
+and adds 89 groups of spare cells to the base layers (979 cells with their
+ties, 111.6 um2), so that a later fix can be made in the metal layers alone.
+Its timing ECO now times on the sign-off's parasitics, detailed routing
+closes in one call, and the hand-off has timing models of the shift mode.
+The picture shows the logic cells by unit, the macro groups and the spare
+groups (black marks).
+
+Release 1.1 rebuilds from commit 05db567 and release 1.0 from 4ad63b1. The
+RTL is frozen at commit d1f9f61; the one later change, which added the lane
+counts 3, 5, 6 and 7, leaves the 8-lane netlist byte-identical and is proved
+equal to the frozen RTL. doc/release_notes.rst lists what each release
+contains.
+
+**Release 1.3, in progress.** Revision 0x4C5A_0101 ignores a transmit credit
+that would raise the credit count above its depth and reports it in
+`ERROR[6]` (doc/interface.rst). It is made as a metal-only change on the
+routed layout of release 1.2: the RTL and bench changes are patches in eco/,
+and `make eco-layout` wires 43 spare cells and reroutes 90 nets on M1 to M5,
+with no cell added, removed, moved or resized and M6, M7 and V6 unchanged
+(run eco-01). Its own configuration, signoff/lazulite_edm_eco1.toml, passed
+the frozen, equivalence, routing, electrical, slack and gate-level checks
+with setup +14.2 ps at SS and hold +3.7 ps at FF. It is not yet released.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 1.35 GHz (740.7 ps) at SS | WNS +7.2 ps (func SS), +79.3 ps TT, +108.6 ps FF | release-1.1 |
-| hold | 8 ps uncertainty, SS and FF | WNS +23.4 ps SS, +17.3 ps TT, +6.0 ps FF | release-1.1 |
-| register port clock | 200 MHz | met | release-1.1 |
-| scan shift | 100 MHz, 16 chains | setup +457 ps at SS; 16 chains shift in simulation | release-1.1 |
-| cells | about 85,000 (estimate) | planned size 71,608 synthesized at `NUM_LANES` 8, the top of the range; 88,716 logic cells placed (104,799 in 1.0) | release-1.1 |
+| core clock, setup | 1.35 GHz (740.7 ps) at SS | WNS +14.2 ps (func SS), +84.1 ps TT, +114.7 ps FF | release-1.2 |
+| hold | 8 ps uncertainty, SS and FF | WNS +7.7 ps SS, +8.1 ps TT, +3.7 ps FF | release-1.2 |
+| register port clock | 200 MHz | met | release-1.2 |
+| scan shift | 100 MHz, 16 chains | setup +484 ps at SS; 16 chains shift in simulation | release-1.2 |
+| cells | about 85,000 (estimate) | planned size 71,608 synthesized at `NUM_LANES` 8, the top of the range; 87,577 cells placed, 979 of them spares and their ties (88,716 in 1.1) | release-1.2 |
 | lane counts | `NUM_LANES` 2 to 8 | bench passes at 2, 3, 5 and 8 lanes; 55,517 cells at 2 lanes (22.5% fewer, about 40% expected) | `make bench-lanes`, synthesis |
-| outline | 1.6:1 at 63% starting utilization; die 89,400 to 89,700 um2 | 233.1 x 372.9 um core (1.600:1), 63.0% starting, 68.0% final; die 237.384 x 377.19 um (89,539 um2) | release-1.1 |
-| SLVT share | at most 35% of cells | 9.0% of logic cells | release-1.1 |
-| grid share of M6, M7 tracks | at most 20%, 25% | 18.6%, 23.9% | release-1.1 |
-| static IR drop | at most 3% per rail | VDD 2.48%, VSS 2.80% | release-1.1 |
-| layers | M1 to M7, no shape on M8, M9 or their vias | signals on M2 to M7, no shape above M7, DRC and LVS pass | release-1.1 |
-| clock-pin slew at TT | at most 60 ps | 29.7 ps | release-1.1 |
-| port register skew | within 37.0 ps of the mean | 21.5 ps SS, 21.1 ps TT, 21.5 ps FF | release-1.1 |
-| clock insertion (release 1.1 aim) | mean at the `clk` port registers at most 350 ps at SS | 309 ps SS, 239 ps TT, 202 ps FF (470, 356, 291 in 1.0) | release-1.1 |
-| hold buffers (release 1.1 aim) | at most 6,000 | 4,012: 554 scan input, 2,684 flop D, 672 SRAM, 102 behind inputs (`make checks`) | release-1.1 |
-| timer agreement (release 1.1 aim) | router and sign-off within 1 ps on worst setup and hold | setup 0.41 ps apart at SS, hold 0.02 ps at FF (`make timer-correlation`) | release-1.1 |
+| outline | 1.6:1 at 63% starting utilization; die 89,400 to 89,700 um2 | 233.1 x 372.9 um core (1.600:1), 63.0% starting, 68.0% final; die 237.384 x 377.19 um (89,539 um2) | release-1.2 |
+| SLVT share | at most 35% of cells | 4.5% of cells | release-1.2 |
+| grid share of M6, M7 tracks | at most 20%, 25% | 18.6%, 23.9% | release-1.2 |
+| static IR drop | at most 3% per rail | VDD 2.48%, VSS 2.79% | release-1.2 |
+| layers | M1 to M7, no shape on M8, M9 or their vias | signals on M2 to M7, no shape above M7, DRC and LVS pass | release-1.2 |
+| clock-pin slew at TT | at most 60 ps | 30.7 ps | release-1.2 |
+| port register skew | within 37.0 ps of the mean | 26.4 ps (the sign-off's figure) | release-1.2 |
+| clock insertion (release 1.1 and 1.2 aim) | mean at the `clk` port registers at most 350 ps at SS | 307 ps SS, 242 ps TT, 209 ps FF (309, 239, 202 in 1.1) | release-1.2 |
+| hold buffers (release 1.1 and 1.2 aim) | at most 6,000 | 3,980: 55 scan input, 3,063 flop D, 722 SRAM, 140 behind inputs (`make checks`); 4,012 in 1.1 | release-1.2 |
+| timer agreement (release 1.1 and 1.2 aim) | router and sign-off within 1 ps on worst setup and hold | setup 0.51 ps apart at SS, hold 0.30 ps at FF (`make timer-correlation`) | release-1.2 |
 | count pass | at least 1000 tokens per kcycle | 1000 | bench workload |
 | transmit | at least 990 flits per kcycle | 1000 | bench workload |
 | receive | at least 990 beats per kcycle | 1000 | bench workload |
 | first-address latency | at most 280 cycles | 272 | bench workload |
+| setup and hold floors (release 1.2 aim) | setup WNS func SS at least +3.9 ps, hold WNS FF at least +3.3 ps (release 1.0) | +14.2 ps, +3.7 ps (sign-off goals) | release-1.2 |
+| spare cells (release 1.2 aim) | about 1% of the logic, a spare of each kind near every logic cell | 89 groups, 979 cells with ties (111.6 um2); every logic cell within 43.6 um of each kind, bound 55 um (`make checks`) | release-1.2 |
 
 The bench figures come from the sign-off command's bench check on the RTL.
-Power at SS in the workload is 363 mW, 312 mW of it the macros, whose views
+Power at SS in the workload is 362 mW, 312 mW of it the macros, whose views
 are typical only, so power, drop and every path through a macro are
 estimates. The sign-off charges each macro its Liberty power plus the fixed
 power of the specification, so the drop was judged at more macro power than
@@ -70,9 +87,11 @@ simulation, equivalence of the routed netlist, the seven-layer platform,
 floorplan, power grid, scan swap and stitching, clock tree, routing, the
 timing ECO, DRC and LVS, the own measurements, the hand-off views with plain
 constraints per mode and corner and the grid-share report, every lane count
-from 2 to 8 in simulation, release 1.0, and for release 1.1 the clock tree,
-the SRAM clock leads, the scan restitching after the tree, the hold repair and
-the agreement of the router's timer with sign-off's.
+from 2 to 8 in simulation, release 1.0, for release 1.1 the clock tree, the
+SRAM clock leads, the scan restitching after the tree, the hold repair and the
+agreement of the router's timer with sign-off's, and for release 1.2 the
+spare cells, the ECO's extraction, the single route call and the timing
+models of the shift mode. Open: the release run of release 1.3.
 
 RTL freeze: the RTL is frozen at commit d1f9f61. An RTL change from then on
 names its reason (a report, a review finding or a failing test) in its
@@ -83,14 +102,15 @@ flop loaded every cycle, an inverted capture of a withdrawn read after a
 port reset, and a map word's clock gate loaded half a cycle early); the
 bench holds the design's assertions off for the first four clock edges,
 because a two-state random start can show the reset synchronizer released.
-The ECO extracts the layout for itself and reads the worst hold about 6 ps
-better than sign-off, so it keeps a 13 ps hold margin. For outputs whose
+Hold at FF is +3.7 ps, 0.4 ps above the floor of release 1.0, because the
+ECO's hold repair stops short of its 6 ps margin. For outputs whose
 budgets count from a reference register the router's timer reads 20 to
 40 ps more pessimistically than sign-off (run timer-correlation); no output
 is near the worst slack. The SRAM clock leads reach their aims only to
-within about 20 ps, because the tree gives few arrivals near each macro. The
-clock tree draws 13.0 mW at SS against 12.3 mW in release 1.0, since its
-SLVT cells leak more. The VSS drop margin is 0.20%. Lane counts other than 8
+within about 20 ps, because the tree gives few arrivals near each macro.
+Under the shift constraints OpenSTA leaves 1,094 ports untimed whose
+registers sit behind a clock gate held open by `scan_en`; they are timed in
+the functional mode. The VSS drop margin is 0.21%. Lane counts other than 8
 are simulated and synthesized but not laid out, and at 2 lanes the block is
 22.5% smaller rather than the 40% that the statement of work expects.
 
@@ -107,6 +127,7 @@ are simulated and synthesized but not laid out, and at 2 lanes the block is
 | flow/ | platform, floorplan, pins, grid and scan scripts, flow settings |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | runs/ | the table of layout runs and their records |
+| eco/ | the release 1.3 change as patches on the frozen RTL, bench and model |
 | tools/ | everything that names the team's own tools; tools/README.rst says which tool runs each step |
 
 ## Building and testing
@@ -122,9 +143,13 @@ command's lock, design, bench, coverage and mutant checks, takes the full
 design through synthesis, placement, routing and the timing ECO, checks the
 floorplan and scan targets and the router's result against the pending list,
 runs the own measurements of the layout, runs the early sign-off on the
-placed layout, and proves the routed netlist equal to the RTL. `make signoff`
-rebuilds the layout from a clean build and runs the own measurements and the
-whole sign-off (about 45 minutes and 36 GB).
+placed layout, proves the routed netlist equal to the RTL, and runs the lock,
+design and bench checks of the release 1.3 configuration on its patched
+sources. `make signoff` rebuilds the layout from a clean build and runs the
+own measurements and the whole sign-off (about 45 minutes and 36 GB), then
+builds the metal-only change of release 1.3 on that layout and runs its own
+configuration. The figures of runs/signoff.csv are renewed with `make
+signoff SIGNOFF_FLAGS=--record`.
 
 | Target | Does |
 |---|---|
@@ -136,8 +161,11 @@ whole sign-off (about 45 minutes and 36 GB).
 | `make checks` | SLVT share, utilization, grid share per layer, clock arrival, scan shift, reset from unknown and hold buffers by class on the final layout |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, plain SDC per mode and corner and the grid-share report, each read back |
 | `make equiv` | equivalence of the newest layout netlist with the RTL |
-| `make signoff` | the whole sign-off |
-| `make release` | the whole sign-off with the release bars, the hand-off views, the worst paths, the timer comparison and the 8-lane netlist against the frozen RTL |
+| `make signoff` | the whole sign-off of release 1.2 and of the release 1.3 change |
+| `make eco1-bench`, `make eco1-synth` | the patched bench and synthesis of release 1.3 under build/eco |
+| `make eco-layout` | the metal-only change of release 1.3 on the release 1.2 layout |
+| `make picture` | the layout picture with cells coloured by unit |
+| `make release` | the whole sign-off of both configurations with the release bars, the hand-off views and worst paths of both layouts, the timer comparison and the 8-lane netlist against the frozen RTL |
 | `make paths` | the worst setup paths at SS and hold paths at FF by group |
 | `make timer-correlation` | worst setup at SS and hold at FF in the router's timer and in sign-off's, on sign-off's parasitics, within 1 ps |
 | `make clock-levels`, `make sram-clocks` | the clock tree level by level, and the clock lead and slacks of each SRAM group |
