@@ -17,3 +17,21 @@ lazulite_edm,setup_slack_ns,0.014198
 lazulite_edm,synth_cells,71608
 lazulite_edm,timed_endpoints,107878
 lazulite_edm,wire_length_um,1.38687e+06
+lazulite_edm_eco1,bench_count_tokens_per_kcycle,1000
+lazulite_edm_eco1,bench_cycles,38653
+lazulite_edm_eco1,bench_first_address_latency_cycles,272
+lazulite_edm_eco1,bench_rx_beats_per_kcycle,1000
+lazulite_edm_eco1,bench_tx_beats_per_kcycle,1000
+lazulite_edm_eco1,cell_area_um2,14985.9
+lazulite_edm_eco1,core_area_um2,86902.6
+lazulite_edm_eco1,die_area_um2,89538.9
+lazulite_edm_eco1,excepted_endpoints,372
+lazulite_edm_eco1,exceptions,16
+lazulite_edm_eco1,hold_slack_ns,0.00368
+lazulite_edm_eco1,max_delays_ns,15.7407
+lazulite_edm_eco1,period_ns,0.7407
+lazulite_edm_eco1,power_mw,362.127
+lazulite_edm_eco1,setup_slack_ns,0.014223
+lazulite_edm_eco1,synth_cells,71521
+lazulite_edm_eco1,timed_endpoints,107882
+lazulite_edm_eco1,wire_length_um,1.38881e+06
