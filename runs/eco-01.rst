@@ -187,6 +187,28 @@ run does not make. The six that it measures pass: the four cell counts at 0,
 The [frozen] figures of the check are cells_added 0, cells_removed 0,
 cells_resized 0 and cells_moved 0, with nets_rerouted 90. M6, M7 and V6 are unchanged.
 
+Whole sign-off
+--------------
+
+``make signoff-eco1 SIGNOFF_FLAGS=--record THREADS=8`` (run record-13, on
+commit b78a02e) built the same layout again from the release-1.2 layout of
+run record-12 (the DEF is byte-identical to the one above) and ran every
+check of the configuration. It recorded the figures of
+``lazulite_edm_eco1`` in runs/signoff.csv::
+
+  PASS  frozen       9 of 9 items passed, 195 s
+  PASS  slack        36 of 36 items passed, 284 s
+  PASS  gatesim      24 of 24 items passed, 1147 s
+  PASS  drc          3 of 3 items passed, 1730 s
+  PASS  goals        12 of 12 items passed, 0 s
+  SIGNOFF PASS lazulite_edm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The [frozen] figures are cells_added 0, cells_removed 0, cells_resized 0,
+cells_moved 0 and nets_rerouted 90. Power at SS in the workload is 362.1 mW,
+as in release 1.2, and the drop, port skew (26.4 ps) and clock-pin slew
+(30.7 ps) are unchanged. The patched synthesis, which equivalence checks the
+layout against, has 71,521 cells.
+
 Earlier trials
 --------------
 

@@ -29,11 +29,14 @@ route-05    global route +5.4         0            +3.8  76       0     58,885  
 record-12   sign-off     +14.2        0            +3.7  \        0     59,123    release-1.2.rst
 release-1.2 sign-off     +14.2        0            +3.7  \        0     59,123    release-1.2.rst
 eco-01      sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
+record-13   sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
 ``--record`` (record-12, ``make signoff SIGNOFF_FLAGS=--record`` on commit
-ee12299, SIGNOFF PASS), as written by the sign-off command. A later full run
+ee12299, SIGNOFF PASS) and, for the configuration of release 1.3,
+record-13 (``make signoff-eco1 SIGNOFF_FLAGS=--record`` on commit b78a02e,
+SIGNOFF PASS), as written by the sign-off command. A later full run
 must come within 2% of them, and the release run (release-1.2) did. The timer-corr row times the layout of
 release-1.0 in both timers on sign-off's parasitics; the cts-01 row is the
 tree builder's trial of the SLVT tree on the placement of release 1.0, and
