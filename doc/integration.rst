@@ -247,6 +247,17 @@ A fix that needs more than a group holds can take cells of the next group.
 The test patterns must be generated again after any functional fix,
 because the captured values of the chains change.
 
+Release 1.3 was made this way (``make eco-layout``, run eco-01). It takes 43
+spares, nine of them BUFx2 repeaters on the long nets, and the spare flops
+``spare_66_flop`` (``u_link_tx.err_credit``) and ``spare_68_flop``
+(``u_regs.error_flags[6]``), which keep their names. 90 nets are routed on M1
+to M5, and M6, M7 and V6 are unchanged, so the chip needs new masks for the
+lower metals and vias only. The block's outline, pins, abstract and clock
+tree are those of release 1.2, so the chip's floorplan and its use of the
+abstract do not change. The timing models and constraints of release 1.3
+are written from its own layout. Software tells the revisions apart by the
+ID register (doc/interface.rst).
+
 Seven-layer technology
 ----------------------
 
