@@ -139,5 +139,11 @@ All six constraint files and all five timing models passed. Drivers
 without load rose from 87 to 891, mostly the 712 open outputs of the spare
 gates. The shift models are new in this release.
 
+A first release run on commit 0cd21d2 passed ``--release --record`` to the
+sign-off and stopped at once with ``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of its own``. The figures were
+then recorded by a whole run of their own (record-12), and ``make release``
+went back to ``--release`` alone.
+
 Not run in this run: ``make bench-lanes``, since the RTL is unchanged since
 release 1.0, and ``make sram-clocks`` and ``make clock-levels``.
