@@ -1,6 +1,76 @@
 Lazulite-EDM release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 is revision 0x4C5A_0101. A ``link_tx_credit`` that would raise
+the transmit credit count above ``LINK_TX_DEPTH`` is ignored and sets the
+sticky bit ``ERROR[6]``, and ID reads 0x4C5A_0101 (doc/interface.rst gives
+which statement holds for which revision). It is made as a metal-only change
+on the routed layout of release 1.2, whose base layers it keeps. The release
+run (runs/release-1.3.rst) rebuilt release 1.2 and the change from an empty
+build folder in a clean clone of commit 4a45ade with ``make release``, and
+the sign-off command gave SIGNOFF PASS with the release bars for both
+configurations. Release 1.2 rebuilds from commit edb9a55, release 1.1 from
+05db567 and release 1.0 from 4ad63b1.
+
+What changed
+~~~~~~~~~~~~
+
+* The RTL in rtl/ and the flow of release 1.2 are unchanged. The change is
+  a patch on the RTL (eco/rtl.patch: the credit count in ``link_tx``, a
+  registered excess-credit report, the flag and the ID in ``regs``) and a
+  patch on the testbench and reference model (eco/bench.patch), which make
+  applies to copies under build/eco. The patched bench adds an excess-credit
+  phase to the ``errors`` run, at rest and in mid-traffic, and checks the
+  flag, its clearing, the count, that the link model never holds more than
+  64 flits, FIRST_ERROR, DROP_COUNT and the ID. It fails on the frozen RTL
+  and passes on the patched RTL and on the final netlist.
+* ``make eco-layout`` synthesizes the patched RTL, finds the logic that
+  changed by random simulation of both netlists from the same register
+  values, maps it onto the spare cell types and wires 43 spares (two spare
+  flops, nine BUFx2 repeaters) with 90 nets routed on M1 to M5. No cell is
+  added, removed, moved or resized, and M6, M7 and V6 are unchanged
+  (run eco-01).
+* signoff/lazulite_edm_eco1.toml signs the change off with the same locked
+  limits, the patched bench and synthesis, a [frozen] table whose start is
+  the layout of release 1.2, and goals for the cell counts and the timing
+  floors. ``make signoff`` and ``make release`` run both configurations, and
+  CI runs the lock, design and bench checks of the second.
+
+Checks of release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ===================================
+Check                                        Result in run release-1.3
+============================================ ===================================
+sign-off of release 1.2, release bars        SIGNOFF PASS, 29 checks, none open
+sign-off of the change, release bars         SIGNOFF PASS, 30 checks, none open;
+                                             frozen 9 of 9, goals 12 of 12,
+                                             record 20 of 20
+patched bench on the patched RTL and on the  pass (bench 16 of 16, gatesim 24
+final netlist                                of 24)
+final netlist against the patched synthesis  equivalent (equiv 6 of 6)
+[frozen] figures                             cells added, removed, resized and
+                                             moved 0; nets rerouted 90
+hand-off views of the change, read back      every view passes
+============================================ ===================================
+
+Known weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup in the shift mode at SS fell from +484 to +272 ps, on the register
+  port's address into the read data of ``ERROR``. It is far from the limit.
+* One new net crosses above the scoreboard column at y = 375.9 um, just
+  under the die edge, so a later change cannot cross there.
+* The choice of spares was tuned on this one change and its start layout.
+  Another start needs ``make eco-layout`` and the sign-off again.
+* The unit testbenches of ``link_tx`` and ``regs`` under tests/units are
+  not run on the patched RTL.
+* Otherwise as release 1.2.
+
+
 Release 1.2
 -----------
 

@@ -30,6 +30,7 @@ record-12   sign-off     +14.2        0            +3.7  \        0     59,123  
 release-1.2 sign-off     +14.2        0            +3.7  \        0     59,123    release-1.2.rst
 eco-01      sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
 record-13   sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
+release-1.3 sign-off     +14.2        0            +3.7  \        0     \         release-1.3.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with

@@ -10,9 +10,26 @@ their original positions over AXI4, and tokens are released in order to the
 combine engine. The block is one flat level, `lazulite_edm`, in ASAP7 on a
 seven-layer stack (M1 to M7) at 1.35 GHz, with 46 SRAM macros.
 
-<img src="runs/release-1.2.png" width="420" alt="routed layout of release 1.2, cells coloured by unit, macro groups labelled, spare groups marked">
+<img src="runs/release-1.3.png" width="420" alt="routed layout of release 1.3, cells coloured by unit, macro groups labelled, spare groups marked, the spares and nets of the change drawn over them">
 
-**Release 1.2.** The full-size layout is **signed off**: `make release` on a
+**Release 1.3.** Revision 0x4C5A_0101 is **signed off**: `make release` on
+a clean clone of commit 4a45ade, from an empty build folder, rebuilt release
+1.2 and the change, and the sign-off command gave SIGNOFF PASS with the
+release bars for both configurations; the hand-off views of both layouts
+were written and read back (run release-1.3, runs/release-1.3.rst). The
+revision ignores a transmit credit that would raise the credit count above
+its depth and reports it in `ERROR[6]` (doc/interface.rst). It is a
+metal-only change on the routed layout of release 1.2: the RTL and bench
+changes are patches in eco/, and `make eco-layout` wires 43 spare cells and
+routes 90 nets on M1 to M5, with no cell added, removed, moved or resized
+and M6, M7 and V6 unchanged (run eco-01, its own configuration
+signoff/lazulite_edm_eco1.toml with a [frozen] table). The picture shows
+the logic cells by unit, the macro groups, the spare groups (black marks),
+the spares taken (blue) and the new and rerouted nets (red, orange). Its
+timing is that of release 1.2 (setup +14.2 ps at SS, hold +3.7 ps at FF),
+and the table below gives the figures of release 1.2, which 1.3 keeps.
+
+**Release 1.2** is the base of 1.3 and rebuilds from its own commit: `make release` on a
 clean clone of commit edb9a55, from an empty build folder, gave SIGNOFF PASS
 with the sign-off command's release bars, the project's own measurements
 passed, the router's timer agreed with sign-off's within 1 ps, and the
@@ -25,24 +42,12 @@ and adds 89 groups of spare cells to the base layers (979 cells with their
 ties, 111.6 um2), so that a later fix can be made in the metal layers alone.
 Its timing ECO now times on the sign-off's parasitics, detailed routing
 closes in one call, and the hand-off has timing models of the shift mode.
-The picture shows the logic cells by unit, the macro groups and the spare
-groups (black marks).
 
-Release 1.1 rebuilds from commit 05db567 and release 1.0 from 4ad63b1. The
+Release 1.2 rebuilds from commit edb9a55, release 1.1 from 05db567 and release 1.0 from 4ad63b1. The
 RTL is frozen at commit d1f9f61; the one later change, which added the lane
 counts 3, 5, 6 and 7, leaves the 8-lane netlist byte-identical and is proved
 equal to the frozen RTL. doc/release_notes.rst lists what each release
 contains.
-
-**Release 1.3, in progress.** Revision 0x4C5A_0101 ignores a transmit credit
-that would raise the credit count above its depth and reports it in
-`ERROR[6]` (doc/interface.rst). It is made as a metal-only change on the
-routed layout of release 1.2: the RTL and bench changes are patches in eco/,
-and `make eco-layout` wires 43 spare cells and reroutes 90 nets on M1 to M5,
-with no cell added, removed, moved or resized and M6, M7 and V6 unchanged
-(run eco-01). Its own configuration, signoff/lazulite_edm_eco1.toml, passed
-the frozen, equivalence, routing, electrical, slack and gate-level checks
-with setup +14.2 ps at SS and hold +3.7 ps at FF. It is not yet released.
 
 ## Targets and results
 
@@ -69,6 +74,7 @@ with setup +14.2 ps at SS and hold +3.7 ps at FF. It is not yet released.
 | receive | at least 990 beats per kcycle | 1000 | bench workload |
 | first-address latency | at most 280 cycles | 272 | bench workload |
 | setup and hold floors (release 1.2 aim) | setup WNS func SS at least +3.9 ps, hold WNS FF at least +3.3 ps (release 1.0) | +14.2 ps, +3.7 ps (sign-off goals) | release-1.2 |
+| metal-only change (release 1.3 aim) | no cell added, removed, moved or resized; M6, M7 and V6 unchanged; setup and hold floors kept; netlist equal to the patched RTL | 0, 0, 0, 0 ([frozen] figures); 90 nets on M1 to M5; setup +14.2 ps, hold +3.7 ps; equivalent | release-1.3 |
 | spare cells (release 1.2 aim) | about 1% of the logic, a spare of each kind near every logic cell | 89 groups, 979 cells with ties (111.6 um2); every logic cell within 43.6 um of each kind, bound 55 um (`make checks`) | release-1.2 |
 
 The bench figures come from the sign-off command's bench check on the RTL.
@@ -91,7 +97,7 @@ from 2 to 8 in simulation, release 1.0, for release 1.1 the clock tree, the
 SRAM clock leads, the scan restitching after the tree, the hold repair and the
 agreement of the router's timer with sign-off's, and for release 1.2 the
 spare cells, the ECO's extraction, the single route call and the timing
-models of the shift mode. Open: the release run of release 1.3.
+models of the shift mode, and release 1.3 as a metal-only change.
 
 RTL freeze: the RTL is frozen at commit d1f9f61. An RTL change from then on
 names its reason (a report, a review finding or a failing test) in its
