@@ -9,8 +9,13 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# scan enable held high while shifting
-set_case_analysis 1 [get_ports scan_en]
+# scan enable held high at the scan flops while shifting
+# The case is set on the flops' SE pins rather than on the port, because the clock
+# gates' rising clock arc holds only while neither ENA nor SE is a constant 1. Held
+# at the port, the timer passes no rising edge through any gate, and every register
+# behind one goes untimed. The gates' SE pins take the tester's budget instead.
+set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
+set_case_analysis 1 [get_pins [lmap cell $scan_flops { string cat [get_full_name $cell] /SE }]]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -39,8 +44,8 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_chain_inputs "scan_in\[$chain\]"
     lappend core_chain_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_clock -max 2500 [get_ports $core_chain_inputs]
-set_input_delay {*}$core_clock -min 0 [get_ports $core_chain_inputs]
+set_input_delay {*}$core_clock -max 2500 [get_ports [concat scan_en $core_chain_inputs]]
+set_input_delay {*}$core_clock -min 0 [get_ports [concat scan_en $core_chain_inputs]]
 set_output_delay {*}$core_clock -max 2500 [get_ports $core_chain_outputs]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_chain_outputs]
 
