@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] layout_corner.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] timer_settings.tcl]
 
 set check $::env(CHECK)
 set delay [dict get {setup max hold min} $check]
@@ -29,18 +30,14 @@ foreach pin [all_registers -data_pins] {
     lappend flop_data $pin
   }
 }
+# the scan ports carry functional budgets too, so they stand with the others
 set signal_inputs {}
 foreach port [all_inputs] {
-  if { ![regexp {^(clk|cfg_clk|rst_n|cfg_rst_n|scan_en|scan_in.*)$} [get_full_name $port]] } {
+  if { ![regexp {^(clk|cfg_clk|rst_n|cfg_rst_n|scan_en)$} [get_full_name $port]] } {
     lappend signal_inputs $port
   }
 }
-set signal_outputs {}
-foreach port [all_outputs] {
-  if { ![regexp {^scan_out} [get_full_name $port]] } {
-    lappend signal_outputs $port
-  }
-}
+set signal_outputs [all_outputs]
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 
 set groups [list \
