@@ -2,6 +2,7 @@
 # session of the layout checks in mk/checks.mk
 
 CHECKS_OPENROAD = $(LAYPNR) -exit -no_init -threads 4
+CHECKS_TIMER_SETUP = $(FLOW_TIMER_SETUP)
 CHECKS_SIM_SECONDS ?= 1200
 CHECKS_SIM := poppy sim --threads 4
 CHECKS_MACRO_MODELS := $(wildcard sim/macros/*.sv)
