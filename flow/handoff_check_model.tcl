@@ -156,8 +156,34 @@ set extra [lsort -unique $extra]
 if { [llength $untimed] > 0 } {
   fail "$name: [llength $untimed] ports timed in the layout have no arc in the model: [lrange $untimed 0 7]"
 }
-if { [llength $extra] > 0 } {
-  puts "note $name: [llength $extra] ports with an arc in the model are untimed in the layout: [lrange $extra 0 7]"
+
+# A port that the model times and the layout does not would be trusted at the top
+# with nothing behind it, so it fails unless listed with its reason.
+set listed {}
+if { [info exists ::env(HANDOFF_UNTIMED)] && $::env(HANDOFF_UNTIMED) ne "" } {
+  set input [open $::env(HANDOFF_UNTIMED)]
+  while { [gets $input line] >= 0 } {
+    if { [string trim $line] eq "" } {
+      continue
+    }
+    if { [llength $line] < 4 } {
+      fail "$name: $::env(HANDOFF_UNTIMED) lists [lindex $line 0] without a reason"
+      continue
+    }
+    dict set listed [lindex $line 0] [lrange $line 1 end]
+  }
+  close $input
+}
+set unlisted {}
+foreach port $extra {
+  if { ![dict exists $listed $port] } {
+    lappend unlisted $port
+  }
+}
+if { [llength $unlisted] > 0 } {
+  fail "$name: [llength $unlisted] ports with an arc in the model are untimed in the layout: [lrange $unlisted 0 7]"
+} else {
+  pass "$name: every port with an arc in the model is timed in the layout ([llength $extra] listed)"
 }
 if { [llength $differ] > 0 } {
   fail "$name: [llength $differ] port slacks differ from the layout's by more than $tolerance ps: [lrange $differ 0 5]"

@@ -121,6 +121,10 @@ endef
 # without the port driver. The model session keeps the global derates, which the
 # models leave out, and drops those that name the SRAMs, which it does not load.
 HANDOFF_MODEL_TOLERANCE := 1.0
+
+# a file of ports that a model may time and the layout not, one a line with its
+# reason; the release layouts need none
+HANDOFF_UNTIMED ?=
 HANDOFF_PERIODS_func := clk 740.7 cfg_clk 5000
 HANDOFF_PERIODS_shift := clk 10000 cfg_clk 10000
 HANDOFF_MODEL_RUNS := $(addprefix func_,$(HANDOFF_CORNERS)) $(addprefix shift_,$(HANDOFF_SHIFT_CORNERS))
@@ -146,7 +150,7 @@ define HANDOFF_CHECK_MODEL
 	$(call HANDOFF_CHECK_RUN,check_$(3),$(HANDOFF_CHECK_ENV) HANDOFF_CORNER=$(2) HANDOFF_MODEL=$(HANDOFF_OUT)/$(3).lib \
 	  HANDOFF_PERIODS="$(HANDOFF_PERIODS_$(1))" $(if $(4),HANDOFF_SLOWER=$(4)) sta -exit -no_init flow/handoff_check_timing.tcl)
 	$(call HANDOFF_CHECK_RUN,layout_$(3),$(HANDOFF_CHECK_ENV) HANDOFF_MODEL=$(HANDOFF_OUT)/$(3).lib \
-	  HANDOFF_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) HANDOFF_SDC=$(HANDOFF_OUT)/work/$(1)_$(2)_model.sdc \
+	  HANDOFF_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) HANDOFF_UNTIMED=$(HANDOFF_UNTIMED) HANDOFF_SDC=$(HANDOFF_OUT)/work/$(1)_$(2)_model.sdc \
 	  HANDOFF_LAYOUT_SLACKS=$(HANDOFF_OUT)/work/$(1)_$(2)_layout_slacks.txt \
 	  HANDOFF_LAYOUT_PERIODS=$(HANDOFF_OUT)/work/$(1)_$(2)_layout_periods.txt sta -exit -no_init flow/handoff_check_model.tcl)
 
