@@ -12,19 +12,26 @@ RELEASE_SPEF = $(if $(wildcard $(RELEASE_PARASITICS)/$(1).spef),$(RELEASE_PARASI
 
 .PHONY: release paths scan-timing clock-gate-case
 
-# each step runs whatever the one before gave, and any failure fails the target
+# Each step runs whatever the one before gave, and any failure fails the target. The
+# path lists and the scan timing of both layouts run side by side, each in its own
+# sessions, one corner a session.
+RELEASE_ECO1 = RELEASE_OUT=$(ECO1_DIR)/release CHECKS_DEF=$(ECO1_LAYOUT)/$(TOP).def \
+  RELEASE_PARASITICS=$(BUILD)/signoff/$(TOP)_eco1/parasitics
+
 release:
+	@mkdir -p $(RELEASE_OUT) $(ECO1_DIR)/release
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(ECO1_DIR)/handoff HANDOFF_DEF=$(ECO1_LAYOUT)/$(TOP).def \
 	  HANDOFF_GDS=$(ECO1_LAYOUT)/$(TOP).gds || status=1; \
-	$(MAKE) --no-print-directory paths || status=1; \
-	$(MAKE) --no-print-directory paths RELEASE_OUT=$(ECO1_DIR)/release CHECKS_DEF=$(ECO1_LAYOUT)/$(TOP).def \
-	  RELEASE_PARASITICS=$(BUILD)/signoff/$(TOP)_eco1/parasitics PATHS_REPORT=$(BUILD)/signoff/$(TOP)_eco1/report.json || status=1; \
-	$(MAKE) --no-print-directory scan-timing || status=1; \
-	$(MAKE) --no-print-directory scan-timing RELEASE_OUT=$(ECO1_DIR)/release CHECKS_DEF=$(ECO1_LAYOUT)/$(TOP).def \
-	  RELEASE_PARASITICS=$(BUILD)/signoff/$(TOP)_eco1/parasitics || status=1; \
+	$(MAKE) --no-print-directory paths > $(RELEASE_OUT)/paths.log 2>&1 & paths=$$!; \
+	$(MAKE) --no-print-directory paths $(RELEASE_ECO1) PATHS_REPORT=$(BUILD)/signoff/$(TOP)_eco1/report.json \
+	  > $(ECO1_DIR)/release/paths.log 2>&1 & eco_paths=$$!; \
+	$(MAKE) --no-print-directory scan-timing > $(RELEASE_OUT)/scan_timing.log 2>&1 & scan=$$!; \
+	$(MAKE) --no-print-directory scan-timing $(RELEASE_ECO1) > $(ECO1_DIR)/release/scan_timing.log 2>&1 & eco_scan=$$!; \
+	for job in $$paths $$eco_paths $$scan $$eco_scan; do wait $$job || status=1; done; \
+	cat $(RELEASE_OUT)/paths.log $(ECO1_DIR)/release/paths.log $(RELEASE_OUT)/scan_timing.log $(ECO1_DIR)/release/scan_timing.log; \
 	$(MAKE) --no-print-directory timer-correlation || status=1; \
 	$(MAKE) --no-print-directory equiv-frozen || status=1; \
 	exit $$status
