@@ -67,7 +67,8 @@ NUM_LANES Standard cells  Registers  Cells against 8
 The statement of work expects the block to be about 40% smaller at 2 lanes.
 Synthesis gives 22.5% fewer cells, because the fixed data paths hold most of
 the registers. Each figure is from ``make synth NUM_LANES=N`` with the
-release RTL. Only the 8-lane design is laid out.
+release RTL. The 8-lane design is laid out, and so is the two-lane
+derivative described below.
 
 Batch sequence
 --------------
@@ -595,6 +596,181 @@ rounded up. The group count follows the placement (89 groups on that of
 release 1.2), and ``make checks`` holds the final layout to at least 80
 groups (880 cells, about 1% of the logic), to the kinds and ties of each
 group and to this bound.
+
+Two-lane derivative
+-------------------
+
+``lazulite_edm_2lane`` is the block at ``NUM_LANES`` = 2 with the function of
+revision 0x4C5A_0101, which includes the change of release 1.3. It keeps the
+clocks, modes, ports and their budgets, pin sides, layers, grid limits, Vt
+mix and clock latency aim of the 8-lane block, and it is laid out by the same
+scripts with ``BLOCK_LANES=2`` on the make command line. Only two lane tables
+are instantiated, so it holds 40 macros. The figures of this section come from
+the first synthesis of each block and from the arithmetic shown. Layout
+results are recorded in the runs.
+
+========================== ============ ============
+First synthesis            8 lanes      2 lanes
+========================== ============ ============
+standard cells             67,611       55,448
+standard-cell area (LEF)   11,077 um2   9,414.2 um2
+macros                     46           40
+macro area                 43,679 um2   41,994.0 um2
+========================== ============ ============
+
+Outline
+~~~~~~~
+
+Both outlines follow one rule. The standard-cell and macro areas of the first
+synthesis at 63% give the core area. The core width is the square root of that
+area over 1.6, rounded up to whole sites of 0.054 um, and the height is 1.6
+times the width, rounded to whole rows of 0.27 um. The die adds a margin of
+2.16 um on every side, which is 8 rows and 45 M4 pitches of 0.048 um.
+
+For the derivative, (9,414.2 + 41,994.0) / 0.63 = 81,600 um2. The square root
+of 81,600 / 1.6 is 225.83 um, or 4,182.1 sites, which is rounded up to 4,183
+sites (225.882 um). The height 1.6 x 225.882 = 361.41 um is 1,338.6 rows,
+rounded to 1,339 rows (361.530 um).
+
+======================== ====================== ======================
+Figure                   8 lanes                2 lanes
+======================== ====================== ======================
+core area asked          86,903 um2             81,600 um2
+core width               233.064 um (4,316)     225.882 um (4,183)
+core height              372.870 um (1,381)     361.530 um (1,339)
+core area                86,902.6 um2           81,663.1 um2
+starting utilization     63.0%                  62.95%
+height over width        1.600                  1.601
+die                      237.384 x 377.190 um   230.202 x 365.850 um
+die area                 89,538.9 um2           84,219.4 um2
+======================== ====================== ======================
+
+Macro columns
+~~~~~~~~~~~~~
+
+The macros stand in the columns of the 8-lane block and are placed by the
+same script, so every column keeps its width and its channels. The return
+buffer and the spine are placed from the west core edge, and the row staging
+and the index buffer from the east edge. The 7.18 um that the core loses in
+width therefore come out of the lane region between the lane tables and the
+index buffer, which narrows from 28.80 um to 21.62 um. The four slice rows
+fill 336.29 um from the south edge in both blocks, so the north band above
+them shrinks from 36.6 um to 25.2 um.
+
+======================================== ========= =========
+Column, west edge in um                  8 lanes   2 lanes
+======================================== ========= =========
+return buffer, bank 0                    14.202    14.202
+return buffer, bank 1                    30.922    30.922
+spine, scoreboard and offset tables      66.042    66.042
+spine, lane tables                       74.402    74.402
+index buffer                             111.564   104.382
+row staging, bank 0                      142.310   135.128
+row staging, bank 1                      159.030   151.848
+row staging, bank 2                      189.776   182.594
+row staging, bank 3                      206.496   199.314
+======================================== ========= =========
+
+The west column of the spine keeps the four scoreboard and two offset tables,
+252.5 um down from the north edge. The east column holds two lane tables,
+67.3 um deep instead of 269.5 um, so below y = 296.4 um the lane region is
+8.36 um wider. The logic of the region shrinks more than its width. Synthesis
+gives the lanes 770 registers against 3,080, the expert map 2,251 against
+2,611 and the scan 321 against 775.
+
+Pins
+~~~~
+
+The derivative has the ports of the 8-lane block, on the same edges and in
+the same order. The north and south edges are 7.18 um shorter, and the whole
+loss falls on the stretches over the middle region, which carry the router
+stream and the register-port group. M5 tracks are 0.048 um apart.
+
+========================================== ===== ================== ==================
+Stretch                                    Pins  8 lanes            2 lanes
+========================================== ===== ================== ==================
+north, release (return buffer to spine)    34    18.40 um, 11.3     18.40 um, 11.3
+north, router (lane tables to staging 0)   130   76.27 um, 12.2     69.09 um, 11.1
+south, register port, clocks, scan         117   63.92 um, 11.4     56.74 um, 10.1
+========================================== ===== ================== ==================
+
+Each entry gives the length of the stretch and the M5 tracks per pin. Both
+short edges keep at least ten tracks a pin. The denser change is on the long
+edges, where the AXI and link control pins stand above the slice rows. That
+stretch shrinks with the north band from 34.58 um to 23.24 um, so the 149 AXI
+control pins get 3.2 M4 tracks a pin instead of 4.8, and the 130 link control
+pins 3.7 instead of 5.5.
+
+Crossing buses
+~~~~~~~~~~~~~~
+
+The slice rows and the staging field are those of the 8-lane block, so the
+512-bit buses cross the same columns on the same tracks. Over the macros M1
+to M4 are blocked and M6 is the only east-west layer. An 84 um slice holds
+1,312 M6 tracks (84 / 0.064), of which the grid takes 18.6%, leaving 1,068.
+Over every staging column three 128-bit buses cross a slice: the staging
+write data going east, the ring write data going west and the merged read
+bus of the bank merge. Their 384 wires take 36% of the free tracks, as in the
+8-lane block. The derivative only shortens the crossings by the 7.18 um lost
+in the lane region. The ring write data runs about 212 um instead of 219 um
+from the link band's pin flops to the far pins of the return buffer, in the
+same three flop-to-flop hops of about 71 um, and the staging write data runs
+as far from the AXI band to the east pins of staging bank 3.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid script and its pitches are unchanged, so the straps take the same
+share of each layer as in the 8-lane block (M5 17.1%, M6 18.6%, M7 23.9%), and
+the floorplan check measures the derivative's shares. The bump lattice is
+centred on the die, with VDD columns at x = 15.1 + 50k um and VSS columns at
+x = 40.1 + 50k um. As in the 8-lane block there are 35 VDD and 32 VSS bumps,
+now on a die 6% smaller. The lane tables (x = 74.4 to 82.8 um) lie between the
+VDD column at 65.1 um and the VSS column at 90.1 um, 1.0 um east of the
+midpoint (2.6 um west of it in the 8-lane block), so the spine keeps its place
+between the rails.
+
+With 40 macros the fixed macro power of the specification is
+24 x 3.0 + 8 x 2.0 + 6 x 1.5 + 2 x 1.5 = 100.0 mW, against 109.0 mW. Sign-off
+charges a lane table about 8.9 mW, so the lane tables draw about 18 mW
+instead of 71 mW. The bumps therefore carry less current than in the 8-lane
+block, whose drop was 2.48% on VDD and 2.79% on VSS in release 1.2. The drop
+of the derivative is measured by sign-off against the same limit of 3%, and
+like every power figure here it is an estimate, because the macro views are
+typical-only.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups are found by the same bisection of the placed logic, so
+their number follows the placement. The logic of the 8-lane block grew by 15%
+from synthesis to placement (71,608 cells to 82,572 in release 1.1). At that
+rate the derivative places about 63,900 logic cells. 1% of them is 639 cells,
+or 58 groups of eleven, and the final layout is held to at least 58 groups
+and to the same bound of 55 um from every logic cell to each spare kind.
+
+Scan chains
+~~~~~~~~~~~
+
+The derivative has 20,575 registers. 87 are on ``cfg_clk`` (85 in
+``cfg_port`` and 2 in its reset synchronizer), and 20,488 are on ``clk``.
+Chain 15 holds the 87 ``cfg_clk`` flops as in the 8-lane block. Chains 0 to
+14 share the ``clk`` flops and one spare flop a group in equal parts, so with
+G groups each holds (20,488 + G) / 15 flops. At 58 groups that is 1,369 or
+1,370, and at 80 groups 1,371 or 1,372, against 1,573 in the 8-lane block. One
+shift of a pattern at 100 MHz takes about 13.7 us instead of 15.7 us.
+
+Latency
+~~~~~~~
+
+At two lanes a token's eight slots enter the lanes over four cycles, so the
+chain from the last router beat to the first destination row is 278 cycles
+(272 at 8 lanes), as the testbench measures at two lanes. The margin to the
+bound of 280 cycles is two cycles. The layout must therefore close timing at
+740.7 ps with the stages of the RTL as they are. A stage added to the chain
+(input flop, map stages, lane pipeline, scan or assign pass) would need a
+matching saving. The pipeline stages of the crossing buses lie outside the
+chain.
 
 Changes to the plan
 -------------------
