@@ -7,7 +7,6 @@ set targets {
   M6 20.0
   M7 25.0
   least_channel 12.0
-  macro_count 46
 }
 set removed_layers {M8 M9 V7 V8 V9 Pad}
 set failures 0
@@ -124,21 +123,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-# starting utilization counts the synthesized cells and the macros
+# starting utilization counts the synthesized cells and the macros; the netlist
+# also gives the macro count
 set netlist_area 0.0
+set netlist_macros 0
 set library {}
+set blocks {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     dict set library [$master getName] [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
+    if { [$master isBlock] } {
+      dict set blocks [$master getName] 1
+    }
   }
 }
 set netlist [open $::env(SYNTH_NETLIST)]
 while { [gets $netlist line] >= 0 } {
   if { [regexp {^\s*([A-Za-z]\w*)\s+\S} $line - master] && [dict exists $library $master] } {
     set netlist_area [expr { $netlist_area + [dict get $library $master] }]
+    if { [dict exists $blocks $master] } {
+      incr netlist_macros
+    }
   }
 }
 close $netlist
+dict set targets macro_count $netlist_macros
 set starting [expr { 100.0 * $netlist_area / $core_area }]
 set target [dict get $targets starting_utilization]
 if { abs($starting - $target) > [dict get $targets utilization_tolerance] } {

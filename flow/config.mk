@@ -1,4 +1,9 @@
+# BLOCK_LANES=2 selects the two-lane derivative, with a top of its own
+ifeq ($(BLOCK_LANES),2)
+export DESIGN_NAME = lazulite_edm_2lane
+else
 export DESIGN_NAME = lazulite_edm
+endif
 export PLATFORM = asap7
 
 # seven-layer copy of the platform, made by platform7.py under build/
@@ -31,12 +36,20 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5
 # before routing miss; the ECO mends the rest on extracted wires with its own margin.
 export HOLD_SLACK_MARGIN = 4
 
-# floorplan: the first full synthesis has 11,077 um2 of cells (LEF area) and the macros
-# 43,679 um2, so 63% starting utilization asks for 86,903 um2 of core. At 1.6:1
-# standing north to south that is 233.064 x 372.870 um (4,316 sites by 1,381 rows).
-# The margin of 2.16 um is a whole number of rows and of M4 pitches.
+# floorplan: 63% starting utilization of the first synthesis's cells (LEF area) and
+# macros, at 1.6:1 standing north to south, with the width in whole sites and the
+# height in whole rows. The margin of 2.16 um is a whole number of rows and of M4 pitches.
+ifeq ($(BLOCK_LANES),2)
+# 9,414 um2 of cells and 41,994 um2 of macros ask for 81,600 um2 of core, so
+# 225.882 x 361.530 um (4,183 sites by 1,339 rows)
+export DIE_AREA = 0 0 230.202 365.85
+export CORE_AREA = 2.16 2.16 228.042 363.69
+else
+# 11,077 um2 of cells and 43,679 um2 of macros ask for 86,903 um2 of core, so
+# 233.064 x 372.870 um (4,316 sites by 1,381 rows)
 export DIE_AREA = 0 0 237.384 377.19
 export CORE_AREA = 2.16 2.16 235.224 375.03
+endif
 export FOOTPRINT_TCL = $(DESIGN_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 0

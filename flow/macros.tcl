@@ -1,4 +1,5 @@
-# macros by master and hierarchy, in natural name order
+# macros by master and hierarchy, in natural name order; count is a number or a
+# range {least most}
 proc macro_group { master hierarchy count } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -6,8 +7,12 @@ proc macro_group { master hierarchy count } {
       dict set found [$inst getName] $inst
     }
   }
-  if { [dict size $found] != $count } {
-    utl::error FLW 101 "expected $count $master under $hierarchy, found [dict size $found]"
+  lassign $count least most
+  if { $most eq "" } {
+    set most $least
+  }
+  if { [dict size $found] < $least || [dict size $found] > $most } {
+    utl::error FLW 101 "expected [join $count { to }] $master under $hierarchy, found [dict size $found]"
   }
   set group {}
   foreach name [lsort -dictionary [dict keys $found]] {
@@ -45,7 +50,8 @@ set site_width 0.054
 set staging [macro_group fakeram_256x128 u_row_staging 16]
 set return_buffer [macro_group fakeram_256x128 u_return_buffer 8]
 set index_buffer [macro_group fakeram_256x64 u_index_buffer 8]
-set lane_tables [macro_group fakeregfile_128x64 u_lane 8]
+# one lane table a lane, two to eight lanes
+set lane_tables [macro_group fakeregfile_128x64 u_lane {2 8}]
 set offset_tables [macro_group fakeram7_256x32 u_slot_scan 2]
 set scoreboard [macro_group fakeram7_256x32 u_scoreboard 4]
 

@@ -2,7 +2,7 @@
 # the two simulations stand in tools/checks.mk
 
 CHECKS_OUT ?= $(BUILD)/checks
-CHECKS_PLATFORM ?= $(BUILD)/platform/asap7_7m
+CHECKS_PLATFORM ?= $(PLATFORM_OUT)
 CHECKS_RESULTS := $(BUILD)/flow/results/asap7/$(TOP)
 CHECKS_SECONDS ?= 1800
 
@@ -66,9 +66,10 @@ check-hold-buffers:
 	python3 scripts/hold_buffers.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --limit $(HOLD_BUFFER_LIMIT) \
 	  --report $(CHECKS_OUT)/hold_buffers.rpt
 
-# the plan's fewest spare groups (80 groups of eleven cells are about 1% of the logic;
-# the bisection sets the count) and the bound on the distance from logic to each spare type (um)
-SPARE_MIN_GROUPS = 80
+# the plan's fewest spare groups (80 groups of eleven cells are about 1% of the logic,
+# 58 in the two-lane derivative; the bisection sets the count) and the bound on the
+# distance from logic to each spare type (um)
+SPARE_MIN_GROUPS = $(if $(filter 2,$(BLOCK_LANES)),58,80)
 SPARE_BOUND = 55
 
 check-spares:
@@ -77,11 +78,16 @@ check-spares:
 	python3 scripts/spare_cells.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --min-groups $(SPARE_MIN_GROUPS) \
 	  --bound $(SPARE_BOUND) --report $(CHECKS_OUT)/spare_cells.rpt
 
+# the synthesized netlist gives the macro count
+CHECKS_SYNTH ?= $(BUILD)/synth/$(TOP).v
+
 check-utilization:
 	@$(call CHECKS_NEED,utilization,$(CHECKS_DEF))
+	@$(call CHECKS_NEED,utilization,$(CHECKS_SYNTH))
 	@mkdir -p $(CHECKS_OUT)
 	@failed=0; $(call CHECKS_SESSION,utilization,$(CHECKS_OUT)/utilization.log,\
-	  env PLATFORM_DIR=$(CHECKS_PLATFORM) LAYOUT_DEF=$(CHECKS_DEF) REPORT=$(CHECKS_OUT)/utilization.rpt \
+	  env PLATFORM_DIR=$(CHECKS_PLATFORM) LAYOUT_DEF=$(CHECKS_DEF) SYNTH_NETLIST=$(CHECKS_SYNTH) \
+	  REPORT=$(CHECKS_OUT)/utilization.rpt \
 	  $(CHECKS_OPENROAD) scripts/utilization.tcl); \
 	test -f $(CHECKS_OUT)/utilization.rpt && cat $(CHECKS_OUT)/utilization.rpt; \
 	exit $$failed

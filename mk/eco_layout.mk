@@ -6,7 +6,7 @@ ECO1_FROZEN_NETLIST := $(BUILD)/synth/$(TOP).v
 ECO1_PATCH := $(ECO1_DIR)/patch
 ECO1_ROUTE := $(ECO1_DIR)/route
 ECO1_LAYOUT := $(ECO1_DIR)/layout
-ECO1_PLATFORM := $(BUILD)/platform/asap7_7m
+ECO1_PLATFORM := $(PLATFORM_OUT)
 ECO1_HELD_LAYERS := M6 M7
 
 # SS views for the random simulation of the netlists; only the cell functions count

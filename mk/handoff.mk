@@ -1,7 +1,7 @@
 # views of the routed block for chip integration
 
 HANDOFF_OUT := $(BUILD)/handoff
-HANDOFF_PLATFORM := $(BUILD)/platform/asap7_7m
+HANDOFF_PLATFORM := $(PLATFORM_OUT)
 HANDOFF_DEF := $(BUILD)/layout/$(TOP).def
 HANDOFF_GDS := $(BUILD)/layout/$(TOP).gds
 HANDOFF_CORNERS := ss tt ff

@@ -2,7 +2,7 @@
 # make picture PICTURE_DEF=... PICTURE_OUT=...
 
 PICTURE_DEF ?= $(BUILD)/layout/$(TOP).def
-PICTURE_LEF ?= $(BUILD)/platform/asap7_7m/lef
+PICTURE_LEF ?= $(PLATFORM_OUT)/lef
 PICTURE_OUT ?= $(BUILD)/layout/$(TOP)_units.png
 PICTURE_LARGE ?= $(PICTURE_OUT:.png=_large.png)
 

@@ -3,7 +3,7 @@
 # tools/timer.mk
 
 TIMER_OUT ?= $(BUILD)/timer
-TIMER_PLATFORM ?= $(BUILD)/platform/asap7_7m
+TIMER_PLATFORM ?= $(PLATFORM_OUT)
 TIMER_DEF ?= $(BUILD)/layout/$(TOP).def
 TIMER_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
 TIMER_SDC ?= constraints/func.sdc

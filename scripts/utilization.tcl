@@ -1,6 +1,5 @@
 set aspect_target 1.6
 set aspect_tolerance 0.01
-set macro_count 46
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -13,6 +12,24 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 set failures 0
+
+# the layout holds the macros of its synthesized netlist
+set blocks {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master isBlock] } {
+      dict set blocks [$master getName] 1
+    }
+  }
+}
+set macro_count 0
+set netlist [open $::env(SYNTH_NETLIST)]
+while { [gets $netlist line] >= 0 } {
+  if { [regexp {^\s*([A-Za-z]\w*)\s+\S} $line - master] && [dict exists $blocks $master] } {
+    incr macro_count
+  }
+}
+close $netlist
 
 proc um { value } {
   return [ord::dbu_to_microns $value]
