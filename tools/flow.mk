@@ -1,7 +1,6 @@
 # layout with laypnr through the stock flow, from the floorplan to the GDS
 
 FLOW_OUT := $(BUILD)/flow
-PLATFORM_OUT := $(BUILD)/platform/asap7_7m
 FLOW_NETLIST ?= $(BUILD)/synth/$(TOP).v
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_RESULTS = $(FLOW_OUT)/results/asap7/$(TOP)/base
@@ -30,6 +29,7 @@ FLOW_ECO_ARGS := -skip_cell_moves -skip_placing_again
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	BLOCK_LANES=$(BLOCK_LANES) \
 	WORK_HOME=$(abspath $(FLOW_OUT)) \
 	PLATFORM_DIR=$(abspath $(PLATFORM_OUT)) \
 	OPENROAD_EXE=$(LAYPNR) \
