@@ -4,10 +4,11 @@ SYNTH_OUT := $(BUILD)/synth
 NUM_LANES ?= 8
 SYNTH_STAGES ?= $(SYNTH_OUT)/stages
 
-# $(1): file list, $(2): output folder, $(3): folder of the inner stages (none if empty)
+# $(1): file list, $(2): output folder, $(3): folder of the inner stages (none if empty),
+# $(4): top module (default $(TOP)), which also names the netlist
 define SYNTH_RUN
 	@mkdir -p $(2)
-	gatesyn tools/synth.tcl $(1) $(2) $(NUM_LANES) $(THREADS) $(3) 2>&1 | tee $(2)/synth.log; \
+	gatesyn tools/synth.tcl $(1) $(2) $(NUM_LANES) $(THREADS) $(or $(4),$(TOP)) $(3) 2>&1 | tee $(2)/synth.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	@grep -h 'FLOW-040' $(2)/synth.log
 	@cat $(2)/vt.rpt

@@ -1,5 +1,4 @@
-lassign $argv file_list out_dir lanes threads stages_dir
-set top lazulite_edm
+lassign $argv file_list out_dir lanes threads top stages_dir
 file mkdir $out_dir
 set_thread_count $threads
 
