@@ -31,16 +31,25 @@ endif
 
 bench-build: $(BENCH_BIN)
 
+# Edits of generated copies fail when they match nothing. $(1): file, edited in place and removed on a
+# miss, $(2): sed script, $(3): pattern of the edited line, which must then stand exactly once.
+define EDIT_ONCE
+	@sed -i '$(2)' $(1)
+	@test $$(grep -c '$(3)' $(1)) -eq 1 || { echo "$(1): no line matches '$(3)' after the edit"; rm -f $(1); exit 1; }
+endef
+
+# $(1): file, $(2): lane count
+SET_NUM_LANES = $(call EDIT_ONCE,$(1),s/^\(  parameter int NUM_LANES = \)[0-9]*/\1$(2)/,^  parameter int NUM_LANES = $(2)[^0-9]*$$)
+
 $(BENCH_DIR)/lazulite_edm.sv: rtl/lazulite_edm.sv mk/bench.mk
 	@mkdir -p $(@D)
-	@sed 's/^\(  parameter int NUM_LANES = \)[0-9]*,$$/\1$(BENCH_LANES),/' $< > $@
-	@test $$(grep -c '^  parameter int NUM_LANES = $(BENCH_LANES),$$' $@) -eq 1 || \
-	  { echo "no NUM_LANES default to set in $<"; rm -f $@; exit 1; }
+	@cp $< $@
+	$(call SET_NUM_LANES,$@,$(BENCH_LANES))
 
 $(BENCH_DIR)/rtl.f: rtl/files.f mk/bench.mk
 	@mkdir -p $(@D)
-	@sed 's,^rtl/lazulite_edm\.sv$$,$(BENCH_DIR)/lazulite_edm.sv,' $< > $@
-	@grep -q '^$(BENCH_DIR)/lazulite_edm.sv$$' $@ || { echo "rtl/lazulite_edm.sv is not in $<"; rm -f $@; exit 1; }
+	@cp $< $@
+	$(call EDIT_ONCE,$@,s|^rtl/lazulite_edm\.sv$$|$(BENCH_DIR)/lazulite_edm.sv|,^$(BENCH_DIR)/lazulite_edm\.sv$$)
 
 $(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_MODELS) $(wildcard rtl/*.sv) $(wildcard rtl/files.f) $(BENCH_GENERATED) mk/bench.mk
 	@mkdir -p $(BENCH_DIR)

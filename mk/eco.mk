@@ -1,7 +1,6 @@
 # release 1.3: the functional change as patches on copies of the frozen sources
 
 ECO1_DIR := $(BUILD)/eco
-ECO1_SRC := $(ECO1_DIR)/src
 ECO1_SYNTH := $(ECO1_DIR)/synth
 ECO1_RTL_PATCH := eco/rtl.patch
 ECO1_BENCH_PATCH := eco/bench.patch
@@ -16,6 +15,7 @@ import os
 import sys
 
 source, copy, target = sys.argv[1:4]
+top = sys.argv[4] if len(sys.argv) > 4 else None
 folders = ("rtl/", "tb/", "model/")
 
 
@@ -34,6 +34,15 @@ def moved(value):
 
 with open(source) as handle:
     design = json.load(handle)
+
+# a renamed top brings its file, named after it
+if top and top != design["top"]:
+    old_file = f"rtl/{design['top']}.sv"
+    if old_file not in design["files"]:
+        sys.exit(f"eco: {old_file} is not among the files of {source}")
+    design["files"] = [f"rtl/{top}.sv" if name == old_file else name for name in design["files"]]
+    design["top"] = top
+
 with open(target, "w") as handle:
     json.dump(moved(design), handle, indent=2)
     handle.write("\n")
@@ -44,33 +53,53 @@ export ECO1_DESIGN
 
 eco1-src: $(ECO1_DIR)/design.json $(ECO1_DIR)/files.f
 
-$(ECO1_DIR)/design.json $(ECO1_DIR)/files.f &: design.json rtl/files.f $(wildcard rtl/*.sv tb/*.sv model/*.sv) \
-  $(ECO1_RTL_PATCH) $(wildcard $(ECO1_BENCH_PATCH)) mk/eco.mk
-	rm -rf $(ECO1_SRC) $(ECO1_DIR)/design.json $(ECO1_DIR)/files.f
-	mkdir -p $(ECO1_SRC)
-	cp -a rtl tb model $(ECO1_SRC)/
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_RTL_PATCH)
+# Copies live in a folder of their own, with the sources in src/ and the file list and design.json
+# beside them. $(1): folder of the copy.
+define ECO1_COPY
+	rm -rf $(1)/src $(1)/design.json $(1)/files.f
+	mkdir -p $(1)/src
+	cp -a rtl tb model $(1)/src/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1)/src < $(ECO1_RTL_PATCH)
 	@if test -f $(ECO1_BENCH_PATCH); then \
-	  echo "patch -p1 -d $(ECO1_SRC) < $(ECO1_BENCH_PATCH)"; \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_BENCH_PATCH); \
+	  echo "patch -p1 -d $(1)/src < $(ECO1_BENCH_PATCH)"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1)/src < $(ECO1_BENCH_PATCH); \
 	elif test "$(ECO1_BENCH_REQUIRED)" = 1; then \
 	  echo "eco: $(ECO1_BENCH_PATCH) is missing"; exit 1; \
 	else \
 	  echo "eco: no $(ECO1_BENCH_PATCH) yet, so the copy keeps the frozen bench and model"; \
 	fi
-	sed 's,^rtl/,$(ECO1_SRC)/rtl/,' $(ECO1_SRC)/rtl/files.f > $(ECO1_DIR)/files.f
-	python3 -c "$$ECO1_DESIGN" design.json $(ECO1_SRC) $(ECO1_DIR)/design.json
+endef
 
-# lint of the patched RTL as the bench builds it, with the macro and cell models
+# $(1): folder of the copy, $(2): its top
+define ECO1_LISTS
+	sed 's,^rtl/,$(1)/src/rtl/,' $(1)/src/rtl/files.f > $(1)/files.f
+	python3 -c "$$ECO1_DESIGN" design.json $(1)/src $(1)/design.json $(2)
+endef
+
+# lint of a copy as the bench builds it, with the macro and cell models; $(1): folder, $(2): top
+define ECO1_LINT
+	verilator --lint-only -Wall --top-module $(2) -f $(1)/files.f $(BENCH_MODELS)
+endef
+
+# the bench of mk/bench.mk on a copy; $(1): folder of the copy
+define ECO1_BENCH
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(1)/bench BENCH_RTL="-f $(1)/files.f" \
+	  BENCH_SOURCES="$(addprefix $(1)/src/,$(BENCH_SOURCES))"
+endef
+
+$(ECO1_DIR)/design.json $(ECO1_DIR)/files.f &: design.json rtl/files.f $(wildcard rtl/*.sv tb/*.sv model/*.sv) \
+  $(ECO1_RTL_PATCH) $(wildcard $(ECO1_BENCH_PATCH)) mk/eco.mk
+	$(call ECO1_COPY,$(ECO1_DIR))
+	$(call ECO1_LISTS,$(ECO1_DIR),$(TOP))
+
 eco1-lint: $(ECO1_DIR)/files.f
-	verilator --lint-only -Wall --top-module $(TOP) -f $(ECO1_DIR)/files.f $(BENCH_MODELS)
+	$(call ECO1_LINT,$(ECO1_DIR),$(TOP))
 
-# the bench of mk/bench.mk on the copy; the binary is rebuilt whenever the copy is
+# the binary is rebuilt whenever the copy is
 $(ECO1_DIR)/bench/obj/$(BENCH_TOP): $(ECO1_DIR)/files.f
 
 eco1-bench: $(ECO1_DIR)/design.json $(ECO1_DIR)/files.f
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO1_DIR)/bench BENCH_RTL="-f $(ECO1_DIR)/files.f" \
-	  BENCH_SOURCES="$(addprefix $(ECO1_SRC)/,$(BENCH_SOURCES))"
+	$(call ECO1_BENCH,$(ECO1_DIR))
 
 eco1-synth: $(ECO1_SYNTH)/$(TOP).v
 

@@ -1,0 +1,38 @@
+# two-lane derivative: the release-1.3 copy at NUM_LANES 2, whose top carries a name of its own so
+# that one chip database can hold it beside the eight-lane block
+
+LANES2_COUNT := 2
+LANES2_DIR := $(BUILD)/2lane
+LANES2_SRC := $(LANES2_DIR)/src
+LANES2_SYNTH := $(LANES2_DIR)/synth
+LANES2_TOP := $(TOP)_2lane
+
+.PHONY: 2lane-src 2lane-lint 2lane-bench 2lane-synth
+
+2lane-src: $(LANES2_DIR)/design.json $(LANES2_DIR)/files.f
+
+# the top file is renamed with its module, and the bench instance follows
+$(LANES2_DIR)/design.json $(LANES2_DIR)/files.f &: design.json rtl/files.f $(wildcard rtl/*.sv tb/*.sv model/*.sv) \
+  $(ECO1_RTL_PATCH) $(wildcard $(ECO1_BENCH_PATCH)) mk/eco.mk mk/bench.mk mk/lanes2.mk
+	$(call ECO1_COPY,$(LANES2_DIR))
+	mv $(LANES2_SRC)/rtl/$(TOP).sv $(LANES2_SRC)/rtl/$(LANES2_TOP).sv
+	$(call EDIT_ONCE,$(LANES2_SRC)/rtl/$(LANES2_TOP).sv,s/^module $(TOP) /module $(LANES2_TOP) /,^module $(LANES2_TOP) )
+	$(call SET_NUM_LANES,$(LANES2_SRC)/rtl/$(LANES2_TOP).sv,$(LANES2_COUNT))
+	$(call EDIT_ONCE,$(LANES2_SRC)/rtl/files.f,s|^rtl/$(TOP)\.sv$$|rtl/$(LANES2_TOP).sv|,^rtl/$(LANES2_TOP)\.sv$$)
+	$(call EDIT_ONCE,$(LANES2_SRC)/tb/$(BENCH_TOP).sv,s/^  $(TOP) dut /  $(LANES2_TOP) dut /,^  $(LANES2_TOP) dut )
+	$(call SET_NUM_LANES,$(LANES2_SRC)/tb/$(BENCH_TOP).sv,$(LANES2_COUNT))
+	$(call ECO1_LISTS,$(LANES2_DIR),$(LANES2_TOP))
+
+2lane-lint: $(LANES2_DIR)/files.f
+	$(call ECO1_LINT,$(LANES2_DIR),$(LANES2_TOP))
+
+$(LANES2_DIR)/bench/obj/$(BENCH_TOP): $(LANES2_DIR)/files.f
+
+2lane-bench: $(LANES2_DIR)/design.json $(LANES2_DIR)/files.f
+	$(call ECO1_BENCH,$(LANES2_DIR))
+
+2lane-synth: $(LANES2_SYNTH)/$(LANES2_TOP).v
+
+$(LANES2_SYNTH)/$(LANES2_TOP).v: override NUM_LANES := $(LANES2_COUNT)
+$(LANES2_SYNTH)/$(LANES2_TOP).v: $(LANES2_DIR)/files.f constraints/func.sdc tools/synth.tcl
+	$(call SYNTH_RUN,$(LANES2_DIR)/files.f,$(LANES2_SYNTH),$(LANES2_SYNTH)/stages,$(LANES2_TOP))
