@@ -1,5 +1,5 @@
 # continuous integration: function checks (with the patched bench of release 1.3
-# on its patched RTL), the flow at full size as far as it goes,
+# on its patched RTL, at eight and at two lanes), the flow at full size as far as it goes,
 # the own measurements of its layout, the early sign-off on the placed layout and the
 # floorplan check
 
@@ -22,6 +22,8 @@ ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-eco1-function
+	$(MAKE) --no-print-directory 2lane-src
+	signoff run signoff/$(TOP)_2lane.toml --only lock,design,bench --out $(BUILD)/signoff-2lane-function
 
 # the flow at full size through routing and the timing ECO, the floorplan and scan
 # targets on the placed layout, and the router's violations and slack against the
