@@ -17,5 +17,8 @@ endef
 .PHONY: synth
 synth: $(SYNTH_OUT)/$(TOP).v
 
+# the two-lane derivative's netlist comes from its own sources (mk/lanes2.mk)
+ifeq ($(BLOCK_LANES),8)
 $(SYNTH_OUT)/$(TOP).v: rtl/files.f $(wildcard rtl/*.sv) constraints/func.sdc tools/synth.tcl
 	$(call SYNTH_RUN,rtl/files.f,$(SYNTH_OUT),$(SYNTH_STAGES))
+endif
