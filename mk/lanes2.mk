@@ -36,3 +36,13 @@ $(LANES2_DIR)/bench/obj/$(BENCH_TOP): $(LANES2_DIR)/files.f
 $(LANES2_SYNTH)/$(LANES2_TOP).v: override NUM_LANES := $(LANES2_COUNT)
 $(LANES2_SYNTH)/$(LANES2_TOP).v: $(LANES2_DIR)/files.f constraints/func.sdc tools/synth.tcl
 	$(call SYNTH_RUN,$(LANES2_DIR)/files.f,$(LANES2_SYNTH),$(LANES2_SYNTH)/stages,$(LANES2_TOP))
+
+# With BLOCK_LANES=2 the derivative is the block that the layout, checks and sign-off
+# targets build, and its netlist is made by the rules above under the 8-lane names.
+# The call runs every time and leaves the netlist alone when it is up to date.
+ifeq ($(BLOCK_LANES),2)
+$(BUILD)/synth/$(TOP).v: FORCE
+	$(MAKE) --no-print-directory 2lane-synth BLOCK_LANES=8
+
+FORCE:
+endif
