@@ -1,10 +1,17 @@
-include = ["signoff/lazulite_edm_2lane.limits.toml"]
+include = ["signoff/lazulite_edm_2lane.limits.toml", "signoff/lazulite_edm_2lane.bumps.toml"]
 design = "build/2lane/design.json"
 patience = 2
 
-# the patched copy at two lanes, synthesized under its own top (make 2lane-synth)
+# the patched copy at two lanes, synthesized under its own top (make 2lane-synth), and
+# its layout (make layout BLOCK_LANES=2)
 [files]
 synth = "build/2lane/synth/lazulite_edm_2lane.v"
+def = "build/2lane/layout/lazulite_edm_2lane.def"
+gds = "build/2lane/layout/lazulite_edm_2lane.gds"
+
+# the seven-layer platform that the layout was made with (make platform)
+[platform]
+lef = ["build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef", "build/platform/asap7_7m/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
 
 [[mode]]
 name = "func"
@@ -130,3 +137,18 @@ reason = "result flit header bits that carry no kind, parity, token, slot or bea
 what = "unread_input"
 names = ["axi_rlast"]
 reason = "read beats are counted, so the last flag of a burst is ignored"
+
+[power]
+workload = "test=workload"
+
+# the mean clock insertion aim of the 8-lane block
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350
+
+# outline of the plan: 1.6:1 at 63% starting utilization of the first synthesis,
+# die 230.202 x 365.850 um (core 225.882 x 361.530 um)
+[[goal]]
+figure = "die_area_um2"
+min = 84100
+max = 84400
