@@ -18,6 +18,7 @@ CHECKS_LISTINGS = $(wildcard $(CHECKS_RESULTS)/base/[34]_scan_chains.txt)
 CHECKS_CHAINS ?= $(if $(CHECKS_LISTINGS),$(firstword $(shell ls -t $(CHECKS_LISTINGS))),$(CHECKS_RESULTS)/base/3_scan_chains.txt)
 
 CHECKS_OPENROAD ?= openroad -exit -no_init -no_splash -threads 4
+CHECKS_RTL_FILES ?= rtl/files.f
 CHECKS_CORNERS := SS TT FF
 CHECKS_TARGETS := check-vt check-utilization check-grid-share check-clocks check-scan check-reset \
   check-hold-buffers check-spares

@@ -45,4 +45,7 @@ $(BUILD)/synth/$(TOP).v: FORCE
 	$(MAKE) --no-print-directory 2lane-synth BLOCK_LANES=8
 
 FORCE:
+
+# the reset check simulates the derivative's own sources
+CHECKS_RTL_FILES := $(BUILD)/files.f
 endif

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the top under test, lazulite_edm unless the derivative is simulated
+`ifndef LAZULITE_TOP
+`define LAZULITE_TOP lazulite_edm
+`endif
+
 module reset_x_tb;
 
   localparam realtime CLK_PERIOD = 0.7407ns;
@@ -39,7 +44,7 @@ module reset_x_tb;
   wire [511:0] link_tx_data;
   wire [15:0] scan_out;
 
-  lazulite_edm dut (
+  `LAZULITE_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .cfg_clk(cfg_clk),

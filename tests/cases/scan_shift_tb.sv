@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the top under test, lazulite_edm unless the derivative is simulated
+`ifndef LAZULITE_TOP
+`define LAZULITE_TOP lazulite_edm
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -12,7 +17,7 @@ module scan_shift_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  lazulite_edm dut (
+  `LAZULITE_TOP dut (
     .clk(clk),
     .rst_n(1'b1),
     .cfg_clk(cfg_clk),
