@@ -3,7 +3,7 @@
 
 CHECKS_OPENROAD = $(LAYPNR) -exit -no_init -threads 4
 CHECKS_SIM_SECONDS ?= 1200
-CHECKS_SIM := poppy sim --threads 4
+CHECKS_SIM := poppy sim --threads 4 -D LAZULITE_TOP=$(TOP)
 CHECKS_MACRO_MODELS := $(wildcard sim/macros/*.sv)
 
 # $(1): name, $(2): log, $(3): the line that passes, $(4): the simulation; sets failed
@@ -41,6 +41,6 @@ check-reset: check-cell-models
 	  $(CHECKS_SIM) -f $(CHECKS_CELLS)/cells.f $(CHECKS_MACRO_MODELS) $(CHECKS_NETLIST) tests/cases/reset_x_tb.sv \
 	  -nospecify --top reset_x_tb); \
 	$(call CHECKS_SIMULATE,reset rtl,$(CHECKS_OUT)/reset/rtl.log,RESET PASS,\
-	  $(CHECKS_SIM) $(shell sed -e 's,\(#\|//\).*,,' rtl/files.f) $(CHECKS_MACRO_MODELS) $(wildcard sim/cells/*.sv) \
+	  $(CHECKS_SIM) $(shell sed -e 's,\(#\|//\).*,,' $(CHECKS_RTL_FILES)) $(CHECKS_MACRO_MODELS) $(wildcard sim/cells/*.sv) \
 	  tests/cases/reset_x_tb.sv --top reset_x_tb); \
 	exit $$failed
