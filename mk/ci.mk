@@ -1,7 +1,7 @@
 # continuous integration: function checks (with the patched bench of release 1.3
-# on its patched RTL, at eight and at two lanes), the flow at full size as far as it goes,
-# the own measurements of its layout, the early sign-off on the placed layout and the
-# floorplan check
+# on its patched RTL, at eight and at two lanes), the flow at full size as far as it goes
+# for the 8-lane block and the two-lane derivative, the own measurements of the 8-lane
+# layout, the early sign-off on each placed layout and the floorplan checks
 
 CI_OUT := $(BUILD)/ci
 
@@ -11,8 +11,10 @@ ci:
 	@rm -f $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-function && echo "function pass" >> $(CI_OUT)/results.txt || echo "function fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-flow && echo "flow pass" >> $(CI_OUT)/results.txt || echo "flow fail" >> $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory ci-flow BLOCK_LANES=2 && echo "flow 2lane pass" >> $(CI_OUT)/results.txt || echo "flow 2lane fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory checks && echo "checks pass" >> $(CI_OUT)/results.txt || echo "checks fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-early && echo "early pass" >> $(CI_OUT)/results.txt || echo "early fail" >> $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory ci-early BLOCK_LANES=2 && echo "early 2lane pass" >> $(CI_OUT)/results.txt || echo "early 2lane fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory equiv && echo "equivalence pass" >> $(CI_OUT)/results.txt || echo "equivalence fail" >> $(CI_OUT)/results.txt
 	@cat $(CI_OUT)/results.txt
 	@passed=$$(grep -c ' pass$$' $(CI_OUT)/results.txt); failed=$$(grep -c ' fail$$' $(CI_OUT)/results.txt); \

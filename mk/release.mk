@@ -1,6 +1,8 @@
-# release: the whole sign-off of both configurations with the release bars, the
-# hand-off views and the worst paths of both layouts, the router's timer against
-# sign-off's on the same parasitics, and the 8-lane RTL against the frozen RTL
+# release: the whole sign-off of every configuration with the release bars, the
+# hand-off views and the worst paths of every layout, the router's timer against
+# sign-off's on the same parasitics, and the 8-lane RTL against the frozen RTL.
+# release-8lane takes release 1.2 and the change of release 1.3 on its layout, and
+# release-2lane the two-lane derivative.
 
 RELEASE_OUT := $(BUILD)/release
 RELEASE_PATHS := 5
@@ -10,12 +12,19 @@ RELEASE_PATHS := 5
 RELEASE_PARASITICS = $(BUILD)/signoff/$(TOP)/parasitics
 RELEASE_SPEF = $(if $(wildcard $(RELEASE_PARASITICS)/$(1).spef),$(RELEASE_PARASITICS)/$(1).spef,$(CHECKS_SPEF))
 
-.PHONY: release paths
+.PHONY: release release-8lane release-2lane paths
 
 # each step runs whatever the one before gave, and any failure fails the target
 release:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory release-8lane || status=1; \
+	$(MAKE) --no-print-directory release-2lane || status=1; \
+	exit $$status
+
+release-8lane:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(ECO1_DIR)/handoff HANDOFF_DEF=$(ECO1_LAYOUT)/$(TOP).def \
 	  HANDOFF_GDS=$(ECO1_LAYOUT)/$(TOP).gds || status=1; \
@@ -24,6 +33,13 @@ release:
 	  RELEASE_PARASITICS=$(BUILD)/signoff/$(TOP)_eco1/parasitics || status=1; \
 	$(MAKE) --no-print-directory timer-correlation || status=1; \
 	$(MAKE) --no-print-directory equiv-frozen || status=1; \
+	exit $$status
+
+release-2lane:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base BLOCK_LANES=2 SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory handoff BLOCK_LANES=2 || status=1; \
+	$(MAKE) --no-print-directory paths BLOCK_LANES=2 || status=1; \
 	exit $$status
 
 # setup at SS and hold at FF, one corner a session
