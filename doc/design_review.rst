@@ -215,6 +215,74 @@ in the specification (Changes to the plan).
      - ``+test=core_reset`` (credit count after reset), ``make model``
        (credit_start_full)
 
+Two-lane derivative
+-------------------
+
+The plan of the two-lane derivative (Lazulite-EDM specification, Two-lane
+derivative) was reviewed in the same way, from the statement of work and the
+plan alone. The review found sound the outline and its arithmetic, the macro
+area of 40 macros, the macro columns and the 7.18 um taken from the lane
+region, the pins per stretch on all tracks, the M6 tracks of the crossing
+buses, the grid shares, the bump count and the spine between the rails, the
+scan chain lengths and the port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Four phases of the last token explain 275 cycles, not the 278 that
+       the testbench reads. If the other three cycles were a beat waiting
+       ahead of the lanes, a stage holding one more beat would add four and
+       reach 282.
+     - high
+     - The chain is derived step by step. The other three cycles are the
+       first token's phases in the assign pass, before its descriptor is
+       written. ``rtr_ready`` is high in one cycle of four, so no beat
+       waits ahead of the lanes and the chain is the same for every batch.
+     - the derivative's testbench, 278 cycles in every run that prints the
+       latency (the sign-off bench goal is at most 280)
+   * - 2
+     - The plan sets the lane tables' saving at sign-off's 8.9 mW a table,
+       53 mW, while the statement's figures give 9.0 mW (100.0 against
+       109.0 mW for the macros).
+     - medium
+     - Both bases are given. Sign-off charges each macro its Liberty power
+       at the workload plus the statement's figure, so its drop is never
+       smaller than one at the statement's figures alone, and no separate
+       run is made at those.
+     - static drop of the derivative in sign-off's ir check (run 2lane-01)
+   * - 3
+     - The pins per stretch counted every M5 track, though the grid's
+       straps take 17.1%. Free tracks give 8.4 a pin on the derivative's
+       south stretch, not ten or more.
+     - low
+     - The table gives free tracks. 8.4 a pin is ample, and the pin order
+       is unchanged.
+     - pins of the derivative placed and routed with no router violation
+       (run 2lane-01)
+   * - 4
+     - 58 groups of eleven hold 638 cells, under 1% of 63,900 logic cells.
+     - low
+     - The check asks whole groups that make up at least 1% of the logic
+       cells of the layout (rounded up), for both blocks, instead of a
+       fixed count.
+     - ``make checks`` (spare cells): 79 groups of the derivative against
+       63 asked, 89 of the 8-lane block against 79
+   * - 5
+     - The 8-lane row read 86,903 um2, where (11,077 + 43,679) / 0.63 is
+       86,914 um2, which asks 4,317 sites against the 4,316 laid out.
+     - low
+     - The row is corrected, with a note that the 8-lane block was laid out
+       a tenth of a site under the rule. The derivative rests on the block as
+       built.
+     - none (document only)
+
 Protocol models
 ---------------
 

@@ -593,9 +593,9 @@ Every logic cell must lie within 55 um (Manhattan, centre to centre) of the
 nearest spare of each kind. The bound is the 45 um reach of a part, plus
 4.64 um for the row of its group, plus up to 4.6 um moved by legalization,
 rounded up. The group count follows the placement (89 groups on that of
-release 1.2), and ``make checks`` holds the final layout to at least 80
-groups (880 cells, about 1% of the logic), to the kinds and ties of each
-group and to this bound.
+release 1.2), and ``make checks`` holds the final layout to whole groups that
+make up at least 1% of its logic cells (79 groups for the 86,474 logic cells
+of release 1.2), to the kinds and ties of each group and to this bound.
 
 Two-lane derivative
 -------------------
@@ -630,12 +630,15 @@ times the width, rounded to whole rows of 0.27 um. The die adds a margin of
 For the derivative, (9,414.2 + 41,994.0) / 0.63 = 81,600 um2. The square root
 of 81,600 / 1.6 is 225.83 um, or 4,182.1 sites, which is rounded up to 4,183
 sites (225.882 um). The height 1.6 x 225.882 = 361.41 um is 1,338.6 rows,
-rounded to 1,339 rows (361.530 um).
+rounded to 1,339 rows (361.530 um). The 8-lane block asks for 86,914 um2, or
+4,316.1 sites, and was laid out at 4,316 sites, a tenth of a site under the
+rule, so it starts at 63.01%. The derivative's figures are taken against the
+8-lane block as it was built.
 
 ======================== ====================== ======================
 Figure                   8 lanes                2 lanes
 ======================== ====================== ======================
-core area asked          86,903 um2             81,600 um2
+core area asked          86,914 um2             81,600 um2
 core width               233.064 um (4,316)     225.882 um (4,183)
 core height              372.870 um (1,381)     361.530 um (1,339)
 core area                86,902.6 um2           81,663.1 um2
@@ -689,13 +692,16 @@ stream and the register-port group. M5 tracks are 0.048 um apart.
 ========================================== ===== ================== ==================
 Stretch                                    Pins  8 lanes            2 lanes
 ========================================== ===== ================== ==================
-north, release (return buffer to spine)    34    18.40 um, 11.3     18.40 um, 11.3
-north, router (lane tables to staging 0)   130   76.27 um, 12.2     69.09 um, 11.1
-south, register port, clocks, scan         117   63.92 um, 11.4     56.74 um, 10.1
+north, release (return buffer to spine)    34    18.40 um, 9.3      18.40 um, 9.3
+north, router (lane tables to staging 0)   130   76.27 um, 10.1     69.09 um, 9.2
+south, register port, clocks, scan         117   63.92 um, 9.4      56.74 um, 8.4
 ========================================== ===== ================== ==================
 
-Each entry gives the length of the stretch and the M5 tracks per pin. Both
-short edges keep at least ten tracks a pin. The denser change is on the long
+Each entry gives the length of the stretch and the free M5 tracks per pin,
+which are the tracks that the grid's M5 straps (17.1%) leave. The south
+stretch of the derivative has the fewest, 8.4 tracks a pin, which is still
+ample for pins at a spacing of several tracks. The pins stand on the die edge,
+outside the core where the straps end. The denser change is on the long
 edges, where the AXI and link control pins stand above the slice rows. That
 stretch shrinks with the north band from 34.58 um to 23.24 um, so the 149 AXI
 control pins get 3.2 M4 tracks a pin instead of 4.8, and the 130 link control
@@ -730,14 +736,17 @@ VDD column at 65.1 um and the VSS column at 90.1 um, 1.0 um east of the
 midpoint (2.6 um west of it in the 8-lane block), so the spine keeps its place
 between the rails.
 
-With 40 macros the fixed macro power of the specification is
-24 x 3.0 + 8 x 2.0 + 6 x 1.5 + 2 x 1.5 = 100.0 mW, against 109.0 mW. Sign-off
-charges a lane table about 8.9 mW, so the lane tables draw about 18 mW
-instead of 71 mW. The bumps therefore carry less current than in the 8-lane
-block, whose drop was 2.48% on VDD and 2.79% on VSS in release 1.2. The drop
-of the derivative is measured by sign-off against the same limit of 3%, and
-like every power figure here it is an estimate, because the macro views are
-typical-only.
+With 40 macros the macro power of the statement of work is
+24 x 3.0 + 8 x 2.0 + 6 x 1.5 + 2 x 1.5 = 100.0 mW, against 109.0 mW, so the
+lane tables save 9.0 mW at those figures (3.0 mW against 12.0 mW). Sign-off
+charges each macro its Liberty power at the workload plus the statement's
+figure, so no macro is charged less than that figure, and a lane table comes
+to about 8.9 mW (18 mW for two, 71 mW for eight). A drop judged at sign-off's
+charge is therefore no smaller than one at the statement's figures. The
+bumps carry less current than in the 8-lane block, whose drop was 2.48% on
+VDD and 2.79% on VSS in release 1.2. The drop of the derivative is measured by
+sign-off against the same limit of 3%, and like every power figure here it is
+an estimate, because the macro views are typical-only.
 
 Spare cells
 ~~~~~~~~~~~
@@ -746,7 +755,8 @@ The spare groups are found by the same bisection of the placed logic, so
 their number follows the placement. The logic of the 8-lane block grew by 15%
 from synthesis to placement (71,608 cells to 82,572 in release 1.1). At that
 rate the derivative places about 63,900 logic cells. 1% of them is 639 cells,
-or 58 groups of eleven, and the final layout is held to at least 58 groups
+which takes 59 whole groups of eleven. The final layout is held to whole
+groups that make up at least 1% of its logic cells, as the 8-lane block is,
 and to the same bound of 55 um from every logic cell to each spare kind.
 
 Scan chains
@@ -756,21 +766,45 @@ The derivative has 20,575 registers. 87 are on ``cfg_clk`` (85 in
 ``cfg_port`` and 2 in its reset synchronizer), and 20,488 are on ``clk``.
 Chain 15 holds the 87 ``cfg_clk`` flops as in the 8-lane block. Chains 0 to
 14 share the ``clk`` flops and one spare flop a group in equal parts, so with
-G groups each holds (20,488 + G) / 15 flops. At 58 groups that is 1,369 or
+G groups each holds (20,488 + G) / 15 flops. At 59 groups that is 1,369 or
 1,370, and at 80 groups 1,371 or 1,372, against 1,573 in the 8-lane block. One
 shift of a pattern at 100 MHz takes about 13.7 us instead of 15.7 us.
 
 Latency
 ~~~~~~~
 
-At two lanes a token's eight slots enter the lanes over four cycles, so the
-chain from the last router beat to the first destination row is 278 cycles
-(272 at 8 lanes), as the testbench measures at two lanes. The margin to the
-bound of 280 cycles is two cycles. The layout must therefore close timing at
-740.7 ps with the stages of the RTL as they are. A stage added to the chain
-(input flop, map stages, lane pipeline, scan or assign pass) would need a
-matching saving. The pipeline stages of the crossing buses lie outside the
-chain.
+At two lanes a token's eight slots pass the lanes in four phases, one a cycle,
+both in the count pass and in the assign pass. The chain from the last router
+beat to the first destination row therefore grows by three cycles at each
+end.
+
+=================================================================== ======= =======
+Step                                                                8 lanes 2 lanes
+=================================================================== ======= =======
+last beat to its first table write (input flop, three map stages,   7       7
+R, D, I, W)
+the last token's other three phases                                 \-      3
+scan of 256 slots, one a cycle                                      256     256
+scan pipeline to the last cursor write                              5       5
+assign pass to the first cursor (index read, cursor read, add)      4       4
+the first token's other three phases, before its descriptor is      \-      3
+written
+total                                                               272     278
+=================================================================== ======= =======
+
+No beat waits ahead of the lanes. At two lanes ``rtr_ready`` is high in one
+cycle of every four, so a beat is accepted only once the phases of the beat
+before it have entered the lanes, and the input flop is the only stage that
+holds a beat. The chain is therefore the same for every batch, whatever the
+gaps and back-pressure on the router stream, and the testbench of the
+derivative reads 278 cycles in every run that prints the figure.
+
+The margin to the bound of 280 cycles is two cycles. The layout must
+therefore close timing at 740.7 ps with the stages of the RTL as they are. A
+stage added to the chain (input flop, map stages, lane pipeline, scan or
+assign pass) would need a matching saving, and a stage that holds a beat ahead
+of the lanes, such as a skid buffer behind a registered ready, would add four
+cycles. The pipeline stages of the crossing buses lie outside the chain.
 
 Changes to the plan
 -------------------

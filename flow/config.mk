@@ -45,8 +45,8 @@ ifeq ($(BLOCK_LANES),2)
 export DIE_AREA = 0 0 230.202 365.85
 export CORE_AREA = 2.16 2.16 228.042 363.69
 else
-# 11,077 um2 of cells and 43,679 um2 of macros ask for 86,903 um2 of core, so
-# 233.064 x 372.870 um (4,316 sites by 1,381 rows)
+# 11,077 um2 of cells and 43,679 um2 of macros ask for 86,914 um2 of core, laid out
+# as 233.064 x 372.870 um (4,316 sites by 1,381 rows, a tenth of a site under the rule)
 export DIE_AREA = 0 0 237.384 377.19
 export CORE_AREA = 2.16 2.16 235.224 375.03
 endif

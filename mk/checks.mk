@@ -67,16 +67,16 @@ check-hold-buffers:
 	python3 scripts/hold_buffers.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --limit $(HOLD_BUFFER_LIMIT) \
 	  --report $(CHECKS_OUT)/hold_buffers.rpt
 
-# the plan's fewest spare groups (80 groups of eleven cells are about 1% of the logic,
-# 58 in the two-lane derivative; the bisection sets the count) and the bound on the
-# distance from logic to each spare type (um)
-SPARE_MIN_GROUPS = $(if $(filter 2,$(BLOCK_LANES)),58,80)
+# spare cells of the plan: whole groups of eleven cells that make up at least 1% of the
+# logic (the bisection sets the count), and the bound on the distance from logic to
+# each spare type (um)
+SPARE_LOGIC_SHARE = 1
 SPARE_BOUND = 55
 
 check-spares:
 	@$(call CHECKS_NEED,spare cells,$(CHECKS_DEF))
 	@mkdir -p $(CHECKS_OUT)
-	python3 scripts/spare_cells.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --min-groups $(SPARE_MIN_GROUPS) \
+	python3 scripts/spare_cells.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --logic-share $(SPARE_LOGIC_SHARE) \
 	  --bound $(SPARE_BOUND) --report $(CHECKS_OUT)/spare_cells.rpt
 
 # the synthesized netlist gives the macro count

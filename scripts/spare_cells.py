@@ -3,6 +3,7 @@ import argparse
 import bisect
 import collections
 import glob
+import math
 import os
 import re
 import sys
@@ -205,7 +206,8 @@ def main():
     parser = argparse.ArgumentParser(description="spare cells of a layout against the plan: count by type and distance from the logic")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True, help="LEF file or folder of LEFs, may be repeated")
-    parser.add_argument("--min-groups", type=int, required=True, help="fewest spare groups of the plan; the bisection sets the count")
+    parser.add_argument("--logic-share", type=float, required=True,
+                        help="least share of the logic cells in percent that the spare cells make up; the bisection sets the count")
     parser.add_argument("--bound", type=float, required=True, help="greatest distance in um from a logic cell to the nearest spare of each type")
     parser.add_argument("--report", help="file for the tables")
     arguments = parser.parse_args()
@@ -266,8 +268,10 @@ def main():
                 for pin in ("CLK", "SE", "SI", "QN"):
                     if pin not in nets:
                         faults.append(f"{name}/{pin} is open")
-    if len(groups) < arguments.min_groups:
-        faults.append(f"{len(groups)} spare groups, the plan asks for at least {arguments.min_groups}")
+    # whole groups, rounded up
+    least = math.ceil(round(arguments.logic_share * len(logic) / (100 * len(KINDS)), 6))
+    if len(groups) < least:
+        faults.append(f"{len(groups)} spare groups, the plan asks for at least {least}")
 
     # nearest spare of each type from every logic cell
     worst = {}
@@ -289,7 +293,7 @@ def main():
         farthest = "" if kind not in worst else ("-" if worst[kind] is None else f"{worst[kind]:.1f}")
         lines.append(f"{kind:8} {master_name:22} {counts[kind]:6d} {per_group[kind] * len(groups):6d} {farthest:>12}")
     lines.append("")
-    lines.append(f"groups {len(groups)}, plan at least {arguments.min_groups}")
+    lines.append(f"groups {len(groups)}, plan at least {least} ({arguments.logic_share:g}% of the logic cells)")
     lines.append(f"spare and tie cell area {area:.1f} um2")
     lines.append(f"logic cells {len(logic)}, bound {arguments.bound:.1f} um")
     table = "\n".join(lines)
