@@ -2,7 +2,7 @@
 # the two simulations stand in tools/checks.mk
 
 CHECKS_OUT ?= $(BUILD)/checks
-CHECKS_PLATFORM ?= $(BUILD)/platform/asap7_7m
+CHECKS_PLATFORM ?= $(PLATFORM_OUT)
 CHECKS_RESULTS := $(BUILD)/flow/results/asap7/$(TOP)
 CHECKS_SECONDS ?= 1800
 
@@ -19,6 +19,7 @@ CHECKS_CHAINS ?= $(if $(CHECKS_LISTINGS),$(firstword $(shell ls -t $(CHECKS_LIST
 
 CHECKS_OPENROAD ?= openroad -exit -no_init -no_splash -threads 4
 CHECKS_TIMER_SETUP ?=
+CHECKS_RTL_FILES ?= rtl/files.f
 CHECKS_CORNERS := SS TT FF
 CHECKS_TARGETS := check-vt check-utilization check-grid-share check-clocks check-scan check-reset \
   check-hold-buffers check-spares
@@ -67,22 +68,28 @@ check-hold-buffers:
 	python3 scripts/hold_buffers.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --limit $(HOLD_BUFFER_LIMIT) \
 	  --report $(CHECKS_OUT)/hold_buffers.rpt
 
-# the plan's fewest spare groups (80 groups of eleven cells are about 1% of the logic;
-# the bisection sets the count) and the bound on the distance from logic to each spare type (um)
-SPARE_MIN_GROUPS = 80
+# spare cells of the plan: whole groups of eleven cells that make up at least 1% of the
+# logic (the bisection sets the count), and the bound on the distance from logic to
+# each spare type (um)
+SPARE_LOGIC_SHARE = 1
 SPARE_BOUND = 55
 
 check-spares:
 	@$(call CHECKS_NEED,spare cells,$(CHECKS_DEF))
 	@mkdir -p $(CHECKS_OUT)
-	python3 scripts/spare_cells.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --min-groups $(SPARE_MIN_GROUPS) \
+	python3 scripts/spare_cells.py $(CHECKS_DEF) --lef $(CHECKS_PLATFORM)/lef --logic-share $(SPARE_LOGIC_SHARE) \
 	  --bound $(SPARE_BOUND) --report $(CHECKS_OUT)/spare_cells.rpt
+
+# the synthesized netlist gives the macro count
+CHECKS_SYNTH ?= $(BUILD)/synth/$(TOP).v
 
 check-utilization:
 	@$(call CHECKS_NEED,utilization,$(CHECKS_DEF))
+	@$(call CHECKS_NEED,utilization,$(CHECKS_SYNTH))
 	@mkdir -p $(CHECKS_OUT)
 	@failed=0; $(call CHECKS_SESSION,utilization,$(CHECKS_OUT)/utilization.log,\
-	  env PLATFORM_DIR=$(CHECKS_PLATFORM) LAYOUT_DEF=$(CHECKS_DEF) REPORT=$(CHECKS_OUT)/utilization.rpt \
+	  env PLATFORM_DIR=$(CHECKS_PLATFORM) LAYOUT_DEF=$(CHECKS_DEF) SYNTH_NETLIST=$(CHECKS_SYNTH) \
+	  REPORT=$(CHECKS_OUT)/utilization.rpt \
 	  $(CHECKS_OPENROAD) scripts/utilization.tcl); \
 	test -f $(CHECKS_OUT)/utilization.rpt && cat $(CHECKS_OUT)/utilization.rpt; \
 	exit $$failed
