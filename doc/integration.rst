@@ -351,8 +351,10 @@ models are used at the chip:
   the models matched it only with the 5% derate of cells and nets applied to
   the block's cell, and were about 20 ps optimistic at the outputs without
   it. The chip must therefore derate the block's cell like its own cells.
-* Each model holds ``scan_en`` at the value of its mode (low in the
-  functional models, high in the shift models), so ``scan_en`` has no arc.
+* The functional models hold ``scan_en`` low, so it has no arc there. The
+  shift models hold the scan flops' select high and time ``scan_en`` into
+  the clock gates with the tester's budget, so from release 1.4 it has setup
+  and hold arcs on ``clk`` in them.
 * Exceptions that name a ``-to`` clock are left out of the models. In the
   block these are the bounds between ``clk`` and ``cfg_clk``, which lie
   between internal registers and touch no port arc.
@@ -476,5 +478,8 @@ derates and drops those that name the SRAMs. The setup and hold slack of
 every port must agree within 1 ps, and the minimum period of each clock pin
 must not lie more than 1 ps below the layout's. Ports under an exception
 (``rst_n``, ``cfg_rst_n`` and the outputs bounded from ``rst_n``) are left
-out, and so are inputs that drive no pin. Ports with an arc in the model
-that the layout leaves untimed are listed but do not fail the check.
+out, and so are inputs that drive no pin. A port with an arc in the model
+that the layout leaves untimed fails the check, unless a file named by
+``HANDOFF_UNTIMED`` lists it with a reason, and the releases need no such
+file. Up to release 1.3 the shift constraints held ``scan_en`` on the port,
+which left 1,097 ports untimed in the layout's timing (run shift-01).

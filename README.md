@@ -114,9 +114,7 @@ budgets count from a reference register the router's timer reads 20 to
 40 ps more pessimistically than sign-off (run timer-correlation); no output
 is near the worst slack. The SRAM clock leads reach their aims only to
 within about 20 ps, because the tree gives few arrivals near each macro.
-Under the shift constraints OpenSTA leaves 1,094 ports untimed whose
-registers sit behind a clock gate held open by `scan_en`; they are timed in
-the functional mode. The VSS drop margin is 0.21%. Lane counts other than 8
+The VSS drop margin is 0.21%. Lane counts other than 8
 are simulated and synthesized but not laid out, and at 2 lanes the block is
 22.5% smaller rather than the 40% that the statement of work expects.
 
