@@ -15,7 +15,7 @@ lazulite_edm,period_ns,0.7407
 lazulite_edm,power_mw,362.122
 lazulite_edm,setup_slack_ns,0.014198
 lazulite_edm,synth_cells,71608
-lazulite_edm,timed_endpoints,107878
+lazulite_edm,timed_endpoints,107984
 lazulite_edm,wire_length_um,1.38687e+06
 lazulite_edm_eco1,bench_count_tokens_per_kcycle,1000
 lazulite_edm_eco1,bench_cycles,38653
@@ -33,5 +33,5 @@ lazulite_edm_eco1,period_ns,0.7407
 lazulite_edm_eco1,power_mw,362.127
 lazulite_edm_eco1,setup_slack_ns,0.014223
 lazulite_edm_eco1,synth_cells,71521
-lazulite_edm_eco1,timed_endpoints,107882
+lazulite_edm_eco1,timed_endpoints,107988
 lazulite_edm_eco1,wire_length_um,1.38881e+06
