@@ -1,6 +1,69 @@
 Lazulite-EDM release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 keeps the layouts of releases 1.2 and 1.3 and times every scan
+path of the shift mode in the project's own timing sessions. The release run
+(runs/release-1.4.rst) rebuilt both layouts from an empty build folder in a
+clean clone of commit 8da5a30 with ``make release-8lane``, and the sign-off
+command gave SIGNOFF PASS with the release bars for both configurations. Both
+routed DEFs are byte-identical to those of release 1.3.
+
+What changed
+~~~~~~~~~~~~
+
+* The shift constraints hold ``scan_en`` at 1 on the SE pins of the scan
+  flops instead of on the port. With the port held, the clock gates passed
+  no rising edge in OpenSTA, so 10,844 registers had no clock in the
+  project's shift-mode sessions, and the SI pins of 10,891 scan flops and
+  nine scan ports had no check. ``scan_en`` now takes the tester's budget of
+  the shift mode, and its path into the 106 clock gates is timed
+  (run shift-01). The sign-off command timed these registers before as well;
+  of its figures only ``timed_endpoints`` moved (+106), and the record was
+  renewed by runs of its own.
+* ``make scan-timing`` reports, in both modes at SS and FF, the register
+  clock pins without a rising clock, and in the shift mode the SI pins with a
+  setup and a hold check against the scan flops (23,682, spares included)
+  and the slack of every scan port. It fails on any gap or negative slack,
+  and ``make release`` runs it on both layouts.
+* The hand-off read-back fails on a port that a timing model times and the
+  layout does not, unless a list names it with a reason. The shift-mode
+  models now have ``scan_en`` arcs into ``clk``.
+* The worst-path list is timed in OpenROAD, as at sign-off, and ``make
+  paths`` holds its worst path into registers and into outputs within
+  0.5 ps of the sign-off report. The list of release 1.2 read hold 1.1 ps
+  worse than sign-off because its sessions left the router's joint-input
+  timing on. The list now includes the scan ports.
+* No shift path missed, so no metal change (eco-02) was made.
+
+Checks of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ===================================
+Check                                        Result in run release-1.4
+============================================ ===================================
+sign-off of release 1.2, release bars        SIGNOFF PASS, 29 checks, none open
+sign-off of release 1.3, release bars        SIGNOFF PASS, 30 checks, none open
+scan timing of both layouts, SS and FF       every register clocked, SI checks
+                                             on 23,682 of 23,682 scan flops,
+                                             worst SI hold +6.1 ps at FF
+hand-off views of both layouts, read back    every view passes, no port untimed
+worst paths against the sign-off report      within 0.5 ps on both layouts
+============================================ ===================================
+
+Known weaknesses of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The shift-mode hand-off constraints carry one case analysis for each of
+  the 23,682 scan flops' SE pins, since the timer cannot hold the enable on
+  the port without losing the gated clocks.
+* The router's timer reads outputs timed from a reference register 17 to
+  38 ps worse than OpenROAD, so the handed-over path list is timed in
+  OpenROAD alone.
+* Otherwise as release 1.3.
+
 Release 1.3
 -----------
 

@@ -31,6 +31,9 @@ release-1.2 sign-off     +14.2        0            +3.7  \        0     59,123  
 eco-01      sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
 record-13   sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
 release-1.3 sign-off     +14.2        0            +3.7  \        0     \         release-1.3.rst
+shift-01    sign-off     +14.2        0            +3.7  \        \     \         shift-01.rst
+record-14   sign-off     \            \            \     \        \     \         release-1.4.rst
+release-1.4 sign-off     +14.2        0            +3.7  \        0     59,123    release-1.4.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -51,3 +54,10 @@ router as DRC, and the sign-off's slack check alone on its layout after the ECO.
 The eco-01 row is the metal-only change of release 1.3 on the routed layout
 of release 1.2 after its timing ECO, judged by the frozen, equiv, routing,
 slack, electrical and goals checks and by the patched bench at gate level.
+
+The shift-01 row is the sign-off's timing groups on the layout of release
+1.2 with the new shift constraints, and record-14 the two runs with
+``--record --only constrained`` that renewed ``timed_endpoints`` for both
+configurations afterwards. The release-1.4 row gives the figures of release
+1.2's layout, which release 1.4 rebuilt byte for byte; its shift mode is in
+runs/release-1.4.rst.
