@@ -60,13 +60,10 @@ lassign [master_size [lindex $index_buffer 0]] index_width index_height
 lassign [master_size [lindex $lane_tables 0]] lane_width lane_height
 lassign [master_size [lindex $offset_tables 0]] narrow_width narrow_height
 
-# bands and channels hold port flops, hold buffers and the bank merge. The return channel
-# also places the spine: at 18.4 um the lane tables stand about midway between a VDD and
-# a VSS bump column, so that neither rail carries their current far sideways.
+# bands and channels hold port flops, hold buffers and the bank merge
 set axi_band 12.0
 set link_band 12.0
 set staging_channel 14.0
-set return_channel 18.4
 set least_channel 12.0
 
 # macro heights are whole M4 pitches, so stacks from a snapped edge keep every pin on a track.
@@ -111,19 +108,43 @@ foreach inst $index_buffer index [lsearch -all $index_buffer *] {
 }
 
 # middle spine on the north core edge: scoreboard and offset tables face west to
-# the writeback and release side, lane tables face east to the lanes and the map
-set spine_x [snap_up [expr { $return_east + $return_channel }] $site_width]
+# the writeback and release side, lane tables face east to the lanes and the map.
+# The lane tables draw the most current for their area, so the spine follows the
+# bumps, whose lattice is centred on the die with VDD and VSS rows and columns every
+# 50 um, half a pitch apart. The tables stand where they stand against the lattice in
+# the 8-lane block, whose drop was 2.48% on VDD and 2.79% on VSS: their centre 9.89 um
+# east of a VDD column (a return channel of 18.4 um there), and the top table's centre
+# 5.37 um under a VSS row. Held to the north edge of the two-lane derivative instead,
+# the top table lay 11.3 um under a VSS row whose bumps the core edge cuts, and VSS
+# dropped 3.2%.
+set bump_pitch 50.0
+set die [[ord::get_db_block] getDieArea]
+set die_center [expr { ([ord::dbu_to_microns [$die xMin]] + [ord::dbu_to_microns [$die xMax]]) / 2.0 }]
+set die_middle [expr { ([ord::dbu_to_microns [$die yMin]] + [ord::dbu_to_microns [$die yMax]]) / 2.0 }]
+set spine_from_column [expr { 9.89 - $narrow_width - $lane_width / 2.0 }]
+set vdd_column [expr { $die_center - $bump_pitch * floor($die_center / $bump_pitch) }]
+while { $vdd_column + $spine_from_column < $return_east + $least_channel } {
+  set vdd_column [expr { $vdd_column + $bump_pitch }]
+}
+set spine_x [snap_up [expr { $vdd_column + $spine_from_column }] $site_width]
 set lane_x [expr { $spine_x + $narrow_width }]
 set lane_region [expr { $index_x - $lane_x - $lane_width }]
 if { $lane_region < $least_channel } {
   utl::error FLW 102 "the lane region is [format %.1f $lane_region] um wide; the core is too narrow"
 }
+set vss_row [expr { $die_middle + $bump_pitch / 2.0 }]
+set vss_row [expr { $vss_row + $bump_pitch * floor(($north - $vss_row) / $bump_pitch) }]
+set spine_top [expr { $vss_row - 5.37 + $lane_height / 2.0 }]
+while { $spine_top > $north + $m4_pitch } {
+  set spine_top [expr { $spine_top - $bump_pitch }]
+}
+set spine_top [expr { min($north, [snap_down $spine_top $m4_pitch]) }]
 set spine_west [concat $scoreboard $offset_tables]
 foreach inst $spine_west index [lsearch -all $spine_west *] {
-  put_macro $inst $spine_x [expr { $north - ($index + 1) * $narrow_height - $index * $stack_gap }] R0
+  put_macro $inst $spine_x [expr { $spine_top - ($index + 1) * $narrow_height - $index * $stack_gap }] R0
 }
 foreach inst $lane_tables index [lsearch -all $lane_tables *] {
-  put_macro $inst $lane_x [expr { $north - ($index + 1) * $lane_height - $index * $stack_gap }] MY
+  put_macro $inst $lane_x [expr { $spine_top - ($index + 1) * $lane_height - $index * $stack_gap }] MY
 }
 
 utl::info FLW 103 [format "macros placed; axi band %.1f, return channel %.1f, lane region %.1f, staging channels %.1f, link band %.1f um" \
