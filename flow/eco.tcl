@@ -206,5 +206,13 @@ for { set round 1 } { 1 } { incr round } {
 }
 file copy -force $::env(RESULTS_DIR)/7_eco_round$round.spef $::env(RESULTS_DIR)/7_eco_after.spef
 
+# The route check judges the slack on these wires, extracted as sign-off extracts
+# them. The final report's own extraction read the two-lane derivative's link inputs
+# 10.9 ps worse than sign-off (runs/2lane-01.rst).
+set report [open $::env(REPORTS_DIR)/7_eco_slack.rpt w]
+puts $report "worst slack max [format %.2f $setup]"
+puts $report "worst slack min [format %.2f $hold]"
+close $report
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

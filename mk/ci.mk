@@ -34,7 +34,7 @@ FLOW_REPORT_DIR = $(BUILD)/flow/reports/asap7/$(TOP)
 
 ci-flow:
 	$(MAKE) --no-print-directory synth place check-floorplan final eco layout
-	python3 scripts/check_route.py --timing $(FLOW_REPORT_DIR)/eco/6_finish.rpt \
+	python3 scripts/check_route.py --timing $(FLOW_REPORT_DIR)/eco/7_eco_slack.rpt \
 	  --drc $(FLOW_REPORT_DIR)/base/5_route_drc.rpt --drc $(FLOW_REPORT_DIR)/eco/7_eco_drc.rpt
 	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(BUILD)/layout/$(TOP).gds
 

@@ -17,7 +17,7 @@ signoff:
 signoff-base:
 	$(MAKE) --no-print-directory synth final eco layout
 	@status=0; \
-	python3 scripts/check_route.py --timing $(SIGNOFF_REPORTS)/eco/6_finish.rpt \
+	python3 scripts/check_route.py --timing $(SIGNOFF_REPORTS)/eco/7_eco_slack.rpt \
 	  --drc $(SIGNOFF_REPORTS)/base/5_route_drc.rpt --drc $(SIGNOFF_REPORTS)/eco/7_eco_drc.rpt || status=1; \
 	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(BUILD)/layout/$(TOP).gds || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
