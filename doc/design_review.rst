@@ -262,8 +262,9 @@ scan chain lengths and the port budgets.
        straps take 17.1%. Free tracks give 8.4 a pin on the derivative's
        south stretch, not ten or more.
      - low
-     - The table gives free tracks. 8.4 a pin is ample, and the pin order
-       is unchanged.
+     - The table gives free tracks. The fewest, 7.5 a pin on the release
+       stretch once the spine followed the bumps, are ample, and the pin
+       order is unchanged.
      - pins of the derivative placed and routed with no router violation
        (run 2lane-01)
    * - 4

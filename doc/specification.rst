@@ -470,9 +470,12 @@ The scoreboard and offset tables (one column) and the lane tables (a second
 column, facing east) form the spine on the north core edge. As sign-off
 charges it, the spine draws about 103 mW at the workload in a strip 16.7 um
 wide (run route-03, an estimate that rests on the typical-only macro views),
-so its place follows the bumps. It stands 18.4 um east of the return buffer, which puts the lane tables
-about midway between the VDD bump column at x = 68.7 um and the VSS column at
-x = 93.7 um.
+so its place follows the bumps. The lane tables' centre stands 9.89 um east
+of the VDD bump column at x = 68.7 um and 15.1 um west of the VSS column at
+x = 93.7 um, which is a return channel of 18.4 um, and the top table's centre
+stands 5.4 um under the VSS bump row at y = 363.6 um. The floorplan script
+places the spine by these offsets from the bump lattice, so another die keeps
+them.
 
 Technology, power grid and IR
 -----------------------------
@@ -652,21 +655,22 @@ Macro columns
 ~~~~~~~~~~~~~
 
 The macros stand in the columns of the 8-lane block and are placed by the
-same script, so every column keeps its width and its channels. The return
-buffer and the spine are placed from the west core edge, and the row staging
-and the index buffer from the east edge. The 7.18 um that the core loses in
-width therefore come out of the lane region between the lane tables and the
-index buffer, which narrows from 28.80 um to 21.62 um. The four slice rows
-fill 336.29 um from the south edge in both blocks, so the north band above
-them shrinks from 36.6 um to 25.2 um.
+same script. The return buffer is placed from the west core edge, the row
+staging and the index buffer from the east edge, and the spine from the bump
+lattice (Floorplan). The lattice is centred on the die, so on the narrower
+die its VDD column lies at x = 65.1 um instead of 68.7 um, and the spine moves
+3.56 um west with it. The return channel narrows from 18.4 um to 14.8 um,
+and the lane region between the lane tables and the index buffer from
+28.80 um to 25.18 um. The four slice rows fill 336.29 um from the south edge
+in both blocks, so the north band above them shrinks from 36.6 um to 25.2 um.
 
 ======================================== ========= =========
 Column, west edge in um                  8 lanes   2 lanes
 ======================================== ========= =========
 return buffer, bank 0                    14.202    14.202
 return buffer, bank 1                    30.922    30.922
-spine, scoreboard and offset tables      66.042    66.042
-spine, lane tables                       74.402    74.402
+spine, scoreboard and offset tables      66.042    62.478
+spine, lane tables                       74.402    70.838
 index buffer                             111.564   104.382
 row staging, bank 0                      142.310   135.128
 row staging, bank 1                      159.030   151.848
@@ -674,32 +678,37 @@ row staging, bank 2                      189.776   182.594
 row staging, bank 3                      206.496   199.314
 ======================================== ========= =========
 
-The west column of the spine keeps the four scoreboard and two offset tables,
-252.5 um down from the north edge. The east column holds two lane tables,
-67.3 um deep instead of 269.5 um, so below y = 296.4 um the lane region is
-8.36 um wider. The logic of the region shrinks more than its width. Synthesis
-gives the lanes 770 registers against 3,080, the expert map 2,251 against
-2,611 and the scan 321 against 775.
+The spine keeps its height against the bump rows as well. The highest VSS
+row under which the top lane table fits at 5.4 um lies at y = 307.9 um, so the
+spine's top edge stands at y = 319.34 um, 44.3 um under the north core edge.
+The west column holds the four scoreboard and two offset tables down to
+y = 66.9 um, and the east column the two lane tables down to y = 252.0 um,
+67.3 um deep instead of 269.5 um. The lane region is therefore 8.36 um wider
+below the lane tables, and the logic spreads over the spine's top as well.
+The logic of the region shrinks more than its width. Synthesis gives the
+lanes 770 registers against 3,080, the expert map 2,251 against 2,611 and
+the scan 321 against 775.
 
 Pins
 ~~~~
 
 The derivative has the ports of the 8-lane block, on the same edges and in
-the same order. The north and south edges are 7.18 um shorter, and the whole
-loss falls on the stretches over the middle region, which carry the router
-stream and the register-port group. M5 tracks are 0.048 um apart.
+the same order. The north and south edges are 7.18 um shorter. On the north
+edge the release and router stretches lose 3.56 um and 3.62 um with the
+spine, and on the south edge the register-port group's stretch loses all
+7.18 um. M5 tracks are 0.048 um apart.
 
 ========================================== ===== ================== ==================
 Stretch                                    Pins  8 lanes            2 lanes
 ========================================== ===== ================== ==================
-north, release (return buffer to spine)    34    18.40 um, 9.3      18.40 um, 9.3
-north, router (lane tables to staging 0)   130   76.27 um, 10.1     69.09 um, 9.2
+north, release (return buffer to spine)    34    18.40 um, 9.3      14.84 um, 7.5
+north, router (lane tables to staging 0)   130   76.27 um, 10.1     72.65 um, 9.7
 south, register port, clocks, scan         117   63.92 um, 9.4      56.74 um, 8.4
 ========================================== ===== ================== ==================
 
 Each entry gives the length of the stretch and the free M5 tracks per pin,
-which are the tracks that the grid's M5 straps (17.1%) leave. The south
-stretch of the derivative has the fewest, 8.4 tracks a pin, which is still
+which are the tracks that the grid's M5 straps (17.1%) leave. The release
+stretch of the derivative has the fewest, 7.5 tracks a pin, which is still
 ample for pins at a spacing of several tracks. The pins stand on the die edge,
 outside the core where the straps end. The denser change is on the long
 edges, where the AXI and link control pins stand above the slice rows. That
@@ -718,8 +727,8 @@ Over every staging column three 128-bit buses cross a slice: the staging
 write data going east, the ring write data going west and the merged read
 bus of the bank merge. Their 384 wires take 36% of the free tracks, as in the
 8-lane block. The derivative only shortens the crossings by the 7.18 um lost
-in the lane region. The ring write data runs about 212 um instead of 219 um
-from the link band's pin flops to the far pins of the return buffer, in the
+in the return channel and the lane region. The ring write data runs about
+212 um instead of 219 um from the link band's pin flops to the far pins of the return buffer, in the
 same three flop-to-flop hops of about 71 um, and the staging write data runs
 as far from the AXI band to the east pins of staging bank 3.
 
@@ -731,10 +740,10 @@ share of each layer as in the 8-lane block (M5 17.1%, M6 18.6%, M7 23.9%), and
 the floorplan check measures the derivative's shares. The bump lattice is
 centred on the die, with VDD columns at x = 15.1 + 50k um and VSS columns at
 x = 40.1 + 50k um. As in the 8-lane block there are 35 VDD and 32 VSS bumps,
-now on a die 6% smaller. The lane tables (x = 74.4 to 82.8 um) lie between the
-VDD column at 65.1 um and the VSS column at 90.1 um, 1.0 um east of the
-midpoint (2.6 um west of it in the 8-lane block), so the spine keeps its place
-between the rails.
+now on a die 6% smaller. The lane tables (x = 70.8 to 79.2 um) stand 9.89 um
+east of the VDD column at 65.1 um and 15.1 um west of the VSS column at
+90.1 um, and the top one 5.4 um under the VSS row at 307.9 um, as in the
+8-lane block.
 
 With 40 macros the macro power of the statement of work is
 24 x 3.0 + 8 x 2.0 + 6 x 1.5 + 2 x 1.5 = 100.0 mW, against 109.0 mW, so the
