@@ -31,6 +31,10 @@ release-1.2 sign-off     +14.2        0            +3.7  \        0     59,123  
 eco-01      sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
 record-13   sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
 release-1.3 sign-off     +14.2        0            +3.7  \        0     \         release-1.3.rst
+2lane-01    placement    -26.3        -0.04        \     221      \     54,337    2lane-01.rst
+\           sign-off     +4.7         0            +5.0  \        0     54,747
+\           placement    -49.5        -1.38        \     31       \     54,303
+\           sign-off     +3.0         0            +6.2  \        0     54,719
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -51,3 +55,9 @@ router as DRC, and the sign-off's slack check alone on its layout after the ECO.
 The eco-01 row is the metal-only change of release 1.3 on the routed layout
 of release 1.2 after its timing ECO, judged by the frozen, equiv, routing,
 slack, electrical and goals checks and by the patched bench at gate level.
+
+The 2lane-01 rows are the first and the fifth layout of the two-lane
+derivative, at placement (the router's estimate after a global route of the
+placed design) and by sign-off's timing groups on the routed layout after the
+ECO. The derivative has no row in runs/signoff.csv, because no whole sign-off
+of it has been recorded.
