@@ -34,6 +34,10 @@ release-1.3 sign-off     +14.2        0            +3.7  \        0     \       
 shift-01    sign-off     +14.2        0            +3.7  \        \     \         shift-01.rst
 record-14   sign-off     \            \            \     \        \     \         release-1.4.rst
 release-1.4 sign-off     +14.2        0            +3.7  \        0     59,123    release-1.4.rst
+2lane-01    placement    -26.3        -0.04        \     221      \     54,337    2lane-01.rst
+\           sign-off     +4.7         0            +5.0  \        0     54,747
+\           placement    -49.5        -1.38        \     31       \     54,303
+\           sign-off     +3.0         0            +6.2  \        0     54,719
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -61,3 +65,9 @@ The shift-01 row is the sign-off's timing groups on the layout of release
 configurations afterwards. The release-1.4 row gives the figures of release
 1.2's layout, which release 1.4 rebuilt byte for byte; its shift mode is in
 runs/release-1.4.rst.
+
+The 2lane-01 rows are the first and the fifth layout of the two-lane
+derivative, at placement (the router's estimate after a global route of the
+placed design) and by sign-off's timing groups on the routed layout after the
+ECO. The derivative has no row in runs/signoff.csv, because no whole sign-off
+of it has been recorded.
