@@ -38,8 +38,14 @@ $(HANDOFF_LAYOUT): handoff-layout
 	@mkdir -p $(dir $@)
 	@if test ! -f $@ -o $(HANDOFF_DEF) -nt $@ -o $(HANDOFF_GDS) -nt $@; then touch $@; fi
 
-$(HANDOFF_OUT)/$(TOP).gds: $(HANDOFF_LAYOUT)
-	cp $(HANDOFF_GDS) $@
+# The two blocks' layouts hold via cells of one name and different shape, and one chip
+# database holds both, so the derivative's own cells take its name. The 8-lane block
+# keeps the names of its releases.
+HANDOFF_GDS_PREFIX := $(if $(filter-out lazulite_edm,$(TOP)),$(TOP)_)
+
+$(HANDOFF_OUT)/$(TOP).gds: $(HANDOFF_LAYOUT) scripts/handoff_gds.py
+	$${PYTHON_EXE:-python3} scripts/handoff_gds.py $(HANDOFF_GDS) $@ --top $(TOP) --prefix "$(HANDOFF_GDS_PREFIX)" \
+	  --platform $(HANDOFF_PLATFORM)
 
 # the platform's extraction rules hold one model, so every corner takes the same parasitics
 $(HANDOFF_OUT)/$(TOP)_tt.spef $(HANDOFF_OUT)/$(TOP)_ff.spef: $(HANDOFF_OUT)/$(TOP)_ss.spef
