@@ -483,3 +483,32 @@ that the layout leaves untimed fails the check, unless a file named by
 ``HANDOFF_UNTIMED`` lists it with a reason, and the releases need no such
 file. Up to release 1.3 the shift constraints held ``scan_en`` on the port,
 which left 1,097 ports untimed in the layout's timing (run shift-01).
+
+Two-lane derivative
+-------------------
+
+``lazulite_edm_2lane`` is the block at two lanes with the function of
+revision 0x4C5A_0101. Its ports, pin sides and order, clocks, budgets, modes,
+scan chains and software interface are those of ``lazulite_edm``, and
+software tells the two apart by the ``NUM_LANES`` field of ``CONFIGURATION``
+(2 against 8). Its die is 230.202 x 365.85 um, against 237.384 x 377.19 um.
+``make handoff BLOCK_LANES=2`` writes its views under build/2lane/handoff.
+
+One chip database can hold both blocks. The derivative's views are named
+after it throughout: the top cell of its GDS, the macro of its LEF, the
+library and cell of its Liberty models and the module of its netlist are
+``lazulite_edm_2lane``, and its constraint files are named
+``lazulite_edm_2lane_<mode>_<corner>.sdc``. Both netlists are flat and name
+only kit cells and the SRAM macros below the top, so the modules do not
+collide. The GDS of the two layouts share the kit's cells, which are the same
+in both, but the router also makes a via cell for each via size that it uses
+and names it after the size's rule. Three such names stood for different
+shapes in the two layouts (``VIA_VIA56_1_2_66_58`` among them), so the
+derivative's hand-off GDS gives every cell of its own (not the top and not a
+kit cell) the prefix ``lazulite_edm_2lane_``. The 8-lane hand-off keeps the
+names of its releases. Read together, the two hand-off GDS files then share
+163 cell names, all of them kit cells of identical shape.
+
+The derivative's clock insertion, hold at its ports and drop are its own and
+are given in runs/release-1.5.rst. The chip must balance its clock tree
+against each block's own insertion.
