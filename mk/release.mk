@@ -51,6 +51,7 @@ release-2lane:
 	$(MAKE) --no-print-directory handoff BLOCK_LANES=2 || status=1; \
 	$(MAKE) --no-print-directory paths BLOCK_LANES=2 || status=1; \
 	$(MAKE) --no-print-directory scan-timing BLOCK_LANES=2 || status=1; \
+	$(MAKE) --no-print-directory timer-correlation BLOCK_LANES=2 || status=1; \
 	exit $$status
 
 # Setup at SS and hold at FF, one corner a session, in the sign-off's timer on its
