@@ -112,3 +112,25 @@ on the derivative's RTL. Its clock arrival report was not run.
 Not run: a whole sign-off of the derivative, and so DRC, LVS, equivalence,
 gate-level simulation, crossings and the goals with their bench figures. The
 die area goal holds by the outline (84,219 um2 against 84,100 to 84,400).
+
+Continuous integration
+----------------------
+
+``make ci`` with the derivative's flow and early sign-off took 24 minutes
+49 seconds from a fresh clone (``bash .ci/run`` at 8 threads, 3.2 GB at most),
+and every part passed. The derivative added about 9 minutes of it.
+
+======================================================= =======
+Part                                                    Minutes
+======================================================= =======
+function checks, the release-1.3 and two-lane benches   4.6
+8-lane synthesis and flow through the timing ECO        6.6
+two-lane synthesis and flow through the timing ECO      5.7
+own measurements of the 8-lane layout                   0.5
+early sign-off, 8-lane and two-lane                     4.4, 2.7
+equivalence of the 8-lane layout netlist                0.3
+======================================================= =======
+
+At 8 threads the derivative's timing ECO gave the same figures as at 6
+(+3.28 ps setup, +6.17 ps hold). ``make handoff BLOCK_LANES=2`` wrote and
+read back every view of the derivative in 17 minutes.
