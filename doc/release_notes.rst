@@ -1,6 +1,64 @@
 Lazulite-EDM release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 adds the first derivative, ``lazulite_edm_2lane``: the block at
+two lanes with the function of revision 0x4C5A_0101, laid out in its own
+outline by the scripts of the 8-lane block (``BLOCK_LANES=2``) and signed off
+at the same targets. The release run (runs/release-1.5.rst) rebuilt it from
+an empty build folder in a clean clone of commit d61776a with ``make
+release-2lane``, and the sign-off command gave SIGNOFF PASS with the release
+bars. Its figures were recorded first by a whole sign-off of their own
+(record-15). The 8-lane configurations are those of release 1.4.
+
+What changed
+~~~~~~~~~~~~
+
+* ``make 2lane-src`` copies the frozen RTL, bench and model under
+  build/2lane, applies the patches of release 1.3, sets ``NUM_LANES`` to 2
+  and names the top ``lazulite_edm_2lane``. Its bench is the patched bench at
+  two lanes, and ``CONFIGURATION`` reads 0x0000_4002.
+* ``BLOCK_LANES=2`` selects the derivative's top, build folder and outline
+  for every layout target. The outline (230.202 x 365.85 um die, 1.601:1 at
+  62.95% starting utilization of its first synthesis) is derived in the
+  specification and held by a die-area goal in
+  signoff/lazulite_edm_2lane.toml and by the floorplan check. Every other
+  figure is queried: the lane tables are found as two to eight, the macro
+  count comes from the netlist, the chains and spares follow the placement.
+* The spine of macros is placed against the bump lattice, so that the lane
+  tables stand where they stand in the 8-lane block relative to the VDD
+  column and the VSS row. Held to the north edge as before, the derivative
+  dropped 3.62% on VDD (run 2lane-01). The 8-lane placement is unchanged.
+* The route check reads the slack of the timing ECO's extraction, which is
+  the sign-off's. The final report's own extraction read the derivative's
+  link inputs 10.9 ps worse than sign-off.
+* The derivative's hand-off GDS names the router's via cells after the
+  block, since three of them had the names of different shapes in the
+  8-lane GDS.
+* ``make signoff`` and ``make release`` cover all three configurations, with
+  ``signoff-base``, ``signoff-eco1``, ``signoff-2lane``, ``release-8lane`` and
+  ``release-2lane`` for one at a time. CI adds the derivative's lock, design
+  and bench checks, its flow through routing and the timing ECO, its
+  floorplan check and its early sign-off.
+
+Known weaknesses of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The derivative's setup at SS is +3.0 ps and its drop 2.86% on VSS, so its
+  margins are smaller than the 8-lane block's.
+* Its size is about a fifth smaller in logic and 6% in die, against the 40%
+  that the statement of work expects (specification, Size).
+* The ``link_rx_credit`` flop is placed by the placer anywhere along its
+  edge, and one trial layout missed setup on it by 17.6 ps (run 2lane-01).
+* CI proves only the 8-lane netlist equal to its RTL; the derivative's
+  netlist is proved equal to its synthesis by the sign-off's equivalence
+  check in the release run.
+* The expert map of the derivative was placed in the south of the middle
+  region, not under the router pins as in the 8-lane block; timing met.
+
+
 Release 1.4
 -----------
 

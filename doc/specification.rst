@@ -64,11 +64,32 @@ NUM_LANES Standard cells  Registers  Cells against 8
 8         71,608          23,593     \
 ========= =============== ========== ===================
 
+Each figure is from ``make synth NUM_LANES=N`` with the release RTL. The
+8-lane design is laid out, and so is the two-lane derivative described below.
+
 The statement of work expects the block to be about 40% smaller at 2 lanes.
-Synthesis gives 22.5% fewer cells, because the fixed data paths hold most of
-the registers. Each figure is from ``make synth NUM_LANES=N`` with the
-release RTL. The 8-lane design is laid out, and so is the two-lane
-derivative described below.
+The two laid-out blocks with the function of revision 0x4C5A_0101 compare as
+follows, each figure from the sign-off of its release (release-1.4 for the
+8-lane block, release 1.3's configuration, and release-1.5 for the
+derivative).
+
+=============================== =============== =============== ==========
+Figure                          8 lanes         2 lanes         2 against 8
+=============================== =============== =============== ==========
+synthesized cells               71,521          55,448          -22.5%
+placed cells                    87,577          69,690          -20.4%
+standard-cell area              14,986 um2      12,268 um2      -18.1%
+macros                          46              40              -13.0%
+macro area                      43,679 um2      41,994 um2      -3.9%
+die area                        89,539 um2      84,219 um2      -5.9%
+power at SS, sustained workload 362.1 mW        305.6 mW        -15.6%
+=============================== =============== =============== ==========
+
+The block is therefore about a fifth smaller in logic and 6% smaller in die,
+not 40%. The lane count scales only the map's read ports, the lane pipelines,
+the scan adders and the assign pass, while the 512-bit data paths, the ports
+and 40 of the 46 macros are the same at every lane count, and the macros fill
+about half of the die.
 
 Batch sequence
 --------------
