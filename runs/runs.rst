@@ -38,6 +38,8 @@ release-1.4 sign-off     +14.2        0            +3.7  \        0     59,123  
 \           sign-off     +4.7         0            +5.0  \        0     54,747
 \           placement    -49.5        -1.38        \     31       \     54,303
 \           sign-off     +3.0         0            +6.2  \        0     54,719
+record-15   sign-off     +3.0         0            +6.2  \        0     54,719    release-1.5.rst
+release-1.5 sign-off     +3.0         0            +6.2  \        0     54,719    release-1.5.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -69,5 +71,9 @@ runs/release-1.4.rst.
 The 2lane-01 rows are the first and the fifth layout of the two-lane
 derivative, at placement (the router's estimate after a global route of the
 placed design) and by sign-off's timing groups on the routed layout after the
-ECO. The derivative has no row in runs/signoff.csv, because no whole sign-off
-of it has been recorded.
+ECO.
+
+The record-15 row is the whole sign-off of the derivative with ``--record``
+on the layout of commit f3c6b5d, which wrote its rows of runs/signoff.csv
+(SIGNOFF PASS, 28 checks, the record itself not applicable), and the
+release-1.5 row the release run of the derivative on the same DEF.
