@@ -95,3 +95,11 @@ min = 990
 [[goal]]
 figure = "bench_max_first_address_latency_cycles"
 max = 280
+
+# outline: 1.6:1 at 63% starting utilization of the two-lane first
+# synthesis (9,414 um2 of cells, 41,994 um2 of macros), die 230.202 x 365.85 um
+# (core 225.882 x 361.530 um)
+[[goal]]
+figure = "die_area_um2"
+min = 84100
+max = 84400
