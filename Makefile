@@ -4,18 +4,41 @@
 SHELL := /bin/bash
 THREADS ?= 8
 
-# BLOCK_LANES=2 selects the two-lane derivative, with its own top, netlist and build
-# folder; both blocks share the seven-layer platform
+# BLOCK_LANES=2 selects the two-lane derivative and BLOCK_MHZ=1500 the 1.5 GHz speed
+# grade of the 8-lane block, each with its own top, netlist and build folder; every
+# configuration shares the seven-layer platform
+FROZEN_TOP := lazulite_edm
 BLOCK_LANES ?= 8
-ifeq ($(BLOCK_LANES),8)
+BLOCK_MHZ ?= 1350
+ifeq ($(BLOCK_LANES)-$(BLOCK_MHZ),8-1350)
 TOP := lazulite_edm
 BUILD := build
-else ifeq ($(BLOCK_LANES),2)
+else ifeq ($(BLOCK_LANES)-$(BLOCK_MHZ),2-1350)
 TOP := lazulite_edm_2lane
 BUILD := build/2lane
+else ifeq ($(BLOCK_LANES)-$(BLOCK_MHZ),8-1500)
+TOP := lazulite_edm_1500mhz
+BUILD := build/1500mhz
 else
-$(error BLOCK_LANES is 8 or 2, not $(BLOCK_LANES))
+$(error BLOCK_LANES=$(BLOCK_LANES) with BLOCK_MHZ=$(BLOCK_MHZ) is no configuration)
 endif
+export BLOCK_LANES BLOCK_MHZ
+
+# core clock and core port budgets (ps) of the configuration, which every constraint
+# file reads; the period, its uncertainty and the bounds that follow it are derived there
+export CORE_CLOCK_MHZ := $(BLOCK_MHZ)
+ifeq ($(BLOCK_MHZ),1500)
+export LINK_BUDGET_PS := 433.3
+export AXI_BUDGET_PS := 297
+export STREAM_BUDGET_PS := 270
+else
+export LINK_BUDGET_PS := 480
+export AXI_BUDGET_PS := 330
+export STREAM_BUDGET_PS := 300
+endif
+CORE_PERIOD_PS := $(shell awk 'BEGIN { printf "%.1f", 1e6 / $(CORE_CLOCK_MHZ) }')
+CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%.4f", 1e3 / $(CORE_CLOCK_MHZ) }')
+
 PLATFORM_OUT := build/platform/asap7_7m
 
 .PHONY: all ci help

@@ -1,8 +1,12 @@
 # times in ps, capacitance in fF
 
 # clocks
-create_clock -name clk -period 740.7 [get_ports clk]
-set_clock_uncertainty -setup 22.3 [get_clocks clk]
+# the configuration gives the core clock in MHz (CORE_CLOCK_MHZ). The period is taken
+# to a tenth of a picosecond and the setup uncertainty is 3% of it, rounded up.
+set core_period [format %.1f [expr { 1e6 / $::env(CORE_CLOCK_MHZ) }]]
+set core_setup_uncertainty [format %.1f [expr { ceil(3e5 / $::env(CORE_CLOCK_MHZ) - 1e-6) / 10.0 }]]
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
@@ -32,9 +36,9 @@ set port_clock [at_mean_arrival cfg_clk]
 # router and release streams, north edge
 set north_inputs [get_ports {rtr_valid rtr_data* rel_ready}]
 set north_outputs [get_ports {rtr_ready rel_valid rel_data*}]
-set_input_delay {*}$core_clock -max 300 $north_inputs
+set_input_delay {*}$core_clock -max $::env(STREAM_BUDGET_PS) $north_inputs
 set_input_delay {*}$core_clock -min 0 $north_inputs
-set_output_delay {*}$core_clock -max 300 $north_outputs
+set_output_delay {*}$core_clock -max $::env(STREAM_BUDGET_PS) $north_outputs
 set_output_delay {*}$core_clock -min 0 $north_outputs
 
 # axi4 manager, west edge
@@ -42,17 +46,17 @@ set axi_inputs [get_ports {axi_arready axi_rvalid axi_rdata* axi_rresp* axi_rlas
 set axi_outputs [get_ports {axi_arvalid axi_araddr* axi_arlen* axi_arsize* axi_arburst* axi_arid* axi_rready
                             axi_awvalid axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_awid* axi_wvalid axi_wdata* axi_wstrb* axi_wlast
                             axi_bready}]
-set_input_delay {*}$core_clock -max 330 $axi_inputs
+set_input_delay {*}$core_clock -max $::env(AXI_BUDGET_PS) $axi_inputs
 set_input_delay {*}$core_clock -min 0 $axi_inputs
-set_output_delay {*}$core_clock -max 330 $axi_outputs
+set_output_delay {*}$core_clock -max $::env(AXI_BUDGET_PS) $axi_outputs
 set_output_delay {*}$core_clock -min 0 $axi_outputs
 
 # link port, east edge
 set link_inputs [get_ports {link_tx_credit link_rx_valid link_rx_hdr* link_rx_data*}]
 set link_outputs [get_ports {link_tx_valid link_tx_hdr* link_tx_data* link_rx_credit}]
-set_input_delay {*}$core_clock -max 480 $link_inputs
+set_input_delay {*}$core_clock -max $::env(LINK_BUDGET_PS) $link_inputs
 set_input_delay {*}$core_clock -min 0 $link_inputs
-set_output_delay {*}$core_clock -max 480 $link_outputs
+set_output_delay {*}$core_clock -max $::env(LINK_BUDGET_PS) $link_outputs
 set_output_delay {*}$core_clock -min 0 $link_outputs
 
 # register port, south edge
@@ -72,14 +76,14 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_chain_inputs "scan_in\[$chain\]"
     lappend core_chain_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_clock -max 300 [get_ports $core_chain_inputs]
+set_input_delay {*}$core_clock -max $::env(STREAM_BUDGET_PS) [get_ports $core_chain_inputs]
 set_input_delay {*}$core_clock -min 0 [get_ports [concat scan_en $core_chain_inputs]]
 
 # scan_en switches only between shift and capture, and the shift mode times it at
 # 10 ns; at the core rate it gets no outside budget, so that the layout builds its
 # buffer tree without charging the tester's delay to every flop
 set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
-set_output_delay {*}$core_clock -max 300 [get_ports $core_chain_outputs]
+set_output_delay {*}$core_clock -max $::env(STREAM_BUDGET_PS) [get_ports $core_chain_outputs]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_chain_outputs]
 
 set_input_delay {*}$port_clock -max 2500 [get_ports {scan_in[15]}]
@@ -92,8 +96,8 @@ set_output_delay {*}$port_clock -min 0 [get_ports {scan_out[15]}]
 # from regs are held stable while only request and acknowledge pass the synchronizers.
 # one core period keeps every held bit well inside the synchronizers' latency, and hold
 # has no meaning across the two clocks.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
@@ -106,7 +110,7 @@ set_max_delay 5000 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 # rst_n reaches the reset synchronizers of both domains and the gates that force the
 # handshake outputs low, cfg_rst_n only the register port's synchronizer. they are
 # bounded to one period of the clock that reads them, with no hold check.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 

@@ -78,8 +78,9 @@ set_output_delay {*}$port_clock -min 0 $register_outputs
 # register port crossing
 # the clocks stay asynchronous while shifting, since every chain keeps to one domain.
 # the held handshake words are bounded as in functional mode, with no hold check.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set core_period [format %.1f [expr { 1e6 / $::env(CORE_CLOCK_MHZ) }]]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 

@@ -1,6 +1,9 @@
-# BLOCK_LANES=2 selects the two-lane derivative, with a top of its own
+# BLOCK_LANES=2 selects the two-lane derivative and BLOCK_MHZ=1500 the speed grade,
+# each with a top of its own
 ifeq ($(BLOCK_LANES),2)
 export DESIGN_NAME = lazulite_edm_2lane
+else ifeq ($(BLOCK_MHZ),1500)
+export DESIGN_NAME = lazulite_edm_1500mhz
 else
 export DESIGN_NAME = lazulite_edm
 endif

@@ -3,7 +3,7 @@
 BENCH_DIR ?= $(BUILD)/bench
 BENCH_RTL ?= -f rtl/files.f
 BENCH_TOP := lazulite_edm_tb
-BENCH_PERIOD_NS ?= 0.7407
+BENCH_PERIOD_NS ?= $(CORE_PERIOD_NS)
 BENCH_JOBS ?= 4
 
 BENCH_MODELS := $(wildcard sim/macros/*.sv) $(wildcard sim/cells/*.sv)

@@ -16,6 +16,7 @@ import sys
 
 source, copy, target = sys.argv[1:4]
 top = sys.argv[4] if len(sys.argv) > 4 else None
+period = float(sys.argv[5]) if len(sys.argv) > 5 else None
 folders = ("rtl/", "tb/", "model/")
 
 
@@ -42,6 +43,14 @@ if top and top != design["top"]:
         sys.exit(f"eco: {old_file} is not among the files of {source}")
     design["files"] = [f"rtl/{top}.sv" if name == old_file else name for name in design["files"]]
     design["top"] = top
+
+# a speed grade runs the core clock at its own period
+if period:
+    cores = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+    if len(cores) != 1:
+        sys.exit(f"eco: {source} has no single clk entry")
+    cores[0]["period_ns"] = period
+    cores[0]["target_ns"] = period
 
 with open(target, "w") as handle:
     json.dump(moved(design), handle, indent=2)
@@ -70,10 +79,19 @@ define ECO1_COPY
 	fi
 endef
 
-# $(1): folder of the copy, $(2): its top
+# $(1): folder of the copy, $(2): its top, $(3): period of clk in ns if not the frozen one
 define ECO1_LISTS
 	sed 's,^rtl/,$(1)/src/rtl/,' $(1)/src/rtl/files.f > $(1)/files.f
-	python3 -c "$$ECO1_DESIGN" design.json $(1)/src $(1)/design.json $(2)
+	python3 -c "$$ECO1_DESIGN" design.json $(1)/src $(1)/design.json $(2) $(3)
+endef
+
+# a copy under a top of its own: the top file is renamed with its module, and the
+# bench instance follows; $(1): folder of the copy, $(2): its top
+define ECO1_RENAME
+	mv $(1)/src/rtl/$(FROZEN_TOP).sv $(1)/src/rtl/$(2).sv
+	$(call EDIT_ONCE,$(1)/src/rtl/$(2).sv,s/^module $(FROZEN_TOP) /module $(2) /,^module $(2) )
+	$(call EDIT_ONCE,$(1)/src/rtl/files.f,s|^rtl/$(FROZEN_TOP)\.sv$$|rtl/$(2).sv|,^rtl/$(2)\.sv$$)
+	$(call EDIT_ONCE,$(1)/src/tb/$(BENCH_TOP).sv,s/^  $(FROZEN_TOP) dut /  $(2) dut /,^  $(2) dut )
 endef
 
 # lint of a copy as the bench builds it, with the macro and cell models; $(1): folder, $(2): top

@@ -131,7 +131,7 @@ HANDOFF_MODEL_TOLERANCE := 1.0
 # a file of ports that a model may time and the layout not, one a line with its
 # reason; the release layouts need none
 HANDOFF_UNTIMED ?=
-HANDOFF_PERIODS_func := clk 740.7 cfg_clk 5000
+HANDOFF_PERIODS_func := clk $(CORE_PERIOD_PS) cfg_clk 5000
 HANDOFF_PERIODS_shift := clk 10000 cfg_clk 10000
 HANDOFF_MODEL_RUNS := $(addprefix func_,$(HANDOFF_CORNERS)) $(addprefix shift_,$(HANDOFF_SHIFT_CORNERS))
 HANDOFF_LAYOUT_TIMING := $(foreach run,$(HANDOFF_MODEL_RUNS),$(addprefix $(HANDOFF_OUT)/work/$(run)_,layout.sdc model.sdc layout_slacks.txt))

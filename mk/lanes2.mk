@@ -15,11 +15,8 @@ LANES2_TOP := $(TOP)_2lane
 $(LANES2_DIR)/design.json $(LANES2_DIR)/files.f &: design.json rtl/files.f $(wildcard rtl/*.sv tb/*.sv model/*.sv) \
   $(ECO1_RTL_PATCH) $(wildcard $(ECO1_BENCH_PATCH)) mk/eco.mk mk/bench.mk mk/lanes2.mk
 	$(call ECO1_COPY,$(LANES2_DIR))
-	mv $(LANES2_SRC)/rtl/$(TOP).sv $(LANES2_SRC)/rtl/$(LANES2_TOP).sv
-	$(call EDIT_ONCE,$(LANES2_SRC)/rtl/$(LANES2_TOP).sv,s/^module $(TOP) /module $(LANES2_TOP) /,^module $(LANES2_TOP) )
+	$(call ECO1_RENAME,$(LANES2_DIR),$(LANES2_TOP))
 	$(call SET_NUM_LANES,$(LANES2_SRC)/rtl/$(LANES2_TOP).sv,$(LANES2_COUNT))
-	$(call EDIT_ONCE,$(LANES2_SRC)/rtl/files.f,s|^rtl/$(TOP)\.sv$$|rtl/$(LANES2_TOP).sv|,^rtl/$(LANES2_TOP)\.sv$$)
-	$(call EDIT_ONCE,$(LANES2_SRC)/tb/$(BENCH_TOP).sv,s/^  $(TOP) dut /  $(LANES2_TOP) dut /,^  $(LANES2_TOP) dut )
 	$(call SET_NUM_LANES,$(LANES2_SRC)/tb/$(BENCH_TOP).sv,$(LANES2_COUNT))
 	$(call ECO1_LISTS,$(LANES2_DIR),$(LANES2_TOP))
 

@@ -16,10 +16,12 @@ lef = ["build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef", "build/platform/a
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_CLOCK_MHZ = "1350", LINK_BUDGET_PS = "480", AXI_BUDGET_PS = "330", STREAM_BUDGET_PS = "300" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_CLOCK_MHZ = "1350", LINK_BUDGET_PS = "480", AXI_BUDGET_PS = "330", STREAM_BUDGET_PS = "300" }
 
 # the tester's budget while shifting, a quarter of the shift period each way
 [[timing.port]]
