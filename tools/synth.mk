@@ -17,8 +17,9 @@ endef
 .PHONY: synth
 synth: $(SYNTH_OUT)/$(TOP).v
 
-# the two-lane derivative's netlist comes from its own sources (mk/lanes2.mk)
-ifeq ($(BLOCK_LANES),8)
+# the two-lane derivative's and the speed grade's netlists come from their own
+# sources (mk/lanes2.mk, mk/grade.mk)
+ifeq ($(TOP),$(FROZEN_TOP))
 $(SYNTH_OUT)/$(TOP).v: rtl/files.f $(wildcard rtl/*.sv) constraints/func.sdc tools/synth.tcl
 	$(call SYNTH_RUN,rtl/files.f,$(SYNTH_OUT),$(SYNTH_STAGES))
 endif
