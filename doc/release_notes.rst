@@ -10,8 +10,12 @@ outline by the scripts of the 8-lane block (``BLOCK_LANES=2``) and signed off
 at the same targets. The release run (runs/release-1.5.rst) rebuilt it from
 an empty build folder in a clean clone of commit d61776a with ``make
 release-2lane``, and the sign-off command gave SIGNOFF PASS with the release
-bars. Its figures were recorded first by a whole sign-off of their own
-(record-15). The 8-lane configurations are those of release 1.4.
+bars and the derivative's own locked limits. Its figures were recorded first
+by a whole sign-off of their own (record-15). Its hand-off views were written
+and read back in the release run, and they are named after the derivative so
+that one chip database holds both blocks (integration notes, Two-lane
+derivative). The picture of its layout by unit is runs/release-1.5.png. The
+8-lane configurations are those of release 1.4.
 
 What changed
 ~~~~~~~~~~~~
@@ -42,6 +46,48 @@ What changed
   ``release-2lane`` for one at a time. CI adds the derivative's lock, design
   and bench checks, its flow through routing and the timing ECO, its
   floorplan check and its early sign-off.
+
+Figures of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The README gives the derivative's timing, clock, drop, grid share, SLVT share,
+die and cell count. Its other figures are from run release-1.5 unless another
+run is named, and the bench figures come from the sign-off's bench check on
+the RTL.
+
+============================== ========================= =========================================
+Target                         Specification             Measured
+============================== ========================= =========================================
+scan paths                     every shift path timed    SI setup and hold checks on every scan
+                               at SS and FF              flop, every scan port timed (``make
+                                                         scan-timing BLOCK_LANES=2``)
+outline                        1.6:1 at 63% of its own   225.882 x 361.530 um core (1.601:1),
+                               first synthesis           62.95% starting, 67.0% final
+count pass, transmit, receive  at least 250 tokens, 990  250, 1000, 1000 (bench)
+                               and 990 beats per kcycle
+first-address latency          at most 280 cycles        278 (bench)
+hold buffers                   at most 6,000             3,293: 79 scan input, 2,920 flop D,
+                                                         132 SRAM, 162 behind inputs
+spare cells                    1% of the logic, each     78 groups, 858 cells with ties, each kind
+                               kind within 55 um         within 39.1 um
+timer agreement                within 1 ps               setup 0.27 ps, hold 0.01 ps apart
+                                                         (``make timer-correlation
+                                                         BLOCK_LANES=2`` on the DEF of
+                                                         release-1.5, in the build of record-15)
+size against the 8-lane block  about 40% smaller         cells -22.5% synthesized, -20.4% placed,
+                               (statement of work)       cell area -18.1%, macro area -3.9%, die
+                                                         -5.9%, power 305.6 mW or -15.6%
+                                                         (release-1.5 against release-1.4,
+                                                         specification, Size)
+============================== ========================= =========================================
+
+Power at SS in the workload is 305.6 mW for the derivative (release-1.5) and
+362.1 mW for the 8-lane block (release-1.2), most of it the macros' (312 mW of
+363 mW in run route-01). The macro views are typical only, so power, drop and
+every path through a macro are estimates. Sign-off charges each macro its
+Liberty power plus the fixed power of the specification, so the drop was
+judged at more macro power than the specification states (a lane table at
+about 8.9 mW against 1.5 mW).
 
 Known weaknesses of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,8 +179,14 @@ on the routed layout of release 1.2, whose base layers it keeps. The release
 run (runs/release-1.3.rst) rebuilt release 1.2 and the change from an empty
 build folder in a clean clone of commit 4a45ade with ``make release``, and
 the sign-off command gave SIGNOFF PASS with the release bars for both
-configurations. Release 1.2 rebuilds from commit edb9a55, release 1.1 from
-05db567 and release 1.0 from 4ad63b1.
+configurations, and the hand-off views of both layouts were written and read
+back. Release 1.2 rebuilds from commit edb9a55, release 1.1 from 05db567 and
+release 1.0 from 4ad63b1. The timing of the change is that of release 1.2
+(setup +14.2 ps at SS, hold +3.7 ps at FF in run release-1.3).
+
+The picture of release 1.3 (runs/release-1.3.png) shows the logic cells by
+unit, the macro groups, the spare groups (black marks), the spares taken
+(blue) and the new and rerouted nets (red, orange).
 
 What changed
 ~~~~~~~~~~~~
@@ -200,9 +252,10 @@ release 1.1 and adds spare cells to the base layers, so that a later fix can
 be made in the metal layers alone. The release run (runs/release-1.2.rst)
 rebuilt it from an empty build folder in a clean clone of commit edb9a55
 with ``make release``, and the sign-off command gave SIGNOFF PASS with the
-release bars (29 checks passed, none open). Its figures were recorded in runs/signoff.csv by a whole
-sign-off run of their own beforehand, because the command does not record in
-a release run. Release 1.1 rebuilds from commit 05db567 and release 1.0 from
+release bars (29 checks passed, none open). The run record also lists the
+worst paths of each group. Its figures were recorded in runs/signoff.csv by a
+whole sign-off run of their own beforehand (record-12 on commit ee12299),
+because the command does not record in a release run. Release 1.1 rebuilds from commit 05db567 and release 1.0 from
 4ad63b1.
 
 What changed
