@@ -47,6 +47,11 @@ ifeq ($(BLOCK_LANES),2)
 # 225.882 x 361.530 um (4,183 sites by 1,339 rows)
 export DIE_AREA = 0 0 230.202 365.85
 export CORE_AREA = 2.16 2.16 228.042 363.69
+else ifeq ($(BLOCK_MHZ),1500)
+# 11,685 um2 of cells and 43,679 um2 of macros ask for 87,880 um2 of core, so
+# 234.414 x 375.030 um (4,341 sites by 1,389 rows)
+export DIE_AREA = 0 0 238.734 379.35
+export CORE_AREA = 2.16 2.16 236.574 377.19
 else
 # 11,077 um2 of cells and 43,679 um2 of macros ask for 86,914 um2 of core, laid out
 # as 233.064 x 372.870 um (4,316 sites by 1,381 rows, a tenth of a site under the rule)
