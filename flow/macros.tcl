@@ -127,6 +127,23 @@ while { $vdd_column + $spine_from_column < $return_east + $least_channel } {
   set vdd_column [expr { $vdd_column + $bump_pitch }]
 }
 set spine_x [snap_up [expr { $vdd_column + $spine_from_column }] $site_width]
+
+# The lane tables' pins face east on M4. Where that edge falls under a pair of core
+# M5 straps (pairs every 2.7 um from 0.3 um, 0.312 um wide), the straps and their
+# vias wall the pins in, and the first route of the speed grade left 497 violations
+# along it. The spine then moves west by whole sites until the edge lies midway
+# between two pairs.
+set strap_pitch 2.7
+set strap_first 0.3
+set strap_pair 0.312
+set pin_edge [expr { $spine_x + $narrow_width + $lane_width }]
+set phase [expr { fmod($pin_edge - $core_lx - $strap_first + $strap_pitch, $strap_pitch) }]
+if { $phase < $strap_pair + 0.3 || $phase > $strap_pitch - 0.3 } {
+  set midway [expr { ($strap_pair + $strap_pitch) / 2.0 }]
+  set shift [expr { fmod($phase - $midway + $strap_pitch, $strap_pitch) }]
+  set spine_x [expr { round(($spine_x - $shift) / $site_width) * $site_width }]
+  utl::info FLW 104 [format "spine moved %.3f um west, off the M5 straps at the lane tables' pins" $shift]
+}
 set lane_x [expr { $spine_x + $narrow_width }]
 set lane_region [expr { $index_x - $lane_x - $lane_width }]
 if { $lane_region < $least_channel } {
