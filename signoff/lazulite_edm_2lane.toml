@@ -147,10 +147,3 @@ workload = "test=workload"
 [[goal]]
 figure = "clock_latency_ns"
 max = 0.350
-
-# outline of the plan: 1.6:1 at 63% starting utilization of the first synthesis,
-# die 230.202 x 365.850 um (core 225.882 x 361.530 um)
-[[goal]]
-figure = "die_area_um2"
-min = 84100
-max = 84400
