@@ -836,6 +836,208 @@ assign pass) would need a matching saving, and a stage that holds a beat ahead
 of the lanes, such as a skid buffer behind a registered ready, would add four
 cycles. The pipeline stages of the crossing buses lie outside the chain.
 
+1.5 GHz speed grade
+-------------------
+
+``lazulite_edm_1500mhz`` is the 8-lane block with the function of release 1.3
+at 1.5 GHz. It is built with ``BLOCK_MHZ=1500`` on the make command line, in a
+build folder of its own, and keeps the ports, pin sides, layers, grid limits,
+macros and register port of the 1.35 GHz block. The port budgets keep their
+share of the period, and the macro power of the limits grows with the clock.
+
+============================== ============== ==============
+Figure                         1.35 GHz       1.5 GHz
+============================== ============== ==============
+clk period                     740.7 ps       666.7 ps
+setup uncertainty (3%)         22.3 ps        20.0 ps
+link port budget (65%)         480 ps         433.3 ps
+AXI budget                     330 ps         297 ps
+router and release budgets     300 ps         270 ps
+rst_n bound (one period)       740.7 ps       666.7 ps
+macro power (mW)               3.0, 2.0,      3.333, 2.222,
+                               1.5, 1.5       1.667, 1.667
+============================== ============== ==============
+
+The macro power is given for fakeram_256x128, fakeram_256x64,
+fakeram7_256x32 and fakeregfile_128x64 in that order. Hold uncertainty
+(8 ps), the register port (2.5 ns at 200 MHz) and the static drop limit (3%)
+are unchanged.
+
+Path classes
+~~~~~~~~~~~~
+
+The plan rests on the routed layout of release 1.4, timed at SS in
+sign-off's timer on sign-off's parasitics, once with each set of
+constraints. ``make path-classes`` gives the worst setup slack, the failing
+endpoints and the total negative slack of each class. The run at 666.7 ps,
+the release-1.4 layout retimed, is::
+
+  make path-classes BLOCK_MHZ=1500 CHECKS_DEF=<layout DEF> RELEASE_SPEF=<SS.spef>
+
+Every timed path falls in exactly one class. A path that starts at a macro's
+clock pin is "out of SRAM", and one that ends at a macro's input pin is "into
+SRAM". The reset class holds the paths from ``rst_n`` under its
+``set_max_delay``. The scaled column moves the slack at 740.7 ps by the
+shorter period less the smaller uncertainty (-71.7 ps) for paths between
+registers and macros, by the shorter remainder of the link budget (-25.0 ps)
+for the link port, and by the period less the link budget (-27.3 ps) for the
+reset into ``link_tx_valid``.
+
+==================== ======== ======== ======================= ===========================
+Class                740.7 ps Scaled   Retimed (failing, TNS)  Remedy
+==================== ======== ======== ======================= ===========================
+register to register +47.4    -24.3    -24.3 (35, -311.0)      SLVT on the LVT stages,
+                                                               sizing
+input to register    +14.2    -10.8    -10.8 (4, -21.1)        input buffer sizing, SLVT
+register to output   +71.1    +46.1    +46.1 (0)               none
+into SRAM            +42.0    -29.7    -29.7 (1, -29.7)        SLVT, scoreboard clock lead
+out of SRAM          +53.1    -18.6    -18.6 (7, -49.8)        SLVT and sizing in the
+                                                               pair sums
+reset (rst_n)        +67.2    +39.9    +39.9 (0)               none
+==================== ======== ======== ======================= ===========================
+
+Slacks are in ps. The retimed run fails 47 endpoints with -411.6 ps in all.
+Scaling and retiming agree to 0.1 ps, because the worst path of every class
+is the same at both clocks and the layout's delays do not depend on the
+period.
+
+The worst-path list of the run record release-1.2 gives +14.7, +33.6 and
++31.6 ps for the input, output and into-SRAM classes. These are the router's
+timer's figures, which the same target reproduces to 0.1 ps in all six
+classes when run in that timer. Sign-off's timer reads +14.2, +71.1 and
++42.0 ps, and +14.2 ps is also the worst setup of the sign-off report.
+Scaled from the router's figures, the output and into-SRAM classes would
+read +8 and -40 ps at 666.7 ps instead of +46.1 and -29.7 ps. The
+register-to-register, out-of-SRAM and reset figures agree within 0.1 ps.
+
+The failing paths are made of cells, not wire:
+
+================================ ===== ============== ========= ==========================
+Worst path                       Cells LVT part       Wire      Other
+================================ ===== ============== ========= ==========================
+slot_scan offset[1] to           17    12 cells,      12.8 ps   a ripple of full adders
+scan_write_cursor[47]                  408 of 577 ps
+row_fetch row_parity to          21    12 cells,      4.3 ps    fanout of 38 through two
+burst_page[26]                         410 of 639 ps            inverters, then the page
+                                                                increment
+link_rx_data[132] to             2     2 cells,       4.0 ps    capture clock 29.5 ps
+flit_data[132]                         144 of 144 ps            ahead of the mean arrival
+scoreboard rmw_parity to         15    10 cells,      5.3 ps    hold buffer 65.7 ps, macro
+macro[2] ce_in                         436 of 581 ps            clock 49.3 ps ahead, 50 ps
+                                                                setup
+lane[4] table to                 9     7 cells,       3.4 ps    clock to output 239.8 ps
+slot_scan pair_sum[47]                 288 of 388 ps            (218 ps derated by 10%)
+================================ ===== ============== ========= ==========================
+
+The 35 failing register endpoints lie in row_fetch (10, the burst page),
+the lanes' I stage (10, forwarding and increment into ``w_data``),
+writeback (7, row address products), slot_scan (5), regs (2, 32-bit event
+counters) and link_rx (1). Their wire delay is 2 to 21 ps against 560 to
+640 ps of cells. On each of them the capture clock arrives 35 to 65 ps
+before the launch clock, of which the reconvergence credit returns 9 to
+47 ps. The input buffer of the link input is an HB2xp67 that
+takes 86.4 ps to drive 5.7 fF of wire, and the hold buffer behind it
+(57.7 ps) keeps the input's hold at FF (+4.3 ps), so the buffer is sized up
+and the hold buffer stays.
+
+SLVT cells are 18% faster than LVT at SS (median of the rise delay of 200
+cell types in the platform's Liberty). On every failing path, SLVT on its
+LVT cells, the launch flop included, gains more than the path's shortfall.
+The closest is the event counter ``tokens_counted[31]`` of regs, which gains
+29 ps against 13.9 ps, and the link inputs gain 15.6 ps against 10.8 ps
+from the input buffer alone. The 47 paths hold 267 LVT cells (0.3% of the
+cells). The SLVT share is therefore planned at 10% of the cells,
+against 4.5% in release 1.4 and the limit of 35%, to leave repair room on
+the paths that come near failing. Placement, the floorplan and the RTL are
+left as they are. No path shows wire that a better place would save, and a
+pipeline stage would also cost latency, which stands at 272 cycles against
+the bound of 280.
+
+Expert map
+~~~~~~~~~~
+
+The router stream's pins stand on the north edge (y = 377 um), while the
+placer puts the expert map south of the spine, its words at y = 24 to
+116 um, and the expert registers of router_in (``beat_experts``) beside it
+at y = 116 to 159 um. The north-south distance is thus crossed twice, by the
+router inputs and by the map's outputs on their way to the lane tables
+(y = 105 to 375 um). Retimed at 666.7 ps:
+
+======================================= ========= ============ =================
+Paths                                   Worst ps  Distance     Wire of the path
+======================================= ========= ============ =================
+rtr_data into router_in                 +40.7     271 um       42 of 278 ps
+router_in into expert_map               +317.7    local        \-
+within expert_map (lookup to select)    +7.5      79 um        37 of 594 ps
+physical_expert to lane table address   +38.8     about 240 um 73 of 494 ps
+======================================= ========= ============ =================
+
+The worst router input is ``rtr_data[62]`` into ``beat_experts[62]``,
+through four repeaters, and the worst map output is ``physical_expert[22]``
+into the read address of lane 2's table, through six. No failing class
+crosses the distance, and both crossings keep about 40 ps at 1.5 GHz, so
+the map stays where it is. Its thinnest path is the word select inside the
+map (fanouts of 17, 23 and 28), which its place does not change.
+
+Power at SS
+~~~~~~~~~~~
+
+The estimate starts from the per-instance power of the sign-off of release
+1.4 in the workload. Dynamic power grows by 1500/1350, because the workload
+makes the same accesses per cycle. Sign-off charges each macro its Liberty
+power plus the fixed figure of the limits, which rises from 109.0 to
+121.1 mW.
+
+======================================== ========= =========
+Part, mW                                 1.35 GHz  1.5 GHz
+======================================== ========= =========
+standard cells, dynamic                  48.2      53.5
+standard cells, leakage                  1.6       2.0
+macros, Liberty dynamic                  197.4     219.3
+macros, leakage                          5.9       5.9
+macros, fixed figure of the limits       109.0     121.1
+total                                    362.1     401.9
+======================================== ========= =========
+
+The standard-cell dynamic power includes the clock tree, 12.1 mW at
+1.35 GHz and about 13.4 mW at 1.5 GHz. An SLVT cell leaks 6.37 times its
+LVT twin at SS (median over the 211 cell types of the platform's Liberty,
+1.28 to 6.43), and an LVT logic cell of the layout leaks 13.9 nW on
+average in the workload. At the planned 10% share, 4,816 more SLVT cells
+add 0.36 mW of leakage. Even the limit of 35% would add only 2.0 mW, so the
+grade's power is set by the clock and the macros, about 402 mW or 11% above
+the 1.35 GHz block.
+
+Static drop
+~~~~~~~~~~~
+
+At 1.35 GHz sign-off reads 2.48% on VDD and 2.79% on VSS, both at the lane
+tables of the spine. The drop follows the current, which rises by the power
+ratio of 1.110, so the grade reads about 2.75% on VDD and 3.10% on VSS
+(19.5 mV against the limit of 18.9 mV). VSS must lose 0.10 points, or 3.2% of
+its drop.
+
+============================================= =====================================
+Lever                                         Reach on the VSS drop
+============================================= =====================================
+M6 straps every 165 tracks (10.56 um) instead 6.7% more M6 metal, share 19.8% of
+of 176 (11.264 um)                            20%, up to -0.19 points
+M7 pairs every 5.58 um instead of 5.832 um    4.5% more M7 metal and landing
+                                              points, share 25.0%, up to -0.13 points
+SLVT cells recovered to LVT on paths with     at most 0.41 mW (0.1% of the current),
+slack                                         -0.003 points
+macro power                                   none, 346 of 402 mW is fixed by the
+                                              limits and the Liberty views
+============================================= =====================================
+
+The reach of each grid lever assumes that the whole drop lies in that
+layer, so it is an upper bound. The grade's first placed layout therefore
+tries the denser M6 first with ``make ir-estimate``, and the denser M7 only
+if VSS stays above 2.95%. The straps are as wide as their layers allow, so
+only their pitch can change, and the M7 pairs must still cross every bump's
+landing window. Leakage is no lever, because the standard cells leak 2 mW
+of 402 mW.
+
 Changes to the plan
 -------------------
 
