@@ -863,6 +863,37 @@ fakeram7_256x32 and fakeregfile_128x64 in that order. Hold uncertainty
 (8 ps), the register port (2.5 ns at 200 MHz) and the static drop limit (3%)
 are unchanged.
 
+Outline
+~~~~~~~
+
+The grade's outline follows the rule of the other outlines (see "Outline"
+under "Two-lane derivative") from its own first synthesis at 666.7 ps, which
+gives 71,715 standard cells of 11,685.1 um2 (LEF area) and the 46 macros of
+43,679.3 um2. The 8-lane netlist of release 1.4, synthesized from the frozen
+RTL at 740.7 ps, has 11,649.3 um2 of cells, so the clock itself adds 0.3%.
+Most of the difference to the 11,077 um2 of the 8-lane outline comes from
+the synthesis and RTL changes since that outline was derived.
+
+======================== ====================== ======================
+Figure                   8 lanes, 1.35 GHz      8 lanes, 1.5 GHz
+======================== ====================== ======================
+core area asked          86,914 um2             87,880 um2
+core width               233.064 um (4,316)     234.414 um (4,341)
+core height              372.870 um (1,381)     375.030 um (1,389)
+core area                86,902.6 um2           87,912.3 um2
+starting utilization     63.0%                  63.0%
+height over width        1.600                  1.600
+die                      237.384 x 377.190 um   238.734 x 379.350 um
+die area                 89,538.9 um2           90,563.7 um2
+======================== ====================== ======================
+
+The die lies 1,024.8 um2 (1.1%) above the 8-lane block's and outside its
+goal of 89,400 to 89,700 um2, so the grade takes its own outline, held by
+a die goal of 90,400 to 90,700 um2. It is 1.35 um wider and 2.16 um taller,
+so it does not drop into the chip floorplan in place of the 1.35 GHz block.
+The macro columns, pins, power grid and bumps come from the same scripts,
+which find the edges, the macros and the bump lattice by query.
+
 Path classes
 ~~~~~~~~~~~~
 
