@@ -74,7 +74,16 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 # The expert map's OA332 cells keep a free site on each side, since packed together
 # they overfilled the global route below the lane tables (runs/route-05.rst). The
 # padding holds for global and detailed placement only, not for later legalization.
+ifeq ($(BLOCK_MHZ),1500)
+# At 1.5 GHz repair adds buffers and larger cells in and around the expert map, and
+# at 0.55 the first global route of the speed grade was 508 tracks over capacity,
+# most of it over the map south of the lane tables; at 0.52 it was 178 and the
+# route closed (runs/grade-01.rst). Lower still, the link band spread away from its
+# pins and its inputs missed setup by up to 32 ps.
+export PLACE_DENSITY = 0.52
+else
 export PLACE_DENSITY = 0.55
+endif
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
