@@ -1,7 +1,8 @@
 # continuous integration: function checks (with the patched bench of release 1.3
-# on its patched RTL, at eight and at two lanes), the flow at full size as far as it goes
-# for the 8-lane block and the two-lane derivative, the own measurements of the 8-lane
-# layout, the early sign-off on each placed layout and the floorplan checks
+# on its patched RTL, at eight and at two lanes and at 1.5 GHz), the flow at full size
+# as far as it goes for the 8-lane block, the two-lane derivative and the speed grade,
+# the own measurements of the 8-lane layout, the early sign-off on each placed layout
+# and the floorplan checks
 
 CI_OUT := $(BUILD)/ci
 
@@ -12,9 +13,11 @@ ci:
 	-@$(MAKE) --no-print-directory ci-function && echo "function pass" >> $(CI_OUT)/results.txt || echo "function fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-flow && echo "flow pass" >> $(CI_OUT)/results.txt || echo "flow fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-flow BLOCK_LANES=2 && echo "flow 2lane pass" >> $(CI_OUT)/results.txt || echo "flow 2lane fail" >> $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory ci-flow BLOCK_MHZ=1500 && echo "flow 1500mhz pass" >> $(CI_OUT)/results.txt || echo "flow 1500mhz fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory checks && echo "checks pass" >> $(CI_OUT)/results.txt || echo "checks fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-early && echo "early pass" >> $(CI_OUT)/results.txt || echo "early fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-early BLOCK_LANES=2 && echo "early 2lane pass" >> $(CI_OUT)/results.txt || echo "early 2lane fail" >> $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory ci-early BLOCK_MHZ=1500 && echo "early 1500mhz pass" >> $(CI_OUT)/results.txt || echo "early 1500mhz fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory equiv && echo "equivalence pass" >> $(CI_OUT)/results.txt || echo "equivalence fail" >> $(CI_OUT)/results.txt
 	@cat $(CI_OUT)/results.txt
 	@passed=$$(grep -c ' pass$$' $(CI_OUT)/results.txt); failed=$$(grep -c ' fail$$' $(CI_OUT)/results.txt); \
@@ -26,6 +29,8 @@ ci-function:
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-eco1-function
 	$(MAKE) --no-print-directory 2lane-src
 	signoff run signoff/$(TOP)_2lane.toml --only lock,design,bench --out $(BUILD)/signoff-2lane-function
+	$(MAKE) --no-print-directory grade-src
+	signoff run signoff/$(TOP)_1500mhz.toml --only lock,design,bench --out $(BUILD)/signoff-1500mhz-function
 
 # the flow at full size through routing and the timing ECO, the floorplan and scan
 # targets on the placed layout, and the router's violations and slack against the
