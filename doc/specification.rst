@@ -842,26 +842,52 @@ cycles. The pipeline stages of the crossing buses lie outside the chain.
 ``lazulite_edm_1500mhz`` is the 8-lane block with the function of release 1.3
 at 1.5 GHz. It is built with ``BLOCK_MHZ=1500`` on the make command line, in a
 build folder of its own, and keeps the ports, pin sides, layers, grid limits,
-macros and register port of the 1.35 GHz block. The port budgets keep their
-share of the period, and the macro power of the limits grows with the clock.
+macros and register port of the 1.35 GHz block. The AXI, router and release
+budgets keep their share of the period, the link budget is 65% of it, and the
+macro power of the limits grows with the clock.
 
 ============================== ============== ==============
 Figure                         1.35 GHz       1.5 GHz
 ============================== ============== ==============
 clk period                     740.7 ps       666.7 ps
 setup uncertainty (3%)         22.3 ps        20.0 ps
-link port budget (65%)         480 ps         433.3 ps
+link port budget               480 ps         433.3 ps
 AXI budget                     330 ps         297 ps
 router and release budgets     300 ps         270 ps
 rst_n bound (one period)       740.7 ps       666.7 ps
+register-port crossing bound   740.7 ps       666.7 ps
+(one period)
+port register skew bound       37.0 ps        33.3 ps
+(5% of the period)
+mean clk insertion at the      at most 350 ps at most 350 ps
+port registers
+clock-pin slew at TT           at most 60 ps  at most 60 ps
+hold buffers                   at most 6,000  at most 6,000
+scan shift period              10 ns          10 ns
 macro power (mW)               3.0, 2.0,      3.333, 2.222,
                                1.5, 1.5       1.667, 1.667
 ============================== ============== ==============
 
+The 1.35 GHz block's uncertainty of 22.3 ps is 3% of 740.7 ps (22.22 ps)
+rounded up to a tenth of a picosecond, the figure used throughout this
+specification. Its link budget of 480 ps is 64.8% of its period, and the
+grade's 433.3 ps is locked at 65%.
 The macro power is given for fakeram_256x128, fakeram_256x64,
 fakeram7_256x32 and fakeregfile_128x64 in that order. Hold uncertainty
 (8 ps), the register port (2.5 ns at 200 MHz) and the static drop limit (3%)
 are unchanged.
+
+The grade's views carry its name. The top cell of its GDS, the macro of its
+LEF, the module of its netlist, the design of its SPEF and the cell of its
+Liberty models are ``lazulite_edm_1500mhz``. The Liberty files are
+``lazulite_edm_1500mhz_ss.lib``, ``_tt.lib`` and ``_ff.lib``, with
+``lazulite_edm_1500mhz_shift_ss.lib`` and ``_shift_ff.lib`` for the shift
+mode, and the constraint files and the grid-share report are named in the
+same way (``lazulite_edm_1500mhz_func_ss.sdc`` and so on). The hand-off GDS
+gives the grade's own via cells the prefix ``lazulite_edm_1500mhz_``, so
+that one chip database can hold both blocks. The grade's RTL is the
+release-1.3 copy with only the top module renamed, and sign-off's
+equivalence check proves the grade's netlist against that copy.
 
 Outline
 ~~~~~~~
@@ -919,7 +945,8 @@ Class                740.7 ps Scaled   Retimed (failing, TNS)  Remedy
 ==================== ======== ======== ======================= ===========================
 register to register +47.4    -24.3    -24.3 (35, -311.0)      SLVT on the LVT stages,
                                                                sizing
-input to register    +14.2    -10.8    -10.8 (4, -21.1)        input buffer sizing, SLVT
+input to register    +14.2    -10.8    -10.8 (4, -21.1)        input buffer sizing, SLVT,
+                                                               FF hold kept (below)
 register to output   +71.1    +46.1    +46.1 (0)               none
 into SRAM            +42.0    -29.7    -29.7 (1, -29.7)        SLVT, scoreboard clock lead
 out of SRAM          +53.1    -18.6    -18.6 (7, -49.8)        SLVT and sizing in the
@@ -927,7 +954,8 @@ out of SRAM          +53.1    -18.6    -18.6 (7, -49.8)        SLVT and sizing i
 reset (rst_n)        +67.2    +39.9    +39.9 (0)               none
 ==================== ======== ======== ======================= ===========================
 
-Slacks are in ps. The retimed run fails 47 endpoints with -411.6 ps in all.
+Slacks are in ps and, like every timing figure of this plan, are sign-off's
+timer's. The retimed run fails 47 endpoints with -411.6 ps in all.
 Scaling and retiming agree to 0.1 ps, because the worst path of every class
 is the same at both clocks and the layout's delays do not depend on the
 period.
@@ -936,10 +964,16 @@ The worst-path list of the run record release-1.2 gives +14.7, +33.6 and
 +31.6 ps for the input, output and into-SRAM classes. These are the router's
 timer's figures, which the same target reproduces to 0.1 ps in all six
 classes when run in that timer. Sign-off's timer reads +14.2, +71.1 and
-+42.0 ps, and +14.2 ps is also the worst setup of the sign-off report.
-Scaled from the router's figures, the output and into-SRAM classes would
-read +8 and -40 ps at 666.7 ps instead of +46.1 and -29.7 ps. The
++42.0 ps, and +14.2 ps is also the worst setup of the sign-off report. The
 register-to-register, out-of-SRAM and reset figures agree within 0.1 ps.
+The router's timer reads outputs that are timed from a reference pin 17 to
+38 ps more pessimistically than sign-off (run records shift-01 and
+timer-correlation), and its into-SRAM figure is also the lower one. Its
+worst output is ``link_tx_data[86]``, a link output, and scaled from its
+figures the output and into-SRAM classes would read +8.6 and -40.1 ps at
+666.7 ps. These lower figures err on the safe side, and the flow repairs
+against them. The worst-path list that is handed over is held to sign-off's
+report within 0.5 ps by ``make paths``.
 
 The failing paths are made of cells, not wire:
 
@@ -960,6 +994,15 @@ lane[4] table to                 9     7 cells,       3.4 ps    clock to output 
 slot_scan pair_sum[47]                 288 of 388 ps            (218 ps derated by 10%)
 ================================ ===== ============== ========= ==========================
 
+The figures of this table are taken from the timer's path reports. The
+timer's slack also holds the credit of the common clock path and, into a
+macro, its setup with the 10% derate, so the slack of the scoreboard path
+(-29.7 ps) is not the plain sum of the period, uncertainty, clock lead,
+50 ps setup and cell and wire delays of the table. The hold buffer on
+``ce_in`` shows that the scoreboard macros' inputs need hold repair at FF.
+If the scoreboard's clock lead is changed, their hold at FF is kept by the
+same hold repair.
+
 The 35 failing register endpoints lie in row_fetch (10, the burst page),
 the lanes' I stage (10, forwarding and increment into ``w_data``),
 writeback (7, row address products), slot_scan (5), regs (2, 32-bit event
@@ -968,8 +1011,13 @@ counters) and link_rx (1). Their wire delay is 2 to 21 ps against 560 to
 before the launch clock, of which the reconvergence credit returns 9 to
 47 ps. The input buffer of the link input is an HB2xp67 that
 takes 86.4 ps to drive 5.7 fF of wire, and the hold buffer behind it
-(57.7 ps) keeps the input's hold at FF (+4.3 ps), so the buffer is sized up
-and the hold buffer stays.
+(57.7 ps) keeps the input's hold at FF (+4.3 ps). The buffer is sized up and
+the hold buffer stays. A faster input buffer also shortens the path at FF,
+where only 4.3 ps of hold remain. The input's hold at FF is therefore
+repaired by the flow, with a hold margin of 4 ps before routing, and by the
+timing ECO, with 6 ps on extracted wires. The setup remedy at SS is taken
+only with the FF hold kept, and the figure that decides is sign-off's hold
+at FF of the grade.
 
 SLVT cells are 18% faster than LVT at SS (median of the rise delay of 200
 cell types in the platform's Liberty). On every failing path, SLVT on its
@@ -979,10 +1027,16 @@ The closest is the event counter ``tokens_counted[31]`` of regs, which gains
 from the input buffer alone. The 47 paths hold 267 LVT cells (0.3% of the
 cells). The SLVT share is therefore planned at 10% of the cells,
 against 4.5% in release 1.4 and the limit of 35%, to leave repair room on
-the paths that come near failing. Placement, the floorplan and the RTL are
-left as they are. No path shows wire that a better place would save, and a
-pipeline stage would also cost latency, which stands at 272 cycles against
-the bound of 280.
+the paths that come near failing. Hold at FF is repaired at every stage, so
+a higher SLVT share costs hold buffers, and ``make checks`` holds their count
+to the bound of 6,000.
+
+Placement, the floorplan and the RTL are left as they are. No path shows
+wire that a better place would save. A pipeline stage in the lanes or in
+slot_scan would cost latency, which stands at 272 cycles against the bound
+of 280. row_fetch, writeback, regs and link_rx lie outside the 272-cycle
+chain, so a register stage there is the fallback if cells cannot close
+their paths.
 
 Expert map
 ~~~~~~~~~~
@@ -1022,7 +1076,7 @@ power plus the fixed figure of the limits, which rises from 109.0 to
 ======================================== ========= =========
 Part, mW                                 1.35 GHz  1.5 GHz
 ======================================== ========= =========
-standard cells, dynamic                  48.2      53.5
+standard cells, dynamic                  48.2      53.6
 standard cells, leakage                  1.6       2.0
 macros, Liberty dynamic                  197.4     219.3
 macros, leakage                          5.9       5.9
@@ -1054,17 +1108,21 @@ Lever                                         Reach on the VSS drop
 M6 straps every 165 tracks (10.56 um) instead 6.7% more M6 metal, share 19.8% of
 of 176 (11.264 um)                            20%, up to -0.19 points
 M7 pairs every 5.58 um instead of 5.832 um    4.5% more M7 metal and landing
-                                              points, share 25.0%, up to -0.13 points
-SLVT cells recovered to LVT on paths with     at most 0.41 mW (0.1% of the current),
-slack                                         -0.003 points
+                                              points, share 24.98% from 23.9%, up to
+                                              -0.13 points
+SLVT cells recovered to LVT on paths with     at most the 0.36 mW that the 10% share
+slack                                         adds (0.1% of the current), -0.003 points
 macro power                                   none, 346 of 402 mW is fixed by the
                                               limits and the Liberty views
 ============================================= =====================================
 
 The reach of each grid lever assumes that the whole drop lies in that
 layer, so it is an upper bound. The grade's first placed layout therefore
-tries the denser M6 first with ``make ir-estimate``, and the denser M7 only
-if VSS stays above 2.95%. The straps are as wide as their layers allow, so
+tries the denser M6 first with ``make ir-estimate``. The M7 pitch is not
+changed unless the drop is still missed, because at 5.58 um a measured
+share above 23.92% would exceed the limit of 25%. If it is changed, the
+pitch is chosen so that the measured share stays under 25% (``make
+checks``, grid share). The straps are as wide as their layers allow, so
 only their pitch can change, and the M7 pairs must still cross every bump's
 landing window. Leakage is no lever, because the standard cells leak 2 mW
 of 402 mW.
