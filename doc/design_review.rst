@@ -320,3 +320,119 @@ protocol models) found two more faults in the specification.
        another generation.
      - ``make model`` (credit_no_generation), ``+test=errors`` (duplicate
        row whose last beat arrives after its batch is released)
+
+1.5 GHz speed grade
+-------------------
+
+The plan of the 1.5 GHz speed grade (Lazulite-EDM specification, 1.5 GHz
+speed grade) was reviewed in the same way, from the statement of work and the
+plan alone. The review found sound the outline arithmetic and the decision to
+give the grade its own outline, the budgets of 20.0, 433.3, 297 and 270 ps,
+the scaled and retimed slacks and their totals, the macro power of 121.1 mW
+and the total of 401.9 mW, the VSS drop of 3.10%, the M6 share of 19.84%, the
+SLVT leakage of 0.36 mW at a 10% share and 2.0 mW at 35%, and the figures of
+the expert map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``link_rx_data[132]`` to ``flit_data[132]`` misses setup by 10.8 ps
+       at SS and holds +4.3 ps at FF, through an HB2xp67 of 86.4 ps and a
+       hold buffer of 57.7 ps. A change that gains G at SS and rG at FF
+       needs G of at least 10.8 ps and rG of at most 4.3 ps (r at most
+       0.40), and the plan gave no FF delay for the faster buffer.
+     - medium
+     - The input's hold at FF is repaired by the flow (4 ps margin before
+       routing) and by the timing ECO (6 ps on extracted wires). The setup
+       remedy at SS is taken only with that hold kept.
+     - sign-off's hold at FF of the grade, run release-1.6
+   * - 2
+     - On the same layout the router's timer reads the worst output at
+       +33.6 ps against sign-off's +71.1 ps (37.5 ps apart), into SRAM
+       +31.6 against +42.0 ps and the input 0.5 ps apart, where the
+       statement of work asks for agreement within 1 ps. In the router's figures into SRAM scales to
+       -40.1 ps, not -29.7 ps.
+     - medium
+     - Sign-off's timer is the reference for every figure of the plan. The
+       router's timer reads outputs timed from a reference pin 17 to 38 ps
+       more pessimistically (run records shift-01 and timer-correlation), so
+       its lower figures err on the safe side and the flow repairs against
+       them.
+     - ``make paths``, the worst-path list held to sign-off's report within
+       0.5 ps, run release-1.6
+   * - 3
+     - M7 pairs at 5.58 um raise the share to 23.9% x 5.832 / 5.58 =
+       24.98%. A measured share of 23.85 to 23.95% gives 24.93 to 25.03%,
+       so the 25% limit can be passed. At 5.62 um the share stays at
+       24.85% or less, but its reach is only -0.11 points against the 0.10
+       needed, and every reach is an upper bound.
+     - medium
+     - The denser M6 (19.84%, reach -0.19 points) is tried first. The M7
+       pitch is changed only if the drop is still missed, and then with the
+       measured share kept under 25%.
+     - sign-off's ir check and ``make checks`` (grid share), run release-1.6
+   * - 4
+     - The scoreboard path into ``ce_in`` does not add up: 666.7 - 20 -
+       49.3 - 50 - (581 + 5.3) = -38.9 ps, or -43.9 ps with the setup
+       derated by 10%, against -29.7 ps in the class table. The path's
+       65.7 ps hold buffer shows that taking away the 49.3 ps clock lead
+       costs hold at FF.
+     - low
+     - The table's figures are the timer's, whose slack also holds the
+       credit of the common clock path and the macro setup with its 10%
+       derate. If the clock lead changes, the hold at FF of the scoreboard
+       macros' inputs is kept by the same hold repair.
+     - sign-off's setup at SS and hold at FF, run release-1.6
+   * - 5
+     - The grade's table stopped at ``rst_n``, with no register-port
+       crossing bound, skew, insertion, slew, hold-buffer or scan figure
+       for 666.7 ps. The link capture clock is 29.5 ps ahead of the mean,
+       2.7 times the 10.8 ps shortfall, and 4,816 more SLVT cells shorten
+       the FF paths with no hold-buffer count against the cap of 6,000.
+     - medium
+     - Rows derived from the period: crossing bound 666.7 ps, port register
+       skew 33.3 ps (5%), mean insertion at most 350 ps, clock-pin slew at
+       TT at most 60 ps, hold buffers at most 6,000 and scan shift 10 ns.
+       Hold at FF is repaired at every stage, so a higher SLVT share costs
+       hold buffers, held to the bound by ``make checks``.
+     - sign-off's clock checks (port skew, slew) and ``make checks`` (hold
+       buffers), run release-1.6
+   * - 6
+     - The plan named none of the grade's views (GDS top cell, LEF macro,
+       Liberty cell, netlist module, SDC) and did not say how equivalence
+       checking maps the module name.
+     - low
+     - Every view carries ``lazulite_edm_1500mhz``, and the hand-off GDS
+       prefixes the grade's own via cells with ``lazulite_edm_1500mhz_``.
+       The grade's RTL is the release-1.3 copy with only the top renamed,
+       and sign-off's equivalence check proves the netlist against it.
+     - ``make handoff``, the views written and read back under the grade's
+       names, run release-1.6
+   * - 7
+     - 20 of the 35 failing register endpoints (row_fetch 10, writeback 7,
+       regs 2, link_rx 1) lie outside the 272-cycle chain, so a stage on
+       them costs no latency, and the plan ruled out stages everywhere.
+     - low
+     - The latency argument covers the lanes and slot_scan only. A register
+       stage in row_fetch, writeback, regs or link_rx is the fallback if
+       cells cannot close them.
+     - none needed (documentation), the sign-off bench latency goal at most
+       280 cycles, run release-1.6
+   * - 8
+     - 3% of 740.7 ps is 22.2 ps, not 22.3 ps. 480 / 740.7 is 64.8%, not
+       65%. 48.2 x 1500 / 1350 is 53.6 mW, not 53.5 mW. The SLVT recovery
+       was given as 0.41 mW, where the 10% share adds 0.36 mW.
+     - low
+     - 22.3 ps is 3% rounded up to a tenth of a picosecond, the
+       specification's figure. 480 ps is 64.8% of the period and the
+       grade's locked 433.3 ps is 65%. The power row reads 53.6 mW, and the
+       total stays 401.9 mW. The recovery reach is the 0.36 mW that the 10%
+       share adds.
+     - none needed (documentation)
