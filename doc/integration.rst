@@ -512,3 +512,44 @@ names of its releases. Read together, the two hand-off GDS files then share
 The derivative's clock insertion, hold at its ports and drop are its own and
 are given in runs/release-1.5.rst. The chip must balance its clock tree
 against each block's own insertion.
+
+1.5 GHz speed grade
+-------------------
+
+``lazulite_edm_1500mhz`` is the 8-lane block at 1.5 GHz, and a chip takes
+either block in a port's place. ``make handoff BLOCK_MHZ=1500`` writes the
+grade's views under build/1500mhz/handoff.
+
+================================ ============================== ==============================
+Item                             ``lazulite_edm``               ``lazulite_edm_1500mhz``
+================================ ============================== ==============================
+function                         revision 0x4C5A_0101           the same
+ports, pin sides, modes, layers  as on this page                the same
+grid-share and drop limits       20% on M6, 25% on M7, 3% drop  the same
+Vt mix                           LVT and SLVT cells             the same
+clk period                       740.7 ps                       666.7 ps
+clk setup uncertainty            22.3 ps                        20.0 ps
+link port budget                 480 ps                         433.3 ps
+AXI4 budget                      330 ps                         297 ps
+router and release budgets       300 ps                         270 ps
+register port budget             2.5 ns                         2.5 ns
+die                              237.384 x 377.19 um            238.734 x 379.35 um
+                                 (89,538.9 um2)                 (90,563.7 um2)
+pin and bump positions           from the block's outline       from the grade's outline, by
+                                                                the same scripts
+macro power at SS (256x128,      3.0, 2.0, 1.5, 1.5 mW          3.333, 2.222, 1.667, 1.667 mW
+256x64, 256x32, 128x64)
+views                            ``lazulite_edm`` names         ``lazulite_edm_1500mhz`` names
+================================ ============================== ==============================
+
+The grade is 1.35 um wider and 2.16 um taller than the 1.35 GHz block, and its
+pins do not stand where that block's do, so it does not drop into the block's
+place and the chip floorplan must leave room for it. The chip replaces every
+view by the grade's own (``lazulite_edm_1500mhz.gds``, ``.lef`` and ``.v``,
+the SPEF and Liberty files of each corner and mode such as
+``lazulite_edm_1500mhz_ss.spef`` and ``lazulite_edm_1500mhz_shift_ss.lib``,
+the constraints such as ``lazulite_edm_1500mhz_func_ss.sdc``, and
+``lazulite_edm_1500mhz_grid_share.rpt``) and times its ``clk`` at
+666.7 ps. Both blocks can sit in one chip database, because every view of
+the grade carries its name and its hand-off GDS gives the grade's own via
+cells the prefix ``lazulite_edm_1500mhz_``.
