@@ -81,6 +81,16 @@ proc eco_round { round } {
 
   # pin swaps would rewire nets without a change of master
   global_route -start_incremental
+
+  # Electrical limits are repaired only where one is missed, so that a clean layout
+  # is left as it is. In the speed grade a hold buffer drove 18 write-mask pins of a
+  # lane table at 560 ps of slew at SS, against 320 ps.
+  set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                           + [sta::max_fanout_violation_count] }]
+  if { $electrical > 0 } {
+    utl::info FLW 175 "eco round $round: $electrical slew, capacitance or fanout limits missed"
+    repair_design
+  }
   repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning \
     {*}$::env(ECO_REPAIR_ARGS)
   report_worst_slack -max
