@@ -174,6 +174,12 @@ while { $spine_top > $north + $m4_pitch } {
   set spine_top [expr { $spine_top - $bump_pitch }]
 }
 set spine_top [expr { min($north, [snap_down $spine_top $m4_pitch]) }]
+
+# a spine that stops short of the north edge by less than a channel stands flush
+# with it, since the gap could hold no logic (1.11 um on the speed grade's die)
+if { $north - $spine_top < $least_channel } {
+  set spine_top $north
+}
 set spine_west [concat $scoreboard $offset_tables]
 foreach inst $spine_west index [lsearch -all $spine_west *] {
   put_macro $inst $spine_x [expr { $spine_top - ($index + 1) * $narrow_height - $index * $stack_gap }] R0
