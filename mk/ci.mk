@@ -6,14 +6,20 @@
 
 CI_OUT := $(BUILD)/ci
 
+# the derivative's and the speed grade's flows run side by side, their logs in CI_OUT
+CI_SIDE_THREADS := 6
+
 .PHONY: ci ci-function ci-flow ci-early
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-function && echo "function pass" >> $(CI_OUT)/results.txt || echo "function fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-flow && echo "flow pass" >> $(CI_OUT)/results.txt || echo "flow fail" >> $(CI_OUT)/results.txt
-	-@$(MAKE) --no-print-directory ci-flow BLOCK_LANES=2 && echo "flow 2lane pass" >> $(CI_OUT)/results.txt || echo "flow 2lane fail" >> $(CI_OUT)/results.txt
-	-@$(MAKE) --no-print-directory ci-flow BLOCK_MHZ=1500 && echo "flow 1500mhz pass" >> $(CI_OUT)/results.txt || echo "flow 1500mhz fail" >> $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory ci-flow BLOCK_LANES=2 THREADS=$(CI_SIDE_THREADS) > $(CI_OUT)/flow_2lane.log 2>&1 & lanes=$$!; \
+	  $(MAKE) --no-print-directory ci-flow BLOCK_MHZ=1500 THREADS=$(CI_SIDE_THREADS) > $(CI_OUT)/flow_1500mhz.log 2>&1 & grade=$$!; \
+	  if wait $$lanes; then echo "flow 2lane pass"; else echo "flow 2lane fail"; fi >> $(CI_OUT)/results.txt; \
+	  if wait $$grade; then echo "flow 1500mhz pass"; else echo "flow 1500mhz fail"; fi >> $(CI_OUT)/results.txt; \
+	  tail -n 30 $(CI_OUT)/flow_2lane.log $(CI_OUT)/flow_1500mhz.log
 	-@$(MAKE) --no-print-directory checks && echo "checks pass" >> $(CI_OUT)/results.txt || echo "checks fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-early && echo "early pass" >> $(CI_OUT)/results.txt || echo "early fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-early BLOCK_LANES=2 && echo "early 2lane pass" >> $(CI_OUT)/results.txt || echo "early 2lane fail" >> $(CI_OUT)/results.txt
