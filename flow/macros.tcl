@@ -131,36 +131,36 @@ set spine_x [snap_up [expr { $vdd_column + $spine_from_column }] $site_width]
 # The lane tables' pins face east on M4. Where that edge falls under a pair of core
 # M5 straps (pairs every 2.7 um from 0.3 um, 0.312 um wide), the straps and their
 # vias wall the pins in, and the first route of the speed grade left 497 violations
-# along it. The spine then moves by whole sites to the nearest place clear of the
-# straps where the edge also stands against the M5 tracks as in the 8-lane block,
-# 2 nm short of a track; 8 nm short, the same grade left 39 violations there.
+# along it. The spine then moves west by whole sites to the first place where the
+# edge stands 2 nm short of an M5 track, as in the 8-lane block, with at least 1 um
+# of M5 before the next pair to the east. With 0.70 um there, as in the 8-lane
+# block, two of three layouts of the grade left violations along the edge.
 set strap_pitch 2.7
 set strap_first 0.3
 set strap_pair 0.312
 set m5_pitch 0.048
 set m5_first 0.012
-proc strap_clear { edge } {
-  upvar core_lx core_lx strap_pitch pitch strap_first first strap_pair pair
-  set phase [expr { fmod($edge - $core_lx - $first + $pitch, $pitch) }]
-  return [expr { $phase >= $pair + 0.3 && $phase <= $pitch - 0.3 }]
+proc strap_phase { edge } {
+  upvar core_lx core_lx strap_pitch pitch strap_first first
+  return [expr { fmod($edge - $core_lx - $first + $pitch, $pitch) }]
 }
 set pin_edge [expr { $spine_x + $narrow_width + $lane_width }]
-if { ![strap_clear $pin_edge] } {
+set phase [strap_phase $pin_edge]
+if { $phase < $strap_pair + 0.3 || $phase > $strap_pitch - 0.3 } {
   set moved ""
   for { set step 1 } { $step < 200 && $moved eq "" } { incr step } {
-    foreach sign {-1 1} {
-      set edge [expr { $pin_edge + $sign * $step * $site_width }]
-      set track_gap [expr { $m5_pitch - fmod($edge - $m5_first + 1e-4, $m5_pitch) - 1e-4 }]
-      if { $moved eq "" && abs($track_gap - 0.002) < 0.0005 && [strap_clear $edge] } {
-        set moved [expr { $sign * $step }]
-      }
+    set edge [expr { $pin_edge - $step * $site_width }]
+    set track_gap [expr { $m5_pitch - fmod($edge - $m5_first + 1e-4, $m5_pitch) - 1e-4 }]
+    set phase [strap_phase $edge]
+    if { abs($track_gap - 0.002) < 0.0005 && $phase >= $strap_pair + 0.3 && $strap_pitch - $phase >= 1.0 } {
+      set moved $step
     }
   }
   if { $moved eq "" } {
     utl::error FLW 105 "no place for the spine clear of the M5 straps"
   }
-  set spine_x [expr { round($spine_x / $site_width + $moved) * $site_width }]
-  utl::info FLW 104 [format "spine moved %d sites, off the M5 straps at the lane tables' pins" $moved]
+  set spine_x [expr { round($spine_x / $site_width - $moved) * $site_width }]
+  utl::info FLW 104 [format "spine moved %d sites west, off the M5 straps at the lane tables' pins" $moved]
 }
 set lane_x [expr { $spine_x + $narrow_width }]
 set lane_region [expr { $index_x - $lane_x - $lane_width }]
