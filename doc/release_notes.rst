@@ -1,6 +1,52 @@
 Lazulite-EDM release notes
 ==========================
 
+Release 1.6
+-----------
+
+Release 1.6 adds the 1.5 GHz speed grade, ``lazulite_edm_1500mhz``: the
+8-lane block with the function of revision 0x4C5A_0101 at 666.7 ps, laid out
+in its own outline by the scripts of the 8-lane block (``BLOCK_MHZ=1500``)
+against its own locked limits. Its plan, with the path classes of the
+released layout retimed at 666.7 ps, the power and the drop, is in the
+specification (1.5 GHz speed grade) and was reviewed (design review, 1.5 GHz
+speed grade). Its first layouts are in run grade-01.
+
+What changed
+~~~~~~~~~~~~
+
+* ``make grade-src BLOCK_MHZ=1500`` copies the frozen RTL, bench and model
+  under build/1500mhz, applies the patches of release 1.3 and names the top
+  ``lazulite_edm_1500mhz``. Its design.json runs the bench at 0.6667 ns.
+* The constraints read the core clock (``CORE_CLOCK_MHZ``) and the core port
+  budgets (``LINK_BUDGET_PS``, ``AXI_BUDGET_PS``, ``STREAM_BUDGET_PS``) of
+  the configuration, which the Makefile exports and each sign-off
+  configuration names. The period, the setup uncertainty (3% rounded up to a
+  tenth of a picosecond), the register-port crossing bound and the ``rst_n``
+  bound are derived from the clock. The 1.35 GHz constraints write out
+  exactly as before.
+* The grade's outline (238.734 x 379.35 um die) comes from its first
+  synthesis by the rule of the other outlines and is held by a die goal of
+  90,400 to 90,700 um2. It is 1.1% larger than the 8-lane block's, so the
+  grade does not drop into the chip floorplan in its place (integration
+  notes, 1.5 GHz speed grade).
+* Where the lane tables' pin edge would fall under a pair of core M5 straps,
+  the spine moves west to the first place that keeps the 8-lane block's
+  distance to the M5 tracks and at least 1 um of M5 before the next pair. A
+  spine that stops less than a channel short of the north edge stands flush
+  with it. Both rules leave the 8-lane and two-lane spines where they were.
+* The grade is placed at a density of 0.52, since at 0.55 the expert map
+  overfilled the global route.
+* The timing ECO repairs slew, capacitance and fanout in each round where a
+  limit is missed, and leaves a layout that meets them as it was.
+* ``make path-classes`` gives the worst setup slack, failing endpoints and
+  total negative slack of each path class on sign-off's parasitics.
+* ``make signoff`` and ``make release`` cover the grade, with
+  ``signoff-1500mhz`` and ``release-1500mhz`` for it alone. CI adds its lock,
+  design and bench checks, its flow through routing and the timing ECO beside
+  the derivative's, its floorplan check and its early sign-off.
+* The README is short, and the release history is in these notes.
+
 Release 1.5
 -----------
 
