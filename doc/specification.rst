@@ -1127,6 +1127,11 @@ only their pitch can change, and the M7 pairs must still cross every bump's
 landing window. Leakage is no lever, because the standard cells leak 2 mW
 of 402 mW.
 
+Neither lever served in the layouts of run grade-01. With M6 straps every
+165 tracks the lane tables' pin edge did not route in four layouts, and M7
+pairs every 5.62 um raised the VSS estimate. The grade's layout reads VDD
+2.68% and VSS 3.16% at 402.6 mW (record-16), so its VSS drop is a listed miss.
+
 Changes to the plan
 -------------------
 

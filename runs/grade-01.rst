@@ -153,3 +153,11 @@ The classes are ``make path-classes`` on sign-off's parasitics of each
 layout. The worst class is the link inputs (``link_rx_data[128]`` into
 ``u_link_rx.flit_data[128]``), so the grade's Fmax at SS is 1 / (666.7 - 3.9
 ps) = 1.509 GHz.
+
+CI
+--
+
+A clean clone of commit 4998905, run by ``.ci/run`` with an empty HOME while
+record-16 ran beside it, passed 9 of 9 in 29 min 15 s. The derivative's and
+the grade's flows run side by side at 6 threads each. The grade's layout in
+CI is the one above (its route check passed at +3.3 ps).

@@ -40,6 +40,11 @@ release-1.4 sign-off     +14.2        0            +3.7  \        0     59,123  
 \           sign-off     +3.0         0            +6.2  \        0     54,719
 record-15   sign-off     +3.0         0            +6.2  \        0     54,719    release-1.5.rst
 release-1.5 sign-off     +3.0         0            +6.2  \        0     54,719    release-1.5.rst
+grade-01    global route +0.5         \            \     453      497   \         grade-01.rst
+\           global route -33.7        \            \     450      0     \
+\           global route -18.5        \            \     273      2     \
+\           ECO          +3.3         0            +6.1  93       0     59,055
+record-16   sign-off     +3.9         0            +6.0  \        0     59,055    grade-01.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -77,3 +82,12 @@ The record-15 row is the whole sign-off of the derivative with ``--record``
 on the layout of commit f3c6b5d, which wrote its rows of runs/signoff.csv
 (SIGNOFF PASS, 28 checks, the record itself not applicable), and the
 release-1.5 row the release run of the derivative on the same DEF.
+
+The grade-01 rows are layouts of the 1.5 GHz speed grade at 666.7 ps: the
+first, with every setting of the 8-lane block, the one at a placement
+density of 0.52 that routed first, the one with the spine flush with the
+north edge, and the grade's layout, whose row gives the timing of the ECO on
+its own extraction and the overflow of its first global route. The DRC
+column is the detailed router's violations left. The record-16 row is the
+whole sign-off of that layout with ``--record``, which failed only the VSS
+drop.

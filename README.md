@@ -60,8 +60,29 @@ the release notes give the rest of its figures.
 
 ## 1.5 GHz speed grade
 
-`lazulite_edm_1500mhz`, the 8-lane block at 1.5 GHz (666.7 ps), is built with
-`BLOCK_MHZ=1500`, and its results table comes with its release (release 1.6).
+`lazulite_edm_1500mhz` is the 8-lane block with the function of revision
+0x4C5A_0101 at 1.5 GHz (666.7 ps), laid out in its own outline by the same
+scripts with `BLOCK_MHZ=1500`. It keeps the ports, modes, layers and limits
+of the 8-lane block, with the budgets and macro power of its own locked
+limits. It meets every target but the VSS drop, which is listed as a miss.
+
+| Target | Specification | Measured | 8-lane block |
+|---|---|---|---|
+| setup, hold | positive at SS and FF in both modes | setup WNS func SS +3.9 ps, TT +56.3, FF +78.1; hold SS +14.6, TT +11.1, FF +6.0; shift setup SS +441.5 ps | +14.2 ps; hold FF +3.7 ps |
+| Fmax at SS | 1.5 GHz | 1.509 GHz (666.7 - 3.9 ps), set by the link inputs | 1.376 GHz |
+| clock insertion, port skew, slew | at most 350 ps, 33.3 ps (5% of the period), 60 ps | 304 ps; 15.7 ps; 30.6 ps | 307 ps; 26.4 ps; 30.7 ps |
+| static IR drop | at most 3% per rail | VDD 2.68%, **VSS 3.16% (miss)** | 2.48%, 2.79% |
+| grid share of M6, M7 | at most 20%, 25% | 18.6%, 24.0% | 18.6%, 23.9% |
+| SLVT share | at most 35% | 10.6% | 4.5% |
+| die | 90,400 to 90,700 um2 (its own outline) | 238.734 x 379.35 um (90,564 um2) | 89,539 um2 |
+| cells | at most 170,000 | 71,715 synthesized, 86,968 placed | 71,608, 87,577 |
+| hold buffers | at most 6,000 | 2,803 | 3,980 |
+| power at SS, workload | (estimate) | 402.6 mW, 7.97 mW of leakage | 362.1 mW |
+
+Figures are from run record-16 and `make checks` on the same layout; the
+8-lane column is run release-1.2. The bench figures are those of the 8-lane
+block (1000, 1000, 1000, 272 cycles). Run grade-01 gives the layouts that led
+here and the attempts at the drop.
 
 ## Status
 
@@ -77,8 +98,10 @@ names its reason (a report, a review finding or a failing test) in its commit
 message. The one such change added the lane counts 3, 5, 6 and 7, leaves the
 8-lane netlist byte-identical and is proved equal to the frozen RTL.
 
-The 1.5 GHz speed grade is open. Its configuration, constraints and locked
-limits are in place, but it is not yet laid out or signed off.
+The 1.5 GHz speed grade is not signed off. Its whole sign-off (record-16,
+commit 4998905's layout) passed every check but the VSS drop, 3.16% against
+3%, which stands in signoff/pending after three different attempts on the
+grid (run grade-01).
 
 ## Known weaknesses
 
@@ -100,6 +123,14 @@ limits are in place, but it is not yet laid out or signed off.
 - The derivative is about a fifth smaller in logic and 6% in die (release-1.5
   against release-1.4), not the 40% that the statement of work expects. Its
   margins are thin: setup +3.0 ps at SS and 0.14% of drop on VSS.
+- The speed grade's VSS drop is 3.16% against 3% (record-16). A denser M6
+  left route violations at the lane tables' pin edge in four layouts, and a
+  denser M7 raised VSS in the estimate.
+- The speed grade's layout is sensitive to small changes of placement: the
+  lane tables' pin edge and the expert map decide whether it routes (grade-01).
+- The speed grade's worst paths are the link inputs at +3.9 ps and the
+  writeback's clock gate enable behind `axi_wready`, an input that reaches a
+  clock gate high in the tree.
 - CI proves only the 8-lane netlist equal to its RTL.
 - The shift-mode hand-off constraints hold the scan enable with one case
   analysis for each of the 23,682 scan flops (release-1.4).
@@ -114,15 +145,17 @@ tools, which are set up in tools/. Its README gives their versions and the
 tool that runs each step.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, takes both blocks
-through layout with their floorplan checks and early sign-off, checks the
-router's result against the pending list, runs the own measurements, proves
-the routed 8-lane netlist equal to the RTL, and runs the lock, design and
-bench checks of the release 1.3 change and of the derivative (24 min 49 s on
-a fresh clone in run 2lane-01). `make signoff` rebuilds from a clean build
-and signs off each configuration in turn (about 45 minutes for the 8-lane
-block at -j 8 in run route-03). Layout targets take `BLOCK_LANES=2` for the
-derivative, and `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+command's lock, design, bench, coverage and mutant checks, takes the 8-lane
+block, the derivative and the speed grade through layout with their floorplan
+checks and early sign-off, checks the router's result against the pending
+list, runs the own measurements, proves the routed 8-lane netlist equal to
+the RTL, and runs the lock, design and bench checks of the release 1.3
+change, the derivative and the speed grade (29 min 15 s on a fresh clone of
+commit 4998905 with a sign-off running beside it, run grade-01). `make
+signoff` rebuilds from a clean build and signs off each configuration in turn
+(about 45 minutes for the 8-lane block at -j 8 in run route-03). Layout
+targets take `BLOCK_LANES=2` for the derivative and `BLOCK_MHZ=1500` for the
+speed grade, and `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 | Target | Does |
 |---|---|
@@ -133,10 +166,12 @@ derivative, and `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 | `make checks`, `make check-floorplan` | own measurements of the final layout, floorplan and scan targets |
 | `make handoff` | GDS, LEF, Liberty, SPEF, netlist and SDC, each read back |
 | `make equiv`, `make equiv-frozen` | layout netlist against the RTL and the frozen RTL |
-| `make signoff` | `signoff-base`, `signoff-eco1`, `signoff-2lane` |
-| `make release` | `release-8lane`, then `release-2lane`, with the release bars |
+| `make signoff` | `signoff-base`, `signoff-eco1`, `signoff-2lane`, `signoff-1500mhz` |
+| `make release` | `release-8lane`, `release-2lane`, then `release-1500mhz`, with the release bars |
 | `make eco1-bench`, `make eco1-synth`, `make eco-layout` | the release 1.3 change |
 | `make 2lane-src`, `make 2lane-bench`, `make 2lane-synth` | the derivative's sources |
+| `make grade-src`, `make grade-bench` | the speed grade's sources |
+| `make path-classes` | worst setup slack of each path class at SS |
 | `make paths`, `make scan-timing` | worst paths by group, every scan path at SS and FF |
 | `make timer-correlation` | the router's timer against sign-off's, within 1 ps |
 | `make clock-levels`, `make sram-clocks` | clock tree, SRAM clock leads |
