@@ -12,6 +12,17 @@ released layout retimed at 666.7 ps, the power and the drop, is in the
 specification (1.5 GHz speed grade) and was reviewed (design review, 1.5 GHz
 speed grade). Its first layouts are in run grade-01.
 
+The release run (runs/release-1.6.rst) rebuilt the grade from an empty build
+folder in a clean clone of commit a8de487 with ``make release-1500mhz``. It
+passed every sign-off check but the static drop: VSS drops 3.16% against
+3%, a miss listed in signoff/pending after the plan's two grid levers failed
+in the grade's layouts. With the release bars the verdict is SIGNOFF FAIL,
+so the grade is not signed off. Setup at SS is +3.9 ps (Fmax 1.509 GHz),
+hold at FF +6.0 ps, power 402.6 mW. Its hand-off views were written and read
+back under its own name, and the picture by unit is runs/release-1.6.png.
+The 8-lane configurations and the derivative are those of releases 1.4 and
+1.5, rebuilt byte for byte.
+
 What changed
 ~~~~~~~~~~~~
 

@@ -45,6 +45,7 @@ grade-01    global route +0.5         \            \     453      497   \       
 \           global route -18.5        \            \     273      2     \
 \           ECO          +3.3         0            +6.1  93       0     59,055
 record-16   sign-off     +3.9         0            +6.0  \        0     59,055    grade-01.rst
+release-1.6 sign-off     +3.9         0            +6.0  \        0     59,055    release-1.6.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -90,4 +91,5 @@ north edge, and the grade's layout, whose row gives the timing of the ECO on
 its own extraction and the overflow of its first global route. The DRC
 column is the detailed router's violations left. The record-16 row is the
 whole sign-off of that layout with ``--record``, which failed only the VSS
-drop.
+drop. The release-1.6 row is the release run of the grade on the
+same DEF, whose sign-off failed only that drop.

@@ -79,7 +79,8 @@ limits. It meets every target but the VSS drop, which is listed as a miss.
 | hold buffers | at most 6,000 | 2,803 | 3,980 |
 | power at SS, workload | (estimate) | 402.6 mW, 7.97 mW of leakage | 362.1 mW |
 
-Figures are from run record-16 and `make checks` on the same layout; the
+Figures are from runs record-16 and release-1.6 (the same DEF) and `make
+checks` on that layout; the
 8-lane column is run release-1.2. The bench figures are those of the 8-lane
 block (1000, 1000, 1000, 272 cycles). Run grade-01 gives the layouts that led
 here and the attempts at the drop.
@@ -98,10 +99,14 @@ names its reason (a report, a review finding or a failing test) in its commit
 message. The one such change added the lane counts 3, 5, 6 and 7, leaves the
 8-lane netlist byte-identical and is proved equal to the frozen RTL.
 
-The 1.5 GHz speed grade is not signed off. Its whole sign-off (record-16,
-commit 4998905's layout) passed every check but the VSS drop, 3.16% against
-3%, which stands in signoff/pending after three different attempts on the
-grid (run grade-01).
+The 1.5 GHz speed grade is not signed off. Run release-1.6 (`make
+release-1500mhz` on a clean clone of commit a8de487) rebuilt the layout of
+record-16 byte for byte and passed every sign-off check, the hand-off
+read-back, the path lists, the scan timing and the timer comparison, but the
+VSS drop, 3.16% against 3%, which stands in signoff/pending after three
+different attempts on the grid (run grade-01). With the release bars the
+listed miss gives SIGNOFF FAIL. The released 8-lane and two-lane layouts
+rebuild byte for byte (release-1.6).
 
 ## Known weaknesses
 
