@@ -100,3 +100,10 @@ min = 990
 [[goal]]
 figure = "bench_max_first_address_latency_cycles"
 max = 280
+
+# outline of the grade's first synthesis: 1.6:1 at 63% starting utilization,
+# die 238.734 x 379.350 um
+[[goal]]
+figure = "die_area_um2"
+min = 90400
+max = 90700

@@ -142,10 +142,3 @@ reason = "read beats are counted, so the last flag of a burst is ignored"
 
 [power]
 workload = "test=workload"
-
-# outline of the grade's first synthesis: 1.6:1 at 63% starting utilization,
-# die 238.734 x 379.350 um (core 234.414 x 375.030 um)
-[[goal]]
-figure = "die_area_um2"
-min = 90400
-max = 90700
