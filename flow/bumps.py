@@ -26,10 +26,10 @@ def read_def(path):
     return die, straps
 
 
-def lattice(die, pitch, shift):
-    # one rail's bumps, centred on the die and shifted by a share of the pitch
-    center_x = (die[0] + die[2]) / 2 + shift
-    center_y = (die[1] + die[3]) / 2 + shift
+def lattice(die, pitch, shift, offset):
+    # one rail's bumps, centred on the die, moved by the block's offset and shifted by a share of the pitch
+    center_x = (die[0] + die[2]) / 2 + offset[0] + shift
+    center_y = (die[1] + die[3]) / 2 + offset[1] + shift
     low_x = center_x - pitch * int((center_x - die[0]) // pitch)
     low_y = center_y - pitch * int((center_y - die[1]) // pitch)
     x = low_x
@@ -74,6 +74,8 @@ def main():
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
     parser.add_argument("--supply", type=float, default=0.63)
+    parser.add_argument("--offset", type=float, nargs=2, default=[0.0, 0.0], metavar=("X", "Y"),
+                        help="the lattice's offset from the die centre (um)")
     parser.add_argument("--vsrc", help="folder for each rail's sources as the grid analysis reads them")
     arguments = parser.parse_args()
 
@@ -89,7 +91,7 @@ def main():
         bumps = 0
         points = []
         windows = []
-        for bump in lattice(die, arguments.pitch, shift):
+        for bump in lattice(die, arguments.pitch, shift, arguments.offset):
             landed = landing(bump, straps[net], arguments.layer, arguments.window, arguments.step)
             if landed:
                 bumps += 1
