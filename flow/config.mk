@@ -69,6 +69,9 @@ export MACRO_PLACE_HALO = 2 2
 
 # power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+ifeq ($(BLOCK_MHZ),1500)
+export POST_PDN_TCL = $(DESIGN_DIR)/pdn_spine.tcl
+endif
 
 # placement; the chains are stitched by location once the cells have a first place.
 # The expert map's OA332 cells keep a free site on each side, since packed together
