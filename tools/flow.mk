@@ -43,7 +43,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	HOLD_REPAIR_ARGS="$(FLOW_HOLD_ARGS)" \
 	ECO_REPAIR_ARGS="$(FLOW_ECO_ARGS)"
 
-FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
+FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_spine.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/place_padding.tcl
 CTS_SCRIPTS := flow/spares.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_restitch.tcl flow/hold_repair.tcl
 
