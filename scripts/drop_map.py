@@ -68,13 +68,13 @@ def main():
         step = 0.75
         columns = int(np.ceil((die[2] - die[0]) / step))
         rows = int(np.ceil((die[3] - die[1]) / step))
-        scale = 1.6
-        gap = 40
+        scale = 1.1
+        gap = 30
         top = 56
         panel_width = columns * scale
         panel_height = rows * scale
         canvas_width = 2 * panel_width + 3 * gap
-        canvas_height = panel_height + top + 70
+        canvas_height = panel_height + top + 75
         limit_volts = arguments.supply * arguments.limit / 100
         parts = [f'<svg xmlns="http://www.w3.org/2000/svg" xmlns:xlink="http://www.w3.org/1999/xlink" '
                  f'width="{canvas_width:.0f}" height="{canvas_height:.0f}">',
@@ -124,7 +124,7 @@ def main():
                          f'stroke-opacity="1"/>')
             parts.append(svg_text(left, top - 10, f"{rail}: worst {drop[at] * 1e3:.1f} mV "
                                   f"({drop[at] / arguments.supply * 100:.2f}%) at ({table.x.values[at]:.1f}, "
-                                  f"{table.y.values[at]:.1f})", 12, weight="bold", fill=RAILS[rail]))
+                                  f"{table.y.values[at]:.1f})", 11, weight="bold", fill=RAILS[rail]))
         legend_y = top + panel_height + 20
         for index in range(101):
             share = index / 100 * 1.1
@@ -132,8 +132,9 @@ def main():
         parts.append(svg_text(gap, legend_y + 28, "0", 11))
         parts.append(svg_text(gap + 100 / 1.1 * 3, legend_y + 28, f"{arguments.limit:g}% ({limit_volts * 1e3:.1f} mV)",
                               11, "middle"))
-        parts.append(svg_text(gap + 330, legend_y + 10, "highest drop of the cell pins in each 0.75 um square, "
-                              "macros by their own pin; dots: supply sources (blue VDD, green VSS); circle: worst pin", 11))
+        parts.append(svg_text(gap + 320, legend_y + 10, "cells: highest pin drop in each 0.75 um square", 11))
+        parts.append(svg_text(gap + 320, legend_y + 25, "macros: their own pin; circle: worst pin", 11))
+        parts.append(svg_text(gap + 320, legend_y + 40, "dots: supply sources, blue VDD, green VSS", 11))
         parts.append("</svg>")
         svg_path = Path(arguments.out).with_suffix(".svg")
         svg_path.write_text("\n".join(parts))
