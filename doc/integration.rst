@@ -537,6 +537,10 @@ die                              237.384 x 377.19 um            238.734 x 379.35
                                  (89,538.9 um2)                 (90,563.7 um2)
 pin and bump positions           from the block's outline       from the grade's outline, by
                                                                 the same scripts
+bump lattice                     50 um, centred on the die      the same rule
+static drop from ideal bumps     VDD 2.48%, VSS 2.79%           VDD 2.68%, VSS 2.89%
+grid share of M6, M7             18.6%, 23.9%                   18.6%, 24.2% (one more VSS
+                                                                strap on M7 by the spine)
 macro power at SS (256x128,      3.0, 2.0, 1.5, 1.5 mW          3.333, 2.222, 1.667, 1.667 mW
 256x64, 256x32, 128x64)
 views                            ``lazulite_edm`` names         ``lazulite_edm_1500mhz`` names

@@ -1129,8 +1129,52 @@ of 402 mW.
 
 Neither lever served in the layouts of run grade-01. With M6 straps every
 165 tracks the lane tables' pin edge did not route in four layouts, and M7
-pairs every 5.62 um raised the VSS estimate. The grade's layout reads VDD
-2.68% and VSS 3.16% at 402.6 mW (record-16), so its VSS drop is a listed miss.
+pairs every 5.62 um raised the VSS estimate. The first grade layout read VDD
+2.68% and VSS 3.16% at 402.6 mW (record-16).
+
+The VSS path from the worst pin of that layout, lane 5's table, to its bump
+holds 19.9 mV, split along the path of steepest descent in sign-off's current
+table (``make drop-report``, run drop-01):
+
+========================================= ========= =======
+Part of the VSS path                      mV        Share
+========================================= ========= =======
+macro pins on M4 and their V4 vias        5.4       27%
+M5 and V5                                 1.8       9%
+M6 to the first landing M7 strap, and V6  12.8      64%
+M7 landing and straps                     0         0%
+========================================= ========= =======
+
+The VSS bump window nearest the spine begins 2.0 um east of the lane
+tables' pin edge, and the first VSS M7 strap inside it stands 1.2 um further
+east, so the spine's VSS current (about 124 mA) runs 4.1 um along the M6
+VSS straps before it lands. The fix must shorten that M6 run, without new
+M5 or M6 metal at the pin edge. A bump phase that balances the tables
+between a VDD and a VSS column moves the VDD and corner drops more than it
+moves this one, because the first landing strap stays in place until the
+window moves 4.6 um.
+
+The grade therefore takes one more VSS strap on M7 over the spine's height,
+on the first M7 track 0.1 um inside the west edge of that window, joined to
+every M6 VSS strap that it crosses. It lands in every window row and
+shortens each M6 run by 1.1 um. The floorplan script finds the window from
+the same lattice as the spine, and the supply source list is written from
+the layout. The grid share of M7 rises from 24.0% to 24.2%.
+
+========================================= =============== ===============
+Static drop at SS                         record-16       record-17
+========================================= =============== ===============
+VDD, worst pin                            2.68%, lane 0   2.68%, lane 0
+VSS, worst pin                            3.16%, lane 5   2.89%, south-east
+                                                          corner
+VSS, lane 5's table                       19.9 mV         17.5 mV
+========================================= =============== ===============
+
+VDD is set by lane 0's table, whose current runs 20 um south on M7 to the
+last VDD bump row under the north edge. The new worst VSS pin is a row end
+in the south-east corner, 22 um east of the last VSS window. It read
+18.7 mV in record-16 already, so its 0.11 points of margin were not changed
+by this fix.
 
 Changes to the plan
 -------------------

@@ -46,6 +46,10 @@ grade-01    global route +0.5         \            \     453      497   \       
 \           ECO          +3.3         0            +6.1  93       0     59,055
 record-16   sign-off     +3.9         0            +6.0  \        0     59,055    grade-01.rst
 release-1.6 sign-off     +3.9         0            +6.0  \        0     59,055    release-1.6.rst
+drop-01     global route -3.1         \            \     120      16    \         drop-01.rst
+\           global route -9.8         \            \     88       0     \
+\           ECO          +4.4         0            +3.6  \        0     59,098
+record-17   sign-off     +4.2         0            +3.8  \        0     59,098    drop-01.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -93,3 +97,11 @@ column is the detailed router's violations left. The record-16 row is the
 whole sign-off of that layout with ``--record``, which failed only the VSS
 drop. The release-1.6 row is the release run of the grade on the
 same DEF, whose sign-off failed only that drop.
+
+The drop-01 rows are the speed grade with a third M6 VSS strap in each
+period across the spine, which left 16 router violations at the lane tables'
+pin edge, and the grade with one more VSS strap on M7 at the landing window
+east of the spine, at global route and after its ECO on its own extraction.
+The record-17 row is the whole sign-off of that layout with ``--record``,
+whose only failure was the pending row of the VSS drop, which it no longer
+needed.
