@@ -1,6 +1,50 @@
 Lazulite-EDM release notes
 ==========================
 
+Release 1.7
+-----------
+
+Release 1.7 signs off the 1.5 GHz speed grade. Its VSS drop, 3.16% in
+release 1.6, was traced to the M6 run from the spine to the first VSS M7
+strap inside a bump's landing window, which held 64% of the drop at lane 5's
+table (run drop-01). The grade now carries one more VSS strap on M7 at the
+west edge of that window over the spine's height, and its VSS drop is 2.89%
+at a row end in the south-east corner, with lane 5's table at 2.77%. VDD is
+2.68%. The bump lattice, the pins and the outline are unchanged.
+
+The release run (runs/release-1.7.rst) rebuilt the grade from an empty build
+folder in a clean clone of commit e462a6b with ``make release-1500mhz``.
+It gave SIGNOFF PASS with the release bars, so the grade is signed off, and
+the routed DEF is byte-identical to that of record-17. Setup at SS is
++4.2 ps (Fmax 1.509 GHz), hold at FF +3.8 ps, power 403.3 mW. The hand-off
+views were written and read back, and the picture by unit is
+runs/release-1.7.png. The timer comparison missed its 1 ps bound on one
+input (1.38 ps, the router's timer the more pessimistic), which stands in
+signoff/pending. The 8-lane configurations and the derivative are those of
+releases 1.4 and 1.5, rebuilt byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+* The speed grade's floorplan adds the VSS strap on M7 after the grid
+  (flow/pdn_spine.tcl), joined to every M6 VSS strap that it crosses, and
+  its supply source list is written from the new layout. M5 and M6 are
+  unchanged along the lane tables' pin edge. The 8-lane block and the
+  derivative take no such strap, and their routed layouts rebuild byte for
+  byte.
+* ``make drop-report`` splits each rail's worst macro drop by layer along its
+  path to the bumps, from sign-off's current and voltage tables, and draws
+  drop maps of both rails with the supply sources.
+* The bump script takes an offset of the lattice from the die centre
+  (``--offset``), which run drop-01 used to try other bump phases on one
+  layout. No configuration uses it.
+* The grade's die goal moved from its configuration into its locked limits.
+* The worst VSS pins of the 8-lane block (2.79%) and the derivative (2.86%)
+  also lie at the lane tables, with the tables placed against the bump
+  lattice as in the grade, so the strap would likely lower their drop too.
+  This was not measured, and neither takes it, since both are signed off as
+  released.
+
 Release 1.6
 -----------
 

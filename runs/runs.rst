@@ -50,6 +50,7 @@ drop-01     global route -3.1         \            \     120      16    \       
 \           global route -9.8         \            \     88       0     \
 \           ECO          +4.4         0            +3.6  \        0     59,098
 record-17   sign-off     +4.2         0            +3.8  \        0     59,098    drop-01.rst
+release-1.7 sign-off     +4.2         0            +3.8  \        0     59,098    release-1.7.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -105,3 +106,6 @@ east of the spine, at global route and after its ECO on its own extraction.
 The record-17 row is the whole sign-off of that layout with ``--record``,
 whose only failure was the pending row of the VSS drop, which it no longer
 needed.
+
+The release-1.7 row is the release run of the grade on the same DEF, with
+SIGNOFF PASS.
