@@ -125,6 +125,13 @@ first via stack in record-16's layout. It stood at 18.67 mV in record-16 already
 of this run was aimed at it. Its margin is 0.11 points; the lane tables keep
 0.23.
 
+CI
+--
+
+A clean clone of commit cf325d2, run by ``.ci/run`` with an empty HOME,
+passed 9 of 9 in 25 min 30 s, and its grade layout has the DEF of record-17
+(md5 ff27c9fb).
+
 Not checked
 -----------
 

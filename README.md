@@ -156,8 +156,8 @@ block, the derivative and the speed grade through layout with their floorplan
 checks and early sign-off, checks the router's result against the pending
 list, runs the own measurements, proves the routed 8-lane netlist equal to
 the RTL, and runs the lock, design and bench checks of the release 1.3
-change, the derivative and the speed grade (29 min 15 s on a fresh clone of
-commit 4998905 with a sign-off running beside it, run grade-01). `make
+change, the derivative and the speed grade (25 min 30 s on a fresh clone of
+commit cf325d2 with an empty HOME, run drop-01). `make
 signoff` rebuilds from a clean build and signs off each configuration in turn
 (about 45 minutes for the 8-lane block at -j 8 in run route-03). Layout
 targets take `BLOCK_LANES=2` for the derivative and `BLOCK_MHZ=1500` for the
