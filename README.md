@@ -102,8 +102,9 @@ message. The one such change added the lane counts 3, 5, 6 and 7, leaves the
 The 1.5 GHz speed grade is signed off. Run release-1.7 (`make
 release-1500mhz` on a clean clone of commit e462a6b) gave SIGNOFF PASS with
 the release bars, rebuilt the layout of record-17 byte for byte, and passed
-the hand-off read-back, the path lists, the scan timing and the timer
-comparison. Release 1.6 had missed the VSS drop (3.16%). The released 8-lane
+the hand-off read-back, the path lists and the scan timing. It missed the
+timer comparison by 0.38 ps (1.38 ps against the 1 ps bound, listed in
+signoff/pending). Release 1.6 had missed the VSS drop (3.16%). The released 8-lane
 and two-lane layouts rebuild byte for byte (drop-01).
 
 ## Known weaknesses
