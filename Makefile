@@ -4,25 +4,30 @@
 SHELL := /bin/bash
 THREADS ?= 8
 
-# BLOCK_LANES=2 selects the two-lane derivative and BLOCK_MHZ=1500 the 1.5 GHz speed
-# grade of the 8-lane block, each with its own top, netlist and build folder; every
-# configuration shares the seven-layer platform
+# BLOCK_LANES=2 selects the two-lane derivative, BLOCK_MHZ=1500 the 1.5 GHz speed
+# grade and BLOCK_POWER=low the power-recovered revision of the 8-lane block, each
+# with its own top, netlist and build folder; every configuration shares the
+# seven-layer platform
 FROZEN_TOP := lazulite_edm
 BLOCK_LANES ?= 8
 BLOCK_MHZ ?= 1350
-ifeq ($(BLOCK_LANES)-$(BLOCK_MHZ),8-1350)
+BLOCK_POWER ?= full
+ifeq ($(BLOCK_LANES)-$(BLOCK_MHZ)-$(BLOCK_POWER),8-1350-full)
 TOP := lazulite_edm
 BUILD := build
-else ifeq ($(BLOCK_LANES)-$(BLOCK_MHZ),2-1350)
+else ifeq ($(BLOCK_LANES)-$(BLOCK_MHZ)-$(BLOCK_POWER),2-1350-full)
 TOP := lazulite_edm_2lane
 BUILD := build/2lane
-else ifeq ($(BLOCK_LANES)-$(BLOCK_MHZ),8-1500)
+else ifeq ($(BLOCK_LANES)-$(BLOCK_MHZ)-$(BLOCK_POWER),8-1500-full)
 TOP := lazulite_edm_1500mhz
 BUILD := build/1500mhz
+else ifeq ($(BLOCK_LANES)-$(BLOCK_MHZ)-$(BLOCK_POWER),8-1350-low)
+TOP := lazulite_edm_low_power
+BUILD := build/low_power
 else
-$(error BLOCK_LANES=$(BLOCK_LANES) with BLOCK_MHZ=$(BLOCK_MHZ) is no configuration)
+$(error BLOCK_LANES=$(BLOCK_LANES) with BLOCK_MHZ=$(BLOCK_MHZ) and BLOCK_POWER=$(BLOCK_POWER) is no configuration)
 endif
-export BLOCK_LANES BLOCK_MHZ
+export BLOCK_LANES BLOCK_MHZ BLOCK_POWER
 
 # core clock and core port budgets (ps) of the configuration, which every constraint
 # file reads; the period, its uncertainty and the bounds that follow it are derived there

@@ -1,0 +1,36 @@
+# power-recovered revision: the release-1.3 copy at eight lanes under a top of its own,
+# with the SRAM wrappers of eco/low_power.patch, whose macros are clocked only in
+# cycles with an access. With BLOCK_POWER=low the copy, its netlist and its layout live
+# in the revision's build folder.
+
+LOW_POWER_PATCH := eco/low_power.patch
+
+.PHONY: low-power-src low-power-lint low-power-bench
+
+ifeq ($(BLOCK_POWER),low)
+low-power-src: $(BUILD)/design.json $(BUILD)/files.f
+
+$(BUILD)/design.json $(BUILD)/files.f &: design.json rtl/files.f $(wildcard rtl/*.sv tb/*.sv model/*.sv) \
+  $(ECO1_RTL_PATCH) $(wildcard $(ECO1_BENCH_PATCH)) $(LOW_POWER_PATCH) mk/eco.mk mk/bench.mk mk/low_power.mk
+	$(call ECO1_COPY,$(BUILD))
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(BUILD)/src < $(LOW_POWER_PATCH)
+	$(call ECO1_RENAME,$(BUILD),$(TOP))
+	$(call ECO1_LISTS,$(BUILD),$(TOP))
+
+low-power-lint: $(BUILD)/files.f
+	$(call ECO1_LINT,$(BUILD),$(TOP))
+
+$(BUILD)/bench/obj/$(BENCH_TOP): $(BUILD)/files.f
+
+low-power-bench: $(BUILD)/design.json $(BUILD)/files.f
+	$(call ECO1_BENCH,$(BUILD))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/files.f constraints/func.sdc tools/synth.tcl
+	$(call SYNTH_RUN,$(BUILD)/files.f,$(BUILD)/synth,$(BUILD)/synth/stages)
+
+# the reset check simulates the revision's own sources
+CHECKS_RTL_FILES := $(BUILD)/files.f
+else
+low-power-src low-power-lint low-power-bench:
+	$(MAKE) --no-print-directory $@ BLOCK_POWER=low
+endif
