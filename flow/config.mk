@@ -1,9 +1,11 @@
-# BLOCK_LANES=2 selects the two-lane derivative and BLOCK_MHZ=1500 the speed grade,
-# each with a top of its own
+# BLOCK_LANES=2 selects the two-lane derivative, BLOCK_MHZ=1500 the speed grade and
+# BLOCK_POWER=low the power-recovered revision, each with a top of its own
 ifeq ($(BLOCK_LANES),2)
 export DESIGN_NAME = lazulite_edm_2lane
 else ifeq ($(BLOCK_MHZ),1500)
 export DESIGN_NAME = lazulite_edm_1500mhz
+else ifeq ($(BLOCK_POWER),low)
+export DESIGN_NAME = lazulite_edm_low_power
 else
 export DESIGN_NAME = lazulite_edm
 endif
@@ -108,6 +110,12 @@ export CTS_TREE_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_
 # each macro clock pin gets a buffer of its own on the register tree, of the size that
 # the tree gives most register leaves, so that the macros are clocked with the registers
 export CTS_MACRO_BUFFER = BUFx6f_ASAP7_75t_SL
+
+# a macro clock gate drives the macro's 25 fF pin alone, so it takes the SLVT gate
+# nearest the tap buffer in drive
+ifeq ($(BLOCK_POWER),low)
+export CTS_MACRO_GATE = ICGx4_ASAP7_75t_SL
+endif
 
 # global route: its repair times on global routes with the router's settings
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_prepare.tcl

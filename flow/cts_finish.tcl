@@ -100,7 +100,7 @@ set candidates_of {}
 set taps {}
 set index 0
 foreach macro_clock $::macro_clocks {
-  lassign $macro_clock inst_name pin_name net_name
+  lassign $macro_clock inst_name pin_name net_name gate_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
   set lead ""
@@ -147,7 +147,23 @@ foreach macro_clock $::macro_clocks {
   $buffer_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
-  $iterm connect $buffer_net
+  if { $gate_name eq "" } {
+    $iterm connect $buffer_net
+  } else {
+    # the gate stands between the tap and the macro, on the same row
+    set gate [$block findInst $gate_name]
+    [$gate findITerm CLK] connect $buffer_net
+    set gate_width [[$gate getMaster] getWidth]
+    if { $buffer_x < [$box xMin] } {
+      set gate_x [expr { [$box xMin] - $gap - $gate_width }]
+      set buffer_x [expr { $gate_x - [$buffer_master getWidth] }]
+    } else {
+      set gate_x $buffer_x
+      set buffer_x [expr { $gate_x + $gate_width }]
+    }
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+  }
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
   lappend taps [list $inst_name $pin_name $net_name $buffer $lead $aim $arrival $x $y]
