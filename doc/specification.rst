@@ -1176,6 +1176,144 @@ in the south-east corner, 22 um east of the last VSS window. It read
 18.7 mV in record-16 already, so its 0.11 points of margin were not changed
 by this fix.
 
+Power-recovered revision
+------------------------
+
+``lazulite_edm_low_power`` is the 8-lane block with the function of revision
+0x4C5A_0101 at 1.35 GHz, whose macros are clocked only in cycles in which
+they are accessed. It is built with ``BLOCK_POWER=low`` on the make command
+line, in a build folder of its own, and it keeps the outline (die 237.384 x
+377.19 um), the pins, the bump lattice, the grid, the limits and the budgets
+of the 8-lane block, so that it can replace the released block in the chip
+without a change there. Its views carry its name, as the grade's do. Its
+power goal is at most 250 mW at SS in the workload, against 362.1 mW for
+release 1.2.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The platform's macro views charge 1.345 pJ on each edge of each clock pin,
+whatever the enable (``clk`` of the fakeram views, ``rclk`` and ``wclk`` of the
+lane tables' register file). At 1.35 GHz that is 3.63 mW a pin, and the 54
+clock pins of the 46 macros draw 196.1 mW, nearly all of the macros' 197.4 mW
+of Liberty dynamic power in release 1.2. The fixed macro figure of the limits
+(109.0 mW) is added to each instance whatever its activity, so no design
+change moves it.
+
+The workload spends most of its cycles in the transfer. In a transfer cycle
+one staging bank (four macros) is read and one in eight cycles a staging bank
+is written, and the return ring writes one bank and reads the other (eight
+macros). The index buffer, the lane tables, the offset tables and the
+scoreboard are idle nearly all of the time. Run power-01 measures each
+macro's enable duty in the workload and splits the power by macro group and
+by unit.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Every macro clock pin gets a clock gate of its own, the ICG wrapper
+``clock_gate``, inside the SRAM wrapper that holds the macro. The gate's
+enable is the wrapper's own access enable: ``enable`` for ``sram_256x128``,
+``sram_256x64`` and ``sram_256x32``, and ``read_enable`` and ``write_enable``
+for the two clocks of ``regfile_128x64``. There are 54 gates. A gate per bank
+would serve the staging and return-ring banks, whose four macros share their
+enable, but a bank's macros stand in one column 336 um tall, and a shared gate
+would need a tree of its own below it and would lose each macro's own clock
+lead. A gate draws about as much clock power as one tap buffer, so the finer
+grain costs little.
+
+The gates are added by a patch to the release-1.3 copy (``eco/low_power.patch``),
+which changes only the four SRAM wrappers. The wrappers keep their ports, so
+every other module is that of revision 0x4C5A_0101, and the released
+configurations, which never apply the patch, rebuild unchanged.
+
+The gate stands beside its macro, between the macro's own tap buffer and the
+clock pin. The clock tree script takes the gate's clock input off the tree
+before the tree is built, exactly as it takes the macro pin off in the other
+configurations, and after the tree hangs it on the tap whose arrival gives
+the macro pin its group's clock lead (0 to 50 ps over the registers' mean,
+as in release 1.2). The tap buffer and the gate are placed on the macro pin's
+row just outside the halo. The arrival that the script aims at is that of
+the macro pin, so the gate's delay is inside the lead. The gate is sized up
+to ``ICGx4_ASAP7_75t_SL`` at that step, because it alone drives the 25 fF
+macro pin.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's enable must be set up before the rising edge at the gate's clock
+input, which comes one gate delay (about 20 ps at SS) earlier than the edge
+at the macro pin, and the gate's own setup replaces the macro's 50 ps. The
+enable of a gate therefore has about the time that the macro's ``ce_in`` had,
+less the gate's delay. Every enable is formed from registers of its unit:
+
+================ ======================================================= ================
+Macros           Enable comes from                                        Inputs in it
+================ ======================================================= ================
+row staging      the fetch's write beat register and the transmitter's    none
+                 read beat and bank registers
+return buffer    the ring write pipeline's valid, and the writeback's     none
+                 ring read request, whose room flag is registered
+                 because ``axi_wready`` reaches it through the pop
+index buffer     the count pass's write stage and the assign pass's       none
+                 row read
+lane tables      the lane pipeline's R and W stages                       none
+offset tables    the scan's write, the transmitter's layout read and the  none
+                 register port's read grant
+scoreboard       the arrival and release schedulers                       none
+================ ======================================================= ================
+
+The writeback's ``axi_wready`` reaches the pin load and the data gate of the
+write channel, but not the ring read, so no input port reaches a macro gate
+in the same cycle. The flow's timing reports give the worst enable of each
+group, and sign-off times every gate as a clock-gating check.
+
+Shift mode
+~~~~~~~~~~
+
+The gates' test enable is held low. The macros hold no scan state, and no
+chain passes through them, so shifting needs no macro clock edge. In shift
+mode the enables follow the functional logic while the chains move, exactly
+as the enables of the ungated macros do in the released block, so a gated
+macro sees an edge only where the released macro would also have been
+written or read. The gates' enables are timed in shift at 10 ns.
+
+Read data after an idle cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The platform's macro model returns unknown read data after a clock edge with
+its enable low, while a gated macro sees no edge and holds its last output.
+The project's behavioural macro models hold their output while idle. The
+design must not rely on either: a unit takes a macro's read data only in the
+cycle that follows an enabled read of that macro. An assertion bound to the
+SRAM wrappers checks this in every bench run of the revision. With that
+rule, the gated and the ungated wrapper give the same read data wherever it
+is taken, which the equivalence proof of each wrapper shows.
+
+Expected power and drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With a gate on every macro clock pin, a pin draws its 3.63 mW times its
+enable duty. At about 13 of the 54 pins toggling in a transfer cycle, the
+macros' clock power falls from 196.1 mW to about 47 mW, and the block from
+362.1 mW to about 215 mW. The 54 gates add about 0.5 mW of clock power.
+Each lane table falls from about 8.9 mW of Liberty power to under 2 mW. The
+lane tables and the index buffer stand in the spine, whose current sets the
+worst drop of both rails in release 1.2 (VDD 2.48%, VSS 2.79%), so both rails
+are expected to fall well below 2%.
+
+Further levers
+~~~~~~~~~~~~~~
+
+Run power-01 splits the standard cells' 48.2 mW by unit. Registers that are
+clocked in every cycle with nothing to load are the next lever: the return
+buffer's three 512-bit data stages load the link's flit every cycle, and the
+fetch's and the transmitter's 512-bit stages do the same on their side. In
+the workload these stages carry a beat in nearly every transfer cycle, so a
+gate on their valid would save only their idle share, a few milliwatts in
+all. Neither lever is applied, because the macro gates alone are expected to
+meet the goal.
+
 Changes to the plan
 -------------------
 
