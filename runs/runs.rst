@@ -51,6 +51,7 @@ drop-01     global route -3.1         \            \     120      16    \       
 \           ECO          +4.4         0            +3.6  \        0     59,098
 record-17   sign-off     +4.2         0            +3.8  \        0     59,098    drop-01.rst
 release-1.7 sign-off     +4.2         0            +3.8  \        0     59,098    release-1.7.rst
+power-01    power        \            \            \     \        \     \         power-01.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -109,3 +110,8 @@ needed.
 
 The release-1.7 row is the release run of the grade on the same DEF, with
 SIGNOFF PASS.
+
+The power-01 row is sign-off's power check alone on the layout of release
+1.2 (362.1 mW at SS in the workload), split by macro group and unit, with
+each macro's enable duty in the workload and the power that gated macro
+clocks would leave (about 206.8 mW, an estimate).

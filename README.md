@@ -180,6 +180,7 @@ speed grade, and `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 | `make grade-src`, `make grade-bench` | the speed grade's sources |
 | `make path-classes` | worst setup slack of each path class at SS |
 | `make drop-report` | each rail's worst macro drop split by layer, and drop maps |
+| `make power-split`, `make enable-duty` | sign-off's power by macro group, pin class and unit, and each macro's enable duty in the workload |
 | `make paths`, `make scan-timing` | worst paths by group, every scan path at SS and FF |
 | `make timer-correlation` | the router's timer against sign-off's, within 1 ps |
 | `make clock-levels`, `make sram-clocks` | clock tree, SRAM clock leads |
