@@ -1184,10 +1184,15 @@ Power-recovered revision
 they are accessed. It is built with ``BLOCK_POWER=low`` on the make command
 line, in a build folder of its own, and it keeps the outline (die 237.384 x
 377.19 um), the pins, the bump lattice, the grid, the limits and the budgets
-of the 8-lane block, so that it can replace the released block in the chip
-without a change there. Its views carry its name, as the grade's do. Its
-power goal is at most 250 mW at SS in the workload, against 362.1 mW for
-release 1.2.
+of the 8-lane block. It replaces the released 8-lane block of revision
+0x4C5A_0101 (release 1.3, the metal-only change of release 1.2's layout) in
+the chip with no change to the chip's floorplan, wiring or supply. Its views
+carry its name, as the grade's do, so the chip's netlist and view lists take
+the new cell name in place of ``lazulite_edm``, and nothing else changes.
+``make dropin-check`` holds its hand-off LEF (outline, and every pin's
+direction, layer and shape) to that of release 1.2 and its supply sources to
+the 8-lane block's. Its power goal is at most 250 mW at SS in the workload,
+against 362.1 mW for release 1.2 (run power-01).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1206,7 +1211,28 @@ is written, and the return ring writes one bank and reads the other (eight
 macros). The index buffer, the lane tables, the offset tables and the
 scoreboard are idle nearly all of the time. Run power-01 measures each
 macro's enable duty in the workload and splits the power by macro group and
-by unit.
+by unit (estimates, because the macro views are typical-only):
+
+============================== ============ ============ ==========
+Macros                         Clock pins   Enable duty  Gated
+                               (mW)         (workload)   (mW)
+============================== ============ ============ ==========
+row staging, 16                58.16        23.8%        13.87
+return buffer, 8               29.08        84.8%        24.65
+index buffer, 8                29.08        0 to 1.3%    0.05
+offset tables, 2               7.27         0 to 1.3%    0.05
+scoreboard, 4                  14.54        0.7 to 26.9% 1.05
+lane tables, 8 (two pins each) 58.16        2.0%, 2.5%   1.31
+total                          196.30                    40.98
+============================== ============ ============ ==========
+
+The duties of the lane tables are those of the read and the write port. The
+workload's single batch of 256 tokens uses one of the eight index-buffer
+macros, one offset table and one scoreboard macro, so a batch of 2,048
+tokens spreads the same accesses over more macros at the same total.
+Sign-off's power check takes the activity of every pin, clock pins
+included, from the workload simulated on the final netlist, so a gated clock
+pin is charged at its gate's rate.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
@@ -1257,7 +1283,8 @@ return buffer    the ring write pipeline's valid, and the writeback's     none
                  because ``axi_wready`` reaches it through the pop
 index buffer     the count pass's write stage and the assign pass's       none
                  row read
-lane tables      the lane pipeline's R and W stages                       none
+lane tables      the lane pipeline's R and W stages, and the clear pass   none
+                 after reset (``clear_valid`` of ``regs``)
 offset tables    the scan's write, the transmitter's layout read and the  none
                  register port's read grant
 scoreboard       the arrival and release schedulers                       none
@@ -1265,8 +1292,11 @@ scoreboard       the arrival and release schedulers                       none
 
 The writeback's ``axi_wready`` reaches the pin load and the data gate of the
 write channel, but not the ring read, so no input port reaches a macro gate
-in the same cycle. The flow's timing reports give the worst enable of each
-group, and sign-off times every gate as a clock-gating check.
+in the same cycle. The clear pass's write enable of the lane tables comes
+from a register of ``regs`` in the south middle, and it reached the macros'
+write enables in one cycle in release 1.2 already. Sign-off times every
+gate as a clock-gating check, and ``make path-classes`` gives the worst
+enable of each group.
 
 Shift mode
 ~~~~~~~~~~
@@ -1288,31 +1318,43 @@ design must not rely on either: a unit takes a macro's read data only in the
 cycle that follows an enabled read of that macro. An assertion bound to the
 SRAM wrappers checks this in every bench run of the revision. With that
 rule, the gated and the ungated wrapper give the same read data wherever it
-is taken, which the equivalence proof of each wrapper shows.
+is taken. The revision is tied to the released function by three proofs:
+the routed netlist against the revision's RTL (sign-off's equivalence
+check), the revision's RTL against that of revision 0x4C5A_0101 with the
+SRAM wrappers as black boxes, and each gated wrapper against its ungated
+form in every cycle that follows an enabled read. The assertion sits at each
+unit's capture of read data, because the wrapper alone cannot see whether
+its output is used.
 
 Expected power and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 With a gate on every macro clock pin, a pin draws its 3.63 mW times its
-enable duty. At about 13 of the 54 pins toggling in a transfer cycle, the
-macros' clock power falls from 196.1 mW to about 47 mW, and the block from
-362.1 mW to about 215 mW. The 54 gates add about 0.5 mW of clock power.
-Each lane table falls from about 8.9 mW of Liberty power to under 2 mW. The
-lane tables and the index buffer stand in the spine, whose current sets the
-worst drop of both rails in release 1.2 (VDD 2.48%, VSS 2.79%), so both rails
-are expected to fall well below 2%.
+enable duty. The macros' clock power falls from 196.3 mW to about 41 mW, and
+the block from 362.1 mW to about 207 mW. The 54 gates add about 0.5 mW of
+clock power. Each lane table falls from about 8.9 mW of Liberty power to
+about 1.8 mW. The lane tables, the scoreboard and the offset tables stand in
+the spine, whose current sets the worst drop of both rails in release 1.2
+(VDD 2.48%, VSS 2.79%), and it falls from about 103 mW to about 24 mW. The
+next worst region is then one that the revision does not relieve: the
+south-east corner, fed by the link band and by staging bank 3, which read
+within 0.1 points of the worst in the layouts of the speed grade. The drop
+there is expected to stay near 2.5%, and sign-off's figure of the first
+layout decides it.
 
 Further levers
 ~~~~~~~~~~~~~~
 
-Run power-01 splits the standard cells' 48.2 mW by unit. Registers that are
-clocked in every cycle with nothing to load are the next lever: the return
-buffer's three 512-bit data stages load the link's flit every cycle, and the
-fetch's and the transmitter's 512-bit stages do the same on their side. In
-the workload these stages carry a beat in nearly every transfer cycle, so a
-gate on their valid would save only their idle share, a few milliwatts in
-all. Neither lever is applied, because the macro gates alone are expected to
-meet the goal.
+Run power-01 splits the standard cells' 49.8 mW: 12.1 mW in the clock tree,
+and of the flops by unit 9.6 mW in ``writeback``, 5.3 mW in
+``return_buffer``, 2.7 mW in ``link_tx`` and 2.1 mW in ``row_fetch``. The
+return buffer's three 512-bit data stages load the link's flit in every
+cycle without an enable, and the writeback's and fetch's wide stages carry a
+beat in nearly every transfer cycle. The return ring is written in 97% of
+the transfer's cycles, so a gate on these stages would save their idle
+share, about 13% of the run, or under 1 mW for the return buffer and about
+2 mW in all. No such gate is added, because the macro gates alone are
+expected to meet the goal with over 40 mW to spare.
 
 Changes to the plan
 -------------------
