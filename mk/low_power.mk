@@ -30,7 +30,28 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/files.f constraints/func.sdc tools/synth.tcl
 
 # the reset check simulates the revision's own sources
 CHECKS_RTL_FILES := $(BUILD)/files.f
+
+# supply sources of the layout that sign-off reads, the timing ECO's included
+BUMPS_DEF := $(BUILD)/layout/$(TOP).def
 else
 low-power-src low-power-lint low-power-bench:
+	$(MAKE) --no-print-directory $@ BLOCK_POWER=low
+endif
+
+# drop-in check: the revision's hand-off LEF against that of release 1.2 (outline,
+# every pin's direction, layer and shape), and its supply sources against the 8-lane
+# block's
+DROPIN_PINS := tests/cases/release12_pins.tsv
+DROPIN_SOURCES := signoff/lazulite_edm.bumps.toml
+
+.PHONY: dropin-check
+ifeq ($(BLOCK_POWER),low)
+dropin-check: $(BUILD)/handoff/$(TOP).lef $(BUILD)/layout/$(TOP).bumps.toml
+	@status=0; \
+	python3 scripts/dropin_check.py pins $(BUILD)/handoff/$(TOP).lef --reference $(DROPIN_PINS) || status=1; \
+	python3 scripts/dropin_check.py sources $(DROPIN_SOURCES) $(BUILD)/layout/$(TOP).bumps.toml || status=1; \
+	exit $$status
+else
+dropin-check:
 	$(MAKE) --no-print-directory $@ BLOCK_POWER=low
 endif
