@@ -1,12 +1,14 @@
 # continuous integration: function checks (with the patched bench of release 1.3
-# on its patched RTL, at eight and at two lanes and at 1.5 GHz), the flow at full size
-# as far as it goes for the 8-lane block, the two-lane derivative and the speed grade,
-# the own measurements of the 8-lane layout, the early sign-off on each placed layout
-# and the floorplan checks
+# on its patched RTL, at eight and at two lanes, at 1.5 GHz and in the power-recovered
+# revision), the flow at full size as far as it goes for the 8-lane block, the two-lane
+# derivative and the power-recovered revision, the own measurements of the 8-lane
+# layout, the early sign-off on each placed layout, the floorplan checks and the
+# revision's drop-in check. The speed grade's layout is left to make release-1500mhz,
+# to keep the run under half an hour.
 
 CI_OUT := $(BUILD)/ci
 
-# the derivative's and the speed grade's flows run side by side, their logs in CI_OUT
+# the derivative's and the revision's flows run side by side, their logs in CI_OUT
 CI_SIDE_THREADS := 6
 
 .PHONY: ci ci-function ci-flow ci-early
@@ -16,14 +18,15 @@ ci:
 	-@$(MAKE) --no-print-directory ci-function && echo "function pass" >> $(CI_OUT)/results.txt || echo "function fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-flow && echo "flow pass" >> $(CI_OUT)/results.txt || echo "flow fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-flow BLOCK_LANES=2 THREADS=$(CI_SIDE_THREADS) > $(CI_OUT)/flow_2lane.log 2>&1 & lanes=$$!; \
-	  $(MAKE) --no-print-directory ci-flow BLOCK_MHZ=1500 THREADS=$(CI_SIDE_THREADS) > $(CI_OUT)/flow_1500mhz.log 2>&1 & grade=$$!; \
+	  $(MAKE) --no-print-directory ci-flow BLOCK_POWER=low THREADS=$(CI_SIDE_THREADS) > $(CI_OUT)/flow_low_power.log 2>&1 & revision=$$!; \
 	  if wait $$lanes; then echo "flow 2lane pass"; else echo "flow 2lane fail"; fi >> $(CI_OUT)/results.txt; \
-	  if wait $$grade; then echo "flow 1500mhz pass"; else echo "flow 1500mhz fail"; fi >> $(CI_OUT)/results.txt; \
-	  tail -n 30 $(CI_OUT)/flow_2lane.log $(CI_OUT)/flow_1500mhz.log
+	  if wait $$revision; then echo "flow low_power pass"; else echo "flow low_power fail"; fi >> $(CI_OUT)/results.txt; \
+	  tail -n 30 $(CI_OUT)/flow_2lane.log $(CI_OUT)/flow_low_power.log
 	-@$(MAKE) --no-print-directory checks && echo "checks pass" >> $(CI_OUT)/results.txt || echo "checks fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-early && echo "early pass" >> $(CI_OUT)/results.txt || echo "early fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-early BLOCK_LANES=2 && echo "early 2lane pass" >> $(CI_OUT)/results.txt || echo "early 2lane fail" >> $(CI_OUT)/results.txt
-	-@$(MAKE) --no-print-directory ci-early BLOCK_MHZ=1500 && echo "early 1500mhz pass" >> $(CI_OUT)/results.txt || echo "early 1500mhz fail" >> $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory ci-early BLOCK_POWER=low && echo "early low_power pass" >> $(CI_OUT)/results.txt || echo "early low_power fail" >> $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory dropin-check BLOCK_POWER=low && echo "dropin low_power pass" >> $(CI_OUT)/results.txt || echo "dropin low_power fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory equiv && echo "equivalence pass" >> $(CI_OUT)/results.txt || echo "equivalence fail" >> $(CI_OUT)/results.txt
 	@cat $(CI_OUT)/results.txt
 	@passed=$$(grep -c ' pass$$' $(CI_OUT)/results.txt); failed=$$(grep -c ' fail$$' $(CI_OUT)/results.txt); \
@@ -37,6 +40,8 @@ ci-function:
 	signoff run signoff/$(TOP)_2lane.toml --only lock,design,bench --out $(BUILD)/signoff-2lane-function
 	$(MAKE) --no-print-directory grade-src
 	signoff run signoff/$(TOP)_1500mhz.toml --only lock,design,bench --out $(BUILD)/signoff-1500mhz-function
+	$(MAKE) --no-print-directory low-power-src
+	signoff run signoff/$(TOP)_low_power.toml --only lock,design,bench --out $(BUILD)/signoff-low-power-function
 
 # the flow at full size through routing and the timing ECO, the floorplan and scan
 # targets on the placed layout, and the router's violations and slack against the
