@@ -557,3 +557,25 @@ the constraints such as ``lazulite_edm_1500mhz_func_ss.sdc``, and
 666.7 ps. Both blocks can sit in one chip database, because every view of
 the grade carries its name and its hand-off GDS gives the grade's own via
 cells the prefix ``lazulite_edm_1500mhz_``.
+
+Power-recovered revision
+------------------------
+
+``lazulite_edm_low_power`` is the 8-lane block of revision 0x4C5A_0101 at
+1.35 GHz with its macro clocks gated by their accesses. It drops into the
+released block's place: the die (237.384 x 377.19 um), every pin's layer and
+shape, the bump lattice and the supply source points are those of release
+1.2, which ``make dropin-check`` holds it to. The chip changes only the cell
+name, taking every view of the revision (``lazulite_edm_low_power.gds``,
+``.lef``, ``.v``, the SPEF, Liberty and constraint files of each corner and
+mode such as ``lazulite_edm_low_power_func_ss.sdc``) in place of the
+block's. ``make handoff BLOCK_POWER=low`` writes them under
+build/low_power/handoff, and its hand-off GDS gives the revision's own via
+cells the prefix ``lazulite_edm_low_power_``.
+
+Clocks, budgets, modes, scan chains, registers and software are those of the
+released block. The clock insertion, the hold at the ports and the drop are
+the revision's own and are given in its release record, so the chip
+balances its clock tree against the revision's views. The power in the
+workload falls from 362.1 mW to about 206 mW at SS, so the chip's supply
+current for each port falls by the same ratio.
