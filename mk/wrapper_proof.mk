@@ -1,0 +1,52 @@
+# the gated SRAM wrappers of the power-recovered revision proved against their ungated
+# forms in rtl/, with the macro models of sim/macros and the proof's own clock gate model
+
+WRAPPER_PROOF_TASKS := sram_256x128 sram_256x64 sram_256x32 regfile_128x64
+WRAPPER_PROOF_WRAPPERS := sram_256x128 sram_256x64 sram_256x32 regfile_128x64
+
+.PHONY: wrapper-proof wrapper-proof-fault
+
+ifeq ($(BLOCK_POWER),low)
+WRAPPER_PROOF_DIR := $(BUILD)/wrapper_proof
+
+# the inputs of every task in one folder; the fault task takes a 256x128 wrapper whose
+# gate is enabled by write alone
+$(WRAPPER_PROOF_DIR)/in/wrapper.sby: $(BUILD)/files.f $(wildcard tests/wrapper_proof/*) $(BENCH_MODELS) mk/wrapper_proof.mk
+	rm -rf $(WRAPPER_PROOF_DIR)/in
+	mkdir -p $(WRAPPER_PROOF_DIR)/in
+	cp tests/wrapper_proof/*.sv $(filter sim/macros/%,$(BENCH_MODELS)) $(BUILD)/src/rtl/clock_gate.sv $(WRAPPER_PROOF_DIR)/in/
+	for wrapper in $(WRAPPER_PROOF_WRAPPERS); do \
+	  cp $(BUILD)/src/rtl/$$wrapper.sv $(WRAPPER_PROOF_DIR)/in/; \
+	  sed "s/^module $$wrapper /module $${wrapper}_ungated /" rtl/$$wrapper.sv > $(WRAPPER_PROOF_DIR)/in/ungated_$$wrapper.sv; \
+	  grep -q "^module $${wrapper}_ungated " $(WRAPPER_PROOF_DIR)/in/ungated_$$wrapper.sv || { echo "wrapper-proof: no module $$wrapper in rtl/"; exit 1; }; \
+	done
+	sed -e 's/^module sram_256x128 /module sram_256x128_write_gate /' -e 's/^\(    \.enable *\)(enable),/\1(write),/' \
+	  $(BUILD)/src/rtl/sram_256x128.sv > $(WRAPPER_PROOF_DIR)/in/write_gate_sram_256x128.sv
+	test $$(grep -c -e '^module sram_256x128_write_gate ' -e '^    \.enable *(write),' $(WRAPPER_PROOF_DIR)/in/write_gate_sram_256x128.sv) -eq 2 \
+	  || { echo "wrapper-proof: the fault edit matched nothing"; exit 1; }
+	cp tests/wrapper_proof/wrapper.sby $@
+
+# only the expected status passes, so a bounded or unknown result fails the target;
+# $(1): tasks, $(2): the status that each must end with
+define WRAPPER_PROOF_RUN
+	@cd $(WRAPPER_PROOF_DIR)/in && failed=0; \
+	 for task in $(1); do \
+	   rm -rf ../$$task; \
+	   sby -f wrapper.sby -d ../$$task $$task > ../$$task.log 2>&1; \
+	   status=$$(awk '{print $$1}' ../$$task/status 2>/dev/null); \
+	   echo "wrapper-proof: $$task $${status:-ERROR}, expected $(2) ($$(grep -m1 -o 'Elapsed clock time.*' ../$$task.log))"; \
+	   if test "$$status" != "$(2)"; then failed=1; grep -m5 -e 'failed assertion' -e 'ERROR' ../$$task.log; fi; \
+	 done; \
+	 exit $$failed
+endef
+
+wrapper-proof: $(WRAPPER_PROOF_DIR)/in/wrapper.sby
+	$(call WRAPPER_PROOF_RUN,$(WRAPPER_PROOF_TASKS),PASS)
+
+# the gate enabled by write alone must give a counterexample
+wrapper-proof-fault: $(WRAPPER_PROOF_DIR)/in/wrapper.sby
+	$(call WRAPPER_PROOF_RUN,fault,FAIL)
+else
+wrapper-proof wrapper-proof-fault:
+	$(MAKE) --no-print-directory $@ BLOCK_POWER=low
+endif
