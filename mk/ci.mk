@@ -2,9 +2,10 @@
 # on its patched RTL, at eight and at two lanes, at 1.5 GHz and in the power-recovered
 # revision), the flow at full size as far as it goes for the 8-lane block, the two-lane
 # derivative and the power-recovered revision, the own measurements of the 8-lane
-# layout, the early sign-off on each placed layout, the floorplan checks and the
-# revision's drop-in check. The speed grade's layout is left to make release-1500mhz,
-# to keep the run under half an hour.
+# layout, the early sign-off on each placed layout, the floorplan checks, and the
+# revision's drop-in check, read-data assertions, wrapper proofs and RTL comparison.
+# The speed grade's layout is left to make release-1500mhz, to keep the run under
+# half an hour.
 
 CI_OUT := $(BUILD)/ci
 
@@ -27,6 +28,7 @@ ci:
 	-@$(MAKE) --no-print-directory ci-early BLOCK_LANES=2 && echo "early 2lane pass" >> $(CI_OUT)/results.txt || echo "early 2lane fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-early BLOCK_POWER=low && echo "early low_power pass" >> $(CI_OUT)/results.txt || echo "early low_power fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory dropin-check BLOCK_POWER=low && echo "dropin low_power pass" >> $(CI_OUT)/results.txt || echo "dropin low_power fail" >> $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory read-data-check wrapper-proof equiv-low-power-rtl && echo "gated macros low_power pass" >> $(CI_OUT)/results.txt || echo "gated macros low_power fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory equiv && echo "equivalence pass" >> $(CI_OUT)/results.txt || echo "equivalence fail" >> $(CI_OUT)/results.txt
 	@cat $(CI_OUT)/results.txt
 	@passed=$$(grep -c ' pass$$' $(CI_OUT)/results.txt); failed=$$(grep -c ' fail$$' $(CI_OUT)/results.txt); \
