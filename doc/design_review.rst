@@ -436,3 +436,93 @@ the expert map.
        total stays 401.9 mW. The recovery reach is the 0.36 mW that the 10%
        share adds.
      - none needed (documentation)
+
+Power-recovered revision
+------------------------
+
+The plan of the power-recovered revision (Lazulite-EDM specification,
+Power-recovered revision) was reviewed from the statement of work and the
+plan alone. The review found sound the count of 54 macro clock pins, the
+3.63 mW a pin and 196.1 mW in all, the fixed macro figure of 109.0 mW, the
+expected total of about 214 mW, the lane table's fall from about 8.9 to
+1.8 mW, the gates' 0.5 mW, the enables' setup at SS and hold at FF against
+the clock leads, that no input port reaches a gate in the same cycle, the
+reset and shift behaviour, the register file's two gated clocks, and the
+choice of a gate per macro over a gate per bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The chip instantiates ``lazulite_edm``, and every view of the
+       revision carries its own name, so swapping it in changes the
+       chip's instance masters and view lists, which the plan said needs
+       no change. The baseline of 362.1 mW was credited to release 1.2,
+       whose function predates revision 0x4C5A_0101.
+     - medium
+     - The plan names the replaced block (release 1.3, the metal-only
+       change of release 1.2's layout, whose outline, pins and supply are
+       release 1.2's) and the chip's one change, the cell name. 362.1 mW
+       is release 1.2's figure (run power-01), and the metal-only change
+       moves no cell.
+     - ``make dropin-check`` (LEF against release 1.2, supply sources
+       against the 8-lane block's), run release-1.8
+   * - 2
+     - If the timer gave each pin of the clock network its clock's own
+       activity, every gated macro pin would still be charged 3.63 mW and
+       the total would read 362.6 mW.
+     - medium
+     - Sign-off's power check takes every pin's activity, clock pins
+       included, from the workload simulated on the final netlist. The
+       plan says so, and ``make power-split`` gives the clock-pin power of
+       each macro group from that activity.
+     - sign-off's power of the revision, ``make power-split``, run
+       release-1.8
+   * - 3
+     - An assertion bound to the wrapper sees only its ports and cannot
+       tell whether a unit uses the read data. A wrapper proof with the
+       project's macro models, which hold their output while idle, passes
+       without using the rule.
+     - medium
+     - The assertion sits at each unit's capture of read data and checks
+       an enabled read of that macro in the cycle before. The routed
+       netlist is proved against the revision's RTL, that RTL with the
+       wrappers as black boxes elaborates to a netlist identical to revision
+       0x4C5A_0101's (not a proof, see tools/README.rst), and each gated
+       wrapper is proved against its ungated form in every cycle after an
+       enabled read, with macro models that hold their output.
+     - ``make read-data-check``, ``make wrapper-proof``, ``make
+       equiv-low-power-rtl``, sign-off's equivalence check
+   * - 4
+     - A mutant that holds a gate's enable or its test enable at 1 clocks
+       the macro every cycle, as in the released block, and no bench run
+       can catch it.
+     - medium
+     - Such a mutant changes only the macro's pins while idle, which
+       sign-off's mutant check sets aside for RAMs with a kit's pin names.
+       One that survives is listed as equivalent (it changes power alone).
+     - sign-off's mutants on the revision: 30 of 30 and 20 of 20 caught,
+       one gate's test enable held at 0 set aside, no survivor (record-18)
+   * - 5
+     - The table of enables left out the clear pass, whose write enable of
+       the lane tables comes from ``regs`` in the south middle, about
+       250 um from the spine's north end.
+     - low
+     - The clear pass is in the table. The path reached the macros' write
+       enables in one cycle in release 1.2 already, and now reaches the
+       gates, which sign-off times as clock-gating checks.
+     - sign-off's setup at SS, run release-1.8
+   * - 6
+     - The drop forecast rested on the spine alone. The south-east corner,
+       fed by the link band and staging bank 3, read 2.97% in a speed-grade
+       layout and is relieved little by the gates.
+     - low
+     - The plan names the south-east corner as the next region, expected
+       near 2.5%, and takes sign-off's figure of the layout.
+     - sign-off's IR drop of the revision, run release-1.8

@@ -1318,11 +1318,14 @@ design must not rely on either: a unit takes a macro's read data only in the
 cycle that follows an enabled read of that macro. An assertion bound to the
 SRAM wrappers checks this in every bench run of the revision. With that
 rule, the gated and the ungated wrapper give the same read data wherever it
-is taken. The revision is tied to the released function by three proofs:
-the routed netlist against the revision's RTL (sign-off's equivalence
-check), the revision's RTL against that of revision 0x4C5A_0101 with the
-SRAM wrappers as black boxes, and each gated wrapper against its ungated
-form in every cycle that follows an enabled read. The assertion sits at each
+is taken. The revision is tied to the released function in three steps:
+the routed netlist is proved against the revision's RTL (sign-off's
+equivalence check), the revision's RTL elaborated with the SRAM wrappers and
+the clock gate cell as black boxes is identical to that of revision
+0x4C5A_0101 (``make equiv-low-power-rtl``, an identity of netlists rather
+than a proof, because the equivalence checker does not compare RTL with
+RTL), and each gated wrapper is proved against its ungated form in every
+cycle that follows an enabled read (``make wrapper-proof``, k-induction). The assertion sits at each
 unit's capture of read data, because the wrapper alone cannot see whether
 its output is used.
 
