@@ -33,6 +33,9 @@ CHECKS_RTL_FILES := $(BUILD)/files.f
 
 # supply sources of the layout that sign-off reads, the timing ECO's included
 BUMPS_DEF := $(BUILD)/layout/$(TOP).def
+
+# the revision is fed at the 8-lane block's supply sources
+DROP_BUMPS := signoff/lazulite_edm.bumps.toml
 else
 low-power-src low-power-lint low-power-bench:
 	$(MAKE) --no-print-directory $@ BLOCK_POWER=low

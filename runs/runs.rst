@@ -52,6 +52,8 @@ drop-01     global route -3.1         \            \     120      16    \       
 record-17   sign-off     +4.2         0            +3.8  \        0     59,098    drop-01.rst
 release-1.7 sign-off     +4.2         0            +3.8  \        0     59,098    release-1.7.rst
 power-01    power        \            \            \     \        \     \         power-01.rst
+lowpower-01 global route +7.7         0            \     316      0     \         lowpower-01.rst
+record-18   sign-off     +7.6         0            +5.3  \        0     59,106    lowpower-01.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -115,3 +117,8 @@ The power-01 row is sign-off's power check alone on the layout of release
 1.2 (362.1 mW at SS in the workload), split by macro group and unit, with
 each macro's enable duty in the workload and the power that gated macro
 clocks would leave (about 206.8 mW, an estimate).
+
+The lowpower-01 row is the first layout of the power-recovered revision,
+with its macro clocks gated, at global route (the DRC column is the detailed
+router's violations left), and the record-18 row the whole sign-off of that
+layout with ``--record``, SIGNOFF PASS at 206.0 mW.
