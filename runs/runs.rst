@@ -54,6 +54,7 @@ release-1.7 sign-off     +4.2         0            +3.8  \        0     59,098  
 power-01    power        \            \            \     \        \     \         power-01.rst
 lowpower-01 global route +7.7         0            \     316      0     \         lowpower-01.rst
 record-18   sign-off     +7.6         0            +5.3  \        0     59,106    lowpower-01.rst
+release-1.8 sign-off     +7.6         0            +5.3  \        0     59,106    release-1.8.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -122,3 +123,6 @@ The lowpower-01 row is the first layout of the power-recovered revision,
 with its macro clocks gated, at global route (the DRC column is the detailed
 router's violations left), and the record-18 row the whole sign-off of that
 layout with ``--record``, SIGNOFF PASS at 206.0 mW.
+
+The release-1.8 row is the release run of the revision on the same DEF,
+with SIGNOFF PASS.
