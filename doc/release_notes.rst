@@ -1,6 +1,80 @@
 Lazulite-EDM release notes
 ==========================
 
+Release 1.8
+-----------
+
+Release 1.8 adds the power-recovered revision of the 8-lane block,
+``lazulite_edm_low_power``, for the block's next full-mask revision. It has
+the function of revision 0x4C5A_0101 at 1.35 GHz, and every macro clock pin
+is driven by a clock gate of its own, enabled by the macro's access enable,
+so a macro sees a clock edge only in a cycle in which it is read or written.
+The gates stand in the four SRAM wrappers (``eco/low_power.patch``), beside
+their macros on the macro clock taps, with the clock leads of release 1.2
+kept. The revision keeps the outline, every pin and the bump lattice of the
+released block, so it drops into its place in the chip, which takes only the
+new cell name.
+
+Its power at SS in the workload is 206.0 mW, against 362.1 mW for release
+1.2 and the goal of at most 250 mW (estimates, the macro views being typical
+only). Setup at SS is +7.6 ps, hold at FF +5.3 ps, and the static drop is
+1.57% on VDD and 2.10% on VSS, against 2.48% and 2.79%. The release run
+(runs/release-1.8.rst) rebuilt it from an empty build folder in a clean
+clone of commit 13fba8b with ``make release-low-power``. It gave SIGNOFF
+PASS with the release bars, so the revision is signed off, rebuilt the
+layout of record-18 byte for byte (md5 816677ef), wrote and read back the
+hand-off views, and passed the drop-in check, the path lists, the scan
+timing and the timer comparison (0.85 ps at SS, 0.76 ps at FF). The picture
+by unit is runs/release-1.8.png.
+
+Where the saving comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 156.1 mW saved, 155.3 mW (99.5%) is the clock-pin charge of the
+macros in cycles without an access: the platform's macro views charge
+1.345 pJ on every edge of every clock pin whatever the enable, 3.63 mW a pin
+at 1.35 GHz. A memory that gates its own clock inside, as most compiled
+memories do, would not draw that charge, and on such memories the revision
+would save well under 1 mW. The rest of the change is the clock tree's
+(0.7 mW less in its buffers, 0.24 mW more in the 54 gates) and the cells'
+(run power-01 and run lowpower-01). The fixed macro figure of the limits,
+109.0 mW, is charged to every macro whatever its activity and is unchanged.
+
+The same gates would lower the other derived levels by the same mechanism,
+but they are not applied to them. The speed grade's pins draw 4.04 mW each
+at 1.5 GHz, so at the workload's duties it would fall by about 173 mW, from
+403.3 mW to about 231 mW. The two-lane derivative has two lane tables
+instead of eight, each busier, and would fall by about 110 mW, from
+305.6 mW to about 195 mW. Both figures are scaled from run lowpower-01 and
+were not measured.
+
+What changed
+~~~~~~~~~~~~
+
+* ``BLOCK_POWER=low`` selects the revision, with its own top, build folder,
+  sign-off configuration (its locked limits, the 8-lane block's supply
+  sources and floors) and release target, also under ``make release``.
+* The clock tree script holds back a macro gate's clock input in place of
+  the macro pin, hangs it on the macro's tap after the tree is built, places
+  it between the tap and the macro and sizes it up to an SLVT ICGx4. The
+  other configurations take the same path as before, and the routed layouts
+  of releases 1.2, 1.3, 1.5 and 1.7 rebuild byte for byte (md5 b918f15c,
+  910c2ad4, 7b6ae760, ff27c9fb), with the 8-lane netlist proved equal to the
+  RTL frozen at d1f9f61.
+* ``make dropin-check`` holds the revision's hand-off LEF to the outline and
+  pins of release 1.2 and its supply sources to the 8-lane block's.
+* ``make read-data-check`` binds assertions to every unit's capture of macro
+  read data, which must follow an enabled read of that macro, ``make
+  wrapper-proof`` proves each gated wrapper against its ungated form, and
+  ``make equiv-low-power-rtl`` shows the revision's RTL identical to revision
+  0x4C5A_0101 outside the wrappers. Each has a target that shows it failing
+  on a changed copy.
+* ``make power-split`` and ``make enable-duty`` split sign-off's power by
+  macro group and unit and measure each macro's enable duty in the workload.
+* CI runs the revision's function checks, layout, early sign-off, drop-in
+  check, assertions and proofs, and leaves the speed grade's layout to
+  ``make release-1500mhz``.
+
 Release 1.7
 -----------
 
