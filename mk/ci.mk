@@ -9,7 +9,8 @@
 
 CI_OUT := $(BUILD)/ci
 
-# the derivative's and the revision's flows run side by side, their logs in CI_OUT
+# the derivative's and the revision's flows run side by side, and so do the checks
+# of the layouts after them, their logs in CI_OUT
 CI_SIDE_THREADS := 6
 
 .PHONY: ci ci-function ci-flow ci-early
@@ -23,13 +24,19 @@ ci:
 	  if wait $$lanes; then echo "flow 2lane pass"; else echo "flow 2lane fail"; fi >> $(CI_OUT)/results.txt; \
 	  if wait $$revision; then echo "flow low_power pass"; else echo "flow low_power fail"; fi >> $(CI_OUT)/results.txt; \
 	  tail -n 30 $(CI_OUT)/flow_2lane.log $(CI_OUT)/flow_low_power.log
-	-@$(MAKE) --no-print-directory checks && echo "checks pass" >> $(CI_OUT)/results.txt || echo "checks fail" >> $(CI_OUT)/results.txt
-	-@$(MAKE) --no-print-directory ci-early && echo "early pass" >> $(CI_OUT)/results.txt || echo "early fail" >> $(CI_OUT)/results.txt
-	-@$(MAKE) --no-print-directory ci-early BLOCK_LANES=2 && echo "early 2lane pass" >> $(CI_OUT)/results.txt || echo "early 2lane fail" >> $(CI_OUT)/results.txt
-	-@$(MAKE) --no-print-directory ci-early BLOCK_POWER=low && echo "early low_power pass" >> $(CI_OUT)/results.txt || echo "early low_power fail" >> $(CI_OUT)/results.txt
-	-@$(MAKE) --no-print-directory dropin-check BLOCK_POWER=low && echo "dropin low_power pass" >> $(CI_OUT)/results.txt || echo "dropin low_power fail" >> $(CI_OUT)/results.txt
-	-@$(MAKE) --no-print-directory read-data-check wrapper-proof equiv-low-power-rtl && echo "gated macros low_power pass" >> $(CI_OUT)/results.txt || echo "gated macros low_power fail" >> $(CI_OUT)/results.txt
-	-@$(MAKE) --no-print-directory equiv && echo "equivalence pass" >> $(CI_OUT)/results.txt || echo "equivalence fail" >> $(CI_OUT)/results.txt
+	-@$(MAKE) --no-print-directory checks > $(CI_OUT)/checks.log 2>&1 & checks=$$!; \
+	  $(MAKE) --no-print-directory ci-early > $(CI_OUT)/early.log 2>&1 & early=$$!; \
+	  $(MAKE) --no-print-directory ci-early BLOCK_LANES=2 > $(CI_OUT)/early_2lane.log 2>&1 & early_lanes=$$!; \
+	  $(MAKE) --no-print-directory ci-early BLOCK_POWER=low > $(CI_OUT)/early_low_power.log 2>&1 & early_revision=$$!; \
+	  $(MAKE) --no-print-directory dropin-check BLOCK_POWER=low > $(CI_OUT)/dropin.log 2>&1 & dropin=$$!; \
+	  $(MAKE) --no-print-directory read-data-check wrapper-proof equiv-low-power-rtl > $(CI_OUT)/gated.log 2>&1 & gated=$$!; \
+	  $(MAKE) --no-print-directory equiv > $(CI_OUT)/equiv.log 2>&1 & equiv=$$!; \
+	  for job in "checks $$checks" "early $$early" "early 2lane $$early_lanes" "early low_power $$early_revision" \
+	    "dropin low_power $$dropin" "gated macros low_power $$gated" "equivalence $$equiv"; do \
+	    if wait $${job##* }; then echo "$${job% *} pass"; else echo "$${job% *} fail"; fi >> $(CI_OUT)/results.txt; \
+	  done; \
+	  tail -n 15 $(CI_OUT)/checks.log $(CI_OUT)/early.log $(CI_OUT)/early_2lane.log $(CI_OUT)/early_low_power.log \
+	    $(CI_OUT)/dropin.log $(CI_OUT)/gated.log $(CI_OUT)/equiv.log
 	@cat $(CI_OUT)/results.txt
 	@passed=$$(grep -c ' pass$$' $(CI_OUT)/results.txt); failed=$$(grep -c ' fail$$' $(CI_OUT)/results.txt); \
 	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
