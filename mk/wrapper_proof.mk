@@ -1,5 +1,6 @@
 # the gated SRAM wrappers of the power-recovered revision proved against their ungated
-# forms in rtl/, with the macro models of sim/macros and the proof's own clock gate model
+# forms in rtl/, with the macro models of sim/macros and the simulation model of the
+# kit's clock gate in sim/cells
 
 WRAPPER_PROOF_TASKS := sram_256x128 sram_256x64 sram_256x32 regfile_128x64
 WRAPPER_PROOF_WRAPPERS := sram_256x128 sram_256x64 sram_256x32 regfile_128x64
@@ -11,10 +12,11 @@ WRAPPER_PROOF_DIR := $(BUILD)/wrapper_proof
 
 # the inputs of every task in one folder; the fault task takes a 256x128 wrapper whose
 # gate is enabled by write alone
-$(WRAPPER_PROOF_DIR)/in/wrapper.sby: $(BUILD)/files.f $(wildcard tests/wrapper_proof/*) $(BENCH_MODELS) mk/wrapper_proof.mk
+$(WRAPPER_PROOF_DIR)/in/wrapper.sby: $(BUILD)/files.f $(wildcard tests/wrapper_proof/*) $(BENCH_MODELS) sim/cells/ICGx2_ASAP7_75t_L.sv mk/wrapper_proof.mk
 	rm -rf $(WRAPPER_PROOF_DIR)/in
 	mkdir -p $(WRAPPER_PROOF_DIR)/in
 	cp tests/wrapper_proof/*.sv $(filter sim/macros/%,$(BENCH_MODELS)) $(BUILD)/src/rtl/clock_gate.sv $(WRAPPER_PROOF_DIR)/in/
+	cp sim/cells/ICGx2_ASAP7_75t_L.sv $(WRAPPER_PROOF_DIR)/in/icg_model.sv
 	for wrapper in $(WRAPPER_PROOF_WRAPPERS); do \
 	  cp $(BUILD)/src/rtl/$$wrapper.sv $(WRAPPER_PROOF_DIR)/in/; \
 	  sed "s/^module $$wrapper /module $${wrapper}_ungated /" rtl/$$wrapper.sv > $(WRAPPER_PROOF_DIR)/in/ungated_$$wrapper.sv; \
