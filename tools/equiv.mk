@@ -2,7 +2,8 @@
 
 EQUIV_OUT := $(BUILD)/equiv
 EQUIV_BUDGET ?= 300
-EQUIV_SOURCES = $(shell sed -e 's,\(#\|//\).*,,' rtl/files.f)
+# the configuration's own sources: the frozen RTL, or the copy of a derived level
+EQUIV_SOURCES = $(shell sed -e 's,\(#\|//\).*,,' $(CHECKS_RTL_FILES))
 
 # the SS views that synthesis reads, by their real paths
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
