@@ -3,7 +3,8 @@
 # revision), the flow at full size as far as it goes for the 8-lane block, the two-lane
 # derivative and the power-recovered revision, the own measurements of the 8-lane
 # layout, the early sign-off on each placed layout, the floorplan checks, and the
-# revision's drop-in check, read-data assertions, wrapper proofs and RTL comparison.
+# revision's drop-in check, read-data assertions, wrapper proofs and RTL comparison,
+# and the equivalence of the 8-lane and the revision's routed netlists with their RTL.
 # The speed grade's layout is left to make release-1500mhz, to keep the run under
 # half an hour.
 
@@ -31,12 +32,14 @@ ci:
 	  $(MAKE) --no-print-directory dropin-check BLOCK_POWER=low > $(CI_OUT)/dropin.log 2>&1 & dropin=$$!; \
 	  $(MAKE) --no-print-directory read-data-check wrapper-proof equiv-low-power-rtl > $(CI_OUT)/gated.log 2>&1 & gated=$$!; \
 	  $(MAKE) --no-print-directory equiv > $(CI_OUT)/equiv.log 2>&1 & equiv=$$!; \
+	  $(MAKE) --no-print-directory equiv BLOCK_POWER=low > $(CI_OUT)/equiv_low_power.log 2>&1 & equiv_revision=$$!; \
 	  for job in "checks $$checks" "early $$early" "early 2lane $$early_lanes" "early low_power $$early_revision" \
-	    "dropin low_power $$dropin" "gated macros low_power $$gated" "equivalence $$equiv"; do \
+	    "dropin low_power $$dropin" "gated macros low_power $$gated" "equivalence $$equiv" \
+	    "equivalence low_power $$equiv_revision"; do \
 	    if wait $${job##* }; then echo "$${job% *} pass"; else echo "$${job% *} fail"; fi >> $(CI_OUT)/results.txt; \
 	  done; \
 	  tail -n 15 $(CI_OUT)/checks.log $(CI_OUT)/early.log $(CI_OUT)/early_2lane.log $(CI_OUT)/early_low_power.log \
-	    $(CI_OUT)/dropin.log $(CI_OUT)/gated.log $(CI_OUT)/equiv.log
+	    $(CI_OUT)/dropin.log $(CI_OUT)/gated.log $(CI_OUT)/equiv.log $(CI_OUT)/equiv_low_power.log
 	@cat $(CI_OUT)/results.txt
 	@passed=$$(grep -c ' pass$$' $(CI_OUT)/results.txt); failed=$$(grep -c ' fail$$' $(CI_OUT)/results.txt); \
 	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
