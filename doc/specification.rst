@@ -1320,7 +1320,7 @@ SRAM wrappers checks this in every bench run of the revision. With that
 rule, the gated and the ungated wrapper give the same read data wherever it
 is taken. The revision is tied to the released function in three steps:
 the routed netlist is proved against the revision's RTL (sign-off's
-equivalence check), the revision's RTL elaborated with the SRAM wrappers and
+equivalence check and ``make equiv``), the revision's RTL elaborated with the SRAM wrappers and
 the clock gate cell as black boxes is identical to that of revision
 0x4C5A_0101 (``make equiv-low-power-rtl``, an identity of netlists rather
 than a proof, because the equivalence checker does not compare RTL with

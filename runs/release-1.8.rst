@@ -97,4 +97,9 @@ The revision's RTL is shown identical to revision 0x4C5A_0101 outside the
 SRAM wrappers by comparing elaborated netlists, not proved (README, known
 weaknesses). The read-data assertions, the wrapper proofs and that
 comparison ran in CI and by hand on the release's commit, not in the release
-target.
+target. Sign-off's equivalence check passed with 3 of 77,645 compare points
+(``u_writeback.product_low``) resting on 20,000 random cycles. The
+equivalence checker proved the same routed netlist (after the timing ECO)
+equal to the revision's RTL outright, by hand with ``make equiv
+BLOCK_POWER=low`` (EQUIVALENT in 23 s, scan_en held at 0, the 46 macros as
+boxes), and CI now runs that proof.
