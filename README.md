@@ -41,49 +41,39 @@ rebuilt byte for byte and which the metal-only change of release 1.3 keeps.
 | metal-only change (aim of 1.3) | no cell added, removed, moved or resized; M6, M7 and V6 unchanged; setup and hold floors kept; netlist equal to the patched RTL | 0, 0, 0, 0 ([frozen] figures); 90 nets on M1 to M5; setup +14.2 ps, hold +3.7 ps; equivalent | release-1.3 |
 | spare cells (aim of 1.2) | about 1% of the logic, a spare of each kind near every logic cell | 89 groups, 979 cells with ties (111.6 um2); every logic cell within 43.6 um of each kind, bound 55 um (`make checks`) | release-1.2 |
 
-## Two-lane derivative
+## Derived levels
 
-`lazulite_edm_2lane` is the block at two lanes with the function of revision
-0x4C5A_0101, laid out in its own outline by the same scripts with
-`BLOCK_LANES=2`. It keeps every target above but the die and cell count, and
-the release notes give the rest of its figures.
+Each derived level is built by the same scripts from the function of revision
+0x4C5A_0101: `lazulite_edm_2lane` at two lanes in its own outline
+(`BLOCK_LANES=2`), `lazulite_edm_1500mhz` at 1.5 GHz (666.7 ps) in its own
+outline (`BLOCK_MHZ=1500`), and `lazulite_edm_low_power` at 1.35 GHz with
+every macro clock pin behind a clock gate of its own, in the 8-lane block's
+outline, pins and bumps (`BLOCK_POWER=low`). Each keeps the ports, modes,
+layers and limits of the 8-lane block, with the budgets, macro power, die and
+goals of its own locked limits, and each meets every target.
 
-| Target | Specification | Measured | Run |
+| Target | Two lanes | 1.5 GHz | Low power |
 |---|---|---|---|
-| setup, hold | positive at SS and FF in both modes | setup WNS func SS +3.0 ps, TT +69.9, FF +104.2; hold WNS SS +15.2, TT +12.0, FF +6.2 ps; shift setup SS +456.7 ps | release-1.5 |
-| clock insertion, skew, slew | at most 350 ps, 37.0 ps, 60 ps | 297 ps; 25.1 ps; 30.0 ps | release-1.5 |
-| static IR drop | at most 3% per rail | VDD 2.84%, VSS 2.86% | release-1.5 |
-| grid share of M6, M7 | at most 20%, 25% | 18.6%, 24.0% | release-1.5 |
-| SLVT share | at most 35% | 7.0% | release-1.5 |
-| die | 84,100 to 84,400 um2 | 230.202 x 365.85 um (84,219 um2) | release-1.5 |
-| cells | at most 102,000 | 55,448 synthesized, 69,690 placed | release-1.5 |
+| setup WNS, func SS, TT, FF | +3.0, +69.9, +104.2 ps | +4.2, +61.8, +85.1 ps (Fmax 1.509 GHz) | +7.6, +76.5, +117.9 ps (floor +3.9) |
+| hold WNS, SS, TT, FF | +15.2, +12.0, +6.2 ps | +10.5, +10.0, +3.8 ps | +17.0, +10.7, +5.3 ps (floor +3.3) |
+| shift setup at SS | +456.7 ps | +423.6 ps | +552.2 ps |
+| clock insertion (at most 350 ps), port skew, slew at TT (at most 60 ps) | 297 ps, 25.1 ps, 30.0 ps | 311 ps, 21.5 ps (bound 33.3), 25.3 ps | 307 ps, 20.4 ps (bound 37.0), 30.5 ps |
+| static IR drop (at most 3% per rail) | VDD 2.84%, VSS 2.86% | VDD 2.68%, VSS 2.89% | VDD 1.57%, VSS 2.10% |
+| grid share of M6, M7 (at most 20%, 25%) | 18.6%, 24.0% | 18.6%, 24.2% | 18.6%, 23.9% |
+| SLVT share (at most 35%) | 7.0% | 12.8% | 9.2% |
+| die | 230.202 x 365.85 um (84,219 um2, goal 84,100 to 84,400) | 238.734 x 379.35 um (90,564 um2, goal 90,400 to 90,700) | 237.384 x 377.19 um (89,539 um2, the 8-lane block's, goal 89,400 to 89,700) |
+| cells synthesized, placed | 55,448, 69,690 | 71,715, 87,574 | 71,541, 87,788 |
+| hold buffers (at most 6,000) | 3,293 | 3,284 | 3,352 |
+| power at SS, workload | 305.6 mW (estimate) | 403.3 mW (estimate) | 206.0 mW, goal at most 250 (estimate) |
+| runs | release-1.5 | record-17, release-1.7 | record-18, release-1.8 |
 
-## 1.5 GHz speed grade
-
-`lazulite_edm_1500mhz` is the 8-lane block with the function of revision
-0x4C5A_0101 at 1.5 GHz (666.7 ps), laid out in its own outline by the same
-scripts with `BLOCK_MHZ=1500`. It keeps the ports, modes, layers and limits
-of the 8-lane block, with the budgets and macro power of its own locked
-limits. It meets every target.
-
-| Target | Specification | Measured | 8-lane block |
-|---|---|---|---|
-| setup, hold | positive at SS and FF in both modes | setup WNS func SS +4.2 ps, TT +61.8, FF +85.1; hold SS +10.5, TT +10.0, FF +3.8; shift setup SS +423.6 ps | +14.2 ps; hold FF +3.7 ps |
-| Fmax at SS | 1.5 GHz | 1.509 GHz (666.7 - 4.2 ps), set by the link inputs | 1.376 GHz |
-| clock insertion, port skew, slew | at most 350 ps, 33.3 ps (5% of the period), 60 ps | 311 ps; 21.5 ps; 25.3 ps | 307 ps; 26.4 ps; 30.7 ps |
-| static IR drop | at most 3% per rail | VDD 2.68%, VSS 2.89% | 2.48%, 2.79% |
-| grid share of M6, M7 | at most 20%, 25% | 18.6%, 24.2% | 18.6%, 23.9% |
-| SLVT share | at most 35% | 12.8% | 4.5% |
-| die | 90,400 to 90,700 um2 (its own outline) | 238.734 x 379.35 um (90,564 um2) | 89,539 um2 |
-| cells | at most 170,000 | 71,715 synthesized, 87,574 placed | 71,608, 87,577 |
-| hold buffers | at most 6,000 | 3,284 | 3,980 |
-| power at SS, workload | (estimate) | 403.3 mW, 8.17 mW of leakage | 362.1 mW |
-
-Figures are from runs record-17 and release-1.7 (the same DEF) and `make
-checks` on that layout, at commit e462a6b; the 8-lane column is run
-release-1.2. The bench figures are those of the 8-lane block (1000, 1000,
-1000, 272 cycles). Run grade-01 gives the first layouts, and run drop-01 the
-trace and fix of the VSS drop (an extra VSS strap on M7 beside the spine).
+The 8-lane block reads setup +14.2 ps, hold +3.7 ps at FF, 307 ps of
+insertion, VDD 2.48% and VSS 2.79%, 4.5% SLVT, 3,980 hold buffers and
+362.1 mW (release-1.2). Power is an estimate at every level, because the
+macro views are typical only and charge each clock pin 1.345 pJ on every
+edge. The bench figures of every level are those of the 8-lane block (1000,
+1000, 1000, 272 cycles). The low-power figures are those of runs record-18
+and release-1.8 (the same DEF, commit 13fba8b).
 
 ## Status
 
@@ -104,8 +94,20 @@ release-1500mhz` on a clean clone of commit e462a6b) gave SIGNOFF PASS with
 the release bars, rebuilt the layout of record-17 byte for byte, and passed
 the hand-off read-back, the path lists and the scan timing. It missed the
 timer comparison by 0.38 ps (1.38 ps against the 1 ps bound, listed in
-signoff/pending). Release 1.6 had missed the VSS drop (3.16%). The released 8-lane
-and two-lane layouts rebuild byte for byte (drop-01).
+signoff/pending). Release 1.6 had missed the VSS drop (3.16%).
+
+The power-recovered revision is signed off. Run release-1.8 (`make
+release-low-power` on a clean clone of commit 13fba8b) gave SIGNOFF PASS
+with the release bars at 206.0 mW, rebuilt the layout of record-18 byte for
+byte (md5 816677ef), and passed the hand-off read-back, the drop-in check
+against release 1.2, the path lists, the scan timing and the timer
+comparison.
+
+Every released layout rebuilds byte for byte with the flow of release 1.8: a
+clean clone of commit f40f971 gave the routed DEFs of releases 1.2, 1.3, 1.5
+and 1.7 (md5 b918f15c, 910c2ad4, 7b6ae760, ff27c9fb), and `make
+equiv-frozen` proved the 8-lane netlist equal to the RTL frozen at d1f9f61
+(release-1.8).
 
 ## Known weaknesses
 
@@ -138,7 +140,21 @@ and two-lane layouts rebuild byte for byte (drop-01).
 - The speed grade's worst paths are the link inputs at +4.2 ps and the
   writeback's clock gate enable behind `axi_wready`, an input that reaches a
   clock gate high in the tree.
-- CI proves only the 8-lane netlist equal to its RTL.
+- CI proves only the 8-lane and the power-recovered revision's netlists equal
+  to their RTL, and leaves the speed grade's layout to `make
+  release-1500mhz`.
+- The power-recovered revision's RTL is shown identical to revision
+  0x4C5A_0101 outside the SRAM wrappers by comparing the two elaborated
+  netlists (`make equiv-low-power-rtl`), because the equivalence checker does
+  not compare RTL with RTL. That is sufficient for equivalence but is not a
+  proof. The wrapper proofs exclude a register-file read of the word written
+  in the same cycle, which both macro models leave unknown.
+- The revision's power rests on the workload's duties (run power-01). Its
+  single batch of 256 tokens touches one index-buffer macro, one offset table
+  and one scoreboard macro, so the figure is that workload's.
+- In the revision the macro clock taps are chosen with the tap buffer's delay
+  alone and moved once with the gate's, so the macro arrivals spread from 223
+  to 321 ps at SS (record-18).
 - The shift-mode hand-off constraints hold the scan enable with one case
   analysis for each of the 23,682 scan flops (release-1.4).
 
@@ -153,16 +169,19 @@ tool that runs each step.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, takes the 8-lane
-block, the derivative and the speed grade through layout with their floorplan
-checks and early sign-off, checks the router's result against the pending
-list, runs the own measurements, proves the routed 8-lane netlist equal to
-the RTL, and runs the lock, design and bench checks of the release 1.3
-change, the derivative and the speed grade (25 min 30 s on a fresh clone of
-commit cf325d2 with an empty HOME, run drop-01). `make
+block, the derivative and the power-recovered revision through layout with
+their floorplan checks and early sign-off, checks the router's result against
+the pending list, runs the own measurements, proves the routed 8-lane netlist
+equal to the RTL, runs the lock, design and bench checks of the release 1.3
+change, the derivative, the speed grade and the revision, and the revision's
+drop-in check, read-data assertions, wrapper proofs and RTL comparison, and
+proves the revision's routed netlist equal to its RTL (21 min 4 s, 12 of 12
+passed, on a fresh clone of commit f8c8d7a with an empty HOME, run release-1.8). The speed grade's layout is left to `make release-1500mhz`. `make
 signoff` rebuilds from a clean build and signs off each configuration in turn
-(about 45 minutes for the 8-lane block at -j 8 in run route-03). Layout
-targets take `BLOCK_LANES=2` for the derivative and `BLOCK_MHZ=1500` for the
-speed grade, and `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+(34 minutes for the revision at -j 8 in run record-18). Layout targets take
+`BLOCK_LANES=2` for the derivative, `BLOCK_MHZ=1500` for the speed grade and
+`BLOCK_POWER=low` for the power-recovered revision, and `make signoff
+SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 | Target | Does |
 |---|---|
@@ -173,11 +192,14 @@ speed grade, and `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 | `make checks`, `make check-floorplan` | own measurements of the final layout, floorplan and scan targets |
 | `make handoff` | GDS, LEF, Liberty, SPEF, netlist and SDC, each read back |
 | `make equiv`, `make equiv-frozen` | layout netlist against the RTL and the frozen RTL |
-| `make signoff` | `signoff-base`, `signoff-eco1`, `signoff-2lane`, `signoff-1500mhz` |
-| `make release` | `release-8lane`, `release-2lane`, then `release-1500mhz`, with the release bars |
+| `make signoff` | `signoff-base`, `signoff-eco1`, `signoff-2lane`, `signoff-1500mhz`, `signoff-low-power` |
+| `make release` | `release-8lane`, `release-2lane`, `release-1500mhz`, then `release-low-power`, with the release bars |
 | `make eco1-bench`, `make eco1-synth`, `make eco-layout` | the release 1.3 change |
 | `make 2lane-src`, `make 2lane-bench`, `make 2lane-synth` | the derivative's sources |
 | `make grade-src`, `make grade-bench` | the speed grade's sources |
+| `make low-power-src`, `make low-power-bench` | the power-recovered revision's sources |
+| `make dropin-check` | the revision's LEF against release 1.2's and its supply sources against the 8-lane block's |
+| `make read-data-check`, `make wrapper-proof`, `make equiv-low-power-rtl` | the revision's read-data assertions, gated wrappers against ungated, RTL against revision 0x4C5A_0101 (`make read-data-fault`, `wrapper-proof-fault` and `equiv-low-power-rtl-fault` show each failing on a changed copy) |
 | `make path-classes` | worst setup slack of each path class at SS |
 | `make drop-report` | each rail's worst macro drop split by layer, and drop maps |
 | `make power-split`, `make enable-duty` | sign-off's power by macro group, pin class and unit, and each macro's enable duty in the workload |
