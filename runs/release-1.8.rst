@@ -103,3 +103,12 @@ equivalence checker proved the same routed netlist (after the timing ECO)
 equal to the revision's RTL outright, by hand with ``make equiv
 BLOCK_POWER=low`` (EQUIVALENT in 23 s, scan_en held at 0, the 46 macros as
 boxes), and CI now runs that proof.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit f8c8d7a with an empty HOME passed 12
+of 12 in 21 min 4 s, with the revision's function checks, flow, early
+sign-off, drop-in check, assertions, proofs and netlist equivalence in it and
+the checks after the flows side by side. Run one after the other, those
+checks had taken the run of commit c30c805 to 29 min 57 s.
