@@ -579,3 +579,157 @@ the revision's own and are given in its release record, so the chip
 balances its clock tree against the revision's views. The power in the
 workload falls from 362.1 mW to about 206 mW at SS, so the chip's supply
 current for each port falls by the same ratio.
+
+Make targets
+------------
+
+The test command is ``make ci THREADS=8``, which ``.ci/run`` calls. It runs
+the sign-off command's lock, design, bench, coverage and mutant checks, takes
+the 8-lane block, the derivative and the power-recovered revision through
+layout with their floorplan checks and early sign-off, checks the router's
+result against the pending list, runs the own measurements, proves the routed
+8-lane netlist equal to the RTL, runs the lock, design and bench checks of the
+release 1.3 change, the derivative, the speed grade and the revision, and the
+revision's drop-in check, read-data assertions, wrapper proofs and RTL
+comparison, and proves the revision's routed netlist equal to its RTL (21 min
+4 s, 12 of 12 passed, on a fresh clone of commit f8c8d7a with an empty HOME,
+run release-1.8). The speed grade's layout is left to ``make
+release-1500mhz``.
+
+``make signoff`` rebuilds from a clean build and signs off each configuration
+in turn (34 minutes for the revision at -j 8 in run record-18). Layout targets
+take ``BLOCK_LANES=2`` for the derivative, ``BLOCK_MHZ=1500`` for the speed
+grade and ``BLOCK_POWER=low`` for the power-recovered revision, and ``make
+signoff SIGNOFF_FLAGS=--record`` renews runs/signoff.csv.
+
++------------------------------------+------------------------------------------+
+| Target                             | Does                                     |
++====================================+==========================================+
+| ``make bench``,                    | the twelve bench runs, and the bench at  |
+| ``make bench-lanes``               | 2, 3, 5 and 8 lanes                      |
++------------------------------------+------------------------------------------+
+| ``make model``                     | the Murphi models                        |
++------------------------------------+------------------------------------------+
+| ``make synth``                     | synthesis                                |
++------------------------------------+------------------------------------------+
+| ``make platform floorplan place    | the platform, the layout and the timing  |
+| final layout``, ``make eco``       | ECO                                      |
++------------------------------------+------------------------------------------+
+| ``make checks``,                   | own measurements of the final layout,    |
+| ``make check-floorplan``           | floorplan and scan targets               |
++------------------------------------+------------------------------------------+
+| ``make handoff``                   | GDS, LEF, Liberty, SPEF, netlist and     |
+|                                    | SDC, each read back                      |
++------------------------------------+------------------------------------------+
+| ``make equiv``,                    | layout netlist against the RTL and the   |
+| ``make equiv-frozen``              | frozen RTL                               |
++------------------------------------+------------------------------------------+
+| ``make signoff``                   | ``signoff-base``, ``signoff-eco1``,      |
+|                                    | ``signoff-2lane``, ``signoff-1500mhz``,  |
+|                                    | ``signoff-low-power``                    |
++------------------------------------+------------------------------------------+
+| ``make release``                   | ``release-8lane``, ``release-2lane``,    |
+|                                    | ``release-1500mhz``, then                |
+|                                    | ``release-low-power``, with the release  |
+|                                    | bars                                     |
++------------------------------------+------------------------------------------+
+| ``make eco1-bench``,               | the release 1.3 change                   |
+| ``make eco1-synth``,               |                                          |
+| ``make eco-layout``                |                                          |
++------------------------------------+------------------------------------------+
+| ``make 2lane-src``,                | the derivative's sources                 |
+| ``make 2lane-bench``,              |                                          |
+| ``make 2lane-synth``               |                                          |
++------------------------------------+------------------------------------------+
+| ``make grade-src``,                | the speed grade's sources                |
+| ``make grade-bench``               |                                          |
++------------------------------------+------------------------------------------+
+| ``make low-power-src``,            | the power-recovered revision's sources   |
+| ``make low-power-bench``           |                                          |
++------------------------------------+------------------------------------------+
+| ``make dropin-check``              | the revision's LEF against release 1.2's |
+|                                    | and its supply sources against the       |
+|                                    | 8-lane block's                           |
++------------------------------------+------------------------------------------+
+| ``make read-data-check``,          | the revision's read-data assertions,     |
+| ``make wrapper-proof``,            | gated wrappers against ungated, RTL      |
+| ``make equiv-low-power-rtl``       | against revision 0x4C5A_0101 (``make     |
+|                                    | read-data-fault``,                       |
+|                                    | ``wrapper-proof-fault`` and              |
+|                                    | ``equiv-low-power-rtl-fault`` show each  |
+|                                    | failing on a changed copy)               |
++------------------------------------+------------------------------------------+
+| ``make path-classes``              | worst setup slack of each path class at  |
+|                                    | SS                                       |
++------------------------------------+------------------------------------------+
+| ``make drop-report``               | each rail's worst macro drop split by    |
+|                                    | layer, and drop maps                     |
++------------------------------------+------------------------------------------+
+| ``make power-split``,              | sign-off's power by macro group, pin     |
+| ``make enable-duty``               | class and unit, and each macro's enable  |
+|                                    | duty in the workload                     |
++------------------------------------+------------------------------------------+
+| ``make paths``,                    | worst paths by group, every scan path at |
+| ``make scan-timing``               | SS and FF                                |
++------------------------------------+------------------------------------------+
+| ``make timer-correlation``         | the router's timer against sign-off's,   |
+|                                    | within 1 ps                              |
++------------------------------------+------------------------------------------+
+| ``make clock-levels``,             | clock tree, SRAM clock leads             |
+| ``make sram-clocks``               |                                          |
++------------------------------------+------------------------------------------+
+| ``make picture``                   | the layout picture                       |
++------------------------------------+------------------------------------------+
+
+Known weaknesses
+----------------
+
+The released levels have the following known weaknesses. The README repeats
+the main ones in short.
+
+* Three mutants are left as equivalent: a register-port pin flop loaded every
+  cycle, an inverted capture of a withdrawn read after a port reset, and a
+  map word's clock gate loaded half a cycle early.
+* The bench holds the assertions off for the first four clock edges, because
+  a two-state random start can show the reset synchronizer released.
+* Hold at FF is +3.7 ps (release-1.2), 0.4 ps above the floor of release 1.0,
+  because the ECO's hold repair stops short of its 6 ps margin.
+* On outputs budgeted from a reference register the router's timer reads 20
+  to 40 ps more pessimistically than sign-off (timer-correlation). No output
+  is near the worst slack.
+* The SRAM clock leads reach their aims only to within about 20 ps
+  (release-1.1), because the tree gives few arrivals near each macro.
+* The VSS drop margin is 0.21% (release-1.2). Power, drop and every path
+  through an SRAM are estimates, because the macro views are typical only.
+* Lane counts 3 to 7 are simulated and synthesized but not laid out.
+* The derivative is about a fifth smaller in logic and 6% in die (release-1.5
+  against release-1.4), not the 40% that the statement of work expects. Its
+  margins are thin: setup +3.0 ps at SS and 0.14% of drop on VSS.
+* The speed grade keeps 0.11 points of VSS drop margin, at a row end in the
+  south-east corner that the fix of drop-01 did not address, and hold at FF
+  is +3.8 ps (record-17).
+* On the speed grade the router's timer reads setup at SS 1.38 ps below
+  sign-off's timer, on an input budgeted from a reference register, against
+  the comparison's 1 ps bound (release-1.7, signoff/pending).
+* The speed grade's layout is sensitive to small changes of placement: the
+  lane tables' pin edge and the expert map decide whether it routes (grade-01).
+* The speed grade's worst paths are the link inputs at +4.2 ps and the
+  writeback's clock gate enable behind ``axi_wready``, an input that reaches a
+  clock gate high in the tree.
+* CI proves only the 8-lane and the power-recovered revision's netlists equal
+  to their RTL, and leaves the speed grade's layout to ``make
+  release-1500mhz``.
+* The power-recovered revision's RTL is shown identical to revision
+  0x4C5A_0101 outside the SRAM wrappers by comparing the two elaborated
+  netlists (``make equiv-low-power-rtl``), because the equivalence checker
+  does not compare RTL with RTL. That is sufficient for equivalence but is not
+  a proof. The wrapper proofs exclude a register-file read of the word written
+  in the same cycle, which both macro models leave unknown.
+* The revision's power rests on the workload's duties (run power-01). Its
+  single batch of 256 tokens touches one index-buffer macro, one offset table
+  and one scoreboard macro, so the figure is that workload's.
+* In the revision the macro clock taps are chosen with the tap buffer's delay
+  alone and moved once with the gate's, so the macro arrivals spread from 223
+  to 321 ps at SS (record-18).
+* The shift-mode hand-off constraints hold the scan enable with one case
+  analysis for each of the 23,682 scan flops (release-1.4).

@@ -685,7 +685,8 @@ Scripts: the RTL and its file list (rtl/), the testbench and reference model
 (constraints/), the seven-layer set-up, floorplan, macro, pin, grid, scan,
 clock-tree and ECO scripts (flow/), the own measurements (scripts/,
 ``make checks``), the sign-off configuration (signoff/), and the make
-targets listed in the README. The team's tools are named only in tools/.
+targets listed in the integration notes (Make targets). The team's tools
+are named only in tools/.
 
 Checks of the release
 ~~~~~~~~~~~~~~~~~~~~~
