@@ -1359,6 +1359,425 @@ share, about 13% of the run, or under 1 mW for the return buffer and about
 2 mW in all. No such gate is added, because the macro gates alone are
 expected to meet the goal with over 40 mW to spare.
 
+Wide-memory derivative
+----------------------
+
+``lazulite_edm_wide_sram`` is the power-recovered revision with row staging
+and the return buffer built from the kit's 256x256 macro
+``fakeram7_256x256`` instead of ``fakeram_256x128``. It is built with
+``BLOCK_SRAM=wide`` on the make command line, in build/wide_sram, and holds
+34 macros instead of 46. The level's file list (mk/wide_sram.mk) takes
+rtl/wide_sram/row_staging.sv, rtl/wide_sram/return_buffer.sv and the wrapper
+rtl/wide_sram/sram_256x256.sv, which holds a clock gate like the revision's
+other wrappers, and every other file is the revision's. Every port,
+register, latency and throughput figure is the revision's. The limits of the
+level charge the 256x256 macro a fixed 5.0 mW and set a power goal of at
+most 190 mW at SS in the workload, against 206.0 mW for the revision (run
+release-1.8).
+
+The new macro is 33.25 x 84.0 um, as tall as the 256x128 and 0.19 um
+narrower than two of them side by side. Its Liberty view is typical-only
+and gives the timing of the 256x128 (218 ps clock to output, 50 ps setup and
+hold), 1.345 pJ on each clock edge and 128.9 uW of leakage. Every power,
+drop and timing figure of this section rests on these views or on scaling
+from run records, and is therefore an estimate. Sign-off's figures on the
+first layout decide each one.
+
+It drops into the slot of the 8-lane block as the revision does, held to
+the following:
+
+=================================== =========================================== =====================
+Item                                Held to                                     Checked by
+=================================== =========================================== =====================
+outline                             die 237.384 x 377.19 um                     die goal, dropin-check
+pins                                release 1.2's 2,681 pins, layers and shapes ``make dropin-check``
+bumps and supply sources            the 8-lane block's 2,541 points             ``make dropin-check``
+grid                                M6 at most 20%, M7 at most 25% of tracks    grid-share report
+setup WNS, func, SS                 at least +3.9 ps                            sign-off
+hold WNS, func, FF                  at least +3.3 ps                            sign-off
+mean clk insertion, port registers  at most 350 ps (307 ps in release-1.8)      ``make checks``
+port register skew                  within 37.0 ps (20.4 ps in release-1.8)     ``make checks``
+static drop, each rail, SS          at most 3%                                  sign-off
+power, SS, workload                 at most 190 mW                              sign-off
+=================================== =========================================== =====================
+
+Macro map
+~~~~~~~~~
+
+Each staging bank and each return-buffer bank is two macros instead of four.
+Half h of a bank holds bits [256h+255:256h] of every beat, which are slices
+2h and 2h+1. The bank select register and the AND-OR bank merge of the
+staging are as before, now 256 bits a half.
+
+============== ================== ===== ====================================================
+Role           Macro              Count Organisation
+============== ================== ===== ====================================================
+row staging    fakeram7_256x256   8     bank b is one staged row, macros 2b and 2b+1;
+                                        half h holds bits [256h+255:256h]; beat i at row i
+return buffer  fakeram7_256x256   4     bank m (0, 1) is macros 2m and 2m+1, halves as
+                                        above; ring beat i in bank i mod 2, row (i/2) mod 256
+============== ================== ===== ====================================================
+
+The index buffer, lane tables, offset tables and scoreboard (22 macros) are
+as in Memories. The macros total 43,487.8 um2, against 43,679.3 um2,
+because twelve macros of 2,793.0 um2 replace 24 of 1,404.48 um2.
+
+Identification
+~~~~~~~~~~~~~~
+
+The ID register reads 0x4C5A_0101, the revision's value, because the
+register block is unchanged and must stay identical to it (Lazulite-EDM
+interface, Registers). Software cannot tell the derivative from the
+revision through the registers, and it has no need to, since function,
+register map, port timing and throughput are the same. A chip that must
+know which block it carries, for its power budget for instance, knows it
+from the block's cell name in its own netlist (``lazulite_edm_wide_sram``)
+and reports it through the chip's own identification, not through this
+block. Every view carries that name, as the revision's views carry theirs.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data flow. The macro rows stay at the heights of
+the released block's four rows, 84 um each with two M4 tracks between
+stacked macros (y = 2.16 + 84.096r um), so each 128-bit slice of the AXI and
+link data pins still faces macro row s and no pin moves. The spine is placed
+from the bump lattice as before.
+
+The return buffer is one column of four macros at the AXI band's east edge,
+in orientation MY so that every pin faces east, toward the middle, where
+the ring write data arrives from the link in three hops and the read
+registers feed the writeback. Its rows from the south hold bank 0 half 0,
+bank 1 half 0, bank 0 half 1 and bank 1 half 1, so rows 0 and 1 hold the bits
+of slices 0 and 1, and rows 2 and 3 those of slices 2 and 3. In the revision
+bank 0 faced the AXI band and bank 1 the middle. The AXI band now holds
+only port flops.
+
+The row staging is two columns of four. The west column holds banks 0 and 1
+in orientation MY with its pins east, and the east column holds banks 2 and
+3 in orientation R0 with its pins west, so they face each other across one
+channel. Column c holds, from the south, bank 2c half 0, bank 2c+1 half 0,
+bank 2c half 1 and bank 2c+1 half 1. The four macros of half h are
+therefore rows 2h and 2h+1 of both columns, with all their pins in the one
+channel, where the bank merge of each half and the write stage stand. One
+512-bit merged read bus crosses the east column to the link band, and the
+write data crosses the west column from the middle. The east column's back
+stands against the 12 um link band, and the index buffer stands back to
+back against the west column with no channel between, since neither has
+pins there.
+
+The placement script snaps each west edge down to a whole site of 0.054 um,
+from the east core edge at x = 235.224 um for the staging and index buffer
+and from the west core edge plus the 12 um AXI band for the return buffer.
+
+======================================== ================== ===========
+Column, west edge in um                  release 1.8        derivative
+======================================== ================== ===========
+return buffer, banks 0 and 1             14.202, 30.922     14.202
+spine, scoreboard and offset tables      66.042             66.042
+spine, lane tables                       74.402             74.402
+index buffer                             111.564            111.942
+row staging, banks 0 and 1               142.310, 159.030   128.682
+row staging, banks 2 and 3               189.776, 206.496   189.972
+======================================== ================== ===========
+
+The staging channel is 28.04 um wide, against two of 14.0 um. The return
+channel between the return buffer and the spine widens from 18.40 to
+18.59 um and the lane region from 28.80 to 29.18 um. The AXI and link bands
+keep 12.04 and 12.00 um.
+
+Channel and crossing tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal pin of both macros is on M4 on one edge: 523 for the 256x256
+(rd_out[255:0] from y = 0.048 um at 0.144 um, three M4 tracks, then
+wd_in[255:0] from 39.744 um, then addr_in, we_in, ce_in and clk near the
+top) and 267 for the 256x128 (at 0.288 um). The staging channel faces
+8 x 523 = 4,184 pins. Release 1.8's staging had 16 x 267 = 4,272 pins, but
+only the 3,204 of banks 0 to 2 faced its two 14 um channels, and bank 3's
+1,068 faced the link band. The one channel of 28.04 um thus holds 31% more
+pins than the two channels of the same total width. The two columns are
+mirror images at the same heights, so facing pins lie on the same M4 track.
+
+The new load is vertical. Read bit k of half h comes from both rows of the
+half, 84.1 um apart, so the upper row's bits must travel that far to meet
+the lower row's in the merge, and each write bit goes to both rows. About
+512 wires a half therefore cross the boundary between rows 2h and 2h+1, with
+the address, write and enable of the two banks whose macros span that
+boundary (20 wires) and the four bank selects, about 540 in all. The two
+halves cross at different heights (y = 86.2 and 254.4 um), so their loads do
+not add. The 2 um halos on both sides keep their tracks for the pins'
+escapes, so the count takes the 24.04 um between them, with the grid's
+measured shares of the core (M5 17.1%, M7 23.9%, run release-1.8). The
+table also counts the return channel, which is taken up below.
+
+====== ======== =========== ========================== ==========================
+Layer  Pitch    Grid share  Staging channel, 24.04 um: Return channel, 14.59 um:
+                            tracks, free               tracks, free
+====== ======== =========== ========================== ==========================
+M3     0.036 um none        667, 667                   405, 405
+M5     0.048 um 17.1%       500, 414                   303, 251
+M7     0.064 um 23.9%       375, 285                   227, 173
+total                       1,542, 1,366               935, 829
+====== ======== =========== ========================== ==========================
+
+The crossing takes about 40% of the staging channel's free vertical tracks. On M5 and M7 alone
+(699 tracks), which leaves M3 to the cells of the channel, it takes 77%,
+with 159 tracks to spare. The channel width of 28 um holds.
+
+The return buffer's pin edge faces 4 x 523 = 2,092 pins into the middle and
+carries the same load: the read register of slice s selects between the two
+rows of its half, and each ring write bit goes to both. About 522 wires
+cross each half's row boundary (512 and the ten address, write and enable
+wires of the bank whose macros span it). The boundary of half 0 lies south
+of the spine, in the open middle region (64.5 um wide). The boundary of half
+1 (y = 254.4 um) lies beside the spine's west column (y = 122.5 to 375.0 um),
+in the return channel of 18.59 um, 14.59 um between the halos. The
+crossing takes 63% of its free tracks, but M5 and M7 alone (424 tracks)
+do not hold it, and M3 there also serves the west-facing pins of the
+scoreboard and offset tables. This crossing therefore needs the tracks
+above the return column itself. The macro blocks only M1 to M4, and its
+33.25 um width carries 574 free M5 and 395 free M7 tracks, so the router
+may run the crossing over the column. The first layout's global route
+(overflow in the return channel between y = 170 and 340 um) shows whether
+it does. If it does not, the wires of half 1 are routed over the column by
+a routing guide, and the channel is not widened, because the spine's place
+is fixed by the bumps.
+
+Across the columns M6 is the only east-west layer. An 84 um row holds 1,312
+M6 tracks, of which the grid takes 18.6% (run release-1.8), leaving 1,068.
+Each bus crosses a column in the rows of its slices, 128 wires a row:
+
+=================================== ================================================ ===== =====
+Column                              Buses crossing a row                             Wires Share
+=================================== ================================================ ===== =====
+return buffer                       AXI read data east, W data west                  256   24%
+index buffer, staging west column   staging write data east, ring write data west    256   24%
+staging east column                 merged read bus east, ring write data west       256   24%
+=================================== ================================================ ===== =====
+
+In release 1.8 three such buses crossed every staging column, 384 wires or
+36% of the free tracks.
+
+Bus timing
+~~~~~~~~~~
+
+The four wide buses pass these registers (rtl/wide_sram/ and the revision's
+units):
+
+================== =========================================================== ==========================
+Bus                Registers and macros, in order                              Place
+================== =========================================================== ==========================
+staging read       staging macro, bank merge on ``bank_select``,               channel, link band
+                   layout multiplexer, ``u_link_tx.flit_data``, then
+                   ``link_tx_data``
+ring write         ``u_link_rx.flit_data``, ``east_data``, ``middle_data``,    link band, a third and two
+                   ``write_data``, return macro                                thirds across, return pins
+AXI read data      ``u_row_fetch.beat_data``, ``fill_data``, row staging       AXI band, middle, channel
+                   ``write_data``, staging macro
+return read        return macro, ``ring_read_data`` (slice select),            return pins, middle, AXI
+                   writeback beat queue entry, ``axi_wdata``                   band
+================== =========================================================== ==========================
+
+The estimate adds up, from the registers' mean clock edge, the launch, the
+logic levels, the repeaters and the wire. A macro launches 239.8 ps after
+its clock (218 ps derated by 10%, Memories), a flop about 70 ps after its
+clock (SDFHx1 LVT at SS and about 3 fF in the kit's Liberty). A logic level
+or repeater takes 34 ps (408 ps in the 12 LVT cells of the slot_scan path,
+Path classes). Wire takes 0.30 ps per um with a repeater every 40 um (73 ps
+over about 240 um through six repeaters, Expert map). The macro clock leads
+are the aims of the groups, 50 ps for row staging and 40 ps for the return
+buffer (Lazulite-EDM integration notes, Clock tree). The time left is the
+period less the arrival at the capture pin, and at a macro less its lead as
+well. The capture's setup (about 15 ps at a flop, run timer-correlation, and
+55 ps at a macro) and the 22.3 ps uncertainty are paid from it. The merge is
+counted as the RTL's chain of four AND-OR levels, and a repeater is counted
+as a logic level.
+
+============================================= ======== ============ ======= ======= =====
+Segment                                       Distance Levels and   Arrival Left    Share
+                                              um       repeaters    ps      ps
+============================================= ======== ============ ======= ======= =====
+staging macro to flit stage, worst bit        151.4    5 + 3        507.2   233.5   31.5%
+staging macro to flit stage, flit stage       109.3    5 + 2        460.6   280.1   37.8%
+between the half's rows
+the same in the released columns (lead 54.8)  86.9     5 + 2        449.1   291.6   39.4%
+ring write, each of three hops                60.6     0 + 1        122.2   618.5   83.5%
+ring ``write_data`` to return macro           84.1     0 + 2        163.2   537.5   72.6%
+AXI read data, each of two hops               83.9     0 + 2        163.2   577.5   78.0%
+staging ``write_data`` to staging macro       112.1    0 + 2        171.6   519.1   70.1%
+return macro to ``ring_read_data``            87.1     1 + 2        327.9   412.8   55.7%
+the same in the released columns (lead 42.3)  33.4     1 + 0        241.5   499.2   67.4%
+``ring_read_data`` to the beat queue, about   40.0     1 + 1        150.0   590.7   79.7%
+beat queue to ``axi_wdata``                   47.3     2 + 1        186.2   554.5   74.9%
+============================================= ======== ============ ======= ======= =====
+
+The staging read's worst bit runs 67.3 um east from the west column's pins
+to the middle of the link band and 84.1 um between the rows. The return
+read's worst bit runs 84.1 um between the rows and about 3 um to its
+register. The ring write runs 181.8 um from the link band to the return
+buffer's pins, in three hops of 60.6 um, against about 219 um to the far
+pins of bank 0 in release 1.8. The released columns' leads are those of run
+route-04.
+The AXI read data runs 167.8 um from the AXI band to the middle of the
+channel. The beat queue's crossing to the AXI band is that of release 1.8,
+because the return column keeps its width to within 0.19 um.
+
+The staging read does not reliably meet the statement of work, which asks
+that it reach the link band's flops with about a third of the period left.
+By the unit figures it keeps 233.5 ps at the 50 ps lead, about a third, and
+183.5 ps (24.8%) if the lead is not met. The same figures give the released
+geometry 291.6 ps, where run route-04 measured 192.7 ps (155.8 ps of setup
+slack with the setup and the uncertainty added back), so they are 98.9 ps
+optimistic on this path. The return read shows the same bias, 112.5 ps
+(499.2 ps by the figures against 386.7 ps measured). Carried over, the
+staging read keeps 134.6 ps (18.2%). Two changes, with the 50 ps lead that
+the first flow change is to deliver, give 249.2 ps (33.6%) after the same
+correction:
+
+* The bank merge in rtl/wide_sram/row_staging.sv is written as a tree, the
+  banks merged in pairs and then the pairs, which saves two levels (68 ps)
+  with the same function. The revision's chain followed its columns, while
+  the derivative's four banks of a half stand in one channel.
+* The flit stage of ``link_tx`` stands between the half's two rows, since
+  its input merges both, which shortens the worst bit from 151.4 to
+  109.3 um (46.6 ps). The placer is expected to put it there, and a
+  placement region is the fallback.
+
+Run release-1.8 gives no figure for these buses. ``make path-classes`` and
+``make sram-clocks`` on the first layout give them. The write buses are
+longer at their last hop (84.1 um, against 33.4 um across the revision's
+return columns), which helps the macros' 50 ps hold at FF.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Every macro clock pin keeps a gate of its own, the ``clock_gate`` inside its
+wrapper, with the revision's enable sources (Enable timing). The level has
+42 gates on the 42 clock pins of its 34 macros, against 54:
+
+============== ====== ====== ============== ==============
+Macros         Count  Count  Gates, release Gates,
+               before after  1.8            derivative
+============== ====== ====== ============== ==============
+row staging    16     8      16             8
+return buffer  8      4      8              4
+index buffer   8      8      8              8
+offset tables  2      2      2              2
+scoreboard     4      4      4              4
+lane tables    8      8      16             16
+total          46     34     54             42
+============== ====== ====== ============== ==============
+
+A staging bank's enable now reaches two gates 168.2 um apart (rows 0 and 2,
+or 1 and 3, of one column) instead of four in a column of 336 um, and a
+return bank's likewise. The 256x256 clock pin loads 25 fF, as the 256x128's
+does, so the gate is sized to ``ICGx4_ASAP7_75t_SL`` as before.
+
+Expected power
+~~~~~~~~~~~~~~
+
+Each access of a staging or return bank now clocks two pins instead of
+four, at the enable duties that run power-01 measured (23.84% and 84.77%
+over the whole workload), so the gated clock pins of those two groups
+halve. Each clock pin costs 3.635 mW ungated (1.345 pJ an edge) times its
+duty. The
+limits' fixed figure falls from 109.0 to 97.0 mW, because 12 x 5.0 = 60 mW
+replaces 24 x 3.0 = 72 mW, and leakage falls by 12 x 0.1289 = 1.55 mW. The
+other pins are charged 0.013 pJ a transition, and the data pins toggle as
+before, so they are kept at 1.09 mW.
+
+================================ ================== ==================
+Part, mW at SS (estimate)        release 1.8        derivative
+================================ ================== ==================
+macro clock pins, row staging    13.87              6.93
+macro clock pins, return buffer  24.65              12.33
+macro clock pins, other groups   2.46               2.46
+macro other pins                 1.09               1.09
+macro leakage                    5.93               4.38
+fixed figure of the limits       109.0              97.0
+standard cells                   49.0               48.9
+total                            206.0              173.1
+================================ ================== ==================
+
+The release figures are those of run release-1.8 split as in run
+lowpower-01 and run power-01. The standard cells lose 12 gates and their 12
+clock taps. The 54 gates added 0.24 mW (run lowpower-01), about 0.0044 mW
+each, and a tap draws about as much as a gate, so the saving is about
+0.1 mW. The ring write's three hops shorten by a sixth, and the staging and
+ring write stages drive longer vertical wires, which are left uncounted.
+The total of about 173 mW leaves 17 mW to the goal of 190 mW.
+
+Expected static drop
+~~~~~~~~~~~~~~~~~~~~
+
+In run release-1.8 the worst VDD pin was a return macro in the south-west
+(1.57%) and the worst VSS node a row end at the west edge beside the return
+buffer (2.10%). Sign-off charges each macro its Liberty power plus its
+fixed figure. A return macro then draws 3.08 mW at its clock pin, 0.17 mW
+at its other pins, 0.13 mW of leakage and 5.0 mW fixed, but there are four
+in the area of eight:
+
+===================================== ============= ===============
+Figure (estimate)                     release 1.8   derivative
+===================================== ============= ===============
+return buffer, mW per macro           6.30          8.38
+return buffer, mW                     50.4          33.5
+return buffer, um2 of macros          11,236        11,172
+return buffer, uW per um2             4.48          3.00 (-33%)
+row staging, mW per macro             4.02          6.04
+row staging, mW                       64.3          48.3
+row staging, um2 of macros            22,472        22,344
+row staging, uW per um2               2.86          2.16 (-24%)
+===================================== ============= ===============
+
+``make drop-report`` put 20% of the worst VDD path in the macro's M4 pins
+(run lowpower-01). That part scales with the current of the one macro,
+which rises by 33%, and the rest with the current per area, which falls by
+33%. The worst VDD pin is therefore expected at about
+1.57% x (0.2 x 1.33 + 0.8 x 0.67) = 1.26%, still at a return macro. The VSS
+row end lies between 1.41% (if its drop followed the return buffer alone)
+and 2.10% (if it followed the cells alone). It is expected to fall, because
+the AXI band no longer holds the return buffer's logic at bank 0's pins. The staging
+side draws less per area, and the south-east corner was not the worst in
+run release-1.8, so neither rail is expected to move there. Sign-off's
+figure on the first layout decides.
+
+Expected cell count
+~~~~~~~~~~~~~~~~~~~
+
+The level removes 12 clock gates and changes no other logic, so synthesis
+is expected to give 71,529 cells against 71,541 (run release-1.8). The
+layout loses the 12 gates and their 12 clock taps, so about 87,764 placed
+cells are expected against 87,788, and 87,798 cells in the hand-off
+netlist with the 34 macros. Other counts may move a little:
+
+* Hold buffers (3,352 in run release-1.8). The macros have 120 fewer
+  input pins with a 50 ps hold (3,192 against 3,312), and the write stages
+  drive longer wires, so the count is expected to stay or fall.
+* Spare groups (91) follow the placed logic cells, which are the same, and
+  the one staging channel takes the groups of the two.
+
+Flow changes
+~~~~~~~~~~~~
+
+Two flow changes come with this level:
+
+* The macro clock tap is chosen with the gate's delay included. Release
+  1.8 chose it with the tap buffer's delay alone and moved every tap once,
+  and the gated macro pins arrived between 223 and 321 ps at SS against the
+  registers' 306.6 ps (run lowpower-01). The aim is every gated macro pin
+  within 20 ps of its group's aim, as the ungated pins were in run route-04.
+  ``make checks`` gives the spread of the gated macro arrivals and ``make
+  sram-clocks`` the lead of each group.
+* The SLVT share (9.2% in release 1.8 against 4.5% in release 1.2, leakage
+  up from 7.5 to 7.9 mW, no cause recorded) is traced to the paths whose
+  repair took SLVT cells, and LVT is restored where slack allows with the
+  floors kept. An SLVT cell leaks 6.37 times its LVT twin and an LVT logic
+  cell 13.9 nW (Power at SS under "1.5 GHz speed grade"), so the 4.7 points
+  (about 4,100 cells) cost about 0.3 mW. The share is measured by ``make
+  checks`` and the leakage by sign-off's power report.
+
 Changes to the plan
 -------------------
 
