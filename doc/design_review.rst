@@ -526,3 +526,94 @@ choice of a gate per macro over a gate per bank.
      - The plan names the south-east corner as the next region, expected
        near 2.5%, and takes sign-off's figure of the layout.
      - sign-off's IR drop of the revision, run release-1.8
+
+Wide-memory derivative
+----------------------
+
+The plan of the wide-memory derivative (Lazulite-EDM specification,
+Wide-memory derivative) was reviewed from the statement of work, the plan
+and the kit's views of the two macros alone. The review found sound the
+macro sizes, pin counts, pin layers and obstructions, the 42 gates on 34
+macros, the macro area, the column and band widths, the track counts of the
+staging channel and the crossings, every row of the bus timing table, the
+power sums as stated, the drop ratios and the cell count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The kit's 256x256 view charges the same 1.345 pJ a clock edge and
+       the same 128.9 uW of leakage as the 256x128 for twice the bits, so
+       19.3 mW of the 33 mW saved comes from the views rather than the
+       design. Charged per bit, as two 256x128 accesses, the block would
+       read about 194 mW with the limits' 5.0 mW figure, over the 190 mW
+       goal.
+     - high
+     - The fixed figure is the limits' (the specification's figures at
+       256 words fit 1.0 mW plus 1.0 mW for every 64 bits), so it stays.
+       The plan marks the clock-pin and leakage savings as resting on the
+       kit's views and gives the per-bit estimate beside sign-off's
+       figure. The release notes carry both.
+     - sign-off's power (run release-1.9) and the per-bit estimate in
+       runs/release-1.9.rst
+   * - 2
+     - A bank merge that pairs banks 0 and 1 first takes both upper
+       macros' read bits across the row boundary, about 792 wires against
+       the 540 that the plan counts, 113% of the free M5 and M7 tracks.
+     - medium
+     - None in the RTL: the merge is left to synthesis, and the first
+       global route of the level put the staging channel at 39 tracks
+       over capacity, all with free tracks, against 392 beside the expert
+       map. The channel's overflow is reported in each run.
+     - global-route congestion by region, runs/wide-01.rst
+   * - 3
+     - The staging read keeps 249.2 ps by the plan's estimate, 2.3 ps over
+       a third of the period, and a staging pin 20 ps late on its aim
+       leaves 229.2 ps.
+     - medium
+     - The staging reads are timed by sign-off at every corner, and their
+       worst slack at SS is reported by ``make path-classes``. The clock
+       tap script now chooses each gated macro's tap with the gate's
+       delay, which halved the spread of macro clock arrivals about their
+       aims.
+     - sign-off's setup at SS, ``make path-classes``, run release-1.9
+   * - 4
+     - Software cannot tell the derivative from the revision, since both
+       read ID 0x4C5A_0101, so a diagnosis keyed on the ID maps a failing
+       return-buffer bit to the wrong macro, and a per-port power budget
+       cannot be chosen by software.
+     - medium
+     - No new ID: the change must leave every unit outside row staging
+       and the return buffer identical to the revision's, register block
+       included. The chip identifies the block by its cell name, which
+       every view carries, and the integration notes give the level's own
+       macro map for diagnosis.
+     - ``make equiv-wide-sram-rtl``, the integration notes
+   * - 5
+     - The plan said every west edge is snapped down to a site, but the
+       return column's west edge (14.202 um) is snapped up from 14.16 um.
+     - low
+     - The plan says the return column is snapped up, away from the AXI
+       band, which keeps 12.04 um.
+     - ``make check-floorplan``
+   * - 6
+     - The M6 table counted 256 crossing wires a row, but half 1 of the
+       return buffer crosses beside the spine and jogs on M6, and the
+       staging's merged half leaves within one band of its row, so local
+       M6 use is higher than the table shows.
+     - low
+     - The plan takes the local load from the global route of the first
+       layout rather than from the table.
+     - global-route congestion by region, runs/wide-01.rst
+   * - 7
+     - Small slips: 3.6315 mW a pin pair, 22.22 ps of setup uncertainty,
+       a correction of 98.5 ps rather than 98.9 ps.
+     - low
+     - Corrected in the plan.
+     - none needed

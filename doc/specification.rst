@@ -1466,9 +1466,12 @@ stands against the 12 um link band, and the index buffer stands back to
 back against the west column with no channel between, since neither has
 pins there.
 
-The placement script snaps each west edge down to a whole site of 0.054 um,
-from the east core edge at x = 235.224 um for the staging and index buffer
-and from the west core edge plus the 12 um AXI band for the return buffer.
+The placement script snaps the staging columns' west edges down to a whole
+site of 0.054 um from the east core edge at x = 235.224 um, and the return
+column's west edge up from the west core edge plus the 12 um AXI band, away
+from the band. The index buffer abuts the west staging column exactly, as
+the two return banks of the revision abut, because a gap of less than a site
+left their M4 obstructions too close for the router (run wide-01).
 
 ======================================== ================== ===========
 Column, west edge in um                  release 1.8        derivative
@@ -1476,14 +1479,14 @@ Column, west edge in um                  release 1.8        derivative
 return buffer, banks 0 and 1             14.202, 30.922     14.202
 spine, scoreboard and offset tables      66.042             66.042
 spine, lane tables                       74.402             74.402
-index buffer                             111.564            111.942
+index buffer                             111.564            111.962
 row staging, banks 0 and 1               142.310, 159.030   128.682
 row staging, banks 2 and 3               189.776, 206.496   189.972
 ======================================== ================== ===========
 
 The staging channel is 28.04 um wide, against two of 14.0 um. The return
 channel between the return buffer and the spine widens from 18.40 to
-18.59 um and the lane region from 28.80 to 29.18 um. The AXI and link bands
+18.59 um and the lane region from 28.80 to 29.20 um. The AXI and link bands
 keep 12.04 and 12.00 um.
 
 Channel and crossing tracks
@@ -1628,7 +1631,7 @@ that it reach the link band's flops with about a third of the period left.
 By the unit figures it keeps 233.5 ps at the 50 ps lead, about a third, and
 183.5 ps (24.8%) if the lead is not met. The same figures give the released
 geometry 291.6 ps, where run route-04 measured 192.7 ps (155.8 ps of setup
-slack with the setup and the uncertainty added back), so they are 98.9 ps
+slack with the setup and the uncertainty added back), so they are 98.5 ps
 optimistic on this path. The return read shows the same bias, 112.5 ps
 (499.2 ps by the figures against 386.7 ps measured). Carried over, the
 staging read keeps 134.6 ps (18.2%). Two changes, with the 50 ps lead that
@@ -1680,7 +1683,7 @@ Expected power
 Each access of a staging or return bank now clocks two pins instead of
 four, at the enable duties that run power-01 measured (23.84% and 84.77%
 over the whole workload), so the gated clock pins of those two groups
-halve. Each clock pin costs 3.635 mW ungated (1.345 pJ an edge) times its
+halve. Each clock pin costs 3.63 mW ungated (1.345 pJ an edge) times its
 duty. The
 limits' fixed figure falls from 109.0 to 97.0 mW, because 12 x 5.0 = 60 mW
 replaces 24 x 3.0 = 72 mW, and leakage falls by 12 x 0.1289 = 1.55 mW. The
@@ -1707,6 +1710,14 @@ each, and a tap draws about as much as a gate, so the saving is about
 0.1 mW. The ring write's three hops shorten by a sixth, and the staging and
 ring write stages drive longer vertical wires, which are left uncounted.
 The total of about 173 mW leaves 17 mW to the goal of 190 mW.
+
+Note that the kit's 256x256 view charges the same 1.345 pJ a clock edge and
+the same 128.9 uW of leakage as the 256x128 view, for twice the bits. The
+clock-pin saving of 19.3 mW and the leakage saving of 1.55 mW therefore rest
+on the kit's views. A macro that drew its energy per bit would give about
+194 mW with the limits' fixed figure, over the goal. Sign-off reads the
+kit's views, so its figure is the one that decides, and the release record
+gives the per-bit estimate beside it.
 
 Expected static drop
 ~~~~~~~~~~~~~~~~~~~~
