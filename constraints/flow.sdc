@@ -20,7 +20,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # the SRAM views are typical only, so they carry twice the derate
-set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_256x32 */fakeregfile_128x64}]
+set macro_cells [get_lib_cells */fake*]
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
 

@@ -56,7 +56,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] {
   read_lef $lef
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(PLACED_DEF)
@@ -335,7 +335,7 @@ foreach bterm [$block getBTerms] {
 # slice s of the data buses lies within macro row s
 set row_macros {}
 foreach inst $macros {
-  if { [[$inst getMaster] getName] eq "fakeram_256x128" } {
+  if { [[$inst getMaster] getName] in {fakeram_256x128 fakeram7_256x256} } {
     lassign [box_of $inst] - ly - uy
     dict set row_macros [format %.3f $ly] $uy
   }

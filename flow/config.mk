@@ -1,9 +1,12 @@
 # BLOCK_LANES=2 selects the two-lane derivative, BLOCK_MHZ=1500 the speed grade and
-# BLOCK_POWER=low the power-recovered revision, each with a top of its own
+# BLOCK_POWER=low the power-recovered revision and BLOCK_SRAM=wide its wide-memory
+# derivative, each with a top of its own
 ifeq ($(BLOCK_LANES),2)
 export DESIGN_NAME = lazulite_edm_2lane
 else ifeq ($(BLOCK_MHZ),1500)
 export DESIGN_NAME = lazulite_edm_1500mhz
+else ifeq ($(BLOCK_SRAM),wide)
+export DESIGN_NAME = lazulite_edm_wide_sram
 else ifeq ($(BLOCK_POWER),low)
 export DESIGN_NAME = lazulite_edm_low_power
 else
@@ -22,10 +25,15 @@ export SDC_FILE ?= $(abspath $(DESIGN_DIR)/../constraints/flow.sdc)
 # The RVT buffers are read only for the port driver that the constraints name.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64, \
+ifeq ($(BLOCK_SRAM),wide)
+MACRO_VIEWS = fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+else
+MACRO_VIEWS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+endif
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_VIEWS), \
                            $(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
-                         $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64, \
+                         $(foreach macro,$(MACRO_VIEWS), \
                            $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -33,7 +41,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
-                        $(filter %/fakeram_256x128.lib %/fakeram_256x64.lib %/fakeram7_256x32.lib %/fakeregfile_128x64.lib,$(ADDITIONAL_LIBS))
+                        $(filter $(foreach macro,$(MACRO_VIEWS),%/$(macro).lib),$(ADDITIONAL_LIBS))
 
 # hold margin in ps, over the 8 ps of the constraints. With inputs of one gate timed
 # apart, the router's timer reads the worst hold of the release layout within 0.1 ps
@@ -86,6 +94,12 @@ ifeq ($(BLOCK_MHZ),1500)
 # route closed (runs/grade-01.rst). Lower still, the link band spread away from its
 # pins and its inputs missed setup by up to 32 ps.
 export PLACE_DENSITY = 0.52
+else ifeq ($(BLOCK_SRAM),wide)
+# The wide-memory derivative's return buffer is one column, so its read and write
+# bits cross the boundary of macro rows 0 and 1 beside the expert map, south of the
+# lane tables. At 0.55 that region's global route was 842 tracks over capacity
+# (316 in release 1.8) and one of two routes left 725 violations there (runs/wide-01.rst).
+export PLACE_DENSITY = 0.52
 else
 export PLACE_DENSITY = 0.55
 endif
@@ -117,8 +131,23 @@ ifeq ($(BLOCK_POWER),low)
 export CTS_MACRO_GATE = ICGx4_ASAP7_75t_SL
 endif
 
+# the wide-memory derivative chooses each gated macro's tap with the gate's delay at
+# SS and moves it up to three times. Release 1.8 chose with the buffer's delay alone
+# and moved once, and its gated macro arrivals spread from 223 to 321 ps at SS.
+ifeq ($(BLOCK_SRAM),wide)
+export CTS_MACRO_GATE_DELAY = 25
+export CTS_MACRO_TAP_PASSES = 3
+endif
+
 # global route: its repair times on global routes with the router's settings
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_prepare.tcl
+
+# timing ECO: the wide-memory derivative repairs hold again while the extracted wires
+# leave under 4 ps at FF, the floor of +3.3 ps with the timers' difference of up to
+# 0.62 ps. Its first layout's round left +2.32 ps (runs/wide-01.rst).
+ifeq ($(BLOCK_SRAM),wide)
+export ECO_HOLD_FLOOR = 4
+endif
 
 # routing: M2 to M7 for signals, clocks from M4
 export MIN_ROUTING_LAYER = M2

@@ -56,7 +56,7 @@ set macro_leads {
 estimate_parasitics -placement
 set register_sum 0.0
 set register_count 0
-set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+set macro_masters {fakeram_256x128 fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
 foreach pin [all_registers -clock_pins -clock clk] {
   if { [get_property [get_property $pin instance] ref_name] in $macro_masters } {
     continue
@@ -96,6 +96,17 @@ proc nearest_tap { candidates x y aim delay } {
 # the registers. The pin loads 25 fF, as much as fifty flops, so it never shares
 # a register leaf.
 set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+
+# a gated pin's tap is chosen with the gate's delay, and moved until it lands near its
+# aim; the released levels keep the buffer's delay and one move
+set gate_delay 0.0
+if { [info exists ::env(CTS_MACRO_GATE_DELAY)] } {
+  set gate_delay $::env(CTS_MACRO_GATE_DELAY)
+}
+set tap_passes 1
+if { [info exists ::env(CTS_MACRO_TAP_PASSES)] } {
+  set tap_passes $::env(CTS_MACRO_TAP_PASSES)
+}
 set candidates_of {}
 set taps {}
 set index 0
@@ -131,7 +142,11 @@ foreach macro_clock $::macro_clocks {
     dict set candidates_of $net_name $candidates
   }
   lassign [pin_center $iterm] x y
-  lassign [nearest_tap [dict get $candidates_of $net_name] $x $y $aim 45.0] net arrival
+  set stage_delay 45.0
+  if { $gate_name ne "" } {
+    set stage_delay [expr { $stage_delay + $gate_delay }]
+  }
+  lassign [nearest_tap [dict get $candidates_of $net_name] $x $y $aim $stage_delay] net arrival
 
   # just outside the halo on the macro edge that carries the pin
   set box [$inst getBBox]
@@ -172,32 +187,48 @@ foreach macro_clock $::macro_clocks {
 utl::info FLW 142 "$index macro clock pins on buffers of their own"
 detailed_placement
 
-# a tap whose pin lands over 5 ps from its aim moves once, with the delay that
-# its buffer and wires were seen to add
-estimate_parasitics -placement
-set moved 0
-foreach tap $taps {
-  lassign $tap inst_name pin_name net_name buffer lead aim arrival x y
-  set delay [expr { [get_property [get_pins $inst_name/$pin_name] arrival_max_rise] - $arrival }]
-  if { abs($arrival + $delay - $aim) <= 5.0 } {
-    continue
+# a tap whose pin lands over 5 ps from its aim moves, with the delay that its buffer,
+# gate and wires were seen to add
+for { set pass 1 } { $pass <= $tap_passes } { incr pass } {
+  estimate_parasitics -placement
+  set moved 0
+  set moved_taps {}
+  foreach tap $taps {
+    lassign $tap inst_name pin_name net_name buffer lead aim arrival x y
+    set delay [expr { [get_property [get_pins $inst_name/$pin_name] arrival_max_rise] - $arrival }]
+    if { abs($arrival + $delay - $aim) <= 5.0 } {
+      lappend moved_taps $tap
+      continue
+    }
+    lassign [nearest_tap [dict get $candidates_of $net_name] $x $y $aim $delay] net arrival
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    lappend moved_taps [list $inst_name $pin_name $net_name $buffer $lead $aim $arrival $x $y]
+    incr moved
   }
-  lassign [nearest_tap [dict get $candidates_of $net_name] $x $y $aim $delay] net arrival
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
-  incr moved
+  if { $tap_passes > 1 } {
+    set taps $moved_taps
+  }
+  utl::info FLW 146 "$moved macro clock taps moved"
+  if { $moved == 0 } {
+    break
+  }
 }
-utl::info FLW 146 "$moved macro clock taps moved"
 
 # macro clock arrival against its aim
 estimate_parasitics -placement
+set misses {}
 foreach tap $taps {
   lassign $tap inst_name pin_name net_name buffer lead aim
   set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
   utl::info FLW 145 [format "macro clock %s/%s lead %d ps: arrival %.1f ps, aim %.1f ps" \
                        $inst_name $pin_name $lead $arrival $aim]
+  lappend misses [expr { $arrival - $aim }]
 }
+set misses [lsort -real $misses]
+utl::info FLW 147 [format "macro clock arrivals from %.1f to %.1f ps off their aims" \
+                     [lindex $misses 0] [lindex $misses end]]
 
 # port budgets count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1

@@ -203,6 +203,10 @@ proc eco_round { round } {
 # leaves a miss on the extracted wires is followed by another, three at most. A
 # miss is a slack under 1 ps, the timers' greatest difference on the same SPEF.
 set rounds 3
+set hold_floor 1.0
+if { [env_var_exists_and_non_empty ECO_HOLD_FLOOR] } {
+  set hold_floor $::env(ECO_HOLD_FLOOR)
+}
 for { set round 1 } { 1 } { incr round } {
   eco_round $round
   read_parasitics 7_eco_round$round
@@ -210,7 +214,7 @@ for { set round 1 } { 1 } { incr round } {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   utl::info FLW 174 "eco round $round: worst setup [format %.2f $setup] ps, hold [format %.2f $hold] ps on extracted wires"
-  if { ($setup >= 1.0 && $hold >= 1.0) || $round == $rounds } {
+  if { ($setup >= 1.0 && $hold >= $hold_floor) || $round == $rounds } {
     break
   }
 }

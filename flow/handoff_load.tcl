@@ -3,7 +3,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] {
   read_lef $lef
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 

@@ -47,8 +47,21 @@ set core_uy [ord::dbu_to_microns [$core yMax]]
 set m4_pitch 0.048
 set site_width 0.054
 
-set staging [macro_group fakeram_256x128 u_row_staging 16]
-set return_buffer [macro_group fakeram_256x128 u_return_buffer 8]
+# row staging and the return buffer hold 128-bit slices, or 256-bit halves in the
+# wide-memory derivative
+set half_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] eq "fakeram7_256x256" } {
+    incr half_count
+  }
+}
+if { $half_count > 0 } {
+  set staging [macro_group fakeram7_256x256 u_row_staging 8]
+  set return_buffer [macro_group fakeram7_256x256 u_return_buffer 4]
+} else {
+  set staging [macro_group fakeram_256x128 u_row_staging 16]
+  set return_buffer [macro_group fakeram_256x128 u_return_buffer 8]
+}
 set index_buffer [macro_group fakeram_256x64 u_index_buffer 8]
 # one lane table a lane, two to eight lanes
 set lane_tables [macro_group fakeregfile_128x64 u_lane {2 8}]
@@ -79,30 +92,65 @@ for { set slice 0 } { $slice < 4 } { incr slice } {
   lappend slice_y [expr { $south + $slice * ($slice_height + $stack_gap) }]
 }
 
-# return buffer: bank 0 faces the axi band, bank 1 backs onto it and faces the middle
 set return_x [snap_up [expr { $core_lx + $axi_band }] $site_width]
-foreach inst $return_buffer index [lsearch -all $return_buffer *] {
-  set bank [expr { $index / 4 }]
-  set slice [expr { $index % 4 }]
-  set x [expr { $return_x + $bank * $wide_width }]
-  put_macro $inst $x [lindex $slice_y $slice] [lindex {R0 MY} $bank]
-}
-set return_east [expr { $return_x + 2 * $wide_width }]
+if { $half_count > 0 } {
+  # return buffer: one column facing the middle, where its write data arrives and its
+  # read registers stand. Half h of bank m is macro row 2h + m, so rows 0 and 1 hold
+  # the bits of slices 0 and 1.
+  foreach inst $return_buffer index [lsearch -all $return_buffer *] {
+    set bank [expr { $index / 2 }]
+    set half [expr { $index % 2 }]
+    put_macro $inst $return_x [lindex $slice_y [expr { 2 * $half + $bank }]] MY
+  }
+  set return_east [expr { $return_x + $wide_width }]
 
-# row staging: bank b is column b, in back-to-back pairs. Banks 1 and 2 face each
-# other across one channel, bank 0 faces the middle and bank 3 the link band, so the
-# bank merge runs east and crosses every column once.
-set bank3_x [snap_down [expr { $core_ux - $link_band - $wide_width }] $site_width]
-set bank1_x [snap_down [expr { $bank3_x - 2 * $wide_width - $staging_channel }] $site_width]
-set column_x [list [expr { $bank1_x - $wide_width }] $bank1_x [expr { $bank3_x - $wide_width }] $bank3_x]
-foreach inst $staging index [lsearch -all $staging *] {
-  set bank [expr { $index / 4 }]
-  set slice [expr { $index % 4 }]
-  put_macro $inst [lindex $column_x $bank] [lindex $slice_y $slice] [lindex {R0 MY R0 MY} $bank]
-}
+  # row staging: banks 0 and 1 in the west column, 2 and 3 in the east column, facing
+  # each other across one channel that holds every staging pin, the bank merge and the
+  # write stage. The channel takes the width of the two channels of the slice layout,
+  # whose pins it holds.
+  set east_x [snap_down [expr { $core_ux - $link_band - $wide_width }] $site_width]
+  set west_x [snap_down [expr { $east_x - 2 * $staging_channel - $wide_width }] $site_width]
+  set column_x [list $west_x $east_x]
+  set bank3_x $east_x
+  foreach inst $staging index [lsearch -all $staging *] {
+    set bank [expr { $index / 2 }]
+    set half [expr { $index % 2 }]
+    set column [expr { $bank / 2 }]
+    set row [expr { 2 * $half + $bank % 2 }]
+    put_macro $inst [lindex $column_x $column] [lindex $slice_y $row] [lindex {MY R0} $column]
+  }
 
-# index buffer faces the lanes, with the channel of staging bank 0 behind it
-set index_x [snap_down [expr { [lindex $column_x 0] - $staging_channel - $index_width }] $site_width]
+  # index buffer faces the lanes, back to back with the west staging column. The two
+  # abut exactly, as the return banks of the slice layout do, because a gap of less
+  # than a site leaves their M4 obstructions too close for the router.
+  set index_x [expr { $west_x - $index_width }]
+  set staging_channel_width [expr { $east_x - $west_x - $wide_width }]
+} else {
+  # return buffer: bank 0 faces the axi band, bank 1 backs onto it and faces the middle
+  foreach inst $return_buffer index [lsearch -all $return_buffer *] {
+    set bank [expr { $index / 4 }]
+    set slice [expr { $index % 4 }]
+    set x [expr { $return_x + $bank * $wide_width }]
+    put_macro $inst $x [lindex $slice_y $slice] [lindex {R0 MY} $bank]
+  }
+  set return_east [expr { $return_x + 2 * $wide_width }]
+
+  # row staging: bank b is column b, in back-to-back pairs. Banks 1 and 2 face each
+  # other across one channel, bank 0 faces the middle and bank 3 the link band, so the
+  # bank merge runs east and crosses every column once.
+  set bank3_x [snap_down [expr { $core_ux - $link_band - $wide_width }] $site_width]
+  set bank1_x [snap_down [expr { $bank3_x - 2 * $wide_width - $staging_channel }] $site_width]
+  set column_x [list [expr { $bank1_x - $wide_width }] $bank1_x [expr { $bank3_x - $wide_width }] $bank3_x]
+  foreach inst $staging index [lsearch -all $staging *] {
+    set bank [expr { $index / 4 }]
+    set slice [expr { $index % 4 }]
+    put_macro $inst [lindex $column_x $bank] [lindex $slice_y $slice] [lindex {R0 MY R0 MY} $bank]
+  }
+
+  # index buffer faces the lanes, with the channel of staging bank 0 behind it
+  set index_x [snap_down [expr { [lindex $column_x 0] - $staging_channel - $index_width }] $site_width]
+  set staging_channel_width [expr { [lindex $column_x 0] - $index_x - $index_width }]
+}
 foreach inst $index_buffer index [lsearch -all $index_buffer *] {
   put_macro $inst $index_x [expr { $south + $index * ($index_height + $stack_gap) }] R0
 }
@@ -190,4 +238,4 @@ foreach inst $lane_tables index [lsearch -all $lane_tables *] {
 
 utl::info FLW 103 [format "macros placed; axi band %.1f, return channel %.1f, lane region %.1f, staging channels %.1f, link band %.1f um" \
   [expr { $return_x - $core_lx }] [expr { $spine_x - $return_east }] $lane_region \
-  [expr { [lindex $column_x 0] - $index_x - $index_width }] [expr { $core_ux - $bank3_x - $wide_width }]]
+  $staging_channel_width [expr { $core_ux - $bank3_x - $wide_width }]]

@@ -70,9 +70,28 @@ set west_handshake {axi_arvalid axi_rready axi_awvalid axi_wvalid axi_bready}
 set east_handshake {link_tx_valid link_rx_credit}
 set handshake_span 2.0
 
+# one macro of each row of a unit, from the south; slices and halves alike
+proc unit_rows { hierarchy } {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] in {fakeram_256x128 fakeram7_256x256} \
+           && [string match "*${hierarchy}*" [$inst getName]] } {
+      dict set rows [[$inst getBBox] yMin] $inst
+    }
+  }
+  if { [dict size $rows] != 4 } {
+    utl::error FLW 106 "$hierarchy has [dict size $rows] macro rows, not 4"
+  }
+  set ordered {}
+  foreach y [lsort -integer [dict keys $rows]] {
+    lappend ordered [dict get $rows $y]
+  }
+  return $ordered
+}
+
 # data bits of slice s face macro row s: axi on the return buffer, link on the staging
-set return_rows [macro_group fakeram_256x128 u_return_buffer 8]
-set staging_rows [macro_group fakeram_256x128 u_row_staging 16]
+set return_rows [unit_rows u_return_buffer]
+set staging_rows [unit_rows u_row_staging]
 set slices_top 0
 for { set slice 0 } { $slice < 4 } { incr slice } {
   set west {}
@@ -120,7 +139,13 @@ place_edge $east east [expr { $slices_top + 1.0 }] [expr { $core_uy - 1.0 }]
 set placed [concat $placed $west $east]
 
 # north: release above the return channel, router above the lanes
-set return_east [lindex [inst_box [lindex $return_rows 4]] 2]
+set return_east 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] in {fakeram_256x128 fakeram7_256x256} \
+         && [string match "*u_return_buffer*" [$inst getName]] } {
+    set return_east [expr { max($return_east, [lindex [inst_box $inst] 2]) }]
+  }
+}
 set spine [macro_group fakeram7_256x32 u_scoreboard 4]
 set spine_west [lindex [inst_box [lindex $spine 0]] 0]
 set lanes [macro_group fakeregfile_128x64 u_lane {2 8}]

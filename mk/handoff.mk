@@ -8,7 +8,11 @@ HANDOFF_CORNERS := ss tt ff
 
 # standard cells of one corner in both flavours of the layout, and the macros, whose
 # single typical view serves every corner
+ifeq ($(BLOCK_SRAM),wide)
+HANDOFF_MACROS := fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+else
 HANDOFF_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+endif
 handoff_libs = $(foreach vt,LVT SLVT,$(wildcard $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
   $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_PLATFORM)/lib/NLDM/$(macro).lib)
 
