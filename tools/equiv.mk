@@ -6,12 +6,17 @@ EQUIV_BUDGET ?= 300
 EQUIV_SOURCES = $(shell sed -e 's,\(#\|//\).*,,' $(CHECKS_RTL_FILES))
 
 # the SS views that synthesis reads, by their real paths
+ifeq ($(BLOCK_SRAM),wide)
+EQUIV_MACROS := fakeram_256x64 fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64
+else
+EQUIV_MACROS := fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
+endif
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(realpath \
 	$(foreach vt,LVT SLVT,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib) \
 	  $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
 	$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz) \
-	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(EQUIV_LIB_DIR)/$(macro).lib))
+	$(foreach macro,$(EQUIV_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib))
 
 # layout stages, and the cells without logic that the netlist leaves out
 EQUIV_LAYOUT_STAGES := 7_eco 6_final 5_route 4_cts 3_place

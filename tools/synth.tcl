@@ -16,6 +16,9 @@ read_liberty -dont_use {*_ASAP7_75t_R} [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_
 
 # macros last
 set macros {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64}
+if { [info exists ::env(BLOCK_SRAM)] && $::env(BLOCK_SRAM) eq "wide" } {
+    set macros {fakeram_256x64 fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64}
+}
 foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
