@@ -580,6 +580,32 @@ balances its clock tree against the revision's views. The power in the
 workload falls from 362.1 mW to about 206 mW at SS, so the chip's supply
 current for each port falls by the same ratio.
 
+Wide-memory derivative
+----------------------
+
+``lazulite_edm_wide_sram`` is the power-recovered revision with row staging
+and the return buffer in 256x256 macros, 34 macros in all. It drops into the
+same place as the revision: the die, every pin's layer and shape, the bump
+lattice and the supply source points are release 1.2's, which ``make
+dropin-check BLOCK_SRAM=wide`` holds it to. The chip changes only the cell
+name, taking the views written by ``make handoff BLOCK_SRAM=wide`` under
+build/wide_sram/handoff in place of the block's.
+
+Registers, clocks, budgets, modes, scan chains and software are the
+revision's, and the ID register reads 0x4C5A_0101 in both. The chip tells
+the two apart by the cell name in its own netlist, so any table that the
+chip keeps per block, such as a power budget or a memory diagnosis map, is
+chosen by that name. The macro map of the derivative differs from the
+revision's:
+
+============== ======================================================= ===============================
+Unit           Macro instance                                          Holds
+============== ======================================================= ===============================
+row staging    ``u_row_staging.g_bank[b].g_half[h].u_sram.u_macro``    bank b, bits 256h+255 to 256h
+return buffer  ``u_return_buffer.bank[m].half[h].u_macro.u_macro``     ring beats i with i mod 2 = m,
+                                                                       bits 256h+255 to 256h
+============== ======================================================= ===============================
+
 Make targets
 ------------
 
