@@ -120,6 +120,18 @@ if { $half_count > 0 } {
     put_macro $inst [lindex $column_x $column] [lindex $slice_y $row] [lindex {MY R0} $column]
   }
 
+  # the released block's pins end where the columns of the slice layout end, so its
+  # edges are kept for pins.tcl: return buffer east, staging bank 0 east and index
+  # buffer west, for 256x128 macros 16.72 um wide
+  set slice_width 16.72
+  set slice_bank3_x [snap_down [expr { $core_ux - $link_band - $slice_width }] $site_width]
+  set slice_bank1_x [snap_down [expr { $slice_bank3_x - 2 * $slice_width - $staging_channel }] $site_width]
+  set slice_index_x [snap_down [expr { $slice_bank1_x - $slice_width - $staging_channel - $index_width }] $site_width]
+  set slice_layout_edges {}
+  foreach edge [list [expr { $return_x + 2 * $slice_width }] $slice_bank1_x $slice_index_x] {
+    lappend slice_layout_edges [expr { round($edge * 1000.0) / 1000.0 }]
+  }
+
   # index buffer faces the lanes, back to back with the west staging column. The two
   # abut exactly, as the return banks of the slice layout do, because a gap of less
   # than a site leaves their M4 obstructions too close for the router.

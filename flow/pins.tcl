@@ -70,12 +70,11 @@ set west_handshake {axi_arvalid axi_rready axi_awvalid axi_wvalid axi_bready}
 set east_handshake {link_tx_valid link_rx_credit}
 set handshake_span 2.0
 
-# one macro of each row of a unit, from the south; slices and halves alike
-proc unit_rows { hierarchy } {
+# one macro of each row of a unit, from the south
+proc unit_rows { master hierarchy } {
   set rows {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getName] in {fakeram_256x128 fakeram7_256x256} \
-           && [string match "*${hierarchy}*" [$inst getName]] } {
+    if { [[$inst getMaster] getName] eq $master && [string match "*${hierarchy}*" [$inst getName]] } {
       dict set rows [[$inst getBBox] yMin] $inst
     }
   }
@@ -90,8 +89,13 @@ proc unit_rows { hierarchy } {
 }
 
 # data bits of slice s face macro row s: axi on the return buffer, link on the staging
-set return_rows [unit_rows u_return_buffer]
-set staging_rows [unit_rows u_row_staging]
+if { $half_count > 0 } {
+  set return_rows [unit_rows fakeram7_256x256 u_return_buffer]
+  set staging_rows [unit_rows fakeram7_256x256 u_row_staging]
+} else {
+  set return_rows [macro_group fakeram_256x128 u_return_buffer 8]
+  set staging_rows [macro_group fakeram_256x128 u_row_staging 16]
+}
 set slices_top 0
 for { set slice 0 } { $slice < 4 } { incr slice } {
   set west {}
@@ -138,13 +142,15 @@ place_edge $west west [expr { $slices_top + 1.0 }] [expr { $core_uy - 1.0 }]
 place_edge $east east [expr { $slices_top + 1.0 }] [expr { $core_uy - 1.0 }]
 set placed [concat $placed $west $east]
 
-# north: release above the return channel, router above the lanes
-set return_east 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] getName] in {fakeram_256x128 fakeram7_256x256} \
-         && [string match "*u_return_buffer*" [$inst getName]] } {
-    set return_east [expr { max($return_east, [lindex [inst_box $inst] 2]) }]
-  }
+# north: release above the return channel, router above the lanes. The wide-memory
+# derivative keeps the released block's pins, so its spans end where the macro
+# columns of the slice layout end (macros.tcl).
+if { $half_count > 0 } {
+  lassign $slice_layout_edges return_east staging_east index_west
+} else {
+  set return_east [lindex [inst_box [lindex $return_rows 4]] 2]
+  set staging_east [lindex [inst_box [lindex $staging_rows 0]] 2]
+  set index_west [lindex [inst_box [lindex [macro_group fakeram_256x64 u_index_buffer 8] 0]] 0]
 }
 set spine [macro_group fakeram7_256x32 u_scoreboard 4]
 set spine_west [lindex [inst_box [lindex $spine 0]] 0]
@@ -153,12 +159,11 @@ set lanes_east [lindex [inst_box [lindex $lanes 0]] 2]
 set release [port_bits rel_*]
 set router [port_bits rtr_*]
 place_edge $release north $return_east $spine_west
-place_edge $router north $lanes_east [lindex [inst_box [lindex $staging_rows 0]] 2]
+place_edge $router north $lanes_east $staging_east
 set placed [concat $placed $release $router]
 
 # south: register port, clocks, resets and scan below the middle region, with the
 # clock and core reset at the east end, nearest the middle of the die
-set index_west [lindex [inst_box [lindex [macro_group fakeram_256x64 u_index_buffer 8] 0]] 0]
 set south [concat [port_bits scan_in*] scan_en cfg_clk cfg_rst_n \
              [lsearch -all -inline -not -regexp [port_bits cfg_*] {^cfg_(clk|rst_n)$}] [port_bits scan_out*] clk rst_n]
 place_edge $south south $return_east $index_west
