@@ -1,16 +1,18 @@
 # continuous integration: function checks (with the patched bench of release 1.3
-# on its patched RTL, at eight and at two lanes, at 1.5 GHz and in the power-recovered
-# revision), the flow at full size as far as it goes for the 8-lane block, the two-lane
-# derivative and the power-recovered revision, the own measurements of the 8-lane
-# layout, the early sign-off on each placed layout, the floorplan checks, and the
-# revision's drop-in check, read-data assertions, wrapper proofs and RTL comparison,
-# and the equivalence of the 8-lane and the revision's routed netlists with their RTL.
-# The speed grade's layout is left to make release-1500mhz, to keep the run under
+# on its patched RTL, at eight and at two lanes, at 1.5 GHz, in the power-recovered
+# revision and in its wide-memory derivative), the flow at full size as far as it
+# goes for the 8-lane block, the two-lane derivative and the wide-memory derivative,
+# the own measurements of the 8-lane layout, the early sign-off on each placed
+# layout, the floorplan checks, the wide-memory derivative's drop-in check, the
+# read-data assertions, wrapper proofs and RTL comparisons of both gated levels, and
+# the equivalence of the 8-lane and the wide-memory derivative's routed netlists with
+# their RTL. The layouts of the speed grade and of the power-recovered revision are
+# left to make release-1500mhz and make release-low-power, to keep the run under
 # half an hour.
 
 CI_OUT := $(BUILD)/ci
 
-# the derivative's and the revision's flows run side by side, and so do the checks
+# the two derivatives' flows run side by side, and so do the checks
 # of the layouts after them, their logs in CI_OUT
 CI_SIDE_THREADS := 6
 
@@ -21,25 +23,25 @@ ci:
 	-@$(MAKE) --no-print-directory ci-function && echo "function pass" >> $(CI_OUT)/results.txt || echo "function fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-flow && echo "flow pass" >> $(CI_OUT)/results.txt || echo "flow fail" >> $(CI_OUT)/results.txt
 	-@$(MAKE) --no-print-directory ci-flow BLOCK_LANES=2 THREADS=$(CI_SIDE_THREADS) > $(CI_OUT)/flow_2lane.log 2>&1 & lanes=$$!; \
-	  $(MAKE) --no-print-directory ci-flow BLOCK_POWER=low THREADS=$(CI_SIDE_THREADS) > $(CI_OUT)/flow_low_power.log 2>&1 & revision=$$!; \
+	  $(MAKE) --no-print-directory ci-flow $(WIDE_SRAM_LEVEL) THREADS=$(CI_SIDE_THREADS) > $(CI_OUT)/flow_wide_sram.log 2>&1 & wide=$$!; \
 	  if wait $$lanes; then echo "flow 2lane pass"; else echo "flow 2lane fail"; fi >> $(CI_OUT)/results.txt; \
-	  if wait $$revision; then echo "flow low_power pass"; else echo "flow low_power fail"; fi >> $(CI_OUT)/results.txt; \
-	  tail -n 30 $(CI_OUT)/flow_2lane.log $(CI_OUT)/flow_low_power.log
+	  if wait $$wide; then echo "flow wide_sram pass"; else echo "flow wide_sram fail"; fi >> $(CI_OUT)/results.txt; \
+	  tail -n 30 $(CI_OUT)/flow_2lane.log $(CI_OUT)/flow_wide_sram.log
 	-@$(MAKE) --no-print-directory checks > $(CI_OUT)/checks.log 2>&1 & checks=$$!; \
 	  $(MAKE) --no-print-directory ci-early > $(CI_OUT)/early.log 2>&1 & early=$$!; \
 	  $(MAKE) --no-print-directory ci-early BLOCK_LANES=2 > $(CI_OUT)/early_2lane.log 2>&1 & early_lanes=$$!; \
-	  $(MAKE) --no-print-directory ci-early BLOCK_POWER=low > $(CI_OUT)/early_low_power.log 2>&1 & early_revision=$$!; \
-	  $(MAKE) --no-print-directory dropin-check BLOCK_POWER=low > $(CI_OUT)/dropin.log 2>&1 & dropin=$$!; \
+	  $(MAKE) --no-print-directory ci-early $(WIDE_SRAM_LEVEL) > $(CI_OUT)/early_wide_sram.log 2>&1 & early_wide=$$!; \
+	  $(MAKE) --no-print-directory dropin-check $(WIDE_SRAM_LEVEL) > $(CI_OUT)/dropin.log 2>&1 & dropin=$$!; \
 	  $(MAKE) --no-print-directory read-data-check wrapper-proof equiv-low-power-rtl > $(CI_OUT)/gated.log 2>&1 & gated=$$!; \
 	  $(MAKE) --no-print-directory equiv > $(CI_OUT)/equiv.log 2>&1 & equiv=$$!; \
-	  $(MAKE) --no-print-directory equiv BLOCK_POWER=low > $(CI_OUT)/equiv_low_power.log 2>&1 & equiv_revision=$$!; \
-	  for job in "checks $$checks" "early $$early" "early 2lane $$early_lanes" "early low_power $$early_revision" \
-	    "dropin low_power $$dropin" "gated macros low_power $$gated" "equivalence $$equiv" \
-	    "equivalence low_power $$equiv_revision"; do \
+	  $(MAKE) --no-print-directory equiv $(WIDE_SRAM_LEVEL) > $(CI_OUT)/equiv_wide_sram.log 2>&1 & equiv_wide=$$!; \
+	  for job in "checks $$checks" "early $$early" "early 2lane $$early_lanes" "early wide_sram $$early_wide" \
+	    "dropin wide_sram $$dropin" "gated macros $$gated" "equivalence $$equiv" \
+	    "equivalence wide_sram $$equiv_wide"; do \
 	    if wait $${job##* }; then echo "$${job% *} pass"; else echo "$${job% *} fail"; fi >> $(CI_OUT)/results.txt; \
 	  done; \
-	  tail -n 15 $(CI_OUT)/checks.log $(CI_OUT)/early.log $(CI_OUT)/early_2lane.log $(CI_OUT)/early_low_power.log \
-	    $(CI_OUT)/dropin.log $(CI_OUT)/gated.log $(CI_OUT)/equiv.log $(CI_OUT)/equiv_low_power.log
+	  tail -n 15 $(CI_OUT)/checks.log $(CI_OUT)/early.log $(CI_OUT)/early_2lane.log $(CI_OUT)/early_wide_sram.log \
+	    $(CI_OUT)/dropin.log $(CI_OUT)/gated.log $(CI_OUT)/equiv.log $(CI_OUT)/equiv_wide_sram.log
 	@cat $(CI_OUT)/results.txt
 	@passed=$$(grep -c ' pass$$' $(CI_OUT)/results.txt); failed=$$(grep -c ' fail$$' $(CI_OUT)/results.txt); \
 	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
@@ -54,6 +56,8 @@ ci-function:
 	signoff run signoff/$(TOP)_1500mhz.toml --only lock,design,bench --out $(BUILD)/signoff-1500mhz-function
 	$(MAKE) --no-print-directory low-power-src
 	signoff run signoff/$(TOP)_low_power.toml --only lock,design,bench --out $(BUILD)/signoff-low-power-function
+	$(MAKE) --no-print-directory wide-sram-src
+	signoff run signoff/$(TOP)_wide_sram.toml --only lock,design,bench --out $(BUILD)/signoff-wide-sram-function
 
 # the flow at full size through routing and the timing ECO, the floorplan and scan
 # targets on the placed layout, and the router's violations and slack against the

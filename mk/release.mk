@@ -2,8 +2,9 @@
 # hand-off views, the worst paths and the scan timing of every layout, the router's
 # timer against sign-off's on the same parasitics, and the 8-lane RTL against the
 # frozen RTL. release-8lane takes release 1.2 and the change of release 1.3 on its
-# layout, release-2lane the two-lane derivative, release-1500mhz the speed grade and
-# release-low-power the power-recovered revision.
+# layout, release-2lane the two-lane derivative, release-1500mhz the speed grade,
+# release-low-power the power-recovered revision and release-wide-sram its
+# wide-memory derivative.
 
 RELEASE_OUT := $(BUILD)/release
 RELEASE_PATHS := 5
@@ -13,7 +14,7 @@ RELEASE_PATHS := 5
 RELEASE_PARASITICS = $(BUILD)/signoff/$(TOP)/parasitics
 RELEASE_SPEF = $(if $(wildcard $(RELEASE_PARASITICS)/$(1).spef),$(RELEASE_PARASITICS)/$(1).spef,$(CHECKS_SPEF))
 
-.PHONY: release release-8lane release-2lane release-1500mhz release-low-power paths scan-timing clock-gate-case
+.PHONY: release release-8lane release-2lane release-1500mhz release-low-power release-wide-sram paths scan-timing clock-gate-case
 
 # Each step runs whatever the one before gave, and any failure fails the target. The
 # path lists and the scan timing of the 8-lane layouts run side by side, each in its
@@ -27,6 +28,7 @@ release:
 	$(MAKE) --no-print-directory release-2lane || status=1; \
 	$(MAKE) --no-print-directory release-1500mhz || status=1; \
 	$(MAKE) --no-print-directory release-low-power || status=1; \
+	$(MAKE) --no-print-directory release-wide-sram || status=1; \
 	exit $$status
 
 release-8lane:
@@ -75,6 +77,16 @@ release-low-power:
 	$(MAKE) --no-print-directory paths BLOCK_POWER=low || status=1; \
 	$(MAKE) --no-print-directory scan-timing BLOCK_POWER=low || status=1; \
 	$(MAKE) --no-print-directory timer-correlation BLOCK_POWER=low || status=1; \
+	exit $$status
+
+release-wide-sram:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base $(WIDE_SRAM_LEVEL) SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory handoff $(WIDE_SRAM_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory dropin-check $(WIDE_SRAM_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory paths $(WIDE_SRAM_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory scan-timing $(WIDE_SRAM_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory timer-correlation $(WIDE_SRAM_LEVEL) || status=1; \
 	exit $$status
 
 # Setup at SS and hold at FF, one corner a session, in the sign-off's timer on its

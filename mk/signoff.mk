@@ -1,13 +1,13 @@
 # the whole sign-off: synthesis and layout from a clean build, the timing ECO
 # included, then the own measurements of the layout and every check of the command;
 # then the metal-only change of release 1.3 on that layout and its own configuration,
-# and the two-lane derivative, the 1.5 GHz speed grade and the power-recovered
-# revision by the same steps as the 8-lane block.
+# and the two-lane derivative, the 1.5 GHz speed grade, the power-recovered revision
+# and its wide-memory derivative by the same steps as the 8-lane block.
 # Each runs whatever the others gave, and any failure fails the target.
 
 SIGNOFF_REPORTS = $(BUILD)/flow/reports/asap7/$(TOP)
 
-.PHONY: signoff signoff-base signoff-eco1 signoff-2lane signoff-1500mhz signoff-low-power
+.PHONY: signoff signoff-base signoff-eco1 signoff-2lane signoff-1500mhz signoff-low-power signoff-wide-sram
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
@@ -15,6 +15,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-2lane || status=1; \
 	$(MAKE) --no-print-directory signoff-1500mhz || status=1; \
 	$(MAKE) --no-print-directory signoff-low-power || status=1; \
+	$(MAKE) --no-print-directory signoff-wide-sram || status=1; \
 	exit $$status
 
 signoff-base:
@@ -42,3 +43,6 @@ signoff-1500mhz:
 
 signoff-low-power:
 	$(MAKE) --no-print-directory signoff-base BLOCK_POWER=low
+
+signoff-wide-sram:
+	$(MAKE) --no-print-directory signoff-base $(WIDE_SRAM_LEVEL)

@@ -5,6 +5,9 @@
 
 WIDE_SRAM_SOURCES := $(wildcard rtl/wide_sram/*.sv)
 
+# the switches that select the level from any other configuration
+WIDE_SRAM_LEVEL := BLOCK_POWER=low BLOCK_SRAM=wide
+
 # $(1): folder of the revision's copy
 define WIDE_SRAM_LISTS
 	python3 -c "$$WIDE_SRAM_SWAP" $(1) $(1)/files.f $(1)/design.json
@@ -53,5 +56,5 @@ wide-sram-lint: low-power-lint
 wide-sram-bench: low-power-bench
 else
 wide-sram-src wide-sram-lint wide-sram-bench:
-	$(MAKE) --no-print-directory $@ BLOCK_POWER=low BLOCK_SRAM=wide
+	$(MAKE) --no-print-directory $@ $(WIDE_SRAM_LEVEL)
 endif
