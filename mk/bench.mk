@@ -6,6 +6,9 @@ BENCH_TOP := lazulite_edm_tb
 BENCH_PERIOD_NS ?= $(CORE_PERIOD_NS)
 BENCH_JOBS ?= 4
 
+# plusargs of every run, ahead of the period
+BENCH_PLUSARGS ?=
+
 BENCH_MODELS := $(wildcard sim/macros/*.sv) $(wildcard sim/cells/*.sv)
 BENCH_SOURCES := tb/lazulite_bench_if.sv model/lazulite_model_pkg.sv tb/lazulite_bench_pkg.sv tb/lazulite_software.sv \
   tb/router_source.sv tb/axi_memory.sv tb/link_controller.sv tb/release_sink.sv tb/register_master.sv \
@@ -64,7 +67,7 @@ bench-one: $(BENCH_BIN)
 	 args="+$$(echo '$(RUN)' | sed 's/,/ +/g')"; \
 	 case "$(RUN)" in *both_resets*) start="+verilator+rand+reset+2";; *) start="";; esac; \
 	 begin=$$(date +%s.%N); \
-	 $(BENCH_BIN) +verilator+seed+1 $$start $$args +period_ns=$(BENCH_PERIOD_NS) > "$$log" 2>&1; \
+	 $(BENCH_BIN) +verilator+seed+1 $$start $$args $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > "$$log" 2>&1; \
 	 code=$$?; \
 	 seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
 	 last=$$(sed -e '/^- .*Verilog \$$finish/,$$d' -e '/^- S i m u l a t i o n/,$$d' "$$log" | \
