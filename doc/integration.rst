@@ -685,6 +685,14 @@ signoff SIGNOFF_FLAGS=--record`` renews runs/signoff.csv.
 |                                    | ``equiv-low-power-rtl-fault`` show each  |
 |                                    | failing on a changed copy)               |
 +------------------------------------+------------------------------------------+
+| ``make read-data-check``,          | the same on the wide-memory level: the   |
+| ``make wrapper-proof``,            | 256x256 wrapper against its ungated      |
+| ``make wrapper-proof-fault``       | form, a bank of two against a bank of    |
+| with ``BLOCK_SRAM=wide``,          | four 256x128 wrappers, and its RTL       |
+| ``make equiv-wide-sram-rtl``       | against the revision's with row staging  |
+|                                    | and the return buffer also boxed (the    |
+|                                    | fault targets as above)                  |
++------------------------------------+------------------------------------------+
 | ``make path-classes``              | worst setup slack of each path class at  |
 |                                    | SS                                       |
 +------------------------------------+------------------------------------------+
