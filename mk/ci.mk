@@ -32,7 +32,9 @@ ci:
 	  $(MAKE) --no-print-directory ci-early BLOCK_LANES=2 > $(CI_OUT)/early_2lane.log 2>&1 & early_lanes=$$!; \
 	  $(MAKE) --no-print-directory ci-early $(WIDE_SRAM_LEVEL) > $(CI_OUT)/early_wide_sram.log 2>&1 & early_wide=$$!; \
 	  $(MAKE) --no-print-directory dropin-check $(WIDE_SRAM_LEVEL) > $(CI_OUT)/dropin.log 2>&1 & dropin=$$!; \
-	  $(MAKE) --no-print-directory read-data-check wrapper-proof equiv-low-power-rtl > $(CI_OUT)/gated.log 2>&1 & gated=$$!; \
+	  { $(MAKE) --no-print-directory read-data-check wrapper-proof equiv-low-power-rtl \
+	    && $(MAKE) --no-print-directory read-data-check wrapper-proof equiv-wide-sram-rtl $(WIDE_SRAM_LEVEL); } \
+	    > $(CI_OUT)/gated.log 2>&1 & gated=$$!; \
 	  $(MAKE) --no-print-directory equiv > $(CI_OUT)/equiv.log 2>&1 & equiv=$$!; \
 	  $(MAKE) --no-print-directory equiv $(WIDE_SRAM_LEVEL) > $(CI_OUT)/equiv_wide_sram.log 2>&1 & equiv_wide=$$!; \
 	  for job in "checks $$checks" "early $$early" "early 2lane $$early_lanes" "early wide_sram $$early_wide" \

@@ -12,7 +12,7 @@ low-power-src: $(BUILD)/design.json $(BUILD)/files.f
 
 $(BUILD)/design.json $(BUILD)/files.f &: design.json rtl/files.f $(wildcard rtl/*.sv tb/*.sv model/*.sv) \
   $(ECO1_RTL_PATCH) $(wildcard $(ECO1_BENCH_PATCH)) $(LOW_POWER_PATCH) mk/eco.mk mk/bench.mk mk/low_power.mk \
-  $(WIDE_SRAM_SOURCES) mk/wide_sram.mk
+  $(wildcard rtl/wide_sram/*.sv) mk/wide_sram.mk
 	$(call ECO1_COPY,$(BUILD))
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(BUILD)/src < $(LOW_POWER_PATCH)
 	$(call ECO1_RENAME,$(BUILD),$(TOP))
