@@ -696,6 +696,11 @@ signoff SIGNOFF_FLAGS=--record`` renews runs/signoff.csv.
 | ``make path-classes``              | worst setup slack of each path class at  |
 |                                    | SS                                       |
 +------------------------------------+------------------------------------------+
+| ``make vt-paths``,                 | SLVT cells by unit, path class and       |
+| ``make vt-stages``,                | slack at SS, those with the slack to go  |
+| ``make vt-delay-ratio``            | back to LVT, and SLVT cells by unit at   |
+|                                    | each flow stage                          |
++------------------------------------+------------------------------------------+
 | ``make drop-report``               | each rail's worst macro drop split by    |
 |                                    | layer, and drop maps                     |
 +------------------------------------+------------------------------------------+

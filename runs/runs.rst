@@ -55,6 +55,7 @@ power-01    power        \            \            \     \        \     \       
 lowpower-01 global route +7.7         0            \     316      0     \         lowpower-01.rst
 record-18   sign-off     +7.6         0            +5.3  \        0     59,106    lowpower-01.rst
 release-1.8 sign-off     +7.6         0            +5.3  \        0     59,106    release-1.8.rst
+vt-01       timing       \            \            \     \        \     \         vt-01.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -126,3 +127,7 @@ layout with ``--record``, SIGNOFF PASS at 206.0 mW.
 
 The release-1.8 row is the release run of the revision on the same DEF,
 with SIGNOFF PASS.
+
+The vt-01 row is the timing at SS of the SLVT cells of releases 1.2 and 1.8
+on sign-off's parasitics, by unit, path class and slack, with the SLVT cells
+of each flow stage of release 1.8.
