@@ -21,7 +21,6 @@ source [file join [file dirname [info script]] timer_settings.tcl]
 set floor [expr { [info exists ::env(SLACK_FLOOR)] ? $::env(SLACK_FLOOR) : 0.0 }]
 set classes {"register to register" "input" "output" "into SRAM" "out of SRAM" "reset" "clock gate enable"}
 set bins {{below 10} 10 {10 to 30} 30 {30 to 60} 60 {60 and more} 1e30}
-set block [ord::get_db_block]
 
 # slvt logic cells and their output pins
 set logic 0
