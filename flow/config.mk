@@ -142,11 +142,22 @@ endif
 # global route: its repair times on global routes with the router's settings
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_prepare.tcl
 
+
+
 # timing ECO: the wide-memory derivative repairs hold again while the extracted wires
 # leave under 4 ps at FF, the floor of +3.3 ps with the timers' difference of up to
 # 0.62 ps. Its first layout's round left +2.32 ps (runs/wide-01.rst).
 ifeq ($(BLOCK_SRAM),wide)
 export ECO_HOLD_FLOOR = 4
+endif
+
+# The repair at global route swapped about 2,150 cells to SLVT in the congested
+# middle region (the expert map and the link inputs), where the extracted wires later
+# left them 57 ps or more of slack (runs/vt-01.rst). The wide-memory derivative's ECO
+# gives back to LVT every SLVT cell outside the clock tree that keeps 20 ps of
+# slack, a margin over the LVT master's 22% longer delay at the median.
+ifeq ($(BLOCK_SRAM),wide)
+export ECO_VT_RECOVER_FLOOR = 20
 endif
 
 # routing: M2 to M7 for signals, clocks from M4

@@ -46,6 +46,87 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_corners before
 
+# SLVT cells whose paths keep more slack than the LVT master costs go back to LVT,
+# on the extracted wires and before the repair rounds. An LVT master has the SLVT
+# master's shapes but for the implant layer, so no wire moves. Cells go in batches
+# by slack, and a cell whose output slack then falls under the floor is swapped back.
+# The clock tree and the clock gates keep their SLVT cells.
+proc output_slack { inst } {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    if { $slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e9 } {
+      continue
+    }
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc on_clock_net { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$iterm isOutputSignal] && ([$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]) } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc vt_recover { floor } {
+  set candidates {}
+  set slvt 0
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![string match *_ASAP7_75t_SL $master] } {
+      continue
+    }
+    incr slvt
+    if { [string match ICG* $master] || [on_clock_net $inst] } {
+      continue
+    }
+    set lvt [[ord::get_db] findMaster [string range $master 0 end-2]L]
+    set slack [output_slack $inst]
+    if { $lvt eq "NULL" || $slack eq "" || $slack < $floor } {
+      continue
+    }
+    lappend candidates [list $inst $master $lvt $slack]
+  }
+  set candidates [lsort -real -decreasing -index 3 $candidates]
+  utl::info FLW 176 "vt recovery: [llength $candidates] of $slvt SLVT cells outside the clock tree have $floor ps of slack or more"
+
+  set kept 0
+  set batch_size 1000
+  for { set first 0 } { $first < [llength $candidates] } { incr first $batch_size } {
+    set batch [lrange $candidates $first [expr { $first + $batch_size - 1 }]]
+    foreach candidate $batch {
+      lassign $candidate inst master lvt
+      $inst swapMaster $lvt
+    }
+    foreach candidate $batch {
+      lassign $candidate inst master lvt
+      set slack [output_slack $inst]
+      if { $slack ne "" && $slack < $floor } {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      } else {
+        incr kept
+      }
+    }
+  }
+  utl::info FLW 177 [format "vt recovery: %d cells back to LVT, worst setup %.2f ps" $kept \
+                       [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
+if { [env_var_exists_and_non_empty ECO_VT_RECOVER_FLOOR] } {
+  vt_recover $::env(ECO_VT_RECOVER_FLOOR)
+  report_corners "after vt recovery"
+}
+
 proc net_pins { net } {
   set ids {}
   foreach iterm [$net getITerms] {
