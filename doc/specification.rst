@@ -1789,6 +1789,25 @@ Two flow changes come with this level:
   (about 4,100 cells) cost about 0.3 mW. The share is measured by ``make
   checks`` and the leakage by sign-off's power report.
 
+Run vt-01 traced the SLVT cells of release 1.8 to the repair at global
+route in the congested region south of the lane tables, where the expert map
+took 2,050 SLVT cells against 164 in release 1.2, and to the paths into and
+out of the gated macros. At sign-off every one of them kept 57 ps of slack
+or more. The level's timing ECO therefore gives every SLVT cell outside the
+clock tree back to its LVT twin where its paths keep 20 ps of setup slack on
+the extracted wires, before the repair rounds. The twins differ only in the
+implant layer, so no wire moves. The clock tap script chooses each gated
+macro's tap with a gate delay of 25 ps and moves it up to three times, and
+the ECO repairs hold again while the extracted wires leave under 4 ps at FF.
+The first layouts of the level, with the figures of each step, are in run
+wide-01.
+
+The single return column puts the read and write bits of both banks across
+the boundary of macro rows 0 and 1, beside the expert map. At the released
+placement density of 0.55 that region's global route was 842 tracks over
+capacity and one of two routes left 725 violations there, so the level is
+placed at 0.52, as the speed grade is.
+
 Changes to the plan
 -------------------
 
