@@ -56,7 +56,7 @@ def main():
     parser = argparse.ArgumentParser(description="standard cells of a layout by threshold flavour, against the SLVT limit")
     parser.add_argument("def_file")
     parser.add_argument("--limit", type=float, default=35.0, help="largest SLVT share of the logic cells, percent")
-    parser.add_argument("--macros", default="fakeram_256x64,fakeram_256x128,fakeram7_256x32,fakeregfile_128x64",
+    parser.add_argument("--macros", default="fakeram_256x64,fakeram_256x128,fakeram7_256x256,fakeram7_256x32,fakeregfile_128x64",
                         help="masters that are macros, separated by commas")
     parser.add_argument("--report", help="file for the table")
     arguments = parser.parse_args()
