@@ -116,6 +116,14 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_finish.tcl
 export FLOW_SDC = $(SDC_FILE)
 
+# Spare groups of 11 cells at 1% of the logic need a group for every 1,100 logic
+# cells. In the slice layout the reach of 45 um split the logic that finely, but the
+# wide-memory derivative's logic is more compact and gave 68 groups against the 80
+# that 1% asks for, so its parts hold at most 1,000 cells.
+ifeq ($(BLOCK_SRAM),wide)
+export SPARE_GROUP_CELLS = 1000
+endif
+
 # the tree is built of one family of SLVT buffers. Left to choose, the tree builder
 # kept to the BUFx2 to BUFx24 family, deeper and 17% slower, and the LVT cells
 # gave a mean insertion of about 370 ps at SS.

@@ -4,6 +4,9 @@ set db [ord::get_db]
 # a part of the placed logic holds at most this many cells, and none of its
 # cells lies farther than the reach from the part's anchor (Manhattan)
 set group_cells 2400
+if { [env_var_exists_and_non_empty SPARE_GROUP_CELLS] } {
+  set group_cells $::env(SPARE_GROUP_CELLS)
+}
 set group_reach [ord::microns_to_dbu 45]
 
 # cells of a group, named spare_<group>_<kind>
