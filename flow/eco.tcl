@@ -100,7 +100,11 @@ proc vt_recover { floor } {
   set candidates [lsort -real -decreasing -index 3 $candidates]
   utl::info FLW 176 "vt recovery: [llength $candidates] of $slvt SLVT cells outside the clock tree have $floor ps of slack or more"
 
+  # A swap also changes the load on the cell's driver, which can slow a path that
+  # does not pass through the cell, so a batch that lowers the worst slack is undone.
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set kept 0
+  set undone 0
   set batch_size 1000
   for { set first 0 } { $first < [llength $candidates] } { incr first $batch_size } {
     set batch [lrange $candidates $first [expr { $first + $batch_size - 1 }]]
@@ -108,15 +112,28 @@ proc vt_recover { floor } {
       lassign $candidate inst master lvt
       $inst swapMaster $lvt
     }
+    set swapped {}
     foreach candidate $batch {
       lassign $candidate inst master lvt
       set slack [output_slack $inst]
       if { $slack ne "" && $slack < $floor } {
         $inst swapMaster [[ord::get_db] findMaster $master]
       } else {
-        incr kept
+        lappend swapped $candidate
       }
     }
+    if { [sta::time_sta_ui [sta::worst_slack_cmd max]] < $worst - 0.01 } {
+      foreach candidate $swapped {
+        lassign $candidate inst master lvt
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+      incr undone [llength $swapped]
+      continue
+    }
+    incr kept [llength $swapped]
+  }
+  if { $undone > 0 } {
+    utl::info FLW 178 "vt recovery: $undone swaps undone with their batch, which lowered the worst slack"
   }
   utl::info FLW 177 [format "vt recovery: %d cells back to LVT, worst setup %.2f ps" $kept \
                        [sta::time_sta_ui [sta::worst_slack_cmd max]]]
