@@ -578,11 +578,13 @@ power sums as stated, the drop ratios and the cell count.
        leaves 229.2 ps.
      - medium
      - The staging reads are timed by sign-off at every corner, and their
-       worst slack at SS is reported by ``make path-classes``. The clock
-       tap script now chooses each gated macro's tap with the gate's
-       delay, which halved the spread of macro clock arrivals about their
-       aims.
-     - sign-off's setup at SS, ``make path-classes``, run release-1.9
+       worst slack at SS is reported by ``make sram-clocks`` (236.7 ps,
+       about a third of the period, on the layout of run wide-01). The
+       clock tap script now chooses each gated macro's tap with the gate's
+       delay, which narrowed the gated macro clock arrivals at SS from 223
+       to 321 ps (release 1.8) to 256 to 320 ps.
+     - sign-off's setup at SS, ``make sram-clocks``, runs wide-01 and
+       release-1.9
    * - 4
      - Software cannot tell the derivative from the revision, since both
        read ID 0x4C5A_0101, so a diagnosis keyed on the ID maps a failing

@@ -1634,21 +1634,18 @@ geometry 291.6 ps, where run route-04 measured 192.7 ps (155.8 ps of setup
 slack with the setup and the uncertainty added back), so they are 98.5 ps
 optimistic on this path. The return read shows the same bias, 112.5 ps
 (499.2 ps by the figures against 386.7 ps measured). Carried over, the
-staging read keeps 134.6 ps (18.2%). Two changes, with the 50 ps lead that
-the first flow change is to deliver, give 249.2 ps (33.6%) after the same
-correction:
+staging read keeps 134.6 ps (18.2%). Two changes were held ready, with the
+50 ps lead that the first flow change is to deliver: a bank merge written as
+a tree of pairs, saving two levels (68 ps), and the flit stage of
+``link_tx`` placed between the half's two rows (46.6 ps). Neither was
+needed. On the layout of run wide-01 the merge is the revision's chain as
+synthesized, and sign-off's parasitics give the paths out of the staging
+macros 236.7 ps of setup slack at SS (``make sram-clocks``), about a third
+of the period, with the staging group's lead at 51.2 ps. The unit figures
+are thus pessimistic here, by about 100 ps.
 
-* The bank merge in rtl/wide_sram/row_staging.sv is written as a tree, the
-  banks merged in pairs and then the pairs, which saves two levels (68 ps)
-  with the same function. The revision's chain followed its columns, while
-  the derivative's four banks of a half stand in one channel.
-* The flit stage of ``link_tx`` stands between the half's two rows, since
-  its input merges both, which shortens the worst bit from 151.4 to
-  109.3 um (46.6 ps). The placer is expected to put it there, and a
-  placement region is the fallback.
-
-Run release-1.8 gives no figure for these buses. ``make path-classes`` and
-``make sram-clocks`` on the first layout give them. The write buses are
+Run release-1.8 gives no figure for these buses, and ``make sram-clocks``
+gives them for each layout. The write buses are
 longer at their last hop (84.1 um, against 33.4 um across the revision's
 return columns), which helps the macros' 50 ps hold at FF.
 
@@ -1799,8 +1796,10 @@ the extracted wires, before the repair rounds. The twins differ only in the
 implant layer, so no wire moves. The clock tap script chooses each gated
 macro's tap with a gate delay of 25 ps and moves it up to three times, and
 the ECO repairs hold again while the extracted wires leave under 4 ps at FF.
-The first layouts of the level, with the figures of each step, are in run
-wide-01.
+Its spare groups hold at most 1,000 logic cells each, because its compact
+channel logic left the released 2,400 with 68 groups against the 80 that 1%
+of the logic asks for. The first layouts of the level, with the figures of
+each step, are in run wide-01.
 
 The single return column puts the read and write bits of both banks across
 the boundary of macro rows 0 and 1, beside the expert map. At the released

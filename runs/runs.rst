@@ -56,6 +56,9 @@ lowpower-01 global route +7.7         0            \     316      0     \       
 record-18   sign-off     +7.6         0            +5.3  \        0     59,106    lowpower-01.rst
 release-1.8 sign-off     +7.6         0            +5.3  \        0     59,106    release-1.8.rst
 vt-01       timing       \            \            \     \        \     \         vt-01.rst
+wide-01     global route +0.6         0            \     425      0     \         wide-01.rst
+\           ECO          +5.4         0            +6.1  \        0     58,905
+record-19   sign-off     +5.2         0            +5.4  \        0     58,905    wide-01.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -131,3 +134,7 @@ with SIGNOFF PASS.
 The vt-01 row is the timing at SS of the SLVT cells of releases 1.2 and 1.8
 on sign-off's parasitics, by unit, path class and slack, with the SLVT cells
 of each flow stage of release 1.8.
+
+The wide-01 rows are the ninth layout of the wide-memory derivative at global
+route and after its timing ECO, and the record-19 row the whole sign-off of
+that layout with ``--record``, SIGNOFF PASS at 172.8 mW.
