@@ -755,9 +755,10 @@ the main ones in short.
 * The speed grade's worst paths are the link inputs at +4.2 ps and the
   writeback's clock gate enable behind ``axi_wready``, an input that reaches a
   clock gate high in the tree.
-* CI proves only the 8-lane and the power-recovered revision's netlists equal
-  to their RTL, and leaves the speed grade's layout to ``make
-  release-1500mhz``.
+* CI proves only the 8-lane and the wide-memory derivative's netlists equal
+  to their RTL, and leaves the layouts of the speed grade and the
+  power-recovered revision to ``make release-1500mhz`` and ``make
+  release-low-power``.
 * The power-recovered revision's RTL is shown identical to revision
   0x4C5A_0101 outside the SRAM wrappers by comparing the two elaborated
   netlists (``make equiv-low-power-rtl``), because the equivalence checker
@@ -772,3 +773,21 @@ the main ones in short.
   to 321 ps at SS (record-18).
 * The shift-mode hand-off constraints hold the scan enable with one case
   analysis for each of the 23,682 scan flops (release-1.4).
+* The wide-memory derivative's power saving over the revision rests partly on
+  the kit's 256x256 view, which charges the 256x128's clock energy and leakage
+  for twice the bits. Charged per bit, it would read about 193.7 mW, over the
+  goal of 190 mW (run wide-01, an estimate).
+* The wide-memory derivative keeps setup +5.2 ps at SS, 1.3 ps over the
+  floor, on a link input (record-19). Its single return column puts 256 read
+  and 256 write bits across each of two macro row boundaries, and its global
+  route is 46 tracks over the adjusted capacity in the return channel and 13
+  in the staging channel, with free tracks on every edge.
+* In the wide-memory derivative the gated macro taps still miss their aims
+  by up to 42 ps at the tree's estimate (lane tables and the return buffer),
+  because the tree has few arrivals near the spine.
+* The wide-memory derivative's RTL is shown identical to the revision's
+  outside row staging, the return buffer and the SRAM wrappers by comparing
+  elaborated netlists (``make equiv-wide-sram-rtl``), not by a proof. Inside
+  those units the bank proof covers a bank of two 256x256 wrappers against
+  four 256x128 wrappers in a harness, not the units' own instances, and its
+  induction is run at depth 2.
