@@ -1,6 +1,85 @@
 Lazulite-EDM release notes
 ==========================
 
+Release 1.9
+-----------
+
+Release 1.9 adds the wide-memory derivative of the power-recovered revision,
+``lazulite_edm_wide_sram``. Its row staging is built from eight and its
+return buffer from four 256x256 macros (``fakeram7_256x256``), in place of
+sixteen and eight 256x128 macros, so it holds 34 macros with 42 gated macro
+clock pins, against 46 and 54. Its function, registers (the ID register
+reads 0x4C5A_0101), ports, clocks and scan chains are the revision's, and it
+keeps the outline, every pin and the bump lattice of the released block, so
+it drops into its place in the chip, which takes only the new cell name.
+
+Its power at SS in the workload is 172.8 mW, against 206.0 mW for release
+1.8 and the goal of at most 190 mW (estimates, the macro views being typical
+only). Setup at SS is +5.2 ps, hold at FF +5.4 ps, and the static drop is
+1.09% on VDD and 1.48% on VSS, against 1.57% and 2.10%. The release run
+(runs/release-1.9.rst) rebuilt it from an empty build folder in a clean clone
+of commit c4eae74 with ``make release-wide-sram``. It gave SIGNOFF PASS with
+the release bars, so the derivative is signed off, rebuilt the layout of
+record-19 byte for byte (md5 3f45f0d7), wrote and read back the hand-off
+views, and passed the drop-in check, the path lists, the scan timing and the
+timer comparison (0.35 ps at SS, 0.41 ps at FF).
+The picture by unit is runs/release-1.9.png.
+
+Where the saving comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 33.2 mW saved, 12.0 mW is the limits' fixed macro figure (twelve
+256x256 macros at 5.0 mW in place of twenty-four 256x128 macros at 3.0 mW),
+19.3 mW the gated clock pins of row staging and the return buffer, which now
+clock two pins per access instead of four, and 1.55 mW the leakage of twelve
+fewer macros. The kit's 256x256 view charges the 256x128's 1.345 pJ a clock
+edge and 128.9 uW of leakage for twice the bits, so the last two savings rest
+on the views. A memory whose energy grew with its width would give back
+about 20.8 mW, and the block would read about 193.7 mW (scaled, not
+measured). The macros' other pins draw 1.2 mW more (2.3 mW against
+1.1 mW), which was not traced further, and the standard cells 1.6 mW less (47.4 mW with the clock tree), with 4,872 SLVT cells given
+back to LVT.
+
+What changed
+~~~~~~~~~~~~
+
+* ``BLOCK_SRAM=wide`` selects the derivative, with its own top, build
+  folder, sign-off configuration (its locked limits, the 8-lane block's
+  supply sources and floors) and release target, also under ``make
+  release``. Its file list takes rtl/wide_sram/ (row staging, return buffer
+  and the 256x256 wrapper with its clock gate) in place of the revision's
+  two units and 256x128 wrapper, and sim/macros has a model of the 256x256
+  macro.
+* The floorplan puts the return buffer in one column facing the middle and
+  the staging in two columns facing each other across one 28 um channel,
+  with the index buffer abutting the west column. The pins keep release
+  1.2's places.
+* The clock tree script chooses each gated macro's tap with the gate's
+  delay and moves it up to three times, which narrowed the gated macro
+  clock arrivals at SS from 223 to 321 ps to 256 to 320 ps.
+* The timing ECO gives SLVT cells back to LVT where their paths keep 20 ps
+  of setup slack, and repairs hold again while it stays under 4 ps. The
+  SLVT share is 3.6%, against 9.2% in release 1.8, whose SLVT cells run
+  vt-01 traced to the repair at global route beside the expert map.
+* Placement density 0.52 and spare groups of at most 1,000 logic cells, for
+  the level alone (run wide-01).
+* ``make read-data-check``, ``make wrapper-proof`` and ``make
+  read-data-fault`` run on the level, the wrapper proof adds a bank of two
+  256x256 wrappers against a bank of four 256x128 wrappers, and ``make
+  equiv-wide-sram-rtl`` shows the level's RTL identical to the revision's
+  outside row staging, the return buffer and the wrappers (identical
+  elaborated netlists, not a proof).
+* CI lays out the derivative instead of the revision, whose layout is left
+  to ``make release-low-power``, as the speed grade's is to ``make
+  release-1500mhz``.
+* The README is cut to about 8,000 characters. The make targets and the
+  full list of weaknesses moved to the integration notes.
+
+The routed layouts of releases 1.2, 1.3, 1.5, 1.7 and 1.8 rebuild byte for
+byte in a clean clone of 18175a4 (md5 b918f15c, 910c2ad4, 7b6ae760,
+ff27c9fb, 816677ef), and the 8-lane netlist is proved equal to the RTL
+frozen at d1f9f61. The later flow changes act only under ``BLOCK_SRAM=wide``.
+
 Release 1.8
 -----------
 

@@ -59,6 +59,7 @@ vt-01       timing       \            \            \     \        \     \       
 wide-01     global route +0.6         0            \     425      0     \         wide-01.rst
 \           ECO          +5.4         0            +6.1  \        0     58,905
 record-19   sign-off     +5.2         0            +5.4  \        0     58,905    wide-01.rst
+release-1.9 sign-off     +5.2         0            +5.4  \        0     58,905    release-1.9.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off made with
@@ -138,3 +139,6 @@ of each flow stage of release 1.8.
 The wide-01 rows are the ninth layout of the wide-memory derivative at global
 route and after its timing ECO, and the record-19 row the whole sign-off of
 that layout with ``--record``, SIGNOFF PASS at 172.8 mW.
+
+The release-1.9 row is the release run of the derivative on the same DEF,
+with SIGNOFF PASS.
