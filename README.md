@@ -41,52 +41,45 @@ seven metals (M1 to M7) at 1.35 GHz, with 46 SRAM macros.
 ## Derived levels
 
 Every derived level is built by the same scripts from the function of revision
-0x4C5A_0101, with the ports, modes and layers of the 8-lane block and the
-limits and goals of its own. `lazulite_edm_2lane` (`BLOCK_LANES=2`) and
-`lazulite_edm_1500mhz` at 1.5 GHz (`BLOCK_MHZ=1500`) have outlines of their
-own. `lazulite_edm_low_power` (`BLOCK_POWER=low`) puts every macro clock pin
-behind a clock gate of its own, and `lazulite_edm_wide_sram`
-(`BLOCK_SRAM=wide`) is that revision with the row staging in eight and the
-return buffer in four 256x256 macros (34 macros) and a power goal of at most
-190 mW at SS. Both revisions keep the 8-lane block's outline, pins and bumps.
-The first three levels meet every target.
+0x4C5A_0101, with the ports, modes and layers of the 8-lane block and limits
+of its own. `lazulite_edm_2lane` (`BLOCK_LANES=2`) and `lazulite_edm_1500mhz`
+(`BLOCK_MHZ=1500`) have outlines of their own. `lazulite_edm_low_power`
+(`BLOCK_POWER=low`) gates every macro clock pin, and `lazulite_edm_wide_sram`
+(`BLOCK_SRAM=wide`) is that revision with row staging and the return buffer
+in twelve 256x256 macros (34 macros). Both keep the 8-lane block's outline,
+pins and bumps. Every level meets its targets.
 
 | Target | Two lanes | 1.5 GHz | Low power | Wide SRAM |
 |---|---|---|---|---|
-| setup WNS, func SS, TT, FF | +3.0, +69.9, +104.2 ps | +4.2, +61.8, +85.1 ps (Fmax 1.509 GHz) | +7.6, +76.5, +117.9 ps (floor +3.9) | open |
-| hold WNS, SS, TT, FF | +15.2, +12.0, +6.2 ps | +10.5, +10.0, +3.8 ps | +17.0, +10.7, +5.3 ps (floor +3.3) | open |
-| shift setup at SS | +456.7 ps | +423.6 ps | +552.2 ps | open |
-| insertion, port skew, slew at TT | 297 ps, 25.1 ps, 30.0 ps | 311 ps, 21.5 ps (bound 33.3), 25.3 ps | 307 ps, 20.4 ps (bound 37.0), 30.5 ps | open |
-| static IR drop (at most 3% per rail) | VDD 2.84%, VSS 2.86% | VDD 2.68%, VSS 2.89% | VDD 1.57%, VSS 2.10% | open |
-| grid share of M6, M7 (at most 20%, 25%) | 18.6%, 24.0% | 18.6%, 24.2% | 18.6%, 23.9% | open |
-| SLVT share (at most 35%) | 7.0% | 12.8% | 9.2% | open |
-| die | 230.202 x 365.85 um (84,219 um2, goal 84,100 to 84,400) | 238.734 x 379.35 um (90,564 um2, goal 90,400 to 90,700) | 237.384 x 377.19 um (89,539 um2, goal 89,400 to 89,700) | open |
-| cells synthesized, placed | 55,448, 69,690 | 71,715, 87,574 | 71,541, 87,788 | open |
-| hold buffers (at most 6,000) | 3,293 | 3,284 | 3,352 | open |
-| power at SS, workload | 305.6 mW | 403.3 mW | 206.0 mW (goal at most 250) | open |
-| runs | release-1.5 | record-17, release-1.7 | record-18, release-1.8 | open |
+| setup WNS, func SS, TT, FF | +3.0, +69.9, +104.2 ps | +4.2, +61.8, +85.1 ps (Fmax 1.509 GHz) | +7.6, +76.5, +117.9 ps (floor +3.9) | +5.2, +80.0, +120.4 ps (floor +3.9) |
+| hold WNS, SS, TT, FF | +15.2, +12.0, +6.2 ps | +10.5, +10.0, +3.8 ps | +17.0, +10.7, +5.3 ps (floor +3.3) | +19.2, +12.6, +5.4 ps (floor +3.3) |
+| shift setup at SS | +456.7 ps | +423.6 ps | +552.2 ps | +519.6 ps |
+| insertion, port skew, slew at TT | 297 ps, 25.1 ps, 30.0 ps | 311 ps, 21.5 ps (bound 33.3), 25.3 ps | 307 ps, 20.4 ps (bound 37.0), 30.5 ps | 313 ps, 18.4 ps (bound 37.0), 30.2 ps |
+| static IR drop (at most 3% per rail) | VDD 2.84%, VSS 2.86% | VDD 2.68%, VSS 2.89% | VDD 1.57%, VSS 2.10% | VDD 1.09%, VSS 1.48% |
+| grid share of M6, M7 (at most 20%, 25%) | 18.6%, 24.0% | 18.6%, 24.2% | 18.6%, 23.9% | 18.6%, 23.9% |
+| SLVT share (at most 35%) | 7.0% | 12.8% | 9.2% | 3.6% |
+| die | 230.202 x 365.85 um (84,219 um2, goal 84,100 to 84,400) | 238.734 x 379.35 um (90,564 um2, goal 90,400 to 90,700) | 237.384 x 377.19 um (89,539 um2, goal 89,400 to 89,700) | 237.384 x 377.19 um (89,539 um2, goal 89,400 to 89,700) |
+| cells synthesized, placed | 55,448, 69,690 | 71,715, 87,574 | 71,541, 87,788 | 71,785, 88,551 |
+| hold buffers (at most 6,000) | 3,293 | 3,284 | 3,352 | 3,241 |
+| power at SS, workload | 305.6 mW | 403.3 mW | 206.0 mW (goal at most 250) | 172.8 mW (goal at most 190) |
+| runs | release-1.5 | record-17, release-1.7 | record-18, release-1.8 | record-19, release-1.9 |
 
 The 8-lane block draws 362.1 mW (release-1.2), and its bench figures hold at
-every level. The low-power figures come from runs record-18 and release-1.8 on
-one DEF (commit 13fba8b).
+every level.
 
 ## Status
 
-Releases 1.4, 1.5, 1.7 and 1.8 are signed off from clean clones with SIGNOFF
-PASS and the release bars. The 8-lane figures come from run release-1.2
-(commit edb9a55, recorded by run record-12 on ee12299), whose layout run
-release-1.4 (8da5a30) rebuilt byte for byte, with and without the change of
-release 1.3. The
-derivative's come from run record-15 (layout of f3c6b5d), signed off by run
-release-1.5 (d61776a). Run release-1.7 (e462a6b) signed off the speed grade
-but missed the timer comparison by 0.38 ps (1.38 ps against 1 ps), which is
-open in signoff/pending. Run release-1.8 (13fba8b) signed off the revision and
-passed every release check. A clean clone of f40f971 rebuilds the DEFs of
-releases 1.2, 1.3, 1.5 and 1.7 byte for byte, and the 8-lane netlist is proved
-equal to the RTL frozen at d1f9f61. The one later RTL change added the lane
-counts 3, 5, 6 and 7 and leaves the 8-lane netlist byte-identical. The
-wide-memory level `lazulite_edm_wide_sram` is in progress as release 1.9, and
-its figures are open.
+Releases 1.4, 1.5, 1.7, 1.8 and 1.9 are signed off from clean clones with
+SIGNOFF PASS and the release bars. The 8-lane figures come from run
+release-1.2 (commit edb9a55, recorded by run record-12 on ee12299), the
+two-lane derivative's from record-15 and release-1.5 (d61776a), the speed
+grade's from record-17 and release-1.7 (e462a6b), the revision's from
+record-18 and release-1.8 (13fba8b), and the wide-memory derivative's from
+record-19 and release-1.9 (c4eae74, DEF 3f45f0d7). Release-1.7 missed the
+timer comparison by 0.38 ps (1.38 ps against 1 ps), which is open in
+signoff/pending. A clean clone of 18175a4 rebuilt the DEFs of releases 1.2,
+1.3, 1.5, 1.7 and 1.8 byte for byte, and the 8-lane netlist is proved equal
+to the RTL frozen at d1f9f61. The release history is in the release notes.
 
 ## Main weaknesses
 
@@ -99,11 +92,13 @@ its figures are open.
   setup +3.0 ps at SS and 0.14% of drop margin on VSS.
 - The speed grade keeps 0.11 points of VSS drop margin, and its hold at FF is
   +3.8 ps (record-17).
-- The revision's RTL is compared with revision 0x4C5A_0101 outside the SRAM
-  wrappers as elaborated netlists (`make equiv-low-power-rtl`), which is not
-  a proof.
+- The revision's and the wide-memory derivative's RTL are compared with
+  their predecessors outside the changed units as elaborated netlists, which
+  is not a proof.
 - The revision's power rests on the duties of one workload batch of 256
-  tokens (run power-01).
+  tokens (run power-01). The wide-memory derivative's saving rests partly on
+  the kit's 256x256 view; charged per bit it would read about 193.7 mW, over
+  its goal (run wide-01, an estimate).
 
 The full list is in the integration notes, section Known weaknesses.
 
@@ -115,9 +110,10 @@ OpenROAD, KLayout, rumur (for `make model`) and the machine's sign-off command
 team's tools (tools/README.rst).
 
 The test command is `make ci THREADS=8`, which `.ci/run` calls. It runs the
-function checks of every released level, lays out the 8-lane block, the
-derivative and the revision through early sign-off, and proves the routed
-8-lane and revision netlists equal to their RTL (12 of 12 passed in 21 min
-4 s on commit f8c8d7a, run release-1.8). The speed grade's layout is left to
-`make release-1500mhz`. The make targets are listed in the integration notes,
+function checks of every level, lays out the 8-lane block, the two-lane and
+the wide-memory derivatives through early sign-off, and proves the routed
+8-lane and wide-memory netlists equal to their RTL (12 of 12 passed in 22 min
+3 s on commit b4c8a7c, run release-1.9). The layouts of the speed grade and
+the power-recovered revision are left to `make release-1500mhz` and `make
+release-low-power`. The make targets are listed in the integration notes,
 section Make targets.
