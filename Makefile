@@ -9,7 +9,7 @@ THREADS ?= 8
 # BLOCK_SRAM=wide that revision with row staging and the return buffer in 256x256
 # macros, each with its own top, netlist and build folder; every configuration
 # shares the seven-layer platform
-FROZEN_TOP := lazulite_edm
+BASE_TOP := lazulite_edm
 BLOCK_LANES ?= 8
 BLOCK_MHZ ?= 1350
 BLOCK_SRAM ?= narrow

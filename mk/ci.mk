@@ -1,6 +1,5 @@
-# continuous integration: function checks (with the patched bench of release 1.3
-# on its patched RTL, at eight and at two lanes, at 1.5 GHz, in the power-recovered
-# revision and in its wide-memory derivative), the flow at full size as far as it
+# continuous integration: function checks (at eight and at two lanes, at 1.5 GHz, in
+# the power-recovered revision and in its wide-memory derivative), the flow at full size as far as it
 # goes for the 8-lane block, the two-lane derivative and the wide-memory derivative,
 # the own measurements of the 8-lane layout, the early sign-off on each placed
 # layout, the floorplan checks, the wide-memory derivative's drop-in check, the
@@ -50,8 +49,6 @@ ci:
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
-	$(MAKE) --no-print-directory eco1-src
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-eco1-function
 	$(MAKE) --no-print-directory 2lane-src
 	signoff run signoff/$(TOP)_2lane.toml --only lock,design,bench --out $(BUILD)/signoff-2lane-function
 	$(MAKE) --no-print-directory grade-src

@@ -1,4 +1,4 @@
-# the power-recovered revision's RTL against that of revision 0x4C5A_0101 (build/eco),
+# the power-recovered revision's RTL against the 8-lane block's (rtl/),
 # with the SRAM wrappers and the clock gate cell as the black boxes of tests/equiv_rtl,
 # and the wide-memory derivative's RTL against the revision's, with row staging and
 # the return buffer boxed as well. Both sides are elaborated alike, with source names,
@@ -12,16 +12,16 @@ EQUIV_RTL_WRAPPERS := sram_256x128 sram_256x64 sram_256x32 regfile_128x64
 
 ifeq ($(BLOCK_POWER)-$(BLOCK_SRAM),low-wide)
 EQUIV_RTL_TARGET := equiv-wide-sram-rtl
-EQUIV_RTL_REFERENCE := build/low_power
+EQUIV_RTL_REFERENCE := build/low_power/files.f
 EQUIV_RTL_REFERENCE_TOP := lazulite_edm_low_power
 EQUIV_RTL_AGAINST := the revision outside row staging, the return buffer and the wrappers
 EQUIV_RTL_BOXED := $(EQUIV_RTL_WRAPPERS) sram_256x256 row_staging return_buffer
 EQUIV_RTL_BOXED_FILES := 6
 else
 EQUIV_RTL_TARGET := equiv-low-power-rtl
-EQUIV_RTL_REFERENCE := build/eco
-EQUIV_RTL_REFERENCE_TOP := $(FROZEN_TOP)
-EQUIV_RTL_AGAINST := revision 0x4C5A_0101 outside the wrappers
+EQUIV_RTL_REFERENCE := rtl/files.f
+EQUIV_RTL_REFERENCE_TOP := $(BASE_TOP)
+EQUIV_RTL_AGAINST := the 8-lane block outside the wrappers
 EQUIV_RTL_BOXED := $(EQUIV_RTL_WRAPPERS)
 EQUIV_RTL_BOXED_FILES := 4
 endif
@@ -54,7 +54,7 @@ endef
 define EQUIV_RTL_COMPARE
 	rm -rf $(EQUIV_RTL_DIR)/$(notdir $(1))_elaborated
 	mkdir -p $(EQUIV_RTL_DIR)/$(notdir $(1))_elaborated
-	$(call EQUIV_RTL_ELABORATE,$(EQUIV_RTL_REFERENCE)/files.f,$(EQUIV_RTL_REFERENCE_TOP),$(EQUIV_RTL_DIR)/$(notdir $(1))_elaborated/reference.il)
+	$(call EQUIV_RTL_ELABORATE,$(EQUIV_RTL_REFERENCE),$(EQUIV_RTL_REFERENCE_TOP),$(EQUIV_RTL_DIR)/$(notdir $(1))_elaborated/reference.il)
 	$(call EQUIV_RTL_ELABORATE,$(1)/files.f,$(2),$(EQUIV_RTL_DIR)/$(notdir $(1))_elaborated/revision.il)
 	@cells=$$(grep -c '^  cell ' $(EQUIV_RTL_DIR)/$(notdir $(1))_elaborated/reference.il); \
 	 if diff -q $(EQUIV_RTL_DIR)/$(notdir $(1))_elaborated/reference.il $(EQUIV_RTL_DIR)/$(notdir $(1))_elaborated/revision.il > /dev/null; then \
@@ -65,19 +65,16 @@ define EQUIV_RTL_COMPARE
 	 fi
 endef
 
-build/eco/files.f:
-	$(MAKE) --no-print-directory eco1-src BLOCK_POWER=full BLOCK_SRAM=narrow
-
 ifeq ($(BLOCK_SRAM),wide)
 build/low_power/files.f:
 	$(MAKE) --no-print-directory low-power-src BLOCK_POWER=low BLOCK_SRAM=narrow
 endif
 
-$(EQUIV_RTL_TARGET): $(BUILD)/files.f $(EQUIV_RTL_REFERENCE)/files.f $(filter $(EQUIV_RTL_DIR)/%,$(EQUIV_RTL_BOXES))
+$(EQUIV_RTL_TARGET): $(BUILD)/files.f $(EQUIV_RTL_REFERENCE) $(filter $(EQUIV_RTL_DIR)/%,$(EQUIV_RTL_BOXES))
 	$(call EQUIV_RTL_COMPARE,$(BUILD),$(TOP))
 
 # a copy whose index buffer reads while it writes must fail with a difference
-$(EQUIV_RTL_TARGET)-fault: $(BUILD)/files.f $(EQUIV_RTL_REFERENCE)/files.f $(filter $(EQUIV_RTL_DIR)/%,$(EQUIV_RTL_BOXES))
+$(EQUIV_RTL_TARGET)-fault: $(BUILD)/files.f $(EQUIV_RTL_REFERENCE) $(filter $(EQUIV_RTL_DIR)/%,$(EQUIV_RTL_BOXES))
 	rm -rf $(EQUIV_RTL_DIR)/changed && mkdir -p $(EQUIV_RTL_DIR)/changed
 	cp -a $(BUILD)/src $(EQUIV_RTL_DIR)/changed/src
 	$(call EDIT_ONCE,$(EQUIV_RTL_DIR)/changed/src/rtl/index_buffer.sv,s/read_pending <= index_read_valid & ~write;/read_pending <= index_read_valid;/,read_pending <= index_read_valid;)

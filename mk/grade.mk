@@ -1,4 +1,4 @@
-# 1.5 GHz speed grade: the release-1.3 copy at eight lanes under a top of its own, so
+# 1.5 GHz speed grade: a copy of the sources at eight lanes under a top of its own, so
 # that its views are never taken for the 1.35 GHz block's. With BLOCK_MHZ=1500 the
 # copy, its netlist and its layout live in the grade's build folder.
 
@@ -7,19 +7,18 @@
 ifeq ($(BLOCK_MHZ),1500)
 grade-src: $(BUILD)/design.json $(BUILD)/files.f
 
-$(BUILD)/design.json $(BUILD)/files.f &: design.json rtl/files.f $(wildcard rtl/*.sv tb/*.sv model/*.sv) \
-  $(ECO1_RTL_PATCH) $(wildcard $(ECO1_BENCH_PATCH)) mk/eco.mk mk/bench.mk mk/grade.mk
-	$(call ECO1_COPY,$(BUILD))
-	$(call ECO1_RENAME,$(BUILD),$(TOP))
-	$(call ECO1_LISTS,$(BUILD),$(TOP),$(CORE_PERIOD_NS))
+$(BUILD)/design.json $(BUILD)/files.f &: $(LEVEL_INPUTS) mk/grade.mk
+	$(call LEVEL_COPY,$(BUILD))
+	$(call LEVEL_RENAME,$(BUILD),$(TOP))
+	$(call LEVEL_LISTS,$(BUILD),$(TOP),$(CORE_PERIOD_NS))
 
 grade-lint: $(BUILD)/files.f
-	$(call ECO1_LINT,$(BUILD),$(TOP))
+	$(call LEVEL_LINT,$(BUILD),$(TOP))
 
 $(BUILD)/bench/obj/$(BENCH_TOP): $(BUILD)/files.f
 
 grade-bench: $(BUILD)/design.json $(BUILD)/files.f
-	$(call ECO1_BENCH,$(BUILD))
+	$(call LEVEL_BENCH,$(BUILD))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/files.f constraints/func.sdc tools/synth.tcl
 	$(call SYNTH_RUN,$(BUILD)/files.f,$(BUILD)/synth,$(BUILD)/synth/stages)

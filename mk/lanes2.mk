@@ -1,4 +1,4 @@
-# two-lane derivative: the release-1.3 copy at NUM_LANES 2, whose top carries a name of its own so
+# two-lane derivative: a copy of the sources at NUM_LANES 2, whose top carries a name of its own so
 # that one chip database can hold it beside the eight-lane block
 
 LANES2_COUNT := 2
@@ -12,21 +12,20 @@ LANES2_TOP := $(TOP)_2lane
 2lane-src: $(LANES2_DIR)/design.json $(LANES2_DIR)/files.f
 
 # the top file is renamed with its module, and the bench instance follows
-$(LANES2_DIR)/design.json $(LANES2_DIR)/files.f &: design.json rtl/files.f $(wildcard rtl/*.sv tb/*.sv model/*.sv) \
-  $(ECO1_RTL_PATCH) $(wildcard $(ECO1_BENCH_PATCH)) mk/eco.mk mk/bench.mk mk/lanes2.mk
-	$(call ECO1_COPY,$(LANES2_DIR))
-	$(call ECO1_RENAME,$(LANES2_DIR),$(LANES2_TOP))
+$(LANES2_DIR)/design.json $(LANES2_DIR)/files.f &: $(LEVEL_INPUTS) mk/lanes2.mk
+	$(call LEVEL_COPY,$(LANES2_DIR))
+	$(call LEVEL_RENAME,$(LANES2_DIR),$(LANES2_TOP))
 	$(call SET_NUM_LANES,$(LANES2_SRC)/rtl/$(LANES2_TOP).sv,$(LANES2_COUNT))
 	$(call SET_NUM_LANES,$(LANES2_SRC)/tb/$(BENCH_TOP).sv,$(LANES2_COUNT))
-	$(call ECO1_LISTS,$(LANES2_DIR),$(LANES2_TOP))
+	$(call LEVEL_LISTS,$(LANES2_DIR),$(LANES2_TOP))
 
 2lane-lint: $(LANES2_DIR)/files.f
-	$(call ECO1_LINT,$(LANES2_DIR),$(LANES2_TOP))
+	$(call LEVEL_LINT,$(LANES2_DIR),$(LANES2_TOP))
 
 $(LANES2_DIR)/bench/obj/$(BENCH_TOP): $(LANES2_DIR)/files.f
 
 2lane-bench: $(LANES2_DIR)/design.json $(LANES2_DIR)/files.f
-	$(call ECO1_BENCH,$(LANES2_DIR))
+	$(call LEVEL_BENCH,$(LANES2_DIR))
 
 2lane-synth: $(LANES2_SYNTH)/$(LANES2_TOP).v
 

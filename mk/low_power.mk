@@ -1,4 +1,4 @@
-# power-recovered revision: the release-1.3 copy at eight lanes under a top of its own,
+# power-recovered revision: a copy of the sources at eight lanes under a top of its own,
 # with the SRAM wrappers of eco/low_power.patch, whose macros are clocked only in
 # cycles with an access. With BLOCK_POWER=low the copy, its netlist and its layout live
 # in the revision's build folder.
@@ -10,22 +10,21 @@ LOW_POWER_PATCH := eco/low_power.patch
 ifeq ($(BLOCK_POWER),low)
 low-power-src: $(BUILD)/design.json $(BUILD)/files.f
 
-$(BUILD)/design.json $(BUILD)/files.f &: design.json rtl/files.f $(wildcard rtl/*.sv tb/*.sv model/*.sv) \
-  $(ECO1_RTL_PATCH) $(wildcard $(ECO1_BENCH_PATCH)) $(LOW_POWER_PATCH) mk/eco.mk mk/bench.mk mk/low_power.mk \
+$(BUILD)/design.json $(BUILD)/files.f &: $(LEVEL_INPUTS) $(LOW_POWER_PATCH) mk/low_power.mk \
   $(wildcard rtl/wide_sram/*.sv) mk/wide_sram.mk
-	$(call ECO1_COPY,$(BUILD))
+	$(call LEVEL_COPY,$(BUILD))
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(BUILD)/src < $(LOW_POWER_PATCH)
-	$(call ECO1_RENAME,$(BUILD),$(TOP))
-	$(call ECO1_LISTS,$(BUILD),$(TOP))
+	$(call LEVEL_RENAME,$(BUILD),$(TOP))
+	$(call LEVEL_LISTS,$(BUILD),$(TOP))
 	$(if $(filter wide,$(BLOCK_SRAM)),$(call WIDE_SRAM_LISTS,$(BUILD)))
 
 low-power-lint: $(BUILD)/files.f
-	$(call ECO1_LINT,$(BUILD),$(TOP))
+	$(call LEVEL_LINT,$(BUILD),$(TOP))
 
 $(BUILD)/bench/obj/$(BENCH_TOP): $(BUILD)/files.f
 
 low-power-bench: $(BUILD)/design.json $(BUILD)/files.f
-	$(call ECO1_BENCH,$(BUILD))
+	$(call LEVEL_BENCH,$(BUILD))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/files.f constraints/func.sdc tools/synth.tcl
 	$(call SYNTH_RUN,$(BUILD)/files.f,$(BUILD)/synth,$(BUILD)/synth/stages)

@@ -1,8 +1,7 @@
 # release: the whole sign-off of every configuration with the release bars, the
 # hand-off views, the worst paths and the scan timing of every layout, the router's
-# timer against sign-off's on the same parasitics, and the 8-lane RTL against the
-# frozen RTL. release-8lane takes release 1.2 and the change of release 1.3 on its
-# layout, release-2lane the two-lane derivative, release-1500mhz the speed grade,
+# timer against sign-off's on the same parasitics. release-8lane takes the 8-lane
+# block, release-2lane the two-lane derivative, release-1500mhz the speed grade,
 # release-low-power the power-recovered revision and release-wide-sram its
 # wide-memory derivative.
 
@@ -16,11 +15,7 @@ RELEASE_SPEF = $(if $(wildcard $(RELEASE_PARASITICS)/$(1).spef),$(RELEASE_PARASI
 
 .PHONY: release release-8lane release-2lane release-1500mhz release-low-power release-wide-sram paths scan-timing clock-gate-case
 
-# Each step runs whatever the one before gave, and any failure fails the target. The
-# path lists and the scan timing of the 8-lane layouts run side by side, each in its
-# own sessions, one corner a session.
-RELEASE_ECO1 = RELEASE_OUT=$(ECO1_DIR)/release CHECKS_DEF=$(ECO1_LAYOUT)/$(TOP).def \
-  RELEASE_PARASITICS=$(BUILD)/signoff/$(TOP)_eco1/parasitics
+# Each step runs whatever the one before gave, and any failure fails the target.
 
 release:
 	@status=0; \
@@ -32,22 +27,12 @@ release:
 	exit $$status
 
 release-8lane:
-	@mkdir -p $(RELEASE_OUT) $(ECO1_DIR)/release
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_OUT=$(ECO1_DIR)/handoff HANDOFF_DEF=$(ECO1_LAYOUT)/$(TOP).def \
-	  HANDOFF_GDS=$(ECO1_LAYOUT)/$(TOP).gds || status=1; \
-	$(MAKE) --no-print-directory paths > $(RELEASE_OUT)/paths.log 2>&1 & paths=$$!; \
-	$(MAKE) --no-print-directory paths $(RELEASE_ECO1) PATHS_REPORT=$(BUILD)/signoff/$(TOP)_eco1/report.json \
-	  > $(ECO1_DIR)/release/paths.log 2>&1 & eco_paths=$$!; \
-	$(MAKE) --no-print-directory scan-timing > $(RELEASE_OUT)/scan_timing.log 2>&1 & scan=$$!; \
-	$(MAKE) --no-print-directory scan-timing $(RELEASE_ECO1) > $(ECO1_DIR)/release/scan_timing.log 2>&1 & eco_scan=$$!; \
-	for job in $$paths $$eco_paths $$scan $$eco_scan; do wait $$job || status=1; done; \
-	cat $(RELEASE_OUT)/paths.log $(ECO1_DIR)/release/paths.log $(RELEASE_OUT)/scan_timing.log $(ECO1_DIR)/release/scan_timing.log; \
+	$(MAKE) --no-print-directory paths || status=1; \
+	$(MAKE) --no-print-directory scan-timing || status=1; \
 	$(MAKE) --no-print-directory timer-correlation || status=1; \
-	$(MAKE) --no-print-directory equiv-frozen || status=1; \
 	exit $$status
 
 release-2lane:

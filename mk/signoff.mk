@@ -1,17 +1,15 @@
 # the whole sign-off: synthesis and layout from a clean build, the timing ECO
 # included, then the own measurements of the layout and every check of the command;
-# then the metal-only change of release 1.3 on that layout and its own configuration,
-# and the two-lane derivative, the 1.5 GHz speed grade, the power-recovered revision
+# then the two-lane derivative, the 1.5 GHz speed grade, the power-recovered revision
 # and its wide-memory derivative by the same steps as the 8-lane block.
 # Each runs whatever the others gave, and any failure fails the target.
 
 SIGNOFF_REPORTS = $(BUILD)/flow/reports/asap7/$(TOP)
 
-.PHONY: signoff signoff-base signoff-eco1 signoff-2lane signoff-1500mhz signoff-low-power signoff-wide-sram
+.PHONY: signoff signoff-base signoff-2lane signoff-1500mhz signoff-low-power signoff-wide-sram
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-2lane || status=1; \
 	$(MAKE) --no-print-directory signoff-1500mhz || status=1; \
 	$(MAKE) --no-print-directory signoff-low-power || status=1; \
@@ -26,13 +24,6 @@ signoff-base:
 	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(BUILD)/layout/$(TOP).gds || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	exit $$status
-
-signoff-eco1:
-	$(MAKE) --no-print-directory eco-layout
-	@status=0; \
-	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(ECO1_LAYOUT)/$(TOP).gds || status=1; \
-	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_eco1 || status=1; \
 	exit $$status
 
 signoff-2lane:

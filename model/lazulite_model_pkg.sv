@@ -32,7 +32,7 @@ package lazulite_model_pkg;
   localparam logic [11:0] REG_EXPERT_MAP     = 12'h400;
   localparam logic [11:0] REG_OFFSET_TABLE   = 12'h800;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C5A_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4C5A_0101;
 
   // error register bits
   localparam int ERROR_INDEX = 0;
@@ -41,6 +41,7 @@ package lazulite_model_pkg;
   localparam int ERROR_DROP = 3;
   localparam int ERROR_BROKEN = 4;
   localparam int ERROR_DUPLICATE = 5;
+  localparam int ERROR_EXCESS_CREDIT = 6;
 
   // flit kinds
   localparam logic [1:0] KIND_DATA = 2'b01;
@@ -49,6 +50,13 @@ package lazulite_model_pkg;
 
   function automatic logic [11:0] base_register(bit parity, bit result, bit high);
     return REG_SRC_BASE_LO + 12'(parity) * 12'h10 + 12'(result) * 12'h8 + 12'(high) * 12'h4;
+  endfunction
+
+  // transmit credit count over one cycle; a credit that would lift it above the depth is ignored and
+  // reported as excess, while a credit in the cycle of a take is not
+  function automatic int tx_credits_next(int count, bit take, bit credit, output bit excess);
+    excess = credit && !take && count >= LINK_TX_DEPTH;
+    return count - int'(take) + int'(credit && !excess);
   endfunction
 
   // deterministic data

@@ -186,6 +186,7 @@ module lazulite_edm #(
   logic         tx_batch_parity;
   logic         flit_sent;
   logic         err_read;
+  logic         err_credit;
   logic         fill_valid;
   logic [1:0]   fill_bank;
   logic [7:0]   fill_beat;
@@ -328,6 +329,7 @@ module lazulite_edm #(
     .in_flight         (in_flight),
     .flit_sent         (flit_sent),
     .err_read          (err_read),
+    .err_credit        (err_credit),
     .release_done      (release_done),
     .release_parity    (release_parity),
     .token_released    (token_released),
@@ -596,6 +598,7 @@ module lazulite_edm #(
     .tx_batch_start  (tx_batch_start),
     .tx_batch_parity (tx_batch_parity),
     .flit_sent       (flit_sent),
+    .err_credit      (err_credit),
     .row_valid       (row_valid),
     .row_parity      (row_parity),
     .row_token       (row_token),

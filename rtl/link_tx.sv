@@ -24,6 +24,7 @@ module link_tx #(
   output logic                  tx_batch_start,
   output logic                  tx_batch_parity,
   output logic                  flit_sent,
+  output logic                  err_credit,
 
   input  logic                  row_valid,
   input  logic                  row_parity,
@@ -55,6 +56,8 @@ module link_tx #(
 
   // credits
   logic       credit_return;
+  logic       excess_credit;
+  logic       credit_accepted;
   logic [7:0] credits;
   logic [7:0] credits_next;
   logic       credit_ok;
@@ -202,7 +205,17 @@ module link_tx #(
     end
   end
 
-  assign credits_next = credits - {7'd0, issue} + {7'd0, credit_return};
+  // a credit that would raise a full count is dropped and reported; one that meets a
+  // flit taking a credit in the same cycle leaves the count as it is
+  assign excess_credit = credit_return && !issue && credits == DEPTH;
+  assign credit_accepted = credit_return && !excess_credit;
+  assign credits_next = credits - {7'd0, issue} + {7'd0, credit_accepted};
+
+  // The report is registered once, because the error flags lie across the macro field.
+  // It needs no reset: credit_return is held low in reset, so it is low long before the end.
+  always_ff @(posedge clk) begin
+    err_credit <= excess_credit;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -45,6 +45,7 @@ module regs #(
 
   input  logic             flit_sent,
   input  logic             err_read,
+  input  logic             err_credit,
 
   input  logic             release_done,
   input  logic             release_parity,
@@ -58,7 +59,7 @@ module regs #(
   input  logic [17:0]      first_error
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4C5A_0100;
+  localparam logic [31:0] IDENTIFIER = 32'h4C5A_0101;
 
   localparam logic [4:0] ID              = 5'd0;
   localparam logic [4:0] CONFIGURATION   = 5'd1;
@@ -111,8 +112,9 @@ module regs #(
   logic        answer;
   logic [31:0] response;
 
-  logic [5:0]  error_flags;
-  logic [5:0]  error_events;
+  logic [6:0]  error_flags;
+  logic [6:0]  error_events;
+  logic [6:0]  error_clear;
   logic        first_error_held;
   logic [17:0] first_error_fields;
   logic [15:0] drop_count;
@@ -199,7 +201,7 @@ module regs #(
           end
           ERROR: begin
             refused = 1'b0;
-            read_value = {26'd0, error_flags};
+            read_value = {25'd0, error_flags};
           end
           FIRST_ERROR: begin
             refused = 1'b0;
@@ -402,15 +404,17 @@ module regs #(
   end
 
   // sticky errors
-  assign error_events = {err_duplicate, err_broken, err_drop, err_write, err_read, err_index};
+  assign error_events = {err_credit, err_duplicate, err_broken, err_drop, err_write, err_read, err_index};
+
+  // the clear is a mask rather than a branch, so that an event before the first register
+  // access sets its bit in the gates too, while the captured address is still unknown
+  assign error_clear = register_write && index == ERROR ? access_data[6:0] : 7'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       error_flags <= '0;
-    end else if (register_write && index == ERROR) begin
-      error_flags <= (error_flags & ~access_data[5:0]) | error_events;
     end else begin
-      error_flags <= error_flags | error_events;
+      error_flags <= (error_flags & ~error_clear) | error_events;
     end
   end
 

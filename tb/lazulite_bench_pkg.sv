@@ -40,7 +40,7 @@ package lazulite_bench_pkg;
   register_request register_requests[$];
 
   // sticky state expected in the registers
-  logic [5:0] expected_error = '0;
+  logic [6:0] expected_error = '0;
   int expected_drops = 0;
   bit first_error_valid = 0;
   bit first_error_broken = 0;
@@ -59,6 +59,14 @@ package lazulite_bench_pkg;
   longint last_data_flit_cycle = 0;
   longint first_write_cycle = 0;
   longint last_write_cycle = 0;
+  longint last_flit_cycle = 0;
+
+  // the block's transmit credit count as rebuilt from the pins, the flits the link controller holds, and
+  // the credits it returned with no flit behind them that the count ignored or that met a take
+  int tx_credits = LINK_TX_DEPTH;
+  int tx_outstanding = 0;
+  int excess_credits = 0;
+  int credits_meeting_takes = 0;
 
   // router beats waiting to be offered, in order
   typedef struct {
@@ -115,6 +123,8 @@ package lazulite_bench_pkg;
   int link_flood = 0;
   int link_hold_batch = -1;
   int link_hold_token = -1;
+  int link_unbacked_credits = 0;
+  bit link_unbacked_stream = 0;
   bit link_idle = 0;
   bit memory_idle = 0;
   int register_accesses = 0;
@@ -224,6 +234,9 @@ package lazulite_bench_pkg;
     last_data_flit_cycle = -1;
     first_write_cycle = -1;
     last_write_cycle = -1;
+    last_flit_cycle = -1;
+    excess_credits = 0;
+    credits_meeting_takes = 0;
   endfunction
 
   function automatic void record_first_error(bit broken, logic [1:0] response, bit parity, int token, int slot);

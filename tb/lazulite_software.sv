@@ -796,6 +796,128 @@ package lazulite_software_pkg;
       reg_write(REG_DROP_COUNT, 32'h0);
       expected_drops = 0;
       check_errors();
+
+      excess_credits_at_rest();
+      excess_credits_mid_traffic();
+    endtask
+
+    task wait_transmitter_still(int still_cycles, int limit);
+      longint start;
+      start = cycle;
+      while (cycle - last_flit_cycle < still_cycles || tx_outstanding > 0) begin
+        @(posedge bus.clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("the transmitter did not stop within %0d cycles (%0d flits held)", limit, tx_outstanding));
+          break;
+        end
+      end
+    endtask
+
+    // with the credits held back the block fills the link and stops with the count at zero
+    task expect_link_full();
+      longint start;
+      start = cycle;
+      while (tx_outstanding < LINK_TX_DEPTH && cycle - start < 5000) @(posedge bus.clk);
+      wait_cycles(200);
+      if (tx_outstanding != LINK_TX_DEPTH || tx_credits != 0)
+        fail($sformatf("the block stopped with %0d flits at the link and %0d transmit credits, expected %0d and 0",
+                       tx_outstanding, tx_credits, LINK_TX_DEPTH));
+    endtask
+
+    // Credits with no flit behind them while the count is at the depth. FIRST_ERROR and DROP_COUNT first get
+    // values that the excess credits must leave alone, and bit 6 must clear on a write of 1 only.
+    task excess_credits_at_rest();
+      edm_batch marked;
+      edm_batch held;
+      int excess_seen;
+      configure(6, 4);
+      marked = make_batch(6);
+      marked.write_error_kind[2 * SLOTS + 5] = 2;
+      schedule(marked);
+      arm(marked);
+      link_send_flit(64'h0, '0);
+      wait_released(marked, 50000);
+      quiet_checks();
+      if (expected_error[ERROR_EXCESS_CREDIT] !== 1'b0 || excess_credits != 0)
+        fail("an ordinary credit was taken as excess");
+
+      excess_seen = excess_credits;
+      wait_transmitter_still(16, 1000);
+      link_unbacked_credits = 1;
+      wait_cycles(20);
+      if (excess_credits != excess_seen + 1) fail("the credit returned at rest was not counted as excess");
+      check_errors();
+      check_counters();
+      reg_write(REG_ERROR, 32'(expected_error) & 32'h3F);
+      expected_error[5:0] = '0;
+      check_errors();
+      reg_write(REG_ERROR, 32'h40);
+      expected_error[ERROR_EXCESS_CREDIT] = 0;
+      check_errors();
+
+      // three at once, then the count must still allow exactly the depth
+      excess_seen = excess_credits;
+      link_unbacked_credits = 3;
+      wait_cycles(20);
+      if (excess_credits != excess_seen + 3) fail("the credits returned at rest were not all counted as excess");
+      tx_hold = 1;
+      held = make_batch(4);
+      schedule(held);
+      arm(held);
+      expect_link_full();
+      tx_hold = 0;
+      wait_released(held, 50000);
+      quiet_checks();
+      reg_write(REG_ERROR, 32'h40);
+      expected_error[ERROR_EXCESS_CREDIT] = 0;
+      check_errors();
+    endtask
+
+    // The transmitter runs dry inside a batch while its results trickle in and are written. Credits then
+    // come in every cycle from rest through the restart, so the later ones meet takes, and must leave the
+    // count at the depth when they stop.
+    task excess_credits_mid_traffic();
+      edm_batch batch;
+      int excess_seen;
+      int met_seen;
+      longint start;
+      configure(6, 4);
+      rx_gap_percent = 90;
+      batch = make_batch(24);
+      schedule(batch);
+      arm(batch);
+      while (batch.token_sent_cycle[5] < 0) @(posedge bus.clk);
+      ar_hold = 1;
+      wait_transmitter_still(100, 20000);
+      if (batch.token_sent_cycle[batch.tokens - 1] >= 0 || batch.released == batch.tokens)
+        fail("the batch was not in flight when the transmitter stopped");
+
+      excess_seen = excess_credits;
+      met_seen = credits_meeting_takes;
+      tx_hold = 1;
+      link_unbacked_stream = 1;
+      wait_cycles(20);
+      ar_hold = 0;
+      start = cycle;
+      while (cycle - last_flit_cycle > 1 || credits_meeting_takes < met_seen + 8) begin
+        @(posedge bus.clk);
+        if (cycle - start > 2000) begin
+          fail("no flit met a credit returned in the same cycle");
+          break;
+        end
+      end
+      link_unbacked_stream = 0;
+      if (excess_credits < excess_seen + 20) fail($sformatf("%0d excess credits at rest", excess_credits - excess_seen));
+      if (batch.released == batch.tokens) fail("the batch was released before the credits stopped");
+      expect_link_full();
+      check_errors();
+      tx_hold = 0;
+      rx_gap_percent = 0;
+      wait_released(batch, 100000);
+      quiet_checks();
+      reg_write(REG_ERROR, 32'h40);
+      expected_error[ERROR_EXCESS_CREDIT] = 0;
+      check_errors();
     endtask
 
     // every register, the write rules, counters and offset tables

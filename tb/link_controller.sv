@@ -21,6 +21,11 @@ module link_controller (
   int tx_flit = 0;
   longint held_flits[$];
 
+  // credits driven on the last five edges, [4] the oldest, and those with no flit behind them
+  logic [4:0] credits_driven = '0;
+  logic [4:0] unbacked_driven = '0;
+  int prepaid_flits = 0;
+
   // receive side
   row_ref_t pool[$];
   result_flit_t job[$];
@@ -38,6 +43,13 @@ module link_controller (
     tx_batch = 0;
     tx_flit = 0;
     held_flits.delete();
+    credits_driven = '0;
+    unbacked_driven = '0;
+    prepaid_flits = 0;
+    tx_credits = LINK_TX_DEPTH;
+    tx_outstanding = 0;
+    link_unbacked_credits = 0;
+    link_unbacked_stream = 0;
     pool.delete();
     job.delete();
     rx_credits = 0;
@@ -52,6 +64,22 @@ module link_controller (
 
   // transmit checks
 
+  // The count is rebuilt four cycles late. A flit seen at this edge was taken as it entered the three
+  // output stages, in the cycle that counted the credit driven five edges ago (one more for the pin flop).
+  function automatic void count_transmit_credits(bit take);
+    bit excess;
+    if (take && tx_credits == 0) fail("flit taken with the transmit credit count at zero");
+    tx_credits = tx_credits_next(tx_credits, take, credits_driven[4], excess);
+    if (excess) begin
+      excess_credits++;
+      expected_error[ERROR_EXCESS_CREDIT] = 1;
+    end else if (unbacked_driven[4]) begin
+      // the block counted it, so it pays for the next flit
+      prepaid_flits++;
+      if (take) credits_meeting_takes++;
+    end
+  endfunction
+
   function automatic void take_flit();
     edm_batch batch;
     logic [63:0] header;
@@ -59,8 +87,13 @@ module link_controller (
     bit check_data;
     int layout;
     flits_sent++;
-    if (held_flits.size() >= LINK_TX_DEPTH) fail("flit sent with no transmit credit");
-    held_flits.push_back(cycle);
+    last_flit_cycle = cycle;
+    if (prepaid_flits > 0) begin
+      prepaid_flits--;
+    end else begin
+      if (held_flits.size() >= LINK_TX_DEPTH) fail("flit sent with no transmit credit");
+      held_flits.push_back(cycle);
+    end
     if (tx_batch >= batches.size()) begin
       fail($sformatf("flit %s sent with no batch left to dispatch", hex64(link_tx_hdr)));
       return;
@@ -285,16 +318,26 @@ module link_controller (
       link_rx_hdr <= '0;
       link_rx_data <= '0;
     end else begin
+      if (link_tx_valid !== 1'b0 && link_tx_valid !== 1'b1) fail("link_tx_valid is unknown");
+      count_transmit_credits(link_tx_valid === 1'b1);
       if (link_tx_valid === 1'b1) take_flit();
-      else if (link_tx_valid !== 1'b0) fail("link_tx_valid is unknown");
 
+      credits_driven = credits_driven << 1;
+      unbacked_driven = unbacked_driven << 1;
       if (!tx_hold && held_flits.size() > 0 && held_flits[0] + tx_credit_latency <= cycle &&
           !random.percent(tx_drain_stall_percent)) begin
         void'(held_flits.pop_front());
         link_tx_credit <= 1;
+        credits_driven[0] = 1;
+      end else if (link_unbacked_stream || (link_unbacked_credits > 0 && held_flits.size() == 0)) begin
+        if (!link_unbacked_stream) link_unbacked_credits--;
+        link_tx_credit <= 1;
+        credits_driven[0] = 1;
+        unbacked_driven[0] = 1;
       end else begin
         link_tx_credit <= 0;
       end
+      tx_outstanding = held_flits.size();
 
       if (link_rx_credit === 1'b1) begin
         rx_credits++;
