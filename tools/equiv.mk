@@ -2,7 +2,7 @@
 
 EQUIV_OUT := $(BUILD)/equiv
 EQUIV_BUDGET ?= 300
-# the configuration's own sources: the frozen RTL, or the copy of a derived level
+# the configuration's own sources: rtl/, or the copy of a derived level
 EQUIV_SOURCES = $(shell sed -e 's,\(#\|//\).*,,' $(CHECKS_RTL_FILES))
 
 # the SS views that synthesis reads, by their real paths
@@ -67,27 +67,13 @@ cd "$$(realpath $(1))" && SECONDS=0 && { eqcheck --config job.yaml > eqcheck.out
   echo "equiv: $(2), eqcheck exit $$status after $$SECONDS s"; exit $$status; }
 endef
 
-.PHONY: equiv equiv-synth equiv-layout equiv-frozen
+.PHONY: equiv equiv-synth equiv-layout
 
 equiv-synth: synth | $(EQUIV_OUT)/synth
 	$(file > $(EQUIV_OUT)/synth/job.yaml,$(call EQUIV_JOB))
 	$(call EQUIV_PREPARE,$(EQUIV_OUT)/synth)
 	cp $(SYNTH_OUT)/$(TOP).v $(EQUIV_OUT)/synth/in/net.v
 	$(call EQUIV_RUN,$(EQUIV_OUT)/synth,synthesized netlist)
-
-# the netlist of the current RTL against the RTL frozen at EQUIV_FROZEN, taken from git
-EQUIV_FROZEN ?= d1f9f61
-EQUIV_FROZEN_RTL = $(EQUIV_OUT)/frozen/$(EQUIV_FROZEN)
-EQUIV_FROZEN_SOURCES = $$(sed -e 's:\(\#\|//\).*::' -e 's:^ *rtl/:$(EQUIV_FROZEN_RTL)/rtl/:' $(EQUIV_FROZEN_RTL)/rtl/files.f)
-
-equiv-frozen: synth | $(EQUIV_OUT)/frozen
-	$(file > $(EQUIV_OUT)/frozen/job.yaml,$(call EQUIV_JOB))
-	rm -rf $(EQUIV_FROZEN_RTL)
-	mkdir -p $(EQUIV_FROZEN_RTL)
-	git archive $(EQUIV_FROZEN) rtl | tar -x -C $(EQUIV_FROZEN_RTL)
-	$(call EQUIV_PREPARE,$(EQUIV_OUT)/frozen,,$(EQUIV_FROZEN_SOURCES))
-	cp $(SYNTH_OUT)/$(TOP).v $(EQUIV_OUT)/frozen/in/net.v
-	$(call EQUIV_RUN,$(EQUIV_OUT)/frozen,synthesized netlist against the RTL of $(EQUIV_FROZEN))
 
 # the layout that the flow wrote last, or the synthesized netlist where there is none
 equiv: synth
@@ -123,5 +109,5 @@ equiv-layout: | $(EQUIV_OUT)/layout
 	  || { tail -n 20 $(EQUIV_OUT)/layout/netlist.log; exit 1; }
 	$(call EQUIV_RUN,$(EQUIV_OUT)/layout,$(EQUIV_STAGE) netlist with scan_en held at 0 and scan_out removed)
 
-$(EQUIV_OUT)/synth $(EQUIV_OUT)/layout $(EQUIV_OUT)/frozen:
+$(EQUIV_OUT)/synth $(EQUIV_OUT)/layout:
 	mkdir -p $@

@@ -19,7 +19,7 @@ synth: $(SYNTH_OUT)/$(TOP).v
 
 # the two-lane derivative's and the speed grade's netlists come from their own
 # sources (mk/lanes2.mk, mk/grade.mk)
-ifeq ($(TOP),$(FROZEN_TOP))
+ifeq ($(TOP),$(BASE_TOP))
 $(SYNTH_OUT)/$(TOP).v: rtl/files.f $(wildcard rtl/*.sv) constraints/func.sdc tools/synth.tcl
 	$(call SYNTH_RUN,rtl/files.f,$(SYNTH_OUT),$(SYNTH_STAGES))
 endif
