@@ -108,8 +108,9 @@ set_max_delay 5000 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 
 # asynchronous resets
 # rst_n reaches the reset synchronizers of both domains and the gates that force the
-# handshake outputs low, cfg_rst_n only the register port's synchronizer. they are
-# bounded to one period of the clock that reads them, with no hold check.
+# handshake outputs low, cfg_rst_n the register port's synchronizer and the gates that
+# force its acknowledge, error and request to the core low. each is bounded to one
+# period of the clock of the domain that it resets, with no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -90,8 +90,11 @@ module lazulite_edm #(
   logic axi_bready_flop;
   logic link_tx_valid_flop;
   logic link_rx_credit_flop;
+  logic cfg_ack_flop;
+  logic cfg_err_flop;
 
   // register port crossing
+  logic        xreq_flop;
   logic        xreq;
   logic        xwe;
   logic [11:0] xaddr;
@@ -128,6 +131,7 @@ module lazulite_edm #(
   logic                          assign_active;
   logic                          next_parity;
   logic [1:0]                    in_flight;
+  logic [1:0]                    parity_free;
   logic                          tok_valid;
   logic [10:0]                   tok_index;
   logic                          tok_parity;
@@ -184,6 +188,7 @@ module lazulite_edm #(
   // transmit side
   logic         tx_batch_start;
   logic         tx_batch_parity;
+  logic         tx_batch_end;
   logic         flit_sent;
   logic         err_read;
   logic         err_credit;
@@ -263,6 +268,13 @@ module lazulite_edm #(
   assign link_tx_valid = link_tx_valid_flop & rst_n;
   assign link_rx_credit = link_rx_credit_flop & rst_n;
 
+  // The register port's own synchronizer takes two cfg_clk edges, in which the port
+  // could still start a request. The pin reset therefore holds its acknowledge, error
+  // and request to the core low at once.
+  assign cfg_ack = cfg_ack_flop & cfg_rst_n;
+  assign cfg_err = cfg_err_flop & cfg_rst_n;
+  assign xreq = xreq_flop & cfg_rst_n;
+
   assign scan_out = '0;
 
   // register port
@@ -274,10 +286,10 @@ module lazulite_edm #(
     .cfg_we    (cfg_we),
     .cfg_addr  (cfg_addr),
     .cfg_wdata (cfg_wdata),
-    .cfg_ack   (cfg_ack),
-    .cfg_err   (cfg_err),
+    .cfg_ack   (cfg_ack_flop),
+    .cfg_err   (cfg_err_flop),
     .cfg_rdata (cfg_rdata),
-    .xreq      (xreq),
+    .xreq      (xreq_flop),
     .xwe       (xwe),
     .xaddr     (xaddr),
     .xwdata    (xwdata),
@@ -330,8 +342,7 @@ module lazulite_edm #(
     .flit_sent         (flit_sent),
     .err_read          (err_read),
     .err_credit        (err_credit),
-    .release_done      (release_done),
-    .release_parity    (release_parity),
+    .parity_free       (parity_free),
     .token_released    (token_released),
     .beat_written      (beat_written),
     .err_write         (err_write),
@@ -346,32 +357,35 @@ module lazulite_edm #(
   router_in #(
     .NUM_LANES (NUM_LANES)
   ) u_router_in (
-    .clk            (clk),
-    .rst            (rst),
-    .rtr_valid      (rtr_valid),
-    .rtr_ready      (rtr_ready_flop),
-    .rtr_data       (rtr_data),
-    .init_done      (init_done),
-    .armed          (armed),
-    .assign_done    (assign_done),
-    .release_done   (release_done),
-    .release_parity (release_parity),
-    .count_start    (count_start),
-    .count_parity   (count_parity),
-    .count_active   (count_active),
-    .next_parity    (next_parity),
-    .in_flight      (in_flight),
-    .tok_valid      (tok_valid),
-    .tok_index      (tok_index),
-    .tok_parity     (tok_parity),
-    .tok_last       (tok_last),
-    .batch_tokens   (batch_tokens),
-    .err_index      (err_index),
-    .logical_valid  (logical_valid),
-    .logical_token  (logical_token),
-    .logical_phase  (logical_phase),
-    .logical_end    (logical_end),
-    .logical_expert (logical_expert)
+    .clk             (clk),
+    .rst             (rst),
+    .rtr_valid       (rtr_valid),
+    .rtr_ready       (rtr_ready_flop),
+    .rtr_data        (rtr_data),
+    .init_done       (init_done),
+    .armed           (armed),
+    .assign_done     (assign_done),
+    .release_done    (release_done),
+    .release_parity  (release_parity),
+    .tx_batch_end    (tx_batch_end),
+    .tx_batch_parity (tx_batch_parity),
+    .count_start     (count_start),
+    .count_parity    (count_parity),
+    .count_active    (count_active),
+    .next_parity     (next_parity),
+    .in_flight       (in_flight),
+    .parity_free     (parity_free),
+    .tok_valid       (tok_valid),
+    .tok_index       (tok_index),
+    .tok_parity      (tok_parity),
+    .tok_last        (tok_last),
+    .batch_tokens    (batch_tokens),
+    .err_index       (err_index),
+    .logical_valid   (logical_valid),
+    .logical_token   (logical_token),
+    .logical_phase   (logical_phase),
+    .logical_end     (logical_end),
+    .logical_expert  (logical_expert)
   );
 
   expert_map #(
@@ -597,6 +611,7 @@ module lazulite_edm #(
     .layout_pop      (layout_pop),
     .tx_batch_start  (tx_batch_start),
     .tx_batch_parity (tx_batch_parity),
+    .tx_batch_end    (tx_batch_end),
     .flit_sent       (flit_sent),
     .err_credit      (err_credit),
     .row_valid       (row_valid),

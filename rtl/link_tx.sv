@@ -23,6 +23,7 @@ module link_tx #(
 
   output logic                  tx_batch_start,
   output logic                  tx_batch_parity,
+  output logic                  tx_batch_end,
   output logic                  flit_sent,
   output logic                  err_credit,
 
@@ -188,9 +189,11 @@ module link_tx #(
     if (rst) begin
       tx_batch_start <= 1'b0;
       tx_batch_parity <= 1'b0;
+      tx_batch_end <= 1'b0;
     end else begin
       tx_batch_start <= issue_layout && first_layout;
       tx_batch_parity <= parity;
+      tx_batch_end <= issue_data && batch_end;
     end
   end
 

@@ -47,8 +47,7 @@ module regs #(
   input  logic             err_read,
   input  logic             err_credit,
 
-  input  logic             release_done,
-  input  logic             release_parity,
+  input  logic [1:0]       parity_free,
   input  logic             token_released,
   input  logic             beat_written,
   input  logic             err_write,
@@ -247,7 +246,7 @@ module regs #(
     end
   end
 
-  // only release can change an arm bit between the select and the access, and then
+  // only a freed parity can change an arm bit between the select and the access, and then
   // the access acts as if it had come a cycle earlier
   always_ff @(posedge clk) begin
     if (state == SELECT) begin
@@ -393,7 +392,7 @@ module regs #(
 
   // arm bits
   assign arm_set = register_write && index == ARM ? access_data[1:0] : 2'd0;
-  assign arm_clear = release_done ? 2'(1) << release_parity : 2'd0;
+  assign arm_clear = parity_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin

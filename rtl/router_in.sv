@@ -16,12 +16,15 @@ module router_in #(
   input  logic                            assign_done,
   input  logic                            release_done,
   input  logic                            release_parity,
+  input  logic                            tx_batch_end,
+  input  logic                            tx_batch_parity,
 
   output logic                            count_start,
   output logic                            count_parity,
   output logic                            count_active,
   output logic                            next_parity,
   output logic [1:0]                      in_flight,
+  output logic [1:0]                      parity_free,
 
   output logic                            tok_valid,
   output logic [10:0]                     tok_index,
@@ -54,6 +57,13 @@ module router_in #(
   logic        start;
   logic [1:0]  ready_wait;
 
+  logic [1:0]  sending;
+  logic [1:0]  returning;
+  logic        batch_sent;
+  logic        sent_parity;
+  logic [1:0]  sent;
+  logic [1:0]  released;
+
   logic        beat_valid;
   logic [63:0] beat_experts;
   logic [10:0] beat_index;
@@ -74,7 +84,8 @@ module router_in #(
       count_start <= 1'b0;
       count_parity <= 1'b0;
       next_parity <= 1'b0;
-      in_flight <= 2'b00;
+      sending <= 2'b00;
+      returning <= 2'b00;
     end else begin
       count_start <= start;
 
@@ -100,13 +111,39 @@ module router_in #(
 
       for (int q = 0; q < 2; q++) begin
         if (start && next_parity == 1'(q)) begin
-          in_flight[q] <= 1'b1;
-        end else if (release_done && release_parity == 1'(q)) begin
-          in_flight[q] <= 1'b0;
+          sending[q] <= 1'b1;
+          returning[q] <= 1'b1;
+        end else begin
+          if (sent[q]) begin
+            sending[q] <= 1'b0;
+          end
+          if (released[q]) begin
+            returning[q] <= 1'b0;
+          end
         end
       end
     end
   end
+
+  // The transmitter reads the parity's base, row length and offset table until the
+  // batch's last flit is issued, and results may all arrive before that. So a parity
+  // is freed, and its arm bit cleared, only when the batch is both released and sent.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      batch_sent <= 1'b0;
+    end else begin
+      batch_sent <= tx_batch_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_parity <= tx_batch_parity;
+  end
+
+  assign sent = batch_sent ? 2'(1) << sent_parity : 2'd0;
+  assign released = release_done ? 2'(1) << release_parity : 2'd0;
+  assign in_flight = sending | returning;
+  assign parity_free = in_flight & ~((sending & ~sent) | (returning & ~released));
 
   assign count_active = (state == COUNTING);
 
