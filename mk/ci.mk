@@ -15,7 +15,7 @@ CI_OUT := $(BUILD)/ci
 # of the layouts after them, their logs in CI_OUT
 CI_SIDE_THREADS := 6
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early route-check-fault
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/results.txt
@@ -48,6 +48,7 @@ ci:
 	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-function:
+	$(MAKE) --no-print-directory route-check-fault
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 	$(MAKE) --no-print-directory 2lane-src
 	signoff run signoff/$(TOP)_2lane.toml --only lock,design,bench --out $(BUILD)/signoff-2lane-function
@@ -68,6 +69,16 @@ ci-flow:
 	python3 scripts/check_route.py --timing $(FLOW_REPORT_DIR)/eco/7_eco_slack.rpt \
 	  --drc $(FLOW_REPORT_DIR)/base/5_route_drc.rpt --drc $(FLOW_REPORT_DIR)/eco/7_eco_drc.rpt
 	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(BUILD)/layout/$(TOP).gds
+
+# the route check on a report whose hold slack is negative must fail on hold
+ROUTE_CHECK_CASE := tests/cases/route_check
+
+route-check-fault:
+	@mkdir -p $(CI_OUT)
+	@python3 scripts/check_route.py --timing $(ROUTE_CHECK_CASE)/hold_miss.rpt --drc $(ROUTE_CHECK_CASE)/clean_drc.rpt \
+	  --pending /dev/null > $(CI_OUT)/route_check_fault.txt; status=$$?; cat $(CI_OUT)/route_check_fault.txt; \
+	  test $$status -eq 1 && grep -q '^fail hold:' $(CI_OUT)/route_check_fault.txt \
+	  || { echo "route-check-fault: the check passed a negative hold slack"; exit 1; }
 
 PLACED_DEF := $(BUILD)/flow/results/asap7/$(TOP)/base/3_place.def
 

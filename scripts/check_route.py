@@ -16,11 +16,11 @@ def pending_keys(path):
     return keys
 
 
-def read_slack(report):
+def read_slack(report, check):
     text = open(report).read()
-    found = re.findall(r"^worst slack max (-?\d+(?:\.\d+)?)", text, re.M)
+    found = re.findall(rf"^worst slack {check} (-?\d+(?:\.\d+)?)\s*$", text, re.M)
     if not found:
-        sys.exit(f"check_route: no 'worst slack max' line in {report}")
+        sys.exit(f"check_route: no 'worst slack {check}' line in {report}")
     return float(found[-1])
 
 
@@ -36,7 +36,8 @@ parser.add_argument("--pending", default="signoff/pending")
 arguments = parser.parse_args()
 
 keys = pending_keys(arguments.pending)
-slack = read_slack(arguments.timing)
+slack = read_slack(arguments.timing, "max")
+hold = read_slack(arguments.timing, "min")
 markers = sum(read_markers(report) for report in arguments.drc)
 failures = 0
 
@@ -45,6 +46,12 @@ if slack < 0 and "flow_setup_slack" not in keys:
     failures += 1
 else:
     print(f"{'pass' if slack >= 0 else 'listed'} setup: worst slack {slack} ps at SS after routing")
+
+if hold < 0 and "flow_hold_slack" not in keys:
+    print(f"fail hold: worst slack {hold} ps after routing")
+    failures += 1
+else:
+    print(f"{'pass' if hold >= 0 else 'listed'} hold: worst slack {hold} ps after routing")
 
 if markers > 0 and "flow_router_drc" not in keys:
     print(f"fail router: {markers} violations")
