@@ -159,7 +159,8 @@ transmit side (64 unless the block is built otherwise) and return one
 ``link_tx_credit`` pulse per buffer freed. On the receive side it starts
 with no credits after ``rst_n`` and may send one result flit per credit that
 the block grants. It must deliver each result row's beats in order and must
-not interleave rows.
+not interleave rows. A result row must arrive before the next batch of its
+parity is dispatched. A later row is taken as a row of that batch.
 
 Software sequence
 -----------------
@@ -171,7 +172,9 @@ Software sequence
    ``ARM[0]``. Do the same for parity 1 when the next batch is ready.
 4. The router sends the batch. Tokens come back on the release stream in
    order. A parity's arm bit clears when its batch has been released in
-   full, and the parity can then be loaded and armed again.
+   full and its last flit has been sent, which can come after the last
+   release when results return early. The parity can then be loaded and
+   armed again.
 5. Check ``ERROR`` and ``FIRST_ERROR`` after each batch. A set error bit in
    ``rel_data`` means that a result of that batch may be wrong or missing.
 

@@ -4,7 +4,8 @@ Lazulite-EDM interface
 This is what is seen at the ports and registers of ``lazulite_edm``. A
 testbench can be written from it alone. Every output port is driven by a flop
 at its pin, and every input port is captured by a flop at its pin, apart from
-the gate that forces the handshake outputs low during ``rst_n``. Some
+the gates that force the handshake outputs low during ``rst_n`` and
+``cfg_ack`` and ``cfg_err`` low during ``cfg_rst_n``. Some
 inputs also act on a flop at once: ``rtr_valid`` and ``rtr_data[127]`` feed the
 ``rtr_ready`` flop, and ``axi_arready``, ``axi_awready``, ``axi_wready`` and
 ``rel_ready`` are the load enables of their channels' pin flops, because a
@@ -13,8 +14,8 @@ valid must not fall before its handshake.
 The ID register gives the revision. Revision 0x4C5A_0100 is that of releases
 1.0 to 1.2, and revision 0x4C5A_0101 that of release 1.3, which ignores a
 transmit credit that would raise the count above ``LINK_TX_DEPTH`` and
-reports it in ``ERROR[6]``. Every statement here holds for both revisions
-unless it names one.
+reports it in ``ERROR[6]``. Every statement here holds for the current
+design, and a difference of revision 0x4C5A_0100 is named where it occurs.
 
 Ports
 -----
@@ -57,6 +58,8 @@ is taken as token n whatever its index field says; a mismatch sets
 pass (see the batch rules below), falls in the cycle after the beat that ends
 a batch, and at ``NUM_LANES`` below 8 is high in one cycle of every
 ``ceil(8 / NUM_LANES)``. The source may hold ``rtr_valid`` high across batch ends.
+``rtr_valid`` may fall and ``rtr_data`` may change before a beat is accepted.
+Only accepted beats count.
 
 Release stream (north, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -64,7 +67,7 @@ Release stream (north, ``clk``)
 ============= === ====== ==========================================================
 Port          Dir Width  Function
 ============= === ====== ==========================================================
-rel_valid     out 1      token released
+rel_valid     out 1      a token is offered for release
 rel_ready     in  1      release accepted when valid and ready are high
 rel_data      out 32     [10:0] token index; [11] batch parity; [12] error: the
                          batch had a write error or a broken result row before
@@ -73,10 +76,17 @@ rel_data      out 32     [10:0] token index; [11] batch parity; [12] error: the
                          [15:14] zero
 ============= === ====== ==========================================================
 
-Tokens of a batch are released in index order, batches in the order they
-were counted. A token is released only after all eight of its result rows have
-been written and their write responses have returned. ``rel_valid`` stays high
-with stable data until accepted.
+A token is released when it is accepted (``rel_valid`` and ``rel_ready`` high
+at a rising edge). Tokens of a batch are released in index order, batches in
+the order they were counted. A token is offered only after all eight of its
+result rows have been written and their write responses have returned.
+``rel_valid`` stays high with stable data until accepted.
+
+The time from the later of the previous token's acceptance and the last write
+response that a token waits for, to its ``rel_valid``, is not bounded by the
+block alone. The scoreboard accesses of arriving result rows take precedence
+over those of the release, so result rows of one beat arriving one a cycle hold
+the release back for as long as they last.
 
 AXI4 manager (west, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,8 +160,9 @@ The link has no ready signal. The block sends a flit only while it holds a
 transmit credit. The count starts at ``LINK_TX_DEPTH`` (64) when the core's
 reset ends, falls by one per flit and rises by one per ``link_tx_credit``
 cycle. A flit takes its credit three cycles before it is on the pins, and a
-credit is counted in the cycle after its pin samples it. A credit sampled at
-rising edge n therefore meets the flit that is on the pins from edge n + 3.
+credit is counted in the cycle after its pin samples it. The flag that lets a
+flit take a credit is registered, so a credit sampled at rising edge n can
+first be taken by the flit that is on the pins from edge n + 4.
 
 A credit that arrives while the count is at ``LINK_TX_DEPTH``, in a cycle in
 which no flit takes one, is excess. Revision 0x4C5A_0100 counts it and the
@@ -166,10 +177,13 @@ may then send one flit more than the controller can hold.
 
 The link controller may send a result flit only while it holds a
 receive credit, and uses one per flit. It starts with none after reset. After
-the clear pass the block grants credits, at most one a cycle, while the
-credits granted and not yet used plus the ring beats in use stay below 512,
-and those credits plus the result rows held stay below 64. So at most 64
-credits are outstanding, and a dropped flit's credit is granted again.
+the clear pass the block grants credits, at most one a cycle, while C + U < 512
+and C + R < 64, where C is the credits granted and not yet used, U the ring
+beats in use and R the result rows held. A ring beat is in use from its arrival
+until the writeback has read it or dropped its row. A row is held from its
+first beat until the writeback takes its record. So at most 64 credits are
+outstanding, and a dropped flit's credit is granted again. U and R are
+internal, and only the bound of 64 outstanding credits is visible at the port.
 
 Flit headers
 ~~~~~~~~~~~~
@@ -197,7 +211,8 @@ Bits      Data flit   Layout flit     Result flit (rx)  Meaning
 [5]       last        \               \                 last beat of the row
 ========= =========== =============== ================= ==========================
 
-Data flits carry the token row's beat in ``link_tx_data``. A layout flit
+Data flits carry the token row's beat in ``link_tx_data``. A poisoned flit
+carries the data that the read returned. A layout flit
 carries entry i in ``link_tx_data[32i+31:32i]`` as ``{offset[15:0],
 count[15:0]}`` for expert ``first + i``; unused entries are zero. The
 destination ``row`` of a token's slot is the offset of its expert within the
@@ -219,7 +234,9 @@ even where all its counts are zero.
 Result flits must arrive with each row's beats in order 0 to ``row_beats - 1``,
 and rows not interleaved. Rows may come in any token and slot order. Result
 flits of either parity may arrive while the batch of that parity has been
-dispatched (its first layout flit has been sent) and not yet released.
+dispatched (its first layout flit has been sent) and not yet released. The
+header carries no batch number, so a result row must arrive before the next
+batch of its parity is dispatched. A later row is taken as a row of that batch.
 
 Register port (south, ``cfg_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,8 +274,10 @@ Address   Name               Type  Fields                                       
 0x004     CONFIGURATION      RO    [3:0] NUM_LANES, [15:8] LINK_TX_DEPTH           \
 0x008     STATUS             RO    [0] clear pass done, [1] count pass active,     \
                                    [2] scan active, [3] assign pass active,
-                                   [4] next parity to count, [6:5] parity in
-                                   flight (one bit each)
+                                   [4] parity of the next count pass, which
+                                   changes when a count pass starts,
+                                   [5] parity 0 in flight, [6] parity 1 in
+                                   flight
 0x00C     ARM                RW    [1:0] arm bit of parity 0 and 1                 0
 0x010     ROW_BEATS          RW    [8:0] beats a row, 1 to 256                     256
 0x014     EXPERT_SHIFT       RW    [3:0] rank of expert p is p >> EXPERT_SHIFT,    8
@@ -268,15 +287,20 @@ Address   Name               Type  Fields                                       
                                    [5] duplicate row, [6] excess transmit
                                    credit (revision 0x4C5A_0101 only)
 0x01C     FIRST_ERROR        RW    [31] valid, [30] broken row (else write         0
-                                   response), [29:28] response, [27] parity,
-                                   [26:16] token, [15:13] slot; any write clears
-0x020     DROP_COUNT         RW    [15:0] result flits and rows dropped,           0
-                                   saturating; any write clears
+                                   response), [29:28] response, zero for a
+                                   broken row, [27] parity, [26:16] token,
+                                   [15:13] slot; any write clears
+0x020     DROP_COUNT         RW    [15:0] one for each flit dropped on arrival     0
+                                   and one for each duplicate row dropped,
+                                   whatever its length, saturating; any write
+                                   clears
 0x024     LATENCY            RO    [15:0] cycles from the last beat of the last    0
                                    batch to its first destination row,
                                    saturating; [31] valid
 0x028     BATCH_SIZE         RO    [11:0] tokens of the parity-0 batch,            0
-                                   [27:16] of the parity-1 batch
+                                   [27:16] of the parity-1 batch; a field
+                                   holds its previous batch's size until the
+                                   last beat of its next batch is accepted
 0x030     TOKENS_COUNTED     RO    beats accepted on the router stream             0
 0x034     FLITS_SENT         RO    flits sent on the link, layout flits included   0
 0x038     BEATS_WRITTEN      RO    result beats written over AXI4, zero fill       0
@@ -298,7 +322,8 @@ Address   Name               Type  Fields                                       
 ========= ================== ===== =============================================== ==========
 
 Unused bits read as zero and are ignored on write. The event counters wrap
-at 2^32.
+at 2^32. ``ERROR[4]`` is set for every row closed as broken, also for one that
+is then dropped as a duplicate.
 
 Write rules
 ~~~~~~~~~~~
@@ -318,8 +343,12 @@ Batch rules
 The count pass of the next batch (parity alternating from 0) starts when the
 clear pass has ended, its parity is armed, no batch of that parity is in
 flight and the previous batch's assign pass has finished. A batch is in flight
-from the start of its count pass until its last token is released, when its
-arm bit clears. Software may re-arm the parity as soon as the bit reads 0.
+from the start of its count pass until both its last token has been released
+and its last flit has been sent. Its arm bit clears, and its parity is free,
+in the cycle after the later of the two. Until then the batch's rows are read
+from its own ``src_base``, its flits have its own ``row_beats`` and its layout
+flits carry its own offset table, however early its results arrive. Software
+may re-arm the parity, and write its bases, as soon as the bit reads 0.
 
 Requests that meet
 ------------------
@@ -355,7 +384,12 @@ the same cycle
 receive credits at zero                      the controller waits
 ``rel_ready`` low                            release waits; result rows keep arriving and are
                                              written
-a duplicate result row                       dropped, counted, credits returned
+a duplicate result row                       until its batch's last token is released,
+                                             dropped as a duplicate row (``ERROR[5]``);
+                                             from then until the next batch of its
+                                             parity is dispatched, dropped as a flit
+                                             (``ERROR[3]``); counted and credits
+                                             returned in both cases
 a result beat out of order                   the open row is completed with zero beats and
                                              flagged as broken; the flit is dropped unless it
                                              is beat 0 of a valid new row
@@ -373,8 +407,10 @@ included, and batches in flight are lost. The register port answers every
 access with ``cfg_err`` from at most three ``cfg_clk`` cycles after
 ``rst_n`` falls until at most three ``cfg_clk`` cycles after it rises.
 
-During ``cfg_rst_n`` the register port holds ``cfg_ack`` and ``cfg_err`` low
-and the core is unaffected.
+``cfg_ack`` and ``cfg_err`` are low while ``cfg_rst_n`` is low, from its
+fall, and no request raised after the fall reaches the core. The port leaves
+reset two ``cfg_clk`` cycles after ``cfg_rst_n`` rises. The core is
+unaffected.
 
 From the first cycle after both resets, every control output (valids,
 readies, credits, ``axi_wlast``, ``cfg_ack`` and ``cfg_err``) is 0 or 1.

@@ -134,7 +134,9 @@ release stream: ``link_rx`` with its grant rule and row tracking, the return
 ring and the row-record queue, the writeback with its duplicate checks and its
 write responses, the scoreboard and the release unit, and the arm bits and
 batch order of both parities. Batches alternate parity without end, so every
-batch after the first two follows a released batch of its own parity.
+batch after the first two follows a released batch of its own parity. The
+model has no transmitter, so it frees a parity at its release. The block also
+waits for the batch's last flit, which the model leaves out.
 
 =========================== =============== ================
 Size                        Model           Block

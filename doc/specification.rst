@@ -96,7 +96,8 @@ Batch sequence
 
 A batch has a parity ``q``. Software loads the parity's base registers and
 then sets its arm bit. The arm bit clears when that batch has been released in
-full, and the parity's base registers can be written only while it is clear.
+full and its last flit has been sent, and the parity's base registers can be
+written only while it is clear.
 Two batches can be in flight, one dispatching while the one before it
 returns, so the offset tables, descriptor queues, batch sizes and scoreboard
 are duplicated by parity. The index buffer and the lane tables serve one batch
@@ -105,7 +106,9 @@ at a time. Batches alternate parity, starting with parity 0 after reset.
 The count pass of batch ``b`` (parity ``q``) starts when all of these hold:
 the clear pass after reset has ended, ``q`` is armed, no batch of parity
 ``q`` is in flight, and the assign pass of batch ``b - 1`` has finished.
-Until then ``rtr_ready`` stays low.
+Until then ``rtr_ready`` stays low. A batch is in flight from its count start
+until both its last token has been released and its last flit has been
+issued.
 
 1. Count pass. One router beat a cycle carries a token index and eight
    logical expert IDs. Lane ``k`` maps its slots through the expert map to
@@ -133,7 +136,7 @@ Until then ``rtr_ready`` stays low.
    that batch, ``layout_tx`` reads the batch's offset table in slot order and
    sends layout flits, 16 entries a flit, ahead of all the batch's data
    flits. The table is then kept for the register port until the parity's
-   next scan.
+   next scan, which cannot start before the batch's last flit.
 5. Dispatch. Row fetch reads token rows over AXI4 in token order into the
    four one-row staging banks, starting during the count pass because a row's
    source address needs only the base and the token index. The transmitter
@@ -150,7 +153,13 @@ Until then ``rtr_ready`` stays low.
    A token leaves on the release stream once its arrival mask is full and
    every row write that was accepted before the mask was seen full has had its
    write response. After the batch's last token, the scoreboard words are
-   clear, the parity's arm bit clears and the parity is free.
+   clear. Results may all arrive while the batch is still being sent, and
+   row fetch, the transmitter and ``layout_tx`` read the parity's base, row
+   length and offset table until its last flit. So the parity's arm bit
+   clears, and the parity is free, in the cycle after the later of the last
+   token's release and the issue of the batch's last flit (``link_tx``
+   reports the batch end to ``router_in``, which holds ``in_flight`` until
+   both have happened).
 
 After reset a clear pass writes zero into every lane-table word (128 cycles)
 and every scoreboard word (256 cycles). No port starts a transfer until it
@@ -343,10 +352,10 @@ read and written at once. A row occupies the transmitter for
 ``8 * row_beats`` cycles and the fetch for ``row_beats`` cycles plus the AXI
 read latency, so with four banks the link is fed every cycle for rows of 16
 beats or more. Layout flits are sent between batches and count as flits. The
-offset table gives one entry a cycle, so ``layout_tx`` fills a flit in 16
-cycles and a batch's layout holds the link for about 19 cycles a flit (about
-300 cycles at 16 flits, about 4,600 at ``expert_shift`` 0). This gap comes
-once a batch and lies outside the latency chain.
+offset table gives one entry a cycle, so a batch's layout holds the link for
+about one cycle an entry plus 3 cycles a flit, which is about 300 cycles for
+16 full flits and about 1,000 at ``expert_shift`` 0. This gap comes once a
+batch and lies outside the latency chain.
 
 The return ring takes a link write every cycle. The writeback unit's ring read
 yields one cycle when it meets a write in the same bank, after which the two
@@ -431,7 +440,9 @@ synchronously. The handshake outputs (``rtr_ready``, ``rel_valid``,
 ``axi_arvalid``, ``axi_rready``, ``axi_awvalid``, ``axi_wvalid``,
 ``axi_bready``, ``link_tx_valid``, ``link_rx_credit``) are forced low by
 ``rst_n`` itself through a gate after the pin flop, so no port trades while its
-reset is synchronized.
+reset is synchronized. In the same way ``cfg_rst_n`` forces ``cfg_ack``,
+``cfg_err`` and the request to the core (``xreq``, ahead of the core's
+synchronizer) low, so no request raised after its fall reaches the core.
 
 The core's reset state (``rst_n``) is synchronized into ``cfg_clk`` by two
 stages. A request that is waiting when the register port sees a core reset,
@@ -1900,6 +1911,8 @@ scan_active         1                status
 assign_active       1                status
 next_parity         1                status: parity of the next count pass
 in_flight           [1:0]            status: a batch of that parity is in flight
+parity_free         [1:0]            to regs: the parity's batch leaves flight, its arm
+                                     bit clears
 desc_valid          [1:0]            head of each parity's descriptor queue is valid
 desc_token          [1:0][10:0]
 desc_last           [1:0]            the head is the batch's last token
@@ -1913,7 +1926,8 @@ layout_data         512
 Inputs of the front from the transmitter: ``desc_pop`` ([1:0], pulse: the head
 of that queue is taken; the transmitter holds the taken descriptor in a
 register of its own, so the pop reaches the queue a cycle after the take) and ``layout_pop`` (pulse: the layout flit is taken).
-From the return side: ``release_done`` (pulse) and ``release_parity``.
+From the return side: ``release_done`` (pulse) and ``release_parity``. From
+the transmitter: ``tx_batch_end`` with ``tx_batch_parity``.
 
 Transmit side (row_fetch, row_staging, link_tx)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1926,6 +1940,8 @@ layout_pop          1        to the front
 tx_batch_start      1        pulse: the first layout flit of the batch of parity
                              ``tx_batch_parity`` was sent; results for it may arrive
 tx_batch_parity     1
+tx_batch_end        1        pulse, to the front: the last flit of the batch of parity
+                             ``tx_batch_parity`` was issued
 flit_sent           1        pulse, to regs
 err_read            1        pulse, to regs: a read response error
 =================== ======== ============================================================
