@@ -650,21 +650,23 @@ signoff SIGNOFF_FLAGS=--record`` renews runs/signoff.csv.
 | ``make handoff``                   | GDS, LEF, Liberty, SPEF, netlist and     |
 |                                    | SDC, each read back                      |
 +------------------------------------+------------------------------------------+
-| ``make equiv``,                    | layout netlist against the RTL and the   |
-| ``make equiv-frozen``              | frozen RTL                               |
+| ``make equiv``                     | layout netlist against the RTL           |
 +------------------------------------+------------------------------------------+
-| ``make signoff``                   | ``signoff-base``, ``signoff-eco1``,      |
-|                                    | ``signoff-2lane``, ``signoff-1500mhz``,  |
-|                                    | ``signoff-low-power``                    |
+| ``make signoff``                   | ``signoff-base``, ``signoff-2lane``,     |
+|                                    | ``signoff-1500mhz``,                     |
+|                                    | ``signoff-low-power``,                   |
+|                                    | ``signoff-wide-sram``, each with the     |
+|                                    | route check and ``make checks`` (scan    |
+|                                    | shift and reset simulations included)    |
 +------------------------------------+------------------------------------------+
 | ``make release``                   | ``release-8lane``, ``release-2lane``,    |
-|                                    | ``release-1500mhz``, then                |
-|                                    | ``release-low-power``, with the release  |
+|                                    | ``release-1500mhz``,                     |
+|                                    | ``release-low-power``, then              |
+|                                    | ``release-wide-sram``, with the release  |
 |                                    | bars                                     |
 +------------------------------------+------------------------------------------+
-| ``make eco1-bench``,               | the release 1.3 change                   |
-| ``make eco1-synth``,               |                                          |
-| ``make eco-layout``                |                                          |
+| ``make route-check-fault``         | the route check on a report with         |
+|                                    | negative hold, which must fail           |
 +------------------------------------+------------------------------------------+
 | ``make 2lane-src``,                | the derivative's sources                 |
 | ``make 2lane-bench``,              |                                          |
@@ -682,7 +684,7 @@ signoff SIGNOFF_FLAGS=--record`` renews runs/signoff.csv.
 +------------------------------------+------------------------------------------+
 | ``make read-data-check``,          | the revision's read-data assertions,     |
 | ``make wrapper-proof``,            | gated wrappers against ungated, RTL      |
-| ``make equiv-low-power-rtl``       | against revision 0x4C5A_0101 (``make     |
+| ``make equiv-low-power-rtl``       | against the 8-lane RTL (``make           |
 |                                    | read-data-fault``,                       |
 |                                    | ``wrapper-proof-fault`` and              |
 |                                    | ``equiv-low-power-rtl-fault`` show each  |
