@@ -128,7 +128,8 @@ module axi_memory (
                      axi_araddr, axi_arlen, address, beats - 1, read_batch, read_token, read_beat));
     if (batch.accept_cycle[read_token] < 0 || batch.accept_cycle[read_token] >= cycle)
       fail($sformatf("AR for batch %0d token %0d before its router beat was accepted", read_batch, read_token));
-    reads.push_back('{read_batch, read_token, read_beat, beats, address,
+    // the data is that of the address on the pins, so a wrong address also shows in the data flits
+    reads.push_back('{read_batch, read_token, read_beat, beats, axi_araddr,
                       cycle + random.range(read_latency_min, read_latency_max)});
     read_beat += beats;
     if (read_beat == batch.row_beats) begin
