@@ -150,6 +150,9 @@ package lazulite_bench_pkg;
   bit rx_hold = 0;
   bit random_ignored_bits = 0;
 
+  // results of a batch sent from its first layout flit on
+  bit link_early_results = 0;
+
   function automatic void fail(string message);
     failures++;
     if (failures <= 30) $display("BENCH FAIL at cycle %0d (%0t): %s", cycle, $time, message);
@@ -265,6 +268,13 @@ package lazulite_bench_pkg;
   function automatic bit all_released();
     foreach (batches[i])
       if (batches[i].released < batches[i].tokens) return 0;
+    return 1;
+  endfunction
+
+  // results that come back early can release a batch before its last flit has left
+  function automatic bit all_sent();
+    foreach (batches[i])
+      if (batches[i].last_flit_cycle < 0) return 0;
     return 1;
   endfunction
 

@@ -193,12 +193,29 @@ package lazulite_software_pkg;
       end
     endtask
 
-    // loads the parity's bases and the configuration snapshot, then sets the arm bit
-    task arm(edm_batch batch);
+    // the batch before on the parity must be released and sent in full once its arm bit reads clear
+    function void check_parity_freed(bit parity, int number);
+      edm_batch older;
+      if (number < 0) return;
+      older = batches[number];
+      if (older.released < older.tokens)
+        fail($sformatf("ARM bit %0d read clear while batch %0d was not released", parity, number));
+      else if (older.last_flit_cycle < 0)
+        fail($sformatf("ARM bit %0d read clear while batch %0d still had flits to send (%0d of %0d rows fetched)",
+                       parity, number, rows_fetched(older), older.tokens));
+    endfunction
+
+    function int rows_fetched(edm_batch batch);
+      int rows;
+      rows = 0;
+      for (int t = 0; t < batch.tokens; t++) if (batch.read_done_cycle[t] >= 0) rows++;
+      return rows;
+    endfunction
+
+    // loads the parity's bases and the configuration snapshot; arm() then sets the arm bit
+    task load(edm_batch batch);
       wait_parity_free(batch.parity, 200000);
-      if (batch.number >= 2)
-        if (batches[batch.number - 2].released < batches[batch.number - 2].tokens)
-          fail($sformatf("ARM bit %0d read clear while batch %0d was not released", batch.parity, batch.number - 2));
+      check_parity_freed(batch.parity, batch.number - 2);
       reg_write(base_register(batch.parity, 0, 0), {batch.src_base[31:6], 6'd0});
       reg_write(base_register(batch.parity, 0, 1), {16'd0, batch.src_base[47:32]});
       reg_write(base_register(batch.parity, 1, 0), {batch.result_base[31:6], 6'd0});
@@ -208,6 +225,10 @@ package lazulite_software_pkg;
       batch.expert_shift = shadow_shift;
       batch.row_beats = shadow_row_beats;
       batch.compute();
+    endtask
+
+    task arm(edm_batch batch);
+      load(batch);
       batch.arm_cycle = cycle;
       reg_write(REG_ARM, 32'(1) << batch.parity);
     endtask
@@ -229,7 +250,7 @@ package lazulite_software_pkg;
       longint start;
       start = cycle;
       repeat (2) @(posedge bus.clk);
-      while (!(all_released() && link_idle && memory_idle && expected_writes.size() == 0 &&
+      while (!(all_released() && all_sent() && link_idle && memory_idle && expected_writes.size() == 0 &&
                router_queue.size() == 0 && link_extra.size() == 0 && link_again.size() == 0 && link_flood == 0)) begin
         @(posedge bus.clk);
         if (cycle - start > 200000) begin

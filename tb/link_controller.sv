@@ -30,6 +30,7 @@ module link_controller (
   row_ref_t pool[$];
   result_flit_t job[$];
   int rx_credits = 0;
+  bit early[int];
 
   initial begin
     int seed;
@@ -53,6 +54,7 @@ module link_controller (
     pool.delete();
     job.delete();
     rx_credits = 0;
+    early.delete();
     link_breaks.delete();
     link_extra.delete();
     link_again.delete();
@@ -78,6 +80,17 @@ module link_controller (
       prepaid_flits++;
       if (take) credits_meeting_takes++;
     end
+  endfunction
+
+  // The parity's next batch may start counting only once this batch's last flit has been issued, which
+  // is three cycles before it is on the pins.
+  function automatic void check_next_of_parity(edm_batch batch);
+    edm_batch next;
+    if (batch.number + 2 >= batches.size()) return;
+    next = batches[batch.number + 2];
+    if (next.first_accept_cycle >= 0 && next.first_accept_cycle <= cycle - 3)
+      fail($sformatf("batch %0d took its first beat %0d cycles before the last flit of batch %0d, of the same parity",
+                     next.number, cycle - next.first_accept_cycle, batch.number));
   endfunction
 
   function automatic void take_flit();
@@ -106,6 +119,13 @@ module link_controller (
         batch.dispatched = 1;
         if (batch.last_accept_cycle < 0 || cycle <= batch.last_accept_cycle + 256)
           fail($sformatf("layout of batch %0d sent before its scan could end", batch.number));
+
+        // every result of the batch may come back from here on, in any row order
+        if (link_early_results) begin
+          early[tx_batch] = 1;
+          for (int t = 0; t < batch.tokens; t++)
+            for (int k = 0; k < SLOTS; k++) pool.push_back('{tx_batch, t, k});
+        end
       end
       header = batch.layout_header(tx_flit);
       data = batch.layout_data(tx_flit);
@@ -128,7 +148,7 @@ module link_controller (
       last_data_flit_cycle = cycle;
       if (batch.first_data_cycle < 0) batch.first_data_cycle = cycle;
       if (slot == 0 && beat == 0) batch.token_sent_cycle[token] = cycle;
-      if (beat == batch.row_beats - 1) pool.push_back('{tx_batch, token, slot});
+      if (beat == batch.row_beats - 1 && !early.exists(tx_batch)) pool.push_back('{tx_batch, token, slot});
     end
     if (link_tx_hdr !== header)
       fail($sformatf("batch %0d flit %0d header %s, expected %s", tx_batch, tx_flit, hex64(link_tx_hdr), hex64(header)));
@@ -145,6 +165,8 @@ module link_controller (
     end
     tx_flit++;
     if (tx_flit == layout + batch.data_flits()) begin
+      batch.last_flit_cycle = cycle;
+      check_next_of_parity(batch);
       tx_flit = 0;
       tx_batch++;
     end
