@@ -81,7 +81,10 @@
       "+test=cfg_reset",
       "+test=both_resets +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=early_source",
+      "+test=early_row_beats",
+      "+test=early_layout"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1249,6 +1249,82 @@ package lazulite_software_pkg;
       reg_expect(REG_ROW_BEATS, 32'd16, "ROW_BEATS");
     endtask
 
+    // Batch 0 gets all 192 of its results right after its first layout flit while its transmit credits
+    // come back 400 cycles after their flits. Its parity is reloaded as soon as the arm bit reads clear,
+    // and its remaining rows must still be read from its own source base.
+    task test_early_source();
+      edm_batch first;
+      edm_batch second;
+      edm_batch third;
+      bring_up();
+      configure(8, 4);
+      link_early_results = 1;
+      tx_credit_latency = 400;
+      first = make_batch(24);
+      first.src_base = 48'hF515_F5C7_B940;
+      second = make_batch(2);
+      third = make_batch(4);
+      third.src_base = 48'hFFFF_FFF9_7F80;
+      schedule(first);
+      schedule(second);
+      schedule(third);
+      arm(first);
+      arm(second);
+      arm(third);
+      wait_released(third, 100000);
+      quiet_checks();
+    endtask
+
+    // as above with parity 0 alone; the row length, shift and map change as soon as ARM reads zero
+    task test_early_row_beats();
+      edm_batch first;
+      edm_batch second;
+      bring_up();
+      configure(5, 4);
+      link_early_results = 1;
+      tx_credit_latency = 400;
+      first = make_batch(24);
+      schedule(first);
+      arm(first);
+      wait_parity_free(first.parity, 200000);
+      check_parity_freed(first.parity, first.number);
+      reg_write(REG_ROW_BEATS, 32'd5);
+      reg_write(REG_EXPERT_SHIFT, 32'd3);
+      shadow_row_beats = 5;
+      shadow_shift = 3;
+      random_map();
+      write_map();
+      second = make_batch(4);
+      schedule(second);
+      arm(second);
+      wait_released(second, 100000);
+      quiet_checks();
+    endtask
+
+    // With expert_shift 0 a layout is 256 one-entry flits. Batch 0's results follow its first layout flit,
+    // and batch 2 is armed as soon as parity 0 reads clear, so its scan must wait for batch 0's layout.
+    task test_early_layout();
+      edm_batch first;
+      edm_batch second;
+      edm_batch third;
+      bring_up();
+      configure(0, 2);
+      link_early_results = 1;
+      first = make_batch(1);
+      second = make_batch(1);
+      third = make_batch(random.range(1, 4));
+      schedule(first);
+      schedule(second);
+      schedule(third);
+      arm(first);
+      arm(second);
+      arm(third);
+      wait_released(third, 50000);
+      quiet_checks();
+      check_offset_table(second);
+      check_offset_table(third);
+    endtask
+
     // both resets together at their minimum length, mid-traffic, after a start from random state
     task test_both_resets();
       edm_batch batch;
@@ -1360,6 +1436,9 @@ package lazulite_software_pkg;
       "cfg_reset": test_cfg_reset();
       "both_resets": test_both_resets();
       "random": test_random();
+      "early_source": test_early_source();
+      "early_row_beats": test_early_row_beats();
+      "early_layout": test_early_layout();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
