@@ -82,6 +82,7 @@
       "+test=both_resets +seed=2",
       "+test=random +seed=3",
       "+test=random +seed=4",
+      "+test=cfg_reset_request",
       "+test=early_source",
       "+test=early_row_beats",
       "+test=early_layout"

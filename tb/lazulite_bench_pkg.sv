@@ -36,6 +36,13 @@ package lazulite_bench_pkg;
     bit done;
     longint request_cycle;
     longint acknowledge_cycle;
+
+    // a request raised at raise_time whatever cfg_rst_n is, and dropped at drop_time unless acknowledged
+    real raise_time = 0.0;
+    real drop_time = 0.0;
+
+    // cfg_clk cycles that cfg_req stays high after cfg_ack
+    int linger = 0;
   endclass
   register_request register_requests[$];
 
@@ -150,8 +157,10 @@ package lazulite_bench_pkg;
   bit rx_hold = 0;
   bit random_ignored_bits = 0;
 
-  // results of a batch sent from its first layout flit on
+  // results of a batch sent from its first layout flit on, and cfg_ack and cfg_err checked at every
+  // cfg_clk edge inside cfg_rst_n
   bit link_early_results = 0;
+  bit cfg_reset_strict = 0;
 
   function automatic void fail(string message);
     failures++;

@@ -1249,6 +1249,81 @@ package lazulite_software_pkg;
       reg_expect(REG_ROW_BEATS, 32'd16, "ROW_BEATS");
     endtask
 
+    // cfg_rst_n falls on a falling edge of cfg_clk, half a cycle ahead of a rising edge, and is held for
+    // eight cycles. The request rises raise_ns after the fall and falls one cycle before the release.
+    task register_reset_with_request(bit write, logic [11:0] address, logic [31:0] data, real raise_ns);
+      register_request request;
+      real fall;
+      @(posedge bus.cfg_clk);
+      fall = $realtime + 1.5 * cfg_period_ns;
+      request = new;
+      request.write = write;
+      request.address = address;
+      request.data = data;
+      request.raise_time = fall + raise_ns;
+      request.drop_time = fall + 7.0 * cfg_period_ns;
+      register_requests.push_back(request);
+      @(posedge bus.cfg_clk);
+      @(negedge bus.cfg_clk);
+      bus.cfg_rst_n <= 0;
+      repeat (8) @(negedge bus.cfg_clk);
+      bus.cfg_rst_n <= 1;
+      while (!request.done) @(posedge bus.cfg_clk);
+      if (request.completed)
+        fail($sformatf("cfg_ack with cfg_err %b for the %s of %03h raised %.1f ns into cfg_rst_n",
+                       request.error, write ? "write" : "read", address, raise_ns));
+    endtask
+
+    // cfg_rst_n falls while an answer is on the pins and cfg_req is still high
+    task register_reset_during_answer(logic [11:0] address);
+      register_request request;
+      request = new;
+      request.address = address;
+      request.linger = 16;
+      register_requests.push_back(request);
+      while (request.acknowledge_cycle == 0 && !request.done) @(posedge bus.cfg_clk);
+      @(negedge bus.cfg_clk);
+      bus.cfg_rst_n <= 0;
+      repeat (8) @(negedge bus.cfg_clk);
+      bus.cfg_rst_n <= 1;
+      while (!request.done) @(posedge bus.cfg_clk);
+    endtask
+
+    // Requests raised inside cfg_rst_n, from half a nanosecond to three cycles after its fall, must have no
+    // effect and get no answer, and a retry after the reset must be served. cfg_ack and cfg_err are held
+    // to zero at every cfg_clk edge inside the reset, answers cut by it included.
+    task test_cfg_reset_request();
+      real raises[10];
+      edm_batch batch;
+      bring_up();
+      cfg_reset_strict = 1;
+      raises = '{0.5, 1.0, 1.5, 2.0, 3.0, 4.0, 6.0, 9.0, 12.0, 15.0};
+
+      register_reset_during_answer(REG_ID);
+      register_reset_during_answer(REG_ID + 12'h2);
+      reg_expect(REG_ROW_BEATS, 32'd256, "ROW_BEATS");
+
+      foreach (raises[i]) begin
+        register_reset_with_request(1, REG_ROW_BEATS, 32'(20 + i), raises[i]);
+        reg_expect(REG_ROW_BEATS, 32'd256, $sformatf("ROW_BEATS after a write raised %.1f ns into cfg_rst_n", raises[i]));
+        reg_write(REG_ROW_BEATS, 32'd256);
+      end
+
+      // a stray arm would start the waiting batch before software sets its bit
+      configure(6, 2);
+      foreach (raises[i]) begin
+        batch = make_batch(2);
+        schedule(batch);
+        load(batch);
+        register_reset_with_request(1, REG_ARM, 32'(1) << batch.parity, raises[i]);
+        reg_expect(REG_ARM, 32'h0, $sformatf("ARM after a write raised %.1f ns into cfg_rst_n", raises[i]));
+        batch.arm_cycle = cycle;
+        reg_write(REG_ARM, 32'(1) << batch.parity);
+        wait_released(batch, 20000);
+      end
+      quiet_checks();
+    endtask
+
     // Batch 0 gets all 192 of its results right after its first layout flit while its transmit credits
     // come back 400 cycles after their flits. Its parity is reloaded as soon as the arm bit reads clear,
     // and its remaining rows must still be read from its own source base.
@@ -1436,6 +1511,7 @@ package lazulite_software_pkg;
       "cfg_reset": test_cfg_reset();
       "both_resets": test_both_resets();
       "random": test_random();
+      "cfg_reset_request": test_cfg_reset_request();
       "early_source": test_early_source();
       "early_row_beats": test_early_row_beats();
       "early_layout": test_early_layout();

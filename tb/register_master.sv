@@ -68,6 +68,7 @@ module register_master (
       fail($sformatf("cfg_rdata %08h on the write of %03h", cfg_rdata, request.address));
     if (inside_core_reset(request_time) && !request.error)
       fail($sformatf("%s of %03h during core reset was not refused", request.write ? "write" : "read", request.address));
+    for (int i = 0; i < request.linger && cfg_rst_n; i++) @(posedge cfg_clk);
     cfg_req <= 0;
 
     // the answer stays on the pins for as long as cfg_ack is high
@@ -84,15 +85,48 @@ module register_master (
     request.completed = cfg_rst_n;
   endtask
 
+  // The request rises at its own time, in or out of cfg_rst_n, and falls at drop_time, which lies on a
+  // falling edge of cfg_clk. An acknowledge is only recorded here and judged by the test.
+  task automatic serve_timed(register_request request);
+    request.completed = 0;
+    request.error = 0;
+    request.read_data = 'x;
+    if (request.raise_time > $realtime) #(request.raise_time - $realtime);
+    cfg_req = 1;
+    cfg_we = request.write;
+    cfg_addr = request.address;
+    cfg_wdata = request.data;
+    active = 1;
+    register_accesses++;
+    request.request_cycle = cycle;
+    while ($realtime + cfg_period_ns / 2.0 < request.drop_time) begin
+      @(posedge cfg_clk);
+      if (cfg_ack === 1'b1 && !request.completed) begin
+        request.completed = 1;
+        request.error = cfg_err;
+        request.acknowledge_cycle = cycle;
+      end
+    end
+    #(request.drop_time - $realtime);
+    cfg_req = 0;
+    active = 0;
+    for (int i = 0; i < 16 && cfg_ack !== 1'b0; i++) @(posedge cfg_clk);
+  endtask
+
   initial forever begin
     @(posedge cfg_clk);
     if (register_requests.size() > 0) begin
       register_request request;
       request = register_requests.pop_front();
-      serve(request);
+      if (request.raise_time > 0.0) serve_timed(request);
+      else serve(request);
       request.done = 1;
     end
   end
+
+  always @(posedge cfg_clk)
+    if (cfg_reset_strict && !cfg_rst_n && (cfg_ack !== 1'b0 || cfg_err !== 1'b0))
+      fail($sformatf("cfg_ack %b cfg_err %b at a cfg_clk edge inside cfg_rst_n", cfg_ack, cfg_err));
 
   // protocol of the port itself
   always @(posedge cfg_clk) begin
