@@ -634,7 +634,7 @@ signoff SIGNOFF_FLAGS=--record`` renews runs/signoff.csv.
 +------------------------------------+------------------------------------------+
 | Target                             | Does                                     |
 +====================================+==========================================+
-| ``make bench``,                    | the twelve bench runs, and the bench at  |
+| ``make bench``,                    | the sixteen bench runs, and the bench at |
 | ``make bench-lanes``               | 2, 3, 5 and 8 lanes                      |
 +------------------------------------+------------------------------------------+
 | ``make model``                     | the Murphi models                        |
