@@ -32,7 +32,7 @@ package lazulite_model_pkg;
   localparam logic [11:0] REG_EXPERT_MAP     = 12'h400;
   localparam logic [11:0] REG_OFFSET_TABLE   = 12'h800;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C5A_0101;
+  localparam logic [31:0] ID_VALUE = 32'h4C5A_0102;
 
   // error register bits
   localparam int ERROR_INDEX = 0;

@@ -58,7 +58,7 @@ module regs #(
   input  logic [17:0]      first_error
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4C5A_0101;
+  localparam logic [31:0] IDENTIFIER = 32'h4C5A_0102;
 
   localparam logic [4:0] ID              = 5'd0;
   localparam logic [4:0] CONFIGURATION   = 5'd1;

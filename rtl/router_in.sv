@@ -145,6 +145,13 @@ module router_in #(
   assign in_flight = sending | returning;
   assign parity_free = in_flight & ~((sending & ~sent) | (returning & ~released));
 
+  // the arm bit and in_flight clear at one edge, so no count pass starts on a freed bit
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((in_flight & ~armed) == 2'b00);
+    end
+  end
+
   assign count_active = (state == COUNTING);
 
   // ready flop; at fewer lanes it is high in one cycle of every SLOTS_PER_LANE
