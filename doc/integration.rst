@@ -491,7 +491,7 @@ Two-lane derivative
 -------------------
 
 ``lazulite_edm_2lane`` is the block at two lanes with the function of
-revision 0x4C5A_0101. Its ports, pin sides and order, clocks, budgets, modes,
+revision 0x4C5A_0102. Its ports, pin sides and order, clocks, budgets, modes,
 scan chains and software interface are those of ``lazulite_edm``, and
 software tells the two apart by the ``NUM_LANES`` field of ``CONFIGURATION``
 (2 against 8). Its die is 230.202 x 365.85 um, against 237.384 x 377.19 um.
@@ -526,7 +526,7 @@ grade's views under build/1500mhz/handoff.
 ================================ ============================== ==============================
 Item                             ``lazulite_edm``               ``lazulite_edm_1500mhz``
 ================================ ============================== ==============================
-function                         revision 0x4C5A_0101           the same
+function                         revision 0x4C5A_0102           the same
 ports, pin sides, modes, layers  as on this page                the same
 grid-share and drop limits       20% on M6, 25% on M7, 3% drop  the same
 Vt mix                           LVT and SLVT cells             the same
@@ -564,7 +564,7 @@ cells the prefix ``lazulite_edm_1500mhz_``.
 Power-recovered revision
 ------------------------
 
-``lazulite_edm_low_power`` is the 8-lane block of revision 0x4C5A_0101 at
+``lazulite_edm_low_power`` is the 8-lane block of revision 0x4C5A_0102 at
 1.35 GHz with its macro clocks gated by their accesses. It drops into the
 released block's place: the die (237.384 x 377.19 um), every pin's layer and
 shape, the bump lattice and the supply source points are those of release
@@ -595,7 +595,7 @@ name, taking the views written by ``make handoff BLOCK_SRAM=wide`` under
 build/wide_sram/handoff in place of the block's.
 
 Registers, clocks, budgets, modes, scan chains and software are the
-revision's, and the ID register reads 0x4C5A_0101 in both. The chip tells
+revision's, and the ID register reads 0x4C5A_0102 in both. The chip tells
 the two apart by the cell name in its own netlist, so any table that the
 chip keeps per block, such as a power budget or a memory diagnosis map, is
 chosen by that name. The macro map of the derivative differs from the
@@ -764,8 +764,8 @@ the main ones in short.
   to their RTL, and leaves the layouts of the speed grade and the
   power-recovered revision to ``make release-1500mhz`` and ``make
   release-low-power``.
-* The power-recovered revision's RTL is shown identical to revision
-  0x4C5A_0101 outside the SRAM wrappers by comparing the two elaborated
+* The power-recovered revision's RTL is shown identical to the 8-lane
+  block's outside the SRAM wrappers by comparing the two elaborated
   netlists (``make equiv-low-power-rtl``), because the equivalence checker
   does not compare RTL with RTL. That is sufficient for equivalence but is not
   a proof. The wrapper proofs exclude a register-file read of the word written

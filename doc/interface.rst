@@ -11,11 +11,15 @@ inputs also act on a flop at once: ``rtr_valid`` and ``rtr_data[127]`` feed the
 ``rel_ready`` are the load enables of their channels' pin flops, because a
 valid must not fall before its handshake.
 
-The ID register gives the revision. Revision 0x4C5A_0100 is that of releases
-1.0 to 1.2, and revision 0x4C5A_0101 that of release 1.3, which ignores a
-transmit credit that would raise the count above ``LINK_TX_DEPTH`` and
-reports it in ``ERROR[6]``. Every statement here holds for the current
-design, and a difference of revision 0x4C5A_0100 is named where it occurs.
+The ID register gives the revision. This page describes revision
+0x4C5A_0102, which every level of release 2.0 reads. Revision 0x4C5A_0101
+(releases 1.3 to 1.9) differs in two points. It clears a parity's arm bit at
+the batch's last release, even while its flits are still being sent, so
+software must not write that parity's bases, ``ROW_BEATS``, ``EXPERT_SHIFT``
+or the map until ``FLITS_SENT`` has stopped. It also lets a register write
+raised in the first two ``cfg_clk`` cycles of ``cfg_rst_n`` take effect.
+Revision 0x4C5A_0100 (releases 1.0 to 1.2) also counts an excess transmit
+credit, as named below.
 
 Ports
 -----
@@ -167,8 +171,8 @@ first be taken by the flit that is on the pins from edge n + 4.
 A credit that arrives while the count is at ``LINK_TX_DEPTH``, in a cycle in
 which no flit takes one, is excess. Revision 0x4C5A_0100 counts it and the
 count exceeds ``LINK_TX_DEPTH``, after which the block can send more flits
-than the link controller has buffers. Revision 0x4C5A_0101 ignores it and sets
-``ERROR[6]``, and its count never exceeds ``LINK_TX_DEPTH``. FIRST_ERROR and
+than the link controller has buffers. Later revisions ignore it and set
+``ERROR[6]``, and their count never exceeds ``LINK_TX_DEPTH``. FIRST_ERROR and
 DROP_COUNT are not changed by an excess credit. A credit in the same cycle as
 a take leaves the count at ``LINK_TX_DEPTH`` and is not excess. Note that a
 credit returned with no flit behind it while the count is below the depth
@@ -269,8 +273,8 @@ register, is refused.
 ========= ================== ===== =============================================== ==========
 Address   Name               Type  Fields                                          Reset
 ========= ================== ===== =============================================== ==========
-0x000     ID                 RO    0x4C5A_0100 in releases 1.0 to 1.2,             \
-                                   0x4C5A_0101 in release 1.3
+0x000     ID                 RO    0x4C5A_0102 (0x4C5A_0100 in releases 1.0        \
+                                   to 1.2, 0x4C5A_0101 in 1.3 to 1.9)
 0x004     CONFIGURATION      RO    [3:0] NUM_LANES, [15:8] LINK_TX_DEPTH           \
 0x008     STATUS             RO    [0] clear pass done, [1] count pass active,     \
                                    [2] scan active, [3] assign pass active,
@@ -285,7 +289,7 @@ Address   Name               Type  Fields                                       
 0x018     ERROR              W1C   sticky: [0] index, [1] read, [2] write,         0
                                    [3] dropped flit, [4] broken row,
                                    [5] duplicate row, [6] excess transmit
-                                   credit (revision 0x4C5A_0101 only)
+                                   credit (not in revision 0x4C5A_0100)
 0x01C     FIRST_ERROR        RW    [31] valid, [30] broken row (else write         0
                                    response), [29:28] response, zero for a
                                    broken row, [27] parity, [26:16] token,
@@ -344,8 +348,9 @@ The count pass of the next batch (parity alternating from 0) starts when the
 clear pass has ended, its parity is armed, no batch of that parity is in
 flight and the previous batch's assign pass has finished. A batch is in flight
 from the start of its count pass until both its last token has been released
-and its last flit has been sent. Its arm bit clears, and its parity is free,
-in the cycle after the later of the two. Until then the batch's rows are read
+and its last flit has been issued (has taken its transmit credit, three cycles
+before it is on the pins). Its arm bit clears, and its parity is free, in the
+cycle after the later of the two. Until then the batch's rows are read
 from its own ``src_base``, its flits have its own ``row_beats`` and its layout
 flits carry its own offset table, however early its results arrive. Software
 may re-arm the parity, and write its bases, as soon as the bit reads 0.
@@ -376,7 +381,7 @@ same ring bank
 transmit credits at zero                     the transmitter waits; no flit is lost or
                                              reordered
 a transmit credit with the count at          in 0x4C5A_0100 the count rises above
-``LINK_TX_DEPTH`` and no flit taking one     ``LINK_TX_DEPTH``. In 0x4C5A_0101 the credit
+``LINK_TX_DEPTH`` and no flit taking one     ``LINK_TX_DEPTH``. In later revisions the credit
                                              is ignored and ``ERROR[6]`` is set
 a transmit credit with the count at          the count stays at ``LINK_TX_DEPTH`` and no
 ``LINK_TX_DEPTH`` and a flit taking one in   error is set
@@ -407,10 +412,12 @@ included, and batches in flight are lost. The register port answers every
 access with ``cfg_err`` from at most three ``cfg_clk`` cycles after
 ``rst_n`` falls until at most three ``cfg_clk`` cycles after it rises.
 
-``cfg_ack`` and ``cfg_err`` are low while ``cfg_rst_n`` is low, from its
-fall, and no request raised after the fall reaches the core. The port leaves
-reset two ``cfg_clk`` cycles after ``cfg_rst_n`` rises. The core is
-unaffected.
+``cfg_ack`` and ``cfg_err`` are low while ``cfg_rst_n`` is low. They fall
+with ``cfg_rst_n`` itself, not at a ``cfg_clk`` edge, so the requester must be
+reset by ``cfg_rst_n`` as well or must ignore them while it is low. No request
+raised after the fall reaches the core while ``cfg_rst_n`` is low. The port
+leaves reset two ``cfg_clk`` cycles after ``cfg_rst_n`` rises, and a request
+that is high then is taken as a new access. The core is unaffected.
 
 From the first cycle after both resets, every control output (valids,
 readies, credits, ``axi_wlast``, ``cfg_ack`` and ``cfg_err``) is 0 or 1.

@@ -71,7 +71,7 @@ The statement of work expects the block to be about 40% smaller at 2 lanes.
 The two laid-out blocks with the function of revision 0x4C5A_0101 compare as
 follows, each figure from the sign-off of its release (release-1.4 for the
 8-lane block, release 1.3's configuration, and release-1.5 for the
-derivative).
+derivative), before the repairs of revision 0x4C5A_0102.
 
 =============================== =============== =============== ==========
 Figure                          8 lanes         2 lanes         2 against 8
@@ -108,7 +108,7 @@ the clear pass after reset has ended, ``q`` is armed, no batch of parity
 ``q`` is in flight, and the assign pass of batch ``b - 1`` has finished.
 Until then ``rtr_ready`` stays low. A batch is in flight from its count start
 until both its last token has been released and its last flit has been
-issued.
+issued, which is the cycle in which the flit takes its transmit credit.
 
 1. Count pass. One router beat a cycle carries a token index and eight
    logical expert IDs. Lane ``k`` maps its slots through the expert map to
@@ -178,7 +178,8 @@ Errors never stall the block.
   ``{parity, token, slot, response}`` and marks the batch, and every token of
   that batch released afterwards carries the error bit in ``rel_data``.
 * A result flit is dropped, counted and flagged (sticky error) when its kind
-  is not result, its parity has no dispatched batch in flight, its token is
+  is not result, its parity has no batch that has been dispatched and not yet
+  released, its token is
   outside the batch, or it is not beat 0 of a new row and not the next beat
   of the open row. Every dropped flit returns its credit.
 * When a flit arrives that is not the next beat of the open row, the open row
@@ -442,7 +443,12 @@ synchronously. The handshake outputs (``rtr_ready``, ``rel_valid``,
 ``rst_n`` itself through a gate after the pin flop, so no port trades while its
 reset is synchronized. In the same way ``cfg_rst_n`` forces ``cfg_ack``,
 ``cfg_err`` and the request to the core (``xreq``, ahead of the core's
-synchronizer) low, so no request raised after its fall reaches the core.
+synchronizer) low, so no request raised after its fall reaches the core
+while it is low. The request gate sits ahead of the first synchronizer stage,
+which the crossing allows because ``cfg_rst_n`` is a reset. A request whose
+``xreq`` rises as ``cfg_rst_n`` falls may reach that stage as a short pulse,
+and the core then sees it or not, which the rule for a request withdrawn by a
+register-port reset covers.
 
 The core's reset state (``rst_n``) is synchronized into ``cfg_clk`` by two
 stages. A request that is waiting when the register port sees a core reset,
@@ -636,7 +642,7 @@ Two-lane derivative
 -------------------
 
 ``lazulite_edm_2lane`` is the block at ``NUM_LANES`` = 2 with the function of
-revision 0x4C5A_0101, which includes the change of release 1.3. It keeps the
+the 8-lane block (revision 0x4C5A_0102). It keeps the
 clocks, modes, ports and their budgets, pin sides, layers, grid limits, Vt
 mix and clock latency aim of the 8-lane block, and it is laid out by the same
 scripts with ``BLOCK_LANES=2`` on the make command line. Only two lane tables
@@ -1191,12 +1197,11 @@ Power-recovered revision
 ------------------------
 
 ``lazulite_edm_low_power`` is the 8-lane block with the function of revision
-0x4C5A_0101 at 1.35 GHz, whose macros are clocked only in cycles in which
+0x4C5A_0102 at 1.35 GHz, whose macros are clocked only in cycles in which
 they are accessed. It is built with ``BLOCK_POWER=low`` on the make command
 line, in a build folder of its own, and it keeps the outline (die 237.384 x
 377.19 um), the pins, the bump lattice, the grid, the limits and the budgets
-of the 8-lane block. It replaces the released 8-lane block of revision
-0x4C5A_0101 (release 1.3, the metal-only change of release 1.2's layout) in
+of the 8-lane block. It replaces the 8-lane block in
 the chip with no change to the chip's floorplan, wiring or supply. Its views
 carry its name, as the grade's do, so the chip's netlist and view lists take
 the new cell name in place of ``lazulite_edm``, and nothing else changes.
@@ -1261,8 +1266,8 @@ grain costs little.
 
 The gates are added by a patch to the release-1.3 copy (``eco/low_power.patch``),
 which changes only the four SRAM wrappers. The wrappers keep their ports, so
-every other module is that of revision 0x4C5A_0101, and the released
-configurations, which never apply the patch, rebuild unchanged.
+every other module is that of the 8-lane block, and the other
+configurations, which never apply the patch, are not changed by it.
 
 The gate stands beside its macro, between the macro's own tap buffer and the
 clock pin. The clock tree script takes the gate's clock input off the tree
@@ -1332,8 +1337,8 @@ rule, the gated and the ungated wrapper give the same read data wherever it
 is taken. The revision is tied to the released function in three steps:
 the routed netlist is proved against the revision's RTL (sign-off's
 equivalence check and ``make equiv``), the revision's RTL elaborated with the SRAM wrappers and
-the clock gate cell as black boxes is identical to that of revision
-0x4C5A_0101 (``make equiv-low-power-rtl``, an identity of netlists rather
+the clock gate cell as black boxes is identical to that of the 8-lane block
+(``make equiv-low-power-rtl``, an identity of netlists rather
 than a proof, because the equivalence checker does not compare RTL with
 RTL), and each gated wrapper is proved against its ungated form in every
 cycle that follows an enabled read (``make wrapper-proof``, k-induction). The assertion sits at each
@@ -1436,7 +1441,7 @@ because twelve macros of 2,793.0 um2 replace 24 of 1,404.48 um2.
 Identification
 ~~~~~~~~~~~~~~
 
-The ID register reads 0x4C5A_0101, the revision's value, because the
+The ID register reads 0x4C5A_0102, the revision's value, because the
 register block is unchanged and must stay identical to it (Lazulite-EDM
 interface, Registers). Software cannot tell the derivative from the
 revision through the registers, and it has no need to, since function,
