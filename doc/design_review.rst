@@ -619,3 +619,92 @@ power sums as stated, the drop ratios and the cell count.
      - low
      - Corrected in the plan.
      - none needed
+
+Parity free and register-port reset
+-----------------------------------
+
+The repair of revision 0x4C5A_0102 (a parity is freed only when its batch is
+released and its last flit issued, and ``cfg_rst_n`` gates the register port's
+acknowledge, error and request to the core) was reviewed from the statement of
+work, the specification and the interface alone. The review found sound the
+free in every case it worked: results all back before the layout ends, slow
+transmit credits, back-to-back batches of both parities and a short batch
+behind a long one. Nothing waits on the free, so no deadlock arises, and the
+280-cycle chain and the throughput are unchanged. A core reset clears the
+flags with the arm bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - If ``parity_free`` were registered in router_in, there would be a
+       cycle with ``in_flight[q]`` clear and ``armed[q]`` still set, in
+       which the next batch's count pass could start on the old bases.
+     - high if registered
+     - ``parity_free`` is combinational from the in-flight flags and the
+       two done pulses, so regs clears the arm bit at the edge at which
+       router_in clears ``in_flight``. An assertion in router_in holds
+       every parity in flight armed.
+     - the assertion in every bench run; the bench's check that a
+       parity's next batch takes no beat before the older batch's last
+       flit (runs early_source, early_row_beats, early_layout)
+   * - 2
+     - The repaired design would still read ID 0x4C5A_0101, so software
+       cannot tell whether it may write a parity's bases as soon as its
+       arm bit reads 0.
+     - medium
+     - The ID reads 0x4C5A_0102, and the interface states how 0x4C5A_0101
+       differs.
+     - bench run registers
+   * - 3
+     - The specification dropped a result flit when its parity had no
+       dispatched batch in flight. With in flight now reaching the last
+       flit, a row arriving after the release would be taken and written
+       over a released result.
+     - medium
+     - The text now follows the design: link_rx accepts a parity's flits
+       from its batch's dispatch to its release, by its own window, so
+       such a flit is dropped as a flit.
+     - the interface's table of requests that meet
+   * - 4
+     - The new paths from ``cfg_rst_n`` to ``cfg_ack``, ``cfg_err`` and the
+       core's synchronizer had no stated bound, and ``cfg_ack`` now falls
+       at any point of a ``cfg_clk`` cycle.
+     - medium
+     - The constraints bound ``cfg_rst_n`` to one ``cfg_clk`` period on every
+       path (5 ns, with the 2.5 ns output budget counted), and the
+       interface says that the requester is reset by ``cfg_rst_n`` or
+       ignores ``cfg_ack`` and ``cfg_err`` while it is low.
+     - sign-off's timing of every level
+   * - 5
+     - The request gate sits ahead of the core's synchronizer, so a
+       request whose ``xreq`` rises as ``cfg_rst_n`` falls reaches the
+       first stage as a short pulse.
+     - low
+     - The specification states the structure and that the rule for a
+       withdrawn request covers every outcome. The crossing check allows a
+       reset to gate a synchronized signal.
+     - sign-off's crossing check, bench run cfg_reset_request
+   * - 6
+     - "No request raised after the fall reaches the core" is false for a
+       request held high over the reset, which the port takes once it
+       leaves reset.
+     - low
+     - The interface says "while ``cfg_rst_n`` is low" and that a request
+       still high when the port leaves reset is a new access.
+     - bench run cfg_reset_request (retry after the reset)
+   * - 7
+     - The interface said "sent" and the specification "issued", two to
+       four cycles apart, and ``tx_batch_end`` shares ``tx_batch_parity``
+       with ``tx_batch_start``.
+     - low
+     - Both documents say issued, the cycle in which the flit takes its
+       credit. The two pulses never meet, because a layout flit and a data
+       flit are never issued in one cycle.
+     - none needed
