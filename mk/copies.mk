@@ -51,7 +51,7 @@ with open(target, "w") as handle:
 endef
 export LEVEL_DESIGN
 
-LEVEL_INPUTS := design.json rtl/files.f $(wildcard rtl/*.sv tb/*.sv model/*.sv) mk/levels.mk mk/bench.mk
+LEVEL_INPUTS := design.json rtl/files.f $(wildcard rtl/*.sv tb/*.sv model/*.sv) mk/copies.mk mk/bench.mk
 
 # $(1): folder of the copy
 define LEVEL_COPY
