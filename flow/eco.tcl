@@ -8,6 +8,7 @@ set ::setup_margin $::env(ECO_SETUP_MARGIN)
 set ::hold_margin $::env(ECO_HOLD_MARGIN)
 
 source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] route_clear.tcl]
 
 # ECO_PARASITICS can name a sign-off run's parasitics folder instead, when it was run
 # on this same layout
@@ -286,7 +287,12 @@ proc eco_round { round } {
     }
     utl::warn FLW 172 "eco round $round: DRT-1231, wires of [llength $nets] more nets cleared"
   }
-  if { [file size $drc_report] > 0 } {
+  if { [violations_left $drc_report] > 0 } {
+    set cleared [clear_wires_near_violations $drc_report]
+    utl::warn FLW 179 "eco round $round: the router left violations, wires of $cleared nets near them cleared"
+    detailed_route {*}$route_args
+  }
+  if { [violations_left $drc_report] > 0 } {
     utl::error FLW 173 "eco round $round: the router left violations, see $drc_report"
   }
 
