@@ -82,7 +82,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_prepare.tcl flow
 
 route: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/5_1_grt.def $(FLOW_RESULTS)/5_route.def
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_finish.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_finish.tcl flow/route_clear.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/5_1_grt.def $(FLOW_RESULTS)/5_route.def $(FLOW_RESULTS)/6_final.gds
@@ -178,7 +178,7 @@ ECO_HOLD_MARGIN ?= 6
 .PHONY: eco
 eco: $(FLOW_RESULTS)/7_eco.odb $(FLOW_RESULTS)/7_eco.def $(FLOW_RESULTS)/7_eco.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl flow/extract.tcl flow/extract_def.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl flow/extract.tcl flow/extract_def.tcl flow/route_clear.tcl
 	@mkdir -p $(ECO_RESULTS)
 	rm -f $@
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/
