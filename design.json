@@ -81,11 +81,7 @@
       "+test=cfg_reset",
       "+test=both_resets +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=cfg_reset_request",
-      "+test=early_source",
-      "+test=early_row_beats",
-      "+test=early_layout"
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

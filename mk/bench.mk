@@ -16,7 +16,7 @@ BENCH_SOURCES := tb/lazulite_bench_if.sv model/lazulite_model_pkg.sv tb/lazulite
 
 BENCH_RUNS := test=workload test=back_to_back test=backpressure,seed=1 test=sizes test=collisions \
   test=errors test=registers test=core_reset test=cfg_reset test=both_resets,seed=2 test=random,seed=3 \
-  test=random,seed=4 test=cfg_reset_request test=early_source test=early_row_beats test=early_layout
+  test=random,seed=4
 
 BENCH_BIN := $(BENCH_DIR)/obj/$(BENCH_TOP)
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

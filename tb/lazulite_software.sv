@@ -1400,6 +1400,33 @@ package lazulite_software_pkg;
       check_offset_table(third);
     endtask
 
+    // The sign-off takes twelve runs at most, so the early-result cases follow the back-to-back
+    // batches in one run, and the requests inside cfg_rst_n follow the register-port resets. Each
+    // case starts from the default registers and the identity map.
+    task restore_defaults();
+      reset_shadow();
+      write_map();
+      configure(shadow_shift, shadow_row_beats);
+      link_early_results = 0;
+      tx_credit_latency = 2;
+    endtask
+
+    task test_back_to_back_and_early_results();
+      test_back_to_back();
+      restore_defaults();
+      test_early_source();
+      restore_defaults();
+      test_early_layout();
+      restore_defaults();
+      test_early_row_beats();
+    endtask
+
+    task test_cfg_reset_and_requests();
+      test_cfg_reset();
+      restore_defaults();
+      test_cfg_reset_request();
+    endtask
+
     // both resets together at their minimum length, mid-traffic, after a start from random state
     task test_both_resets();
       edm_batch batch;
@@ -1501,14 +1528,14 @@ package lazulite_software_pkg;
 
     case (test)
       "workload": test_workload();
-      "back_to_back": test_back_to_back();
+      "back_to_back": test_back_to_back_and_early_results();
       "backpressure": test_backpressure();
       "sizes": test_sizes();
       "collisions": test_collisions();
       "errors": test_errors();
       "registers": test_registers();
       "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
+      "cfg_reset": test_cfg_reset_and_requests();
       "both_resets": test_both_resets();
       "random": test_random();
       "cfg_reset_request": test_cfg_reset_request();
