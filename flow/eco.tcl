@@ -161,6 +161,46 @@ proc clear_wire { net } {
   return 0
 }
 
+# Every signal input meets a buffer first, so that the port sees one known load. A
+# repair before the ECO can rebuild logic onto a port net, as the clock tree stage's
+# did with axi_wready in one layout, and such a load is moved behind a buffer of its
+# own beside it. The clocks and resets are left alone, since their gates are meant.
+proc buffer_bare_inputs {} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set added 0
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+         || $name in {clk cfg_clk rst_n cfg_rst_n} } {
+      continue
+    }
+    set bare {}
+    foreach iterm [$net getITerms] {
+      if { ![regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]] } {
+        lappend bare $iterm
+      }
+    }
+    if { [llength $bare] == 0 } {
+      continue
+    }
+    set buffer [odb::dbInst_create $::block $master port_buffer_$added]
+    set buffered [odb::dbNet_create $::block ${name}_port_buffered]
+    lassign [[[lindex $bare 0] getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm $bare {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    utl::info FLW 180 "input $name met [llength $bare] logic pins; a buffer now stands between"
+    incr added
+  }
+  return $added
+}
+
 # one round of repair on the extracted wires: edit, legalize only new and resized
 # cells, clear the wires of nets whose pins changed or moved, and route them again
 proc eco_round { round } {
@@ -180,6 +220,7 @@ proc eco_round { round } {
 
   # pin swaps would rewire nets without a change of master
   global_route -start_incremental
+  buffer_bare_inputs
 
   # Electrical limits are repaired only where one is missed, so that a clean layout
   # is left as it is. In the speed grade a hold buffer drove 18 write-mask pins of a
