@@ -4,19 +4,19 @@ lazulite_edm,bench_cycles,38653
 lazulite_edm,bench_first_address_latency_cycles,272
 lazulite_edm,bench_rx_beats_per_kcycle,1000
 lazulite_edm,bench_tx_beats_per_kcycle,1000
-lazulite_edm,cell_area_um2,14985.9
+lazulite_edm,cell_area_um2,14958.6
 lazulite_edm,core_area_um2,86902.6
 lazulite_edm,die_area_um2,89538.9
-lazulite_edm,excepted_endpoints,368
+lazulite_edm,excepted_endpoints,380
 lazulite_edm,exceptions,16
-lazulite_edm,hold_slack_ns,0.00368
+lazulite_edm,hold_slack_ns,0.006093
 lazulite_edm,max_delays_ns,15.7407
 lazulite_edm,period_ns,0.7407
-lazulite_edm,power_mw,362.122
-lazulite_edm,setup_slack_ns,0.014198
-lazulite_edm,synth_cells,71608
-lazulite_edm,timed_endpoints,107984
-lazulite_edm,wire_length_um,1.38687e+06
+lazulite_edm,power_mw,362.842
+lazulite_edm,setup_slack_ns,0.006002
+lazulite_edm,synth_cells,71644
+lazulite_edm,timed_endpoints,108008
+lazulite_edm,wire_length_um,1.46428e+06
 lazulite_edm_1500mhz,bench_count_tokens_per_kcycle,1000
 lazulite_edm_1500mhz,bench_cycles,39014
 lazulite_edm_1500mhz,bench_first_address_latency_cycles,272
