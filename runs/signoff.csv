@@ -40,19 +40,19 @@ lazulite_edm_2lane,bench_cycles,39403
 lazulite_edm_2lane,bench_first_address_latency_cycles,278
 lazulite_edm_2lane,bench_rx_beats_per_kcycle,1000
 lazulite_edm_2lane,bench_tx_beats_per_kcycle,1000
-lazulite_edm_2lane,cell_area_um2,12268.4
+lazulite_edm_2lane,cell_area_um2,12315.6
 lazulite_edm_2lane,core_area_um2,81663.1
 lazulite_edm_2lane,die_area_um2,84219.4
-lazulite_edm_2lane,excepted_endpoints,368
+lazulite_edm_2lane,excepted_endpoints,380
 lazulite_edm_2lane,exceptions,16
-lazulite_edm_2lane,hold_slack_ns,0.006159
+lazulite_edm_2lane,hold_slack_ns,0.004735
 lazulite_edm_2lane,max_delays_ns,15.7407
 lazulite_edm_2lane,period_ns,0.7407
-lazulite_edm_2lane,power_mw,305.62
-lazulite_edm_2lane,setup_slack_ns,0.003009
-lazulite_edm_2lane,synth_cells,55448
-lazulite_edm_2lane,timed_endpoints,94184
-lazulite_edm_2lane,wire_length_um,1.15893e+06
+lazulite_edm_2lane,power_mw,307.691
+lazulite_edm_2lane,setup_slack_ns,0.006521
+lazulite_edm_2lane,synth_cells,55478
+lazulite_edm_2lane,timed_endpoints,94204
+lazulite_edm_2lane,wire_length_um,1.20391e+06
 lazulite_edm_eco1,bench_count_tokens_per_kcycle,1000
 lazulite_edm_eco1,bench_cycles,38653
 lazulite_edm_eco1,bench_first_address_latency_cycles,272
