@@ -22,19 +22,19 @@ lazulite_edm_1500mhz,bench_cycles,39014
 lazulite_edm_1500mhz,bench_first_address_latency_cycles,272
 lazulite_edm_1500mhz,bench_rx_beats_per_kcycle,1000
 lazulite_edm_1500mhz,bench_tx_beats_per_kcycle,1000
-lazulite_edm_1500mhz,cell_area_um2,14978.6
+lazulite_edm_1500mhz,cell_area_um2,14932.6
 lazulite_edm_1500mhz,core_area_um2,87912.3
 lazulite_edm_1500mhz,die_area_um2,90563.7
-lazulite_edm_1500mhz,excepted_endpoints,368
+lazulite_edm_1500mhz,excepted_endpoints,380
 lazulite_edm_1500mhz,exceptions,16
-lazulite_edm_1500mhz,hold_slack_ns,0.003821
+lazulite_edm_1500mhz,hold_slack_ns,0.005139
 lazulite_edm_1500mhz,max_delays_ns,15.6667
 lazulite_edm_1500mhz,period_ns,0.6667
-lazulite_edm_1500mhz,power_mw,403.324
-lazulite_edm_1500mhz,setup_slack_ns,0.004204
-lazulite_edm_1500mhz,synth_cells,71715
-lazulite_edm_1500mhz,timed_endpoints,107990
-lazulite_edm_1500mhz,wire_length_um,1.42022e+06
+lazulite_edm_1500mhz,power_mw,402.731
+lazulite_edm_1500mhz,setup_slack_ns,0.003001
+lazulite_edm_1500mhz,synth_cells,71731
+lazulite_edm_1500mhz,timed_endpoints,108014
+lazulite_edm_1500mhz,wire_length_um,1.42288e+06
 lazulite_edm_2lane,bench_count_tokens_per_kcycle,250
 lazulite_edm_2lane,bench_cycles,39403
 lazulite_edm_2lane,bench_first_address_latency_cycles,278
