@@ -201,6 +201,95 @@ proc buffer_bare_inputs {} {
   return $added
 }
 
+# Hold buffers are put in before routing, against the clock arrivals of that stage.
+# Where the routed tree then reaches a link input's register earlier at FF than at
+# SS, a chain of them can keep 10 to 20 ps of hold slack and still leave setup short,
+# and the setup repair takes none of them out. ECO_HOLD_TRIM gives a setup target
+# and the hold slack to keep (ps). In front of each end under the target, the
+# buffers of its single-fanout chain are made one size faster at a time, each change
+# timed at the end and kept only if hold keeps what it must, until setup reaches the
+# target. Then hold buffers that are still in the chain are removed where hold can
+# spare 13 ps (FF) for each.
+set ::hold_trim_sizes {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
+
+proc buffer_chain { pin } {
+  set chain {}
+  set current $pin
+  while { 1 } {
+    set net [get_nets -of_objects $current]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if { [llength $drivers] != 1 || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1 } {
+      break
+    }
+    set inst [get_cells -of_objects $drivers]
+    if { ![regexp {^(BUF|HB)} [get_property $inst ref_name]] } {
+      break
+    }
+    lappend chain $inst
+    set current [get_pins -of_objects $inst -filter "direction == input"]
+  }
+  return $chain
+}
+
+proc faster_master { master } {
+  if { ![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master match size flavour] } {
+    return ""
+  }
+  set index [lsearch -exact $::hold_trim_sizes $size]
+  if { $index < 0 || $index == [llength $::hold_trim_sizes] - 1 } {
+    return ""
+  }
+  return [[ord::get_db] findMaster [lindex $::hold_trim_sizes [expr { $index + 1 }]]$flavour]
+}
+
+proc trim_hold_padding { target keep } {
+  set resized 0
+  set chosen {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $target -group_path_count 2000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path_end endpoint]
+    set chain [buffer_chain $pin]
+    set progress 1
+    while { $progress && [get_property $pin slack_max] < $target } {
+      set progress 0
+      foreach cell $chain {
+        set inst [$::block findInst [get_full_name $cell]]
+        set master [$inst getMaster]
+        set faster [faster_master [$master getName]]
+        if { $faster eq "" || $faster eq "NULL" } {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        $inst swapMaster $faster
+        if { [get_property $pin slack_min] >= $keep && [get_property $pin slack_max] > $setup } {
+          incr resized
+          set progress 1
+          break
+        }
+        $inst swapMaster $master
+      }
+    }
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    set holders {}
+    foreach cell $chain {
+      if { [string match hold* [get_full_name $cell]] } {
+        lappend holders $cell
+      }
+    }
+    set needed [expr { int(ceil(($target - $setup) / 15.0)) }]
+    set spare [expr { int(floor(($hold - $keep) / 13.0)) }]
+    set count [expr { min($needed, $spare, [llength $holders]) }]
+    if { $count > 0 } {
+      lappend chosen {*}[lrange $holders 0 [expr { $count - 1 }]]
+    }
+  }
+  if { [llength $chosen] > 0 } {
+    remove_buffers $chosen
+  }
+  utl::info FLW 181 "hold trim: $resized buffers made faster and [llength $chosen] hold buffers removed in front of ends under $target ps of setup slack"
+}
+
 # one round of repair on the extracted wires: edit, legalize only new and resized
 # cells, clear the wires of nets whose pins changed or moved, and route them again
 proc eco_round { round } {
@@ -237,6 +326,10 @@ proc eco_round { round } {
   repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin {*}$::env(HOLD_REPAIR_ARGS) \
     -skip_pin_swap -skip_gate_cloning {*}$::env(ECO_REPAIR_ARGS)
   report_worst_slack -max
+  if { [env_var_exists_and_non_empty ECO_HOLD_TRIM] } {
+    trim_hold_padding {*}$::env(ECO_HOLD_TRIM)
+    report_worst_slack -max
+  }
 
   set changed {}
   set locked {}
@@ -352,6 +445,10 @@ set hold_floor 1.0
 if { [env_var_exists_and_non_empty ECO_HOLD_FLOOR] } {
   set hold_floor $::env(ECO_HOLD_FLOOR)
 }
+set setup_floor 1.0
+if { [env_var_exists_and_non_empty ECO_SETUP_FLOOR] } {
+  set setup_floor $::env(ECO_SETUP_FLOOR)
+}
 for { set round 1 } { 1 } { incr round } {
   eco_round $round
   read_parasitics 7_eco_round$round
@@ -359,7 +456,7 @@ for { set round 1 } { 1 } { incr round } {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   utl::info FLW 174 "eco round $round: worst setup [format %.2f $setup] ps, hold [format %.2f $hold] ps on extracted wires"
-  if { ($setup >= 1.0 && $hold >= $hold_floor) || $round == $rounds } {
+  if { ($setup >= $setup_floor && $hold >= $hold_floor) || $round == $rounds } {
     break
   }
 }
