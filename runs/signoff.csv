@@ -94,16 +94,16 @@ lazulite_edm_wide_sram,bench_cycles,38653
 lazulite_edm_wide_sram,bench_first_address_latency_cycles,272
 lazulite_edm_wide_sram,bench_rx_beats_per_kcycle,1000
 lazulite_edm_wide_sram,bench_tx_beats_per_kcycle,1000
-lazulite_edm_wide_sram,cell_area_um2,15019.7
+lazulite_edm_wide_sram,cell_area_um2,14976.3
 lazulite_edm_wide_sram,core_area_um2,86902.6
 lazulite_edm_wide_sram,die_area_um2,89538.9
-lazulite_edm_wide_sram,excepted_endpoints,368
+lazulite_edm_wide_sram,excepted_endpoints,380
 lazulite_edm_wide_sram,exceptions,16
 lazulite_edm_wide_sram,hold_slack_ns,0.005367
 lazulite_edm_wide_sram,max_delays_ns,15.7407
 lazulite_edm_wide_sram,period_ns,0.7407
-lazulite_edm_wide_sram,power_mw,172.824
-lazulite_edm_wide_sram,setup_slack_ns,0.005163
-lazulite_edm_wide_sram,synth_cells,71785
-lazulite_edm_wide_sram,timed_endpoints,107874
-lazulite_edm_wide_sram,wire_length_um,1.47717e+06
+lazulite_edm_wide_sram,power_mw,172.727
+lazulite_edm_wide_sram,setup_slack_ns,0.023693
+lazulite_edm_wide_sram,synth_cells,72046
+lazulite_edm_wide_sram,timed_endpoints,107906
+lazulite_edm_wide_sram,wire_length_um,1.48558e+06
