@@ -421,9 +421,14 @@ proc eco_round { round } {
     }
     utl::warn FLW 172 "eco round $round: DRT-1231, wires of [llength $nets] more nets cleared"
   }
-  if { [violations_left $drc_report] > 0 } {
-    set cleared [clear_wires_near_violations $drc_report]
-    utl::warn FLW 179 "eco round $round: the router left violations, wires of $cleared nets near them cleared"
+  # the wider clear is for the power-recovered revision's lane-6 table pins, where a
+  # clear of 2 um once left the same three violations
+  foreach reach {2 5} {
+    if { [violations_left $drc_report] == 0 } {
+      break
+    }
+    set cleared [clear_wires_near_violations $drc_report $reach]
+    utl::warn FLW 179 "eco round $round: the router left violations, wires of $cleared nets within $reach um cleared"
     detailed_route {*}$route_args
   }
   if { [violations_left $drc_report] > 0 } {

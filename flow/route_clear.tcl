@@ -1,6 +1,6 @@
 # A route that leaves a few violations stuck at a macro edge or a pin closes once
-# every signal wire within 2 um of them is cleared and routed afresh, so that the
-# pins there are reached past other wires than those that blocked them.
+# every signal wire within a few micrometres of them is cleared and routed afresh,
+# so that the pins there are reached past other wires than those that blocked them.
 
 proc violations_left { drc_report } {
   if { ![file exists $drc_report] } {
@@ -33,8 +33,9 @@ proc wire_in_window { net window } {
   return 0
 }
 
-# clears the wires near each violation of the report and returns their count
-proc clear_wires_near_violations { drc_report } {
+# clears the wires within reach (um) of each violation of the report and returns
+# their count
+proc clear_wires_near_violations { drc_report { reach 2 } } {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set stream [open $drc_report]
@@ -45,7 +46,7 @@ proc clear_wires_near_violations { drc_report } {
   foreach {match x0 y0 x1 y1} $boxes {
     set window {}
     foreach value [list $x0 $y0 $x1 $y1] sign {-1 -1 1 1} {
-      lappend window [expr { round($value * $micron) + $sign * 2 * $micron }]
+      lappend window [expr { round(($value + $sign * $reach) * $micron) }]
     }
     lappend windows $window
   }
