@@ -223,8 +223,8 @@ passes with them in place.
 Taking a spare in a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A fix on the routed database of release 1.2 may change the wiring and vias
-of M1 to M7 but no cell, place or size. It takes spares as follows:
+A fix on a routed database may change the wiring and vias of M1 to M7 but no
+cell, place or size. It takes spares as follows:
 
 1. Choose a group near both the cells that drive the new logic and those
    that it drives. A wire at the distance bound of the specification adds
@@ -250,16 +250,13 @@ A fix that needs more than a group holds can take cells of the next group.
 The test patterns must be generated again after any functional fix,
 because the captured values of the chains change.
 
-Release 1.3 was made this way (``make eco-layout``, run eco-01). It takes 43
+Release 1.3 was made this way (run eco-01, with the scripts in
+eco/release-1.3/ at commit 1d2ab4b). It took 43
 spares, nine of them BUFx2 repeaters on the long nets, and the spare flops
 ``spare_66_flop`` (``u_link_tx.err_credit``) and ``spare_68_flop``
-(``u_regs.error_flags[6]``), which keep their names. 90 nets are routed on M1
-to M5, and M6, M7 and V6 are unchanged, so the chip needs new masks for the
-lower metals and vias only. The block's outline, pins, abstract and clock
-tree are those of release 1.2, so the chip's floorplan and its use of the
-abstract do not change. The timing models and constraints of release 1.3
-are written from its own layout. Software tells the revisions apart by the
-ID register (doc/interface.rst).
+(``u_regs.error_flags[6]``). 90 nets were routed on M1 to M5, and M6, M7 and
+V6 were unchanged. Software tells the revisions apart by the ID register
+(doc/interface.rst).
 
 Seven-layer technology
 ----------------------
@@ -613,20 +610,20 @@ Make targets
 ------------
 
 The test command is ``make ci THREADS=8``, which ``.ci/run`` calls. It runs
-the sign-off command's lock, design, bench, coverage and mutant checks, takes
-the 8-lane block, the derivative and the power-recovered revision through
-layout with their floorplan checks and early sign-off, checks the router's
-result against the pending list, runs the own measurements, proves the routed
-8-lane netlist equal to the RTL, runs the lock, design and bench checks of the
-release 1.3 change, the derivative, the speed grade and the revision, and the
-revision's drop-in check, read-data assertions, wrapper proofs and RTL
-comparison, and proves the revision's routed netlist equal to its RTL (21 min
-4 s, 12 of 12 passed, on a fresh clone of commit f8c8d7a with an empty HOME,
-run release-1.8). The speed grade's layout is left to ``make
-release-1500mhz``.
+the route check on a report with negative hold (which must fail), the
+sign-off command's lock, design, bench, coverage and mutant checks of the
+8-lane block and the lock, design and bench checks of the other four levels,
+takes the 8-lane block, the two-lane and the wide-memory derivatives through
+layout with their floorplan checks, route checks and early sign-off, runs the
+own measurements of the 8-lane layout, the wide-memory derivative's drop-in
+check, the read-data assertions, wrapper proofs and RTL comparisons of both
+gated levels, and proves the routed 8-lane and wide-memory netlists equal to
+their RTL (12 of 12 passed in 20 min 15 s on a clean clone of commit fca801c with an empty HOME, run repair-01, whose 8-lane, two-lane and wide-memory DEFs were byte for byte those of records 20, 21 and 23). The layouts of the speed grade and the
+power-recovered revision are left to ``make signoff`` and ``make release``.
 
 ``make signoff`` rebuilds from a clean build and signs off each configuration
-in turn (34 minutes for the revision at -j 8 in run record-18). Layout targets
+in turn (24 to 36 minutes a level at -j 8 in records 20 to 23 and run
+repair-01). Layout targets
 take ``BLOCK_LANES=2`` for the derivative, ``BLOCK_MHZ=1500`` for the speed
 grade and ``BLOCK_POWER=low`` for the power-recovered revision, and ``make
 signoff SIGNOFF_FLAGS=--record`` renews runs/signoff.csv.
@@ -736,30 +733,49 @@ the main ones in short.
   map word's clock gate loaded half a cycle early.
 * The bench holds the assertions off for the first four clock edges, because
   a two-state random start can show the reset synchronizer released.
-* Hold at FF is +3.7 ps (release-1.2), 0.4 ps above the floor of release 1.0,
-  because the ECO's hold repair stops short of its 6 ps margin.
+* The link inputs close narrowly at every level. The routed tree reaches
+  their registers a few picoseconds before the mean arrival at SS and well
+  after it at FF, so the hold buffers that FF needs eat the setup window. In
+  the first layout of the wide-memory derivative of revision 0x4C5A_0102 the
+  window was gone (setup -10.3 ps, hold -9.6 ps), and the power-recovered
+  revision closes only with the ECO's hold-buffer trim (run repair-01).
+* The hold-buffer trim takes fixed figures of 15 ps (SS) and 13 ps (FF) for a
+  removed buffer, and the route after it read hold 1.3 ps lower than the
+  trim's estimate, so it is enabled for the power-recovered revision alone.
+* A second call of the detailed router, after the wires near its violations
+  are cleared, closed the power-recovered revision's lane-6 table pins in
+  the route and in the ECO. The cause at those pins (two M5 end-of-line
+  spacings at ``wdata_in[8]`` and ``wdata_in[9]``) was not traced further.
+* The bench's early-result cases run one after another inside the
+  ``back_to_back`` run. On the RTL before the repair that run fails on the
+  first case, so the failure of the row-length and layout cases was shown
+  only in their separate runs, before the runs were merged to keep within
+  the sign-off's twelve.
+* The credit model (Lazulite-EDM protocol models) has no transmitter, so it
+  frees a parity at its release, not at its last flit.
+* The power-recovered revision of release 2.0 is not signed off. Its setup
+  at SS is +2.68 ps against the release aim of +3.9 ps (signoff/pending, run
+  repair-01), where its ECO read +4.42 ps. The other four levels were signed
+  off in the working build (records 20 to 23). The release runs from clean
+  clones, the hand-off views, the path lists and the scan timing runs of
+  ``make release`` were not made for release 2.0.
 * On outputs budgeted from a reference register the router's timer reads 20
   to 40 ps more pessimistically than sign-off (timer-correlation). No output
   is near the worst slack.
 * The SRAM clock leads reach their aims only to within about 20 ps
   (release-1.1), because the tree gives few arrivals near each macro.
-* The VSS drop margin is 0.21% (release-1.2). Power, drop and every path
+* The VSS drop margin is 0.22% (record-20). Power, drop and every path
   through an SRAM are estimates, because the macro views are typical only.
 * Lane counts 3 to 7 are simulated and synthesized but not laid out.
 * The derivative is about a fifth smaller in logic and 6% in die (release-1.5
   against release-1.4), not the 40% that the statement of work expects. Its
-  margins are thin: setup +3.0 ps at SS and 0.14% of drop on VSS.
-* The speed grade keeps 0.11 points of VSS drop margin, at a row end in the
-  south-east corner that the fix of drop-01 did not address, and hold at FF
-  is +3.8 ps (record-17).
-* On the speed grade the router's timer reads setup at SS 1.38 ps below
-  sign-off's timer, on an input budgeted from a reference register, against
-  the comparison's 1 ps bound (release-1.7, signoff/pending).
+  VSS drop margin is 0.15% (record-21).
+* The speed grade keeps 0.15 points of VSS drop margin, at a row end in the
+  south-east corner that the fix of drop-01 did not address, and setup at SS
+  is +3.0 ps (record-22).
 * The speed grade's layout is sensitive to small changes of placement: the
   lane tables' pin edge and the expert map decide whether it routes (grade-01).
-* The speed grade's worst paths are the link inputs at +4.2 ps and the
-  writeback's clock gate enable behind ``axi_wready``, an input that reaches a
-  clock gate high in the tree.
+* The speed grade's worst paths are the link inputs at +3.0 ps (record-22).
 * CI proves only the 8-lane and the wide-memory derivative's netlists equal
   to their RTL, and leaves the layouts of the speed grade and the
   power-recovered revision to ``make release-1500mhz`` and ``make
@@ -782,11 +798,10 @@ the main ones in short.
   the kit's 256x256 view, which charges the 256x128's clock energy and leakage
   for twice the bits. Charged per bit, it would read about 193.7 mW, over the
   goal of 190 mW (run wide-01, an estimate).
-* The wide-memory derivative keeps setup +5.2 ps at SS, 1.3 ps over the
-  floor, on a link input (record-19). Its single return column puts 256 read
-  and 256 write bits across each of two macro row boundaries, and its global
-  route is 46 tracks over the adjusted capacity in the return channel and 13
-  in the staging channel, with free tracks on every edge.
+* The wide-memory derivative's single return column puts 256 read and 256
+  write bits across each of two macro row boundaries. Its global route was
+  610 tracks over the adjusted capacity in all (record-23), with free tracks
+  on every edge, and the channels were not measured apart for this layout.
 * In the wide-memory derivative the gated macro taps still miss their aims
   by up to 42 ps at the tree's estimate (lane tables and the return buffer),
   because the tree has few arrivals near the spine.

@@ -1,6 +1,54 @@
 Lazulite-EDM release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 is revision 0x4C5A_0102 at every level. It mends two faults of
+revision 0x4C5A_0101 and lays out every level afresh, since the RTL change
+needs new layouts.
+
+* A batch's parity was freed at its last release, although row fetch, the
+  transmitter and ``layout_tx`` read that parity's base, row length and
+  offset table until the batch's last flit. A link controller that returns
+  every result right after the first layout flit could then have the
+  batch's remaining rows read from new bases, sent with a new row length,
+  or its layout overwritten by the next scan of the parity. The parity is
+  now in flight, and its arm bit set, until the later of its last release
+  and the issue of its last flit (``link_tx`` reports the batch end,
+  ``router_in`` holds ``in_flight``, regs clears the arm bit at the same
+  edge).
+* A register write raised in the first two ``cfg_clk`` cycles of
+  ``cfg_rst_n`` reached the core, before the port's own reset synchronizer
+  acted, and took effect with no acknowledge. ``cfg_rst_n`` now gates the
+  request to the core and ``cfg_ack`` and ``cfg_err`` directly.
+* The ID register reads 0x4C5A_0102, so software can tell the repaired
+  design from releases 1.3 to 1.9.
+
+rtl/, tb/ and model/ now hold the function of the 8-lane block, and every
+level is a plain copy of them (with ``eco/low_power.patch`` for the gated
+levels). The metal-only change of release 1.3 is no longer built; its
+patches and scripts stay in eco/release-1.3/ and tools/release-1.3/ and run
+at commit 1d2ab4b. The testbench carries the early-result cases in its
+``back_to_back`` run and register requests inside ``cfg_rst_n`` in its
+``cfg_reset`` run; both fail on the RTL before the repair.
+
+The flow changed where the new layouts showed faults (run repair-01): the
+route and each ECO round clear the wires near violations that the router
+leaves and route once more, the ECO gives a buffer to any input that a
+repair left meeting logic, and the power-recovered revision's ECO trims
+hold buffers in front of link inputs that are short of setup. The route
+check that CI and ``make signoff`` run now also fails on negative hold, and
+``make signoff`` and the release targets run the own measurements,
+the scan shift and reset simulations included, on the layout that is
+delivered at every level.
+
+Four levels gave SIGNOFF PASS in the working build (records 20 to 23). The
+power-recovered revision is not signed off: its setup at SS is +2.68 ps
+against the release aim of +3.9 ps, which signoff/pending lists (run
+repair-01). The release runs from clean clones were not made for this
+release, and the hand-off views were not rebuilt.
+
 Release 1.9
 -----------
 

@@ -60,14 +60,22 @@ wide-01     global route +0.6         0            \     425      0     \       
 \           ECO          +5.4         0            +6.1  \        0     58,905
 record-19   sign-off     +5.2         0            +5.4  \        0     58,905    wide-01.rst
 release-1.9 sign-off     +5.2         0            +5.4  \        0     58,905    release-1.9.rst
+repair-01   ECO          -10.3        \            -9.6  79       0     \         repair-01.rst
+\           ECO          +1.4         0            +5.4  \        0     \
+\           ECO          +4.4         0            +5.6  \        0     \
+record-20   sign-off     +6.0         0            +6.1  363      0     58,638    repair-01.rst
+record-21   sign-off     +6.5         0            +4.7  51       0     54,310    repair-01.rst
+record-22   sign-off     +3.0         0            +5.1  \        0     58,612    repair-01.rst
+record-23   sign-off     +23.7        0            +5.4  610      0     58,464    repair-01.rst
+repair-01   sign-off     +2.7         0            +4.7  503      0     58,692    repair-01.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
-runs/signoff.csv holds the figures of the last full sign-off made with
-``--record`` (record-12, ``make signoff SIGNOFF_FLAGS=--record`` on commit
-ee12299, SIGNOFF PASS) and, for the configuration of release 1.3,
-record-13 (``make signoff-eco1 SIGNOFF_FLAGS=--record`` on commit b78a02e,
-SIGNOFF PASS), as written by the sign-off command. A later full run
-must come within 2% of them, and the release run (release-1.2) did. The timer-corr row times the layout of
+runs/signoff.csv holds the figures of the last full sign-off of each level
+made with ``--record`` (records 20 to 23 for release 2.0, each SIGNOFF
+PASS, and record-18 for the power-recovered revision, whose release-2.0
+layout is not recorded), as written by the sign-off command; its rows of
+``lazulite_edm_eco1`` are record-13's, from the configuration of release 1.3
+that is no longer built. A later full run must come within 2% of them. The timer-corr row times the layout of
 release-1.0 in both timers on sign-off's parasitics; the cts-01 row is the
 tree builder's trial of the SLVT tree on the placement of release 1.0, and
 the hold-01 row the global route of run v9 (hold after the flow's repair, at
@@ -80,6 +88,13 @@ router as DRC, and the sign-off's slack check alone on its layout after the ECO.
 The eco-01 row is the metal-only change of release 1.3 on the routed layout
 of release 1.2 after its timing ECO, judged by the frozen, equiv, routing,
 slack, electrical and goals checks and by the patched bench at gate level.
+
+The repair-01 rows are the wide-memory derivative's first ECO of revision
+0x4C5A_0102 and the power-recovered revision's ECO before and after the
+hold-buffer trim, records 20 to 23 the sign-off of four levels of release
+2.0 and the last repair-01 row the power-recovered revision's sign-off, which
+failed its setup aim and was not recorded (overflow at global route over the
+adjusted capacity).
 
 The shift-01 row is the sign-off's timing groups on the layout of release
 1.2 with the new shift constraints, and record-14 the two runs with
