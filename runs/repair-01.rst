@@ -119,7 +119,9 @@ wide SRAM  record-23 +23.7 (+5.2)  +5.4 (+5.4)  172.7        1.46%       5.6%
 The layouts' DEFs (md5) are 916a4401 (8 lanes), 14d2a760 (two lanes),
 74e44ad2 (1.5 GHz), 833df09e (low power) and da645363 (wide SRAM). CI on a
 clean clone of commit fca801c (12 of 12 in 20 min 15 s, empty HOME) rebuilt
-the 8-lane, two-lane and wide-memory DEFs byte for byte. The router's
+the 8-lane, two-lane and wide-memory DEFs byte for byte, and the
+power-recovered revision's flow at commit 859ab2d rebuilt 833df09e byte for
+byte from the floorplan on. The router's
 timer and sign-off's agree within 0.41 ps on the 8-lane layout and within
 0.06 ps on the speed grade's, whose earlier miss of 1.38 ps (release-1.7)
 is gone from the pending list. Not run for these layouts: the release runs
