@@ -205,11 +205,13 @@ proc buffer_bare_inputs {} {
 # Where the routed tree then reaches a link input's register earlier at FF than at
 # SS, a chain of them can keep 10 to 20 ps of hold slack and still leave setup short,
 # and the setup repair takes none of them out. ECO_HOLD_TRIM gives a setup target
-# and the hold slack to keep (ps). In front of each end under the target, the
-# buffers of its single-fanout chain are made one size faster at a time, each change
-# timed at the end and kept only if hold keeps what it must, until setup reaches the
-# target. Then hold buffers that are still in the chain are removed where hold can
-# spare 13 ps (FF) for each.
+# and the hold slack to keep (ps). In front of each end under the target, the cells
+# of its single-fanout chain of buffers and inverters are made faster one step at a
+# time, each change timed at the end and kept only if hold keeps what it must, until
+# setup reaches the target. An LVT cell first becomes its SLVT twin, which has the
+# same shapes and gives about 2.8 ps of setup at SS for each picosecond of hold at
+# FF, against 2.0 for a smaller hold cell. Then hold buffers that are still in the
+# chain are removed where hold can spare 13 ps (FF) for each.
 set ::hold_trim_sizes {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
 
 proc buffer_chain { pin } {
@@ -222,7 +224,7 @@ proc buffer_chain { pin } {
       break
     }
     set inst [get_cells -of_objects $drivers]
-    if { ![regexp {^(BUF|HB)} [get_property $inst ref_name]] } {
+    if { ![regexp {^(BUF|HB|INV)} [get_property $inst ref_name]] } {
       break
     }
     lappend chain $inst
@@ -231,15 +233,25 @@ proc buffer_chain { pin } {
   return $chain
 }
 
-proc faster_master { master } {
-  if { ![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master match size flavour] } {
+# A twin keeps its wires, so the round neither moves it nor routes its nets again.
+set ::twin_swaps {}
+
+# step is twin (LVT to SLVT) or size (one hold size smaller, same flavour)
+proc faster_master { master step } {
+  if { ![regexp {^([A-Za-z0-9]+)_ASAP7_75t_([A-Z]+)$} $master match size flavour] } {
     return ""
+  }
+  if { $step eq "twin" } {
+    if { $flavour ne "L" } {
+      return ""
+    }
+    return [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
   }
   set index [lsearch -exact $::hold_trim_sizes $size]
   if { $index < 0 || $index == [llength $::hold_trim_sizes] - 1 } {
     return ""
   }
-  return [[ord::get_db] findMaster [lindex $::hold_trim_sizes [expr { $index + 1 }]]$flavour]
+  return [[ord::get_db] findMaster [lindex $::hold_trim_sizes [expr { $index + 1 }]]_ASAP7_75t_$flavour]
 }
 
 proc trim_hold_padding { target keep } {
@@ -252,21 +264,29 @@ proc trim_hold_padding { target keep } {
     set progress 1
     while { $progress && [get_property $pin slack_max] < $target } {
       set progress 0
-      foreach cell $chain {
-        set inst [$::block findInst [get_full_name $cell]]
-        set master [$inst getMaster]
-        set faster [faster_master [$master getName]]
-        if { $faster eq "" || $faster eq "NULL" } {
-          continue
+      foreach step {twin size} {
+        foreach cell $chain {
+          set inst [$::block findInst [get_full_name $cell]]
+          set master [$inst getMaster]
+          set faster [faster_master [$master getName] $step]
+          if { $faster eq "" || $faster eq "NULL" } {
+            continue
+          }
+          set setup [get_property $pin slack_max]
+          $inst swapMaster $faster
+          if { [get_property $pin slack_min] >= $keep && [get_property $pin slack_max] > $setup } {
+            if { $step eq "twin" } {
+              dict set ::twin_swaps [$inst getName] 1
+            }
+            incr resized
+            set progress 1
+            break
+          }
+          $inst swapMaster $master
         }
-        set setup [get_property $pin slack_max]
-        $inst swapMaster $faster
-        if { [get_property $pin slack_min] >= $keep && [get_property $pin slack_max] > $setup } {
-          incr resized
-          set progress 1
+        if { $progress } {
           break
         }
-        $inst swapMaster $master
       }
     }
     set setup [get_property $pin slack_max]
@@ -340,7 +360,11 @@ proc eco_round { round } {
       continue
     }
     lassign [dict get $before $name] master location status
-    if { [[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location } {
+    set now [[$inst getMaster] getName]
+    if { $now ne $master && [dict exists $::twin_swaps $name] && [regsub {_SL$} $now _L] eq $master } {
+      set now $master
+    }
+    if { $now ne $master || [$inst getLocation] ne $location } {
       dict set changed $name resized
     } elseif { $status eq "PLACED" } {
       $inst setPlacementStatus LOCKED
