@@ -76,19 +76,19 @@ lazulite_edm_low_power,bench_cycles,38653
 lazulite_edm_low_power,bench_first_address_latency_cycles,272
 lazulite_edm_low_power,bench_rx_beats_per_kcycle,1000
 lazulite_edm_low_power,bench_tx_beats_per_kcycle,1000
-lazulite_edm_low_power,cell_area_um2,14969
+lazulite_edm_low_power,cell_area_um2,15013.4
 lazulite_edm_low_power,core_area_um2,86902.6
 lazulite_edm_low_power,die_area_um2,89538.9
-lazulite_edm_low_power,excepted_endpoints,368
+lazulite_edm_low_power,excepted_endpoints,380
 lazulite_edm_low_power,exceptions,16
-lazulite_edm_low_power,hold_slack_ns,0.005337
+lazulite_edm_low_power,hold_slack_ns,0.005629
 lazulite_edm_low_power,max_delays_ns,15.7407
 lazulite_edm_low_power,period_ns,0.7407
-lazulite_edm_low_power,power_mw,206.033
-lazulite_edm_low_power,setup_slack_ns,0.007593
-lazulite_edm_low_power,synth_cells,71541
-lazulite_edm_low_power,timed_endpoints,108104
-lazulite_edm_low_power,wire_length_um,1.44397e+06
+lazulite_edm_low_power,power_mw,206.852
+lazulite_edm_low_power,setup_slack_ns,0.007445
+lazulite_edm_low_power,synth_cells,71676
+lazulite_edm_low_power,timed_endpoints,108126
+lazulite_edm_low_power,wire_length_um,1.50285e+06
 lazulite_edm_wide_sram,bench_count_tokens_per_kcycle,1000
 lazulite_edm_wide_sram,bench_cycles,38653
 lazulite_edm_wide_sram,bench_first_address_latency_cycles,272
