@@ -618,12 +618,11 @@ layout with their floorplan checks, route checks and early sign-off, runs the
 own measurements of the 8-lane layout, the wide-memory derivative's drop-in
 check, the read-data assertions, wrapper proofs and RTL comparisons of both
 gated levels, and proves the routed 8-lane and wide-memory netlists equal to
-their RTL (12 of 12 passed in 20 min 15 s on a clean clone of commit fca801c with an empty HOME, run repair-01, whose 8-lane, two-lane and wide-memory DEFs were byte for byte those of records 20, 21 and 23). The layouts of the speed grade and the
+their RTL (12 of 12 passed in 21 min 6 s on a clean clone of commit e7d2d04 with an empty HOME, run repair-02, whose 8-lane, two-lane and wide-memory DEFs were byte for byte those of records 20, 21 and 23). The layouts of the speed grade and the
 power-recovered revision are left to ``make signoff`` and ``make release``.
 
 ``make signoff`` rebuilds from a clean build and signs off each configuration
-in turn (24 to 36 minutes a level at -j 8 in records 20 to 23 and run
-repair-01). Layout targets
+in turn (24 to 36 minutes a level at -j 8 in records 20 to 24). Layout targets
 take ``BLOCK_LANES=2`` for the derivative, ``BLOCK_MHZ=1500`` for the speed
 grade and ``BLOCK_POWER=low`` for the power-recovered revision, and ``make
 signoff SIGNOFF_FLAGS=--record`` renews runs/signoff.csv.
@@ -738,7 +737,8 @@ the main ones in short.
   after it at FF, so the hold buffers that FF needs eat the setup window. In
   the first layout of the wide-memory derivative of revision 0x4C5A_0102 the
   window was gone (setup -10.3 ps, hold -9.6 ps), and the power-recovered
-  revision closes only with the ECO's hold-buffer trim (run repair-01).
+  revision closes only with the ECO's hold-buffer trim, which makes about 90
+  cells in front of these inputs SLVT (runs repair-01 and repair-02).
 * The hold-buffer trim takes fixed figures of 15 ps (SS) and 13 ps (FF) for a
   removed buffer, and the route after it read hold 1.3 ps lower than the
   trim's estimate, so it is enabled for the power-recovered revision alone.
@@ -753,12 +753,10 @@ the main ones in short.
   the sign-off's twelve.
 * The credit model (Lazulite-EDM protocol models) has no transmitter, so it
   frees a parity at its release, not at its last flit.
-* The power-recovered revision of release 2.0 is not signed off. Its setup
-  at SS is +2.68 ps against the release aim of +3.9 ps (signoff/pending, run
-  repair-01), where its ECO read +4.42 ps. The other four levels were signed
-  off in the working build (records 20 to 23). The release runs from clean
-  clones, the hand-off views, the path lists and the scan timing runs of
-  ``make release`` were not made for release 2.0.
+* Every level of release 2.0 was signed off in the working build (records
+  20 to 24), not by release runs from clean clones. The hand-off views, the
+  path lists and the scan timing runs of ``make release`` were not made for
+  release 2.0.
 * On outputs budgeted from a reference register the router's timer reads 20
   to 40 ps more pessimistically than sign-off (timer-correlation). No output
   is near the worst slack.

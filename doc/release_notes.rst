@@ -43,11 +43,12 @@ check that CI and ``make signoff`` run now also fails on negative hold, and
 the scan shift and reset simulations included, on the layout that is
 delivered at every level.
 
-Four levels gave SIGNOFF PASS in the working build (records 20 to 23). The
-power-recovered revision is not signed off: its setup at SS is +2.68 ps
-against the release aim of +3.9 ps, which signoff/pending lists (run
-repair-01). The release runs from clean clones were not made for this
-release, and the hand-off views were not rebuilt.
+Every level gave SIGNOFF PASS in the working build (records 20 to 24). The
+power-recovered revision meets its release aim of +3.9 ps of setup at SS
+with +7.4 ps (record-24) through the ECO's hold-buffer trim, which runs
+through the inverters in front of the link input registers and tries each
+cell's SLVT twin before a smaller hold size (run repair-02). The release runs from clean clones were not made for this release, and the
+hand-off views were not rebuilt.
 
 Release 1.9
 -----------

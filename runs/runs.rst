@@ -68,12 +68,13 @@ record-21   sign-off     +6.5         0            +4.7  51       0     54,310  
 record-22   sign-off     +3.0         0            +5.1  \        0     58,612    repair-01.rst
 record-23   sign-off     +23.7        0            +5.4  610      0     58,464    repair-01.rst
 repair-01   sign-off     +2.7         0            +4.7  503      0     58,692    repair-01.rst
+repair-02   ECO          +8.0         0            +6.1  \        0     \         repair-02.rst
+record-24   sign-off     +7.4         0            +5.6  503      0     58,693    repair-02.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off of each level
-made with ``--record`` (records 20 to 23 for release 2.0, each SIGNOFF
-PASS, and record-18 for the power-recovered revision, whose release-2.0
-layout is not recorded), as written by the sign-off command; its rows of
+made with ``--record`` (records 20 to 24 for release 2.0, each SIGNOFF
+PASS), as written by the sign-off command; its rows of
 ``lazulite_edm_eco1`` are record-13's, from the configuration of release 1.3
 that is no longer built. A later full run must come within 2% of them. The timer-corr row times the layout of
 release-1.0 in both timers on sign-off's parasitics; the cts-01 row is the
@@ -94,7 +95,9 @@ The repair-01 rows are the wide-memory derivative's first ECO of revision
 hold-buffer trim, records 20 to 23 the sign-off of four levels of release
 2.0 and the last repair-01 row the power-recovered revision's sign-off, which
 failed its setup aim and was not recorded (overflow at global route over the
-adjusted capacity).
+adjusted capacity). The repair-02 row is that revision's ECO with the trim
+through inverters and SLVT twins, and record-24 its sign-off, which passed
+(same route, so the same overflow).
 
 The shift-01 row is the sign-off's timing groups on the layout of release
 1.2 with the new shift constraints, and record-14 the two runs with

@@ -13,7 +13,8 @@ seven metals (M1 to M7) at 1.35 GHz, with 46 SRAM macros.
 Release 2.0 is revision 0x4C5A_0102 at every level: a parity is freed only
 once its batch has been released and its last flit issued, and `cfg_rst_n`
 itself holds the register port's acknowledge, error and request to the core
-low. Every level is laid out afresh from rtl/ (run repair-01).
+low. Every level is laid out afresh from rtl/ and signed off (runs repair-01
+and repair-02).
 
 ## Targets and results
 
@@ -57,33 +58,32 @@ tokens per kcycle) and the first-address latency is 278 cycles.
 
 | Target | Two lanes | 1.5 GHz | Low power | Wide SRAM |
 |---|---|---|---|---|
-| setup WNS, func SS, TT, FF | +6.5, +79.7, +106.1 ps | +3.0, +58.5, +81.6 ps | +2.7, +65.2, +93.5 ps (floor +3.9, missed) | +23.7, +89.6, +123.8 ps (floor +3.9) |
-| hold WNS, SS, TT, FF | +12.4, +8.9, +4.7 ps | +20.6, +11.0, +5.1 ps | +5.5, +6.2, +4.7 ps (floor +3.3) | +15.7, +9.7, +5.4 ps (floor +3.3) |
-| shift setup at SS | +456.8 ps | +317.2 ps | +493.9 ps | +504.9 ps |
+| setup WNS, func SS, TT, FF | +6.5, +79.7, +106.1 ps | +3.0, +58.5, +81.6 ps | +7.4, +65.2, +95.0 ps (floor +3.9) | +23.7, +89.6, +123.8 ps (floor +3.9) |
+| hold WNS, SS, TT, FF | +12.4, +8.9, +4.7 ps | +20.6, +11.0, +5.1 ps | +6.5, +5.6, +6.1 ps (floor +3.3) | +15.7, +9.7, +5.4 ps (floor +3.3) |
+| shift setup at SS | +456.8 ps | +317.2 ps | +493.5 ps | +504.9 ps |
 | insertion at SS, port skew, slew at TT | 286 ps, 22.7 ps, 26.1 ps | 303 ps, 17.2 ps (bound 33.3), 24.4 ps | 317 ps, 25.1 ps (bound 37.0), 31.8 ps | 332 ps, 25.9 ps (bound 37.0), 31.8 ps |
 | static IR drop (at most 3% per rail) | VDD 2.83%, VSS 2.85% | VDD 2.68%, VSS 2.85% | VDD 1.60%, VSS 2.09% | VDD 1.09%, VSS 1.46% |
 | grid share of M6, M7 (at most 20%, 25%) | 18.6%, 24.0% | 18.6%, 24.2% | 18.6%, 23.9% | 18.6%, 23.9% |
-| SLVT share (at most 35%) | 9.0% | 12.3% | 9.0% | 5.6% |
+| SLVT share (at most 35%) | 9.0% | 12.3% | 9.1% | 5.6% |
 | die | 230.202 x 365.85 um (84,219 um2, goal 84,100 to 84,400) | 238.734 x 379.35 um (90,564 um2, goal 90,400 to 90,700) | 237.384 x 377.19 um (89,539 um2, goal 89,400 to 89,700) | 237.384 x 377.19 um (89,539 um2, goal 89,400 to 89,700) |
-| cells synthesized, placed | 55,478, 69,586 | 71,731, 87,094 | 71,676, 88,551 | 72,046, 87,691 |
-| hold buffers (at most 6,000) | 2,851 | 2,563 | 3,351 | 2,497 |
-| power at SS, workload | 307.7 mW | 402.7 mW | 206.8 mW (goal at most 250) | 172.7 mW (goal at most 190) |
-| runs | record-21 | record-22 | repair-01 (not signed off) | record-23 |
+| cells synthesized, placed | 55,478, 69,586 | 71,731, 87,094 | 71,676, 88,554 | 72,046, 87,691 |
+| hold buffers (at most 6,000) | 2,851 | 2,563 | 3,354 | 2,497 |
+| power at SS, workload | 307.7 mW | 402.7 mW | 206.9 mW (goal at most 250) | 172.7 mW (goal at most 190) |
+| runs | record-21 | record-22 | record-24 (run repair-02) | record-23 |
 
 The 8-lane block draws 362.8 mW (record-20).
 
 ## Status
 
-Four levels gave SIGNOFF PASS on their layouts of revision 0x4C5A_0102:
-record-20 (8 lanes), record-21 (two lanes), record-22 (1.5 GHz) and
-record-23 (wide SRAM), each with the route check and the own measurements,
-the scan shift and reset simulations on the delivered netlist included. The
-power-recovered revision is not signed off: its sign-off failed only the
-release aim of setup at SS (+2.68 ps against +3.9 ps), which signoff/pending
-now lists, so a run on that layout reads SIGNOFF OPEN (run repair-01; that
-run was not repeated). These records were run in the working build, not as
-release runs from clean clones (`make release` was not run for release 2.0).
-The metal-only change of release 1.3 (eco/release-1.3/, tools/release-1.3/)
+Every level gave SIGNOFF PASS on its layout of revision 0x4C5A_0102:
+record-20 (8 lanes), record-21 (two lanes), record-22 (1.5 GHz), record-23
+(wide SRAM) and record-24 (low power), each with the route check and the own
+measurements, the scan shift and reset simulations on the delivered netlist
+included, and signoff/pending is empty. The power-recovered revision closes
+its link inputs with the ECO's hold-buffer trim, which runs through
+inverters and uses SLVT twins (run repair-02). These records were run in the working build,
+not as release runs from clean clones (`make release` was not run for
+release 2.0). The metal-only change of release 1.3 (eco/release-1.3/, tools/release-1.3/)
 is no longer built and runs at commit 1d2ab4b. The release history is in the
 release notes.
 
@@ -92,8 +92,9 @@ release notes.
 - The link inputs of the gated levels close narrowly: the routed tree
   reaches their registers before the mean at SS and after it at FF, so the
   hold buffers that FF needs eat the setup window. The power-recovered
-  revision keeps +2.7 ps at SS even with the ECO's hold-buffer trim, under
-  its release aim of +3.9 ps, so it is not signed off (run repair-01).
+  revision meets its release aim of +3.9 ps at SS (+7.4 ps) only with the
+  ECO's hold-buffer trim, which swaps about 90 cells in front of these
+  inputs to SLVT (run repair-02).
 - Power, drop and every path through an SRAM are estimates, because the
   macro views are typical only.
 - The derivative is about a fifth smaller in logic and 6% in die, not the
@@ -118,6 +119,6 @@ The test command is `make ci THREADS=8`, which `.ci/run` calls. It runs the
 function checks of every level, lays out the 8-lane block, the two-lane and
 the wide-memory derivatives through early sign-off with the route check
 (setup and hold), and proves the routed 8-lane and wide-memory netlists
-equal to their RTL (12 of 12 passed in 20 min 15 s on a clean clone of commit fca801c with an empty HOME, run repair-01, whose 8-lane, two-lane and wide-memory DEFs were byte for byte those of records 20, 21 and 23). The layouts of the speed grade and the
+equal to their RTL (12 of 12 passed in 21 min 6 s on a clean clone of commit e7d2d04 with an empty HOME, run repair-02, whose 8-lane, two-lane and wide-memory DEFs were byte for byte those of records 20, 21 and 23). The layouts of the speed grade and the
 power-recovered revision are left to `make signoff` and `make release`. The make targets are listed in the integration notes,
 section Make targets.
