@@ -754,9 +754,14 @@ the main ones in short.
 * The credit model (Lazulite-EDM protocol models) has no transmitter, so it
   frees a parity at its release, not at its last flit.
 * Every level of release 2.0 was signed off in the working build (records
-  20 to 24), not by release runs from clean clones. The hand-off views, the
-  path lists and the scan timing runs of ``make release`` were not made for
-  release 2.0.
+  20 to 24). Only the 8-lane block and the power-recovered revision had
+  release runs from a clean clone, with their hand-off views, path lists and
+  scan timing (release-2.0). The two-lane, speed-grade and wide-memory
+  levels had none, so their hand-off views were not made for release 2.0.
+* The power-recovered revision's timer comparison reads setup at SS 1.07 ps
+  apart, over its bound of 1 ps (signoff/pending, release-2.0). The two
+  timers pick different reference registers, 1.1 ps apart, for the link
+  inputs' budget, and the router's timer is the more pessimistic.
 * On outputs budgeted from a reference register the router's timer reads 20
   to 40 ps more pessimistically than sign-off (timer-correlation). No output
   is near the worst slack.

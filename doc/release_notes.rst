@@ -47,8 +47,13 @@ Every level gave SIGNOFF PASS in the working build (records 20 to 24). The
 power-recovered revision meets its release aim of +3.9 ps of setup at SS
 with +7.4 ps (record-24) through the ECO's hold-buffer trim, which runs
 through the inverters in front of the link input registers and tries each
-cell's SLVT twin before a smaller hold size (run repair-02). The release runs from clean clones were not made for this release, and the
-hand-off views were not rebuilt.
+cell's SLVT twin before a smaller hold size (run repair-02). The 8-lane
+block and the power-recovered revision were rebuilt and signed off with the
+release bars from a clean clone, and their hand-off views were written and
+read back (release-2.0). The power-recovered revision's timer comparison
+reads setup 1.07 ps apart, over its bound of 1 ps, which signoff/pending
+lists. The two-lane, speed-grade and wide-memory levels had no release run,
+so their hand-off views were not rebuilt.
 
 Release 1.9
 -----------

@@ -70,6 +70,8 @@ record-23   sign-off     +23.7        0            +5.4  610      0     58,464  
 repair-01   sign-off     +2.7         0            +4.7  503      0     58,692    repair-01.rst
 repair-02   ECO          +8.0         0            +6.1  \        0     \         repair-02.rst
 record-24   sign-off     +7.4         0            +5.6  503      0     58,693    repair-02.rst
+release-2.0 sign-off     +6.0         0            +6.1  363      0     58,638    release-2.0.rst
+release-2.0 sign-off     +7.4         0            +5.6  503      0     58,693    release-2.0.rst
 =========== ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off of each level
@@ -97,7 +99,9 @@ hold-buffer trim, records 20 to 23 the sign-off of four levels of release
 failed its setup aim and was not recorded (overflow at global route over the
 adjusted capacity). The repair-02 row is that revision's ECO with the trim
 through inverters and SLVT twins, and record-24 its sign-off, which passed
-(same route, so the same overflow).
+(same route, so the same overflow). The release-2.0 rows are the release
+runs of the 8-lane block and of the power-recovered revision from a clean
+clone, whose layouts are those of record-20 and record-24.
 
 The shift-01 row is the sign-off's timing groups on the layout of release
 1.2 with the new shift constraints, and record-14 the two runs with

@@ -79,12 +79,16 @@ Every level gave SIGNOFF PASS on its layout of revision 0x4C5A_0102:
 record-20 (8 lanes), record-21 (two lanes), record-22 (1.5 GHz), record-23
 (wide SRAM) and record-24 (low power), each with the route check and the own
 measurements, the scan shift and reset simulations on the delivered netlist
-included, and signoff/pending is empty. The power-recovered revision closes
-its link inputs with the ECO's hold-buffer trim, which runs through
-inverters and uses SLVT twins (run repair-02). These records were run in the working build,
-not as release runs from clean clones (`make release` was not run for
-release 2.0). The metal-only change of release 1.3 (eco/release-1.3/, tools/release-1.3/)
-is no longer built and runs at commit 1d2ab4b. The release history is in the
+included. The power-recovered revision closes its link inputs with the ECO's
+hold-buffer trim, which runs through inverters and uses SLVT twins (run
+repair-02). The release runs from a clean clone were made for the 8-lane
+block and the power-recovered revision (run release-2.0). Both gave SIGNOFF
+PASS with the release bars on the layouts of records 20 and 24 and wrote and
+read back their hand-off views, and the power-recovered revision's timer
+comparison missed its bound of 1 ps by 0.07 ps, which signoff/pending lists.
+The two-lane, speed-grade and wide-memory levels had no release run. The
+metal-only change of release 1.3 (eco/release-1.3/, tools/release-1.3/) is
+no longer built and runs at commit 1d2ab4b. The release history is in the
 release notes.
 
 ## Main weaknesses
