@@ -411,7 +411,7 @@ the expert map.
      - low
      - Every view carries ``lazulite_edm_1500mhz``, and the hand-off GDS
        prefixes the grade's own via cells with ``lazulite_edm_1500mhz_``.
-       The grade's RTL is the release-1.3 copy with only the top renamed,
+       The grade's RTL is a copy of rtl/ with only the top renamed,
        and sign-off's equivalence check proves the netlist against it.
      - ``make handoff``, the views written and read back under the grade's
        names, run release-1.6
@@ -493,8 +493,8 @@ choice of a gate per macro over a gate per bank.
      - The assertion sits at each unit's capture of read data and checks
        an enabled read of that macro in the cycle before. The routed
        netlist is proved against the revision's RTL, that RTL with the
-       wrappers as black boxes elaborates to a netlist identical to revision
-       0x4C5A_0101's (not a proof, see tools/README.rst), and each gated
+       wrappers as black boxes elaborates to a netlist identical to the
+       8-lane block's (not a proof, see tools/README.rst), and each gated
        wrapper is proved against its ungated form in every cycle after an
        enabled read, with macro models that hold their output.
      - ``make read-data-check``, ``make wrapper-proof``, ``make

@@ -68,10 +68,10 @@ Each figure is from ``make synth NUM_LANES=N`` with the release RTL. The
 8-lane design is laid out, and so is the two-lane derivative described below.
 
 The statement of work expects the block to be about 40% smaller at 2 lanes.
-The two laid-out blocks with the function of revision 0x4C5A_0101 compare as
-follows, each figure from the sign-off of its release (release-1.4 for the
-8-lane block, release 1.3's configuration, and release-1.5 for the
-derivative), before the repairs of revision 0x4C5A_0102.
+The table compares the layouts that the 8-lane block and the derivative had
+before the repairs of revision 0x4C5A_0102, each figure from the sign-off of
+its release (release-1.4 for the 8-lane block, in release 1.3's
+configuration, and release-1.5 for the derivative).
 
 =============================== =============== =============== ==========
 Figure                          8 lanes         2 lanes         2 against 8
@@ -856,8 +856,8 @@ cycles. The pipeline stages of the crossing buses lie outside the chain.
 1.5 GHz speed grade
 -------------------
 
-``lazulite_edm_1500mhz`` is the 8-lane block with the function of release 1.3
-at 1.5 GHz. It is built with ``BLOCK_MHZ=1500`` on the make command line, in a
+``lazulite_edm_1500mhz`` is the 8-lane block with the function of revision
+0x4C5A_0102 at 1.5 GHz. It is built with ``BLOCK_MHZ=1500`` on the make command line, in a
 build folder of its own, and keeps the ports, pin sides, layers, grid limits,
 macros and register port of the 1.35 GHz block. The AXI, router and release
 budgets keep their share of the period, the link budget is 65% of it, and the
@@ -902,9 +902,9 @@ Liberty models are ``lazulite_edm_1500mhz``. The Liberty files are
 mode, and the constraint files and the grid-share report are named in the
 same way (``lazulite_edm_1500mhz_func_ss.sdc`` and so on). The hand-off GDS
 gives the grade's own via cells the prefix ``lazulite_edm_1500mhz_``, so
-that one chip database can hold both blocks. The grade's RTL is the
-release-1.3 copy with only the top module renamed, and sign-off's
-equivalence check proves the grade's netlist against that copy.
+that one chip database can hold both blocks. The grade's RTL is a
+copy of rtl/ with only the top module renamed, and sign-off's equivalence
+check proves the grade's netlist against that copy.
 
 Outline
 ~~~~~~~
@@ -1264,8 +1264,8 @@ would need a tree of its own below it and would lose each macro's own clock
 lead. A gate draws about as much clock power as one tap buffer, so the finer
 grain costs little.
 
-The gates are added by a patch to the release-1.3 copy (``eco/low_power.patch``),
-which changes only the four SRAM wrappers. The wrappers keep their ports, so
+The gates are added by a patch to the revision's copy of rtl/
+(``eco/low_power.patch``), which changes only the four SRAM wrappers. The wrappers keep their ports, so
 every other module is that of the 8-lane block, and the other
 configurations, which never apply the patch, are not changed by it.
 
