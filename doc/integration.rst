@@ -753,11 +753,11 @@ the main ones in short.
   the sign-off's twelve.
 * The credit model (Lazulite-EDM protocol models) has no transmitter, so it
   frees a parity at its release, not at its last flit.
-* Every level of release 2.0 was signed off in the working build (records
-  20 to 24). Only the 8-lane block and the power-recovered revision had
-  release runs from a clean clone, with their hand-off views, path lists and
-  scan timing (release-2.0). The two-lane, speed-grade and wide-memory
-  levels had none, so their hand-off views were not made for release 2.0.
+* The release runs of the two-lane, speed-grade and wide-memory levels
+  (release-2.0b) took over the layouts that CI had built in its clone from
+  an empty folder, so only those of the 8-lane block and the
+  power-recovered revision (release-2.0) ran the flow inside the release
+  target.
 * The power-recovered revision's timer comparison reads setup at SS 1.07 ps
   apart, over its bound of 1 ps (signoff/pending, release-2.0). The two
   timers pick different reference registers, 1.1 ps apart, for the link

@@ -52,8 +52,10 @@ block and the power-recovered revision were rebuilt and signed off with the
 release bars from a clean clone, and their hand-off views were written and
 read back (release-2.0). The power-recovered revision's timer comparison
 reads setup 1.07 ps apart, over its bound of 1 ps, which signoff/pending
-lists. The two-lane, speed-grade and wide-memory levels had no release run,
-so their hand-off views were not rebuilt.
+lists. The two-lane, speed-grade and wide-memory levels gave SIGNOFF PASS
+with the release bars on the layouts of records 21 to 23, and their hand-off
+views were written and read back and their timer comparisons passed
+(release-2.0b).
 
 Release 1.9
 -----------

@@ -72,3 +72,4 @@ Not run: the release runs of the two-lane derivative, the speed grade and
 the wide-memory derivative. Their layouts were rebuilt byte for byte by CI
 (two-lane, wide-memory) and in the working build (speed grade, 74e44ad2)
 from the scripts of this release, and their sign-off records 21 to 23 stand.
+Their release runs were made afterwards as run release-2.0b.

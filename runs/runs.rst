@@ -7,72 +7,75 @@ specification's uncertainty). "Placement" is the placer's own wire estimate,
 "global route" the estimate after a global route of the placed design. Hold
 is not judged before the clock tree.
 
-=========== ============ ============ ============ ===== ======== ===== ========= =================
-Run         Stage        WNS (ps)     TNS (ns)     Hold  Overflow DRC   Area um2  Record
-=========== ============ ============ ============ ===== ======== ===== ========= =================
-place-01    placement    -362.8       -656.3       \     119      \     58,111    place-01.rst
-\           global route -287.0       -178.6       \
-place-02    placement    -35.7        -0.2         \     \        \     \         place-02.rst
-\           global route -48.9        -0.1         \     109
-route-01    sign-off     -11.6        -0.09        -7.0  \        0     60,647    route-01.rst
-route-02    sign-off     +1.4         0            +4.7  \        0     60,650    route-02.rst
-route-03    sign-off     +3.9         0            +3.3  \        0     60,530    route-03.rst
-release-1.0 sign-off     +3.9         0            +3.3  \        0     60,530    release-1.0.rst
-timer-corr  sign-off     +3.9         0            +3.3  \        \     60,530    timer-correlation.rst
-cts-01      clock tree   +9.5         0            \     \        \     \         cts-01.rst
-hold-01     global route +8.9         0            +4.3  \        \     \         hold-01.rst
-route-04    sign-off     +7.2         0            +6.0  \        0     59,124    route-04.rst
-release-1.1 sign-off     +7.2         0            +6.0  \        0     59,124    release-1.1.rst
-extract-01  sign-off     -4.7         -0.005       +5.5  \        \     \         extraction-01.rst
-route-05    global route +5.4         0            +3.8  76       0     58,885    route-05.rst
-\           sign-off     +6.0         0            +6.8  \        \     \
-record-12   sign-off     +14.2        0            +3.7  \        0     59,123    release-1.2.rst
-release-1.2 sign-off     +14.2        0            +3.7  \        0     59,123    release-1.2.rst
-eco-01      sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
-record-13   sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
-release-1.3 sign-off     +14.2        0            +3.7  \        0     \         release-1.3.rst
-shift-01    sign-off     +14.2        0            +3.7  \        \     \         shift-01.rst
-record-14   sign-off     \            \            \     \        \     \         release-1.4.rst
-release-1.4 sign-off     +14.2        0            +3.7  \        0     59,123    release-1.4.rst
-2lane-01    placement    -26.3        -0.04        \     221      \     54,337    2lane-01.rst
-\           sign-off     +4.7         0            +5.0  \        0     54,747
-\           placement    -49.5        -1.38        \     31       \     54,303
-\           sign-off     +3.0         0            +6.2  \        0     54,719
-record-15   sign-off     +3.0         0            +6.2  \        0     54,719    release-1.5.rst
-release-1.5 sign-off     +3.0         0            +6.2  \        0     54,719    release-1.5.rst
-grade-01    global route +0.5         \            \     453      497   \         grade-01.rst
-\           global route -33.7        \            \     450      0     \
-\           global route -18.5        \            \     273      2     \
-\           ECO          +3.3         0            +6.1  93       0     59,055
-record-16   sign-off     +3.9         0            +6.0  \        0     59,055    grade-01.rst
-release-1.6 sign-off     +3.9         0            +6.0  \        0     59,055    release-1.6.rst
-drop-01     global route -3.1         \            \     120      16    \         drop-01.rst
-\           global route -9.8         \            \     88       0     \
-\           ECO          +4.4         0            +3.6  \        0     59,098
-record-17   sign-off     +4.2         0            +3.8  \        0     59,098    drop-01.rst
-release-1.7 sign-off     +4.2         0            +3.8  \        0     59,098    release-1.7.rst
-power-01    power        \            \            \     \        \     \         power-01.rst
-lowpower-01 global route +7.7         0            \     316      0     \         lowpower-01.rst
-record-18   sign-off     +7.6         0            +5.3  \        0     59,106    lowpower-01.rst
-release-1.8 sign-off     +7.6         0            +5.3  \        0     59,106    release-1.8.rst
-vt-01       timing       \            \            \     \        \     \         vt-01.rst
-wide-01     global route +0.6         0            \     425      0     \         wide-01.rst
-\           ECO          +5.4         0            +6.1  \        0     58,905
-record-19   sign-off     +5.2         0            +5.4  \        0     58,905    wide-01.rst
-release-1.9 sign-off     +5.2         0            +5.4  \        0     58,905    release-1.9.rst
-repair-01   ECO          -10.3        \            -9.6  79       0     \         repair-01.rst
-\           ECO          +1.4         0            +5.4  \        0     \
-\           ECO          +4.4         0            +5.6  \        0     \
-record-20   sign-off     +6.0         0            +6.1  363      0     58,638    repair-01.rst
-record-21   sign-off     +6.5         0            +4.7  51       0     54,310    repair-01.rst
-record-22   sign-off     +3.0         0            +5.1  \        0     58,612    repair-01.rst
-record-23   sign-off     +23.7        0            +5.4  610      0     58,464    repair-01.rst
-repair-01   sign-off     +2.7         0            +4.7  503      0     58,692    repair-01.rst
-repair-02   ECO          +8.0         0            +6.1  \        0     \         repair-02.rst
-record-24   sign-off     +7.4         0            +5.6  503      0     58,693    repair-02.rst
-release-2.0 sign-off     +6.0         0            +6.1  363      0     58,638    release-2.0.rst
-release-2.0 sign-off     +7.4         0            +5.6  503      0     58,693    release-2.0.rst
-=========== ============ ============ ============ ===== ======== ===== ========= =================
+============ ============ ============ ============ ===== ======== ===== ========= =================
+Run          Stage        WNS (ps)     TNS (ns)     Hold  Overflow DRC   Area um2  Record
+============ ============ ============ ============ ===== ======== ===== ========= =================
+place-01     placement    -362.8       -656.3       \     119      \     58,111    place-01.rst
+\            global route -287.0       -178.6       \
+place-02     placement    -35.7        -0.2         \     \        \     \         place-02.rst
+\            global route -48.9        -0.1         \     109
+route-01     sign-off     -11.6        -0.09        -7.0  \        0     60,647    route-01.rst
+route-02     sign-off     +1.4         0            +4.7  \        0     60,650    route-02.rst
+route-03     sign-off     +3.9         0            +3.3  \        0     60,530    route-03.rst
+release-1.0  sign-off     +3.9         0            +3.3  \        0     60,530    release-1.0.rst
+timer-corr   sign-off     +3.9         0            +3.3  \        \     60,530    timer-correlation.rst
+cts-01       clock tree   +9.5         0            \     \        \     \         cts-01.rst
+hold-01      global route +8.9         0            +4.3  \        \     \         hold-01.rst
+route-04     sign-off     +7.2         0            +6.0  \        0     59,124    route-04.rst
+release-1.1  sign-off     +7.2         0            +6.0  \        0     59,124    release-1.1.rst
+extract-01   sign-off     -4.7         -0.005       +5.5  \        \     \         extraction-01.rst
+route-05     global route +5.4         0            +3.8  76       0     58,885    route-05.rst
+\            sign-off     +6.0         0            +6.8  \        \     \
+record-12    sign-off     +14.2        0            +3.7  \        0     59,123    release-1.2.rst
+release-1.2  sign-off     +14.2        0            +3.7  \        0     59,123    release-1.2.rst
+eco-01       sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
+record-13    sign-off     +14.2        0            +3.7  \        0     \         eco-01.rst
+release-1.3  sign-off     +14.2        0            +3.7  \        0     \         release-1.3.rst
+shift-01     sign-off     +14.2        0            +3.7  \        \     \         shift-01.rst
+record-14    sign-off     \            \            \     \        \     \         release-1.4.rst
+release-1.4  sign-off     +14.2        0            +3.7  \        0     59,123    release-1.4.rst
+2lane-01     placement    -26.3        -0.04        \     221      \     54,337    2lane-01.rst
+\            sign-off     +4.7         0            +5.0  \        0     54,747
+\            placement    -49.5        -1.38        \     31       \     54,303
+\            sign-off     +3.0         0            +6.2  \        0     54,719
+record-15    sign-off     +3.0         0            +6.2  \        0     54,719    release-1.5.rst
+release-1.5  sign-off     +3.0         0            +6.2  \        0     54,719    release-1.5.rst
+grade-01     global route +0.5         \            \     453      497   \         grade-01.rst
+\            global route -33.7        \            \     450      0     \
+\            global route -18.5        \            \     273      2     \
+\            ECO          +3.3         0            +6.1  93       0     59,055
+record-16    sign-off     +3.9         0            +6.0  \        0     59,055    grade-01.rst
+release-1.6  sign-off     +3.9         0            +6.0  \        0     59,055    release-1.6.rst
+drop-01      global route -3.1         \            \     120      16    \         drop-01.rst
+\            global route -9.8         \            \     88       0     \
+\            ECO          +4.4         0            +3.6  \        0     59,098
+record-17    sign-off     +4.2         0            +3.8  \        0     59,098    drop-01.rst
+release-1.7  sign-off     +4.2         0            +3.8  \        0     59,098    release-1.7.rst
+power-01     power        \            \            \     \        \     \         power-01.rst
+lowpower-01  global route +7.7         0            \     316      0     \         lowpower-01.rst
+record-18    sign-off     +7.6         0            +5.3  \        0     59,106    lowpower-01.rst
+release-1.8  sign-off     +7.6         0            +5.3  \        0     59,106    release-1.8.rst
+vt-01        timing       \            \            \     \        \     \         vt-01.rst
+wide-01      global route +0.6         0            \     425      0     \         wide-01.rst
+\            ECO          +5.4         0            +6.1  \        0     58,905
+record-19    sign-off     +5.2         0            +5.4  \        0     58,905    wide-01.rst
+release-1.9  sign-off     +5.2         0            +5.4  \        0     58,905    release-1.9.rst
+repair-01    ECO          -10.3        \            -9.6  79       0     \         repair-01.rst
+\            ECO          +1.4         0            +5.4  \        0     \
+\            ECO          +4.4         0            +5.6  \        0     \
+record-20    sign-off     +6.0         0            +6.1  363      0     58,638    repair-01.rst
+record-21    sign-off     +6.5         0            +4.7  51       0     54,310    repair-01.rst
+record-22    sign-off     +3.0         0            +5.1  \        0     58,612    repair-01.rst
+record-23    sign-off     +23.7        0            +5.4  610      0     58,464    repair-01.rst
+repair-01    sign-off     +2.7         0            +4.7  503      0     58,692    repair-01.rst
+repair-02    ECO          +8.0         0            +6.1  \        0     \         repair-02.rst
+record-24    sign-off     +7.4         0            +5.6  503      0     58,693    repair-02.rst
+release-2.0  sign-off     +6.0         0            +6.1  363      0     58,638    release-2.0.rst
+release-2.0  sign-off     +7.4         0            +5.6  503      0     58,693    release-2.0.rst
+release-2.0b sign-off     +6.5         0            +4.7  51       0     54,310    release-2.0b.rst
+\            sign-off     +3.0         0            +5.1  \        0     58,612
+\            sign-off     +23.7        0            +5.4  610      0     58,464
+============ ============ ============ ============ ===== ======== ===== ========= =================
 
 runs/signoff.csv holds the figures of the last full sign-off of each level
 made with ``--record`` (records 20 to 24 for release 2.0, each SIGNOFF
@@ -101,7 +104,9 @@ adjusted capacity). The repair-02 row is that revision's ECO with the trim
 through inverters and SLVT twins, and record-24 its sign-off, which passed
 (same route, so the same overflow). The release-2.0 rows are the release
 runs of the 8-lane block and of the power-recovered revision from a clean
-clone, whose layouts are those of record-20 and record-24.
+clone, whose layouts are those of record-20 and record-24. The release-2.0b
+rows are the release runs of the two-lane derivative, the speed grade and
+the wide-memory derivative, whose layouts are those of records 21 to 23.
 
 The shift-01 row is the sign-off's timing groups on the layout of release
 1.2 with the new shift constraints, and record-14 the two runs with

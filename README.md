@@ -81,12 +81,13 @@ record-20 (8 lanes), record-21 (two lanes), record-22 (1.5 GHz), record-23
 measurements, the scan shift and reset simulations on the delivered netlist
 included. The power-recovered revision closes its link inputs with the ECO's
 hold-buffer trim, which runs through inverters and uses SLVT twins (run
-repair-02). The release runs from a clean clone were made for the 8-lane
-block and the power-recovered revision (run release-2.0). Both gave SIGNOFF
-PASS with the release bars on the layouts of records 20 and 24 and wrote and
-read back their hand-off views, and the power-recovered revision's timer
-comparison missed its bound of 1 ps by 0.07 ps, which signoff/pending lists.
-The two-lane, speed-grade and wide-memory levels had no release run. The
+repair-02). Every level had a release run: the 8-lane block and the
+power-recovered revision from a clean clone (run release-2.0), and the
+two-lane, speed-grade and wide-memory levels in a clone that CI had built
+(run release-2.0b). Each gave SIGNOFF PASS with the release bars on the
+layout of its record and wrote and read back its hand-off views. The
+power-recovered revision's timer comparison missed its bound of 1 ps by
+0.07 ps, which signoff/pending lists, and the other four passed. The
 metal-only change of release 1.3 (eco/release-1.3/, tools/release-1.3/) is
 no longer built and runs at commit 1d2ab4b. The release history is in the
 release notes.
