@@ -760,8 +760,11 @@ the main ones in short.
   target.
 * The power-recovered revision's timer comparison reads setup at SS 1.07 ps
   apart, over its bound of 1 ps (signoff/pending, release-2.0). The two
-  timers pick different reference registers, 1.1 ps apart, for the link
-  inputs' budget, and the router's timer is the more pessimistic.
+  timers pick different reference registers for the link inputs' budget.
+  In sign-off's timer their mean arrivals lie 0.09 ps apart, close to a
+  tie, but their late arrivals lie 1.0 ps apart, because the router's
+  choice sits behind a clock gate and its clock path takes more of the
+  on-chip variation. The router's timer is the more pessimistic.
 * On outputs budgeted from a reference register the router's timer reads 20
   to 40 ps more pessimistically than sign-off (timer-correlation). No output
   is near the worst slack.

@@ -58,6 +58,19 @@ speed grade's miss of release-1.7, so nothing that the router closes is
 missed by sign-off. The miss is listed in signoff/pending, and the bound
 of 1 ps was left as it is.
 
+A later session in sign-off's timer, on the same layout and sign-off's SS
+parasitics, read both registers. Their mean arrivals (midway between early
+and late, which decides the choice) lie 0.09 ps apart, 317.27 and 317.19
+ps, against a mean of 317.27 ps over 23,605 registers, so the choice is
+close to a tie. Their late arrivals, from which the budget counts, lie
+1.0 ps apart (340.57 and 341.57 ps), because
+``u_lane[1].u_index_lane.w_data[38]`` is clocked through a clock gate and
+its early-to-late spread is 48.8 ps against 46.6 ps. A timer difference
+of a tenth of a picosecond in the mean thus moves the link budget by 1 ps::
+
+  (clk ^) r 293.972:340.573    u_slot_scan.lane_prefix[79]
+  (clk ^) r 292.800:341.573    u_lane[1].u_index_lane.w_data[38]
+
 ============================ ============== ====================
 Figure                       8 lanes        power-recovered
 ============================ ============== ====================
